@@ -1,0 +1,303 @@
+Cyllene-PCON interface
+======================
+
+This document defines what is seen at the ports and registers of
+``cyllene_pcon``. Data formats are defined in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``frl_rx_clk``
+     - in
+     - 1
+     - 
+     - south, west part
+     - FRL receive clock, 333 MHz (A) or 167 MHz (B)
+   * - ``frl_rx_rst_n``
+     - in
+     - 1
+     - async
+     - south, west part
+     - FRL receive reset, active low
+   * - ``frl_rx_valid``
+     - in
+     - 1
+     - frl_rx_clk
+     - west, upper part
+     - The word on ``frl_rx_data`` is valid
+   * - ``frl_rx_data``
+     - in
+     - 144
+     - frl_rx_clk
+     - west, upper part
+     - Lane n in bits [36n+35:36n], bit 0 first in time
+   * - ``byp_in``
+     - in
+     - 161
+     - pix_clk
+     - west, lower part
+     - Bypass bus input
+   * - ``dp_tx_data``
+     - out
+     - 160
+     - dp_tx_clk
+     - east, upper part
+     - Lane n in bits [40n+39:40n], bit 0 first in time
+   * - ``byp_out``
+     - out
+     - 161
+     - pix_clk
+     - east, lower part
+     - Bypass bus output, ``byp_in`` two cycles earlier
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - 
+     - hclk
+     - north
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     - 
+     - hclk
+     - north
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - north
+     - Interrupt, active high, level
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - south, centre
+     - Core clock from the SoC PLL, 1.125 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south, centre
+     - Core reset, active low
+   * - ``dp_tx_clk``, ``dp_tx_rst_n``
+     - in
+     - 1
+     - 
+     - south, east part
+     - DP transmit clock, 500 MHz (A) or 250 MHz (B), and its reset
+   * - ``pix_clk``
+     - in
+     - 1
+     - 
+     - south, centre
+     - Bypass clock, 594 MHz
+   * - ``hclk``, ``hresetn``
+     - in
+     - 1
+     - 
+     - south, centre
+     - Register clock, 250 MHz, and its reset
+   * - ``scan_clk``, ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - 
+     - south, centre
+     - Scan clock (100 MHz), shift enable, test mode
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16
+     - scan_clk
+     - south, centre
+     - Scan chain inputs and outputs
+
+Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R``. Outputs drive 5 fF,
+and ``byp_out`` 10 fF.
+
+.. list-table:: Port timing in rate A (rate B scales FRL and DP with the period)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Reference
+   * - ``frl_rx_valid``, ``frl_rx_data``
+     - input delay 1.2 ns of 3.0 ns (40%)
+     - mean clock arrival at the port registers
+   * - ``dp_tx_data``
+     - output delay 0.8 ns of 2.0 ns (40%)
+     - mean clock arrival at the port registers
+   * - ``byp_in``
+     - input delay 0.9 ns of 1.6835 ns
+     - pix_clk pin
+   * - ``byp_out``
+     - output delay 0.85 ns of 1.6835 ns
+     - pix_clk pin
+   * - AHB ports and ``irq``
+     - 1.8 ns in and out of 4.0 ns
+     - mean clock arrival
+   * - scan ports
+     - 4.0 ns in and out of 10 ns
+     - mean clock arrival
+
+Registers
+---------
+
+The registers are in hclk's domain and are accessed only with 32-bit
+transfers. Addresses are byte offsets in the 4 KB window of ``haddr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x50434F4E``
+     - Block identifier
+   * - ``0x004``
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``RATE``: 0 rate A, 1 rate B
+   * - ``0x008``
+     - ``ALLOC``
+     - RW
+     - ``0x00000001``
+     - [5:0] ``FIRST``, first allocated slot; [13:8] ``COUNT``, allocated
+       slots. Takes effect in the core on ``CMD.APPLY``
+   * - ``0x00C``
+     - ``FILL_TARGET``
+     - RW
+     - ``0x00001000``
+     - [13:0] target fullness in bytes. Takes effect on ``CMD.APPLY``
+   * - ``0x010``
+     - ``CMD``
+     - WO
+     - 
+     - [0] ``APPLY``: copy ``ALLOC`` and ``FILL_TARGET`` into the core.
+       Reads return 0
+   * - ``0x014``
+     - ``STATUS``
+     - RO
+     - 
+     - [0] ``RATE_B_ACTIVE``; [1] ``CORE_IN_RESET``; [2] ``FRL_IN_RESET``;
+       [3] ``DP_IN_RESET``; [7:4] ``LANE_LOCKED``; [8] ``LANES_ALIGNED``
+   * - ``0x018``
+     - ``EVENTS``
+     - RW1C
+     - 0
+     - [0] ``DROP``; [1] ``UNCORRECTABLE``; [2] ``UNDERFLOW``;
+       [3] ``CORRECTED``
+   * - ``0x01C``
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [3:0], one bit for each bit of ``EVENTS``
+   * - ``0x020``
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - Blocks dropped by the FRL side (frl_rx_clk count)
+   * - ``0x024``
+     - ``CORRECTED_COUNT``
+     - RO
+     - 0
+     - Blocks with at least one corrected symbol (clk_core count)
+   * - ``0x028``
+     - ``UNCORRECTABLE_COUNT``
+     - RO
+     - 0
+     - Uncorrectable blocks (clk_core count)
+   * - ``0x02C``
+     - ``UNDERFLOW_COUNT``
+     - RO
+     - 0
+     - MTPs whose chunk data ran short (clk_core count)
+   * - ``0x030``
+     - ``FULLNESS``
+     - RO
+     - 0
+     - [15:0] fullness F in bytes (clk_core)
+
+Every other offset reads zero and ignores writes, with an OKAY response.
+Writes to RO registers are ignored with an OKAY response.
+
+The counters are 32 bits wide and wrap. Each lives in its own clock's domain,
+returns to zero at a reset of that domain, and is copied to hclk by a
+continuous handshake, so a read returns a value at most about 20 hclk cycles
+old. An ``EVENTS`` bit is set when the copy of its counter changes to a value
+other than zero. ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is not zero.
+``STATUS`` fields are synchronized levels, at most three hclk cycles old.
+
+Transfers
+---------
+
+The slave follows AHB-Lite. A transfer is taken when ``hsel``, ``hready`` and
+``htrans[1]`` are high at a rising edge of hclk. Reads return data in the data
+phase with no wait state. Writes take ``hwdata`` in the data phase with no
+wait state, except as below.
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``hsize`` other than 2 (word)
+     - ERROR response (two cycles), no effect
+   * - Write to ``CMD`` with ``APPLY`` = 1 while clk_core's domain is running
+     - ``hreadyout`` is low until the core has taken the copy, then OKAY. The
+       core uses the new values from its next MTP start
+   * - Write to ``CMD`` with ``APPLY`` = 1 while clk_core's domain is in
+       reset, or reset while the write waits
+     - ERROR response, no effect
+   * - Write to ``CMD`` with ``APPLY`` = 0
+     - OKAY, no effect
+   * - Write to ``EVENTS`` in the same cycle as an event sets a bit
+     - The bit is cleared only if its write data bit is 1 and no event sets
+       it in that cycle; a set wins
+   * - Read of a register in the cycle after a write to it
+     - Returns the written value
+   * - ``ALLOC`` or ``FILL_TARGET`` written while an APPLY waits
+     - The copy holds the values at the time of the ``CMD`` write; the new
+       values need another APPLY
+
+Reset of the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hreadyout`` is high and ``hresp`` low while ``hresetn`` is low. The address
+phase of a transfer is captured on every edge at which ``hresetn`` is high,
+even while the synchronized reset inside the block is still active. A transfer
+captured in that window is held in its data phase with ``hreadyout`` low until
+the synchronized reset has ended, and is then performed normally. So a
+transfer in the first cycle after ``hresetn`` rises is never lost.
+
+Resets of other domains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- While ``frl_rx_rst_n`` is low, FRL input is ignored. While clk_core's
+  domain is in reset, or a lane-buffer flush is in progress, whole blocks are
+  dropped and counted.
+- While ``dp_tx_rst_n`` is low, ``dp_tx_data`` is zero. While clk_core's
+  domain is in reset, or an interleave-buffer flush is in progress, the DP
+  lanes send idle pairs.
+- While clk_core's domain is in reset, ``CMD.APPLY`` gets an ERROR response.
+  Reads of clk_core counters return the last copy taken.
+
+The first FRL word after ``frl_rx_rst_n`` rises is used for alignment. The
+first pair after ``dp_tx_rst_n`` rises starts within 16 dp_tx_clk cycles and is
+an idle pair until the flush has ended.
