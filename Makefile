@@ -10,4 +10,4 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 all: place
 
 include $(sort $(wildcard mk/*.mk))
-include tools/tools.mk
+-include tools/tools.mk
