@@ -296,7 +296,11 @@ No port accepts a transfer while the logic behind it is in reset:
   domain is in reset, or an interleave-buffer flush is in progress, the DP
   lanes send idle pairs.
 - While clk_core's domain is in reset, ``CMD.APPLY`` gets an ERROR response.
-  Reads of clk_core counters return the last copy taken.
+  The register port sees the end of a core reset up to six hclk cycles after
+  ``core_rst_n`` rises, because the level passes a reset synchronizer and a
+  synchronizer of hclk. A ``CMD.APPLY`` in that window also gets an ERROR
+  response and can be repeated. Reads of clk_core counters return the last
+  copy taken.
 
 The first FRL word after ``frl_rx_rst_n`` rises is used for alignment. The
 first pair after ``dp_tx_rst_n`` rises starts within 16 dp_tx_clk cycles and is
