@@ -7,3 +7,10 @@ rtl/flush_follower.sv
 rtl/lane_ram.sv
 rtl/interleave_ram.sv
 rtl/chunk_ram.sv
+rtl/frl_rx_align.sv
+rtl/frl_rx_deskew.sv
+rtl/frl_rx_pack.sv
+rtl/frl_rx.sv
+rtl/lane_buffer_write.sv
+rtl/lane_buffer_read.sv
+rtl/lane_buffer.sv
