@@ -7,6 +7,9 @@ rtl/flush_follower.sv
 rtl/lane_ram.sv
 rtl/interleave_ram.sv
 rtl/chunk_ram.sv
+rtl/clock_control_sync_fall.sv
+rtl/clock_control_reset_flag.sv
+rtl/clock_control.sv
 rtl/frl_rx_align.sv
 rtl/frl_rx_deskew.sv
 rtl/frl_rx_pack.sv
