@@ -17,3 +17,10 @@ rtl/frl_rx.sv
 rtl/lane_buffer_write.sv
 rtl/lane_buffer_read.sv
 rtl/lane_buffer.sv
+rtl/gf1024_pkg.sv
+rtl/dp_tx_rs_encoder.sv
+rtl/dp_tx_scrambler.sv
+rtl/dp_tx_lane.sv
+rtl/dp_tx_read.sv
+rtl/dp_tx_write.sv
+rtl/dp_tx.sv
