@@ -66,14 +66,14 @@ module dp_tx_write (
 
   // write pointer
   assign write = ib_wr_valid && ib_wr_ready;
-  assign write_count_next = write_count_q + {10'd0, write};
+  assign write_count_next = write_count_q + 11'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flushing) begin
       write_count_q <= '0;
       write_count_gray <= '0;
     end
-    else begin
+    else if (write) begin
       write_count_q <= write_count_next;
       write_count_gray <= to_gray(write_count_next);
     end
