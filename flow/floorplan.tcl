@@ -1,0 +1,193 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+}
+
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+source flow/modes.tcl
+
+set layout_dir $::env(LAYOUT_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# netlist area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "netlist: standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# macros by master, in data-flow order
+proc macros_of {block master_name} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+set lane_buffers [macros_of $block $lane_buffer_master]
+set chunk_banks [macros_of $block $chunk_bank_master]
+set interleave_buffers [macros_of $block $interleave_master]
+foreach {group count} [list lane_buffers 4 chunk_banks 4 interleave_buffers 4] {
+    if {[llength [set $group]] != $count} {
+        error "expected $count $group, found [llength [set $group]]"
+    }
+}
+
+proc macro_width {block name} {
+    set master [[$block findInst $name] getMaster]
+    return [expr {double([$master getWidth]) / [$block getDbUnitsPerMicron]}]
+}
+proc macro_height {block name} {
+    set master [[$block findInst $name] getMaster]
+    return [expr {double([$master getHeight]) / [$block getDbUnitsPerMicron]}]
+}
+
+# core size
+# The core holds the netlist grown by area_growth for scan flops and repair,
+# the macros and the taps at the target utilization. Taps are estimated from
+# the rows (two endcaps and one tap each 2 x tap_distance) and from the row
+# pieces beside the macro row, about thirteen pieces of two endcaps.
+set tap_cell [[ord::get_db] findMaster $tap_master]
+set tap_area [expr {double([$tap_cell getWidth]) * [$tap_cell getHeight] / $dbu / $dbu}]
+set macro_rows 0
+foreach name [concat $lane_buffers $chunk_banks $interleave_buffers] {
+    set macro_rows [expr {max($macro_rows, int([macro_height $block $name] / $row_height))}]
+}
+set tap_estimate 0.0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set core_needed [expr {($cell_area * $area_growth + $macro_area + $tap_estimate) / $target_utilization}]
+    set rows [expr {int(ceil(sqrt($core_needed / $core_aspect) / $row_height))}]
+    set core_height [expr {$rows * $row_height}]
+    set sites [expr {int(round($core_aspect * $core_height / $site_width))}]
+    set core_width [expr {$sites * $site_width}]
+    set taps_per_row [expr {ceil($core_width / (2.0 * $tap_distance)) + 2}]
+    set tap_estimate [expr {($rows * $taps_per_row + $macro_rows * 26) * $tap_area}]
+}
+set core_lx $core_margin_x
+set core_ly $core_margin_y
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux [expr {$core_ux + $core_margin_x}]
+set die_uy [expr {$core_uy + $core_margin_y}]
+puts [format "core %.3f x %.3f um, %d rows of %d sites, die %.3f x %.3f um" \
+    $core_width $core_height $rows $sites $die_ux $die_uy]
+
+initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy] \
+    -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# The spare width is shared out over the pin channels and the AHB gap, each
+# over its minimum. The two shared chunk bank channels and the AHB gap, which
+# is also the last lane buffer's pin channel, take two shares each.
+set macro_width_sum 0.0
+foreach name [concat $lane_buffers $chunk_banks $interleave_buffers] {
+    set macro_width_sum [expr {$macro_width_sum + [macro_width $block $name]}]
+}
+set fixed_width [expr {$macro_width_sum + 2 * $macro_edge_gap + $macro_back_gap}]
+set channel_units 13
+set spare [expr {$core_width - $fixed_width - 11 * $pin_channel_min - $ahb_gap_min}]
+if {$spare < 0} {
+    error [format "macro row needs %.2f um more than the core width" [expr {-$spare}]]
+}
+set channel [expr {$pin_channel_min + $spare / $channel_units}]
+set ahb_gap [expr {$ahb_gap_min + 2 * $spare / $channel_units}]
+puts [format "pin channels %.2f um, shared chunk bank channels %.2f um, AHB gap %.2f um" \
+    $channel [expr {2 * $channel}] $ahb_gap]
+
+proc place_in_row {block name x orientation top} {
+    set y [expr {$top - [macro_height $block $name]}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    [$block findInst $name] setPlacementStatus FIRM
+    return [expr {$x + [macro_width $block $name]}]
+}
+
+# lane buffers face east, toward the decoder
+set x [expr {$core_lx + $macro_edge_gap}]
+foreach name $lane_buffers {
+    set x [place_in_row $block $name $x MY $core_uy]
+    set x [expr {$x + $channel}]
+}
+set ahb_gap_lx [expr {$x - $channel}]
+set x [expr {$x - $channel + $ahb_gap}]
+set ahb_gap_ux $x
+
+# chunk banks in facing pairs around a shared channel
+foreach {west east} $chunk_banks {
+    set x [place_in_row $block $west $x MY $core_uy]
+    set x [expr {$x + 2 * $channel}]
+    set x [place_in_row $block $east $x R0 $core_uy]
+    set x [expr {$x + $macro_back_gap}]
+}
+set x [expr {$x - $macro_back_gap}]
+
+# interleave buffers face west, toward the packer
+foreach name $interleave_buffers {
+    set x [expr {$x + $channel}]
+    set x [place_in_row $block $name $x R0 $core_uy]
+}
+puts [format "macro row ends %.2f um from the east core edge" [expr {$core_ux - $x}]]
+
+# pins
+set core_mid_y [expr {($core_ly + $core_uy) / 2.0}]
+set west_top [expr {$core_uy - [macro_height $block [lindex $lane_buffers 0]] - $macro_halo_y}]
+set east_top [expr {$core_uy - [macro_height $block [lindex $interleave_buffers 0]] - $macro_halo_y}]
+set regions [dict create \
+    west_upper   [format "left:%.3f-%.3f" $core_mid_y $west_top] \
+    west_lower   [format "left:%.3f-%.3f" $core_ly $core_mid_y] \
+    east_upper   [format "right:%.3f-%.3f" $core_mid_y $east_top] \
+    east_lower   [format "right:%.3f-%.3f" $core_ly $core_mid_y] \
+    north_gap    [format "top:%.3f-%.3f" $ahb_gap_lx $ahb_gap_ux] \
+    south_west   [format "bottom:%.3f-%.3f" [expr {$core_lx + 0.05 * $core_width}] [expr {$core_lx + 0.30 * $core_width}]] \
+    south_centre [format "bottom:%.3f-%.3f" [expr {$core_lx + 0.40 * $core_width}] [expr {$core_lx + 0.60 * $core_width}]] \
+    south_east   [format "bottom:%.3f-%.3f" [expr {$core_lx + 0.70 * $core_width}] [expr {$core_lx + 0.95 * $core_width}]]]
+foreach {group patterns} $pin_groups {
+    set ports [get_ports $patterns]
+    if {[llength $ports] == 0} {
+        error "pin group $group matches no port"
+    }
+    set_io_pin_constraint -pin_names $ports -region [dict get $regions $group]
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2.0
+
+# taps, with rows cut around the macros by the halo
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# bypass band
+set band [odb::dbBlockage_create $block [expr {int($core_lx * $dbu)}] [expr {int($core_ly * $dbu)}] \
+    [expr {int($core_ux * $dbu)}] [expr {int(($core_ly + $south_band_height) * $dbu)}]]
+$band setMaxDensity $south_band_density
+
+source flow/pdn.tcl
+
+# utilization of the floorplan
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "utilization: %.1f%% now, %.1f%% with the netlist grown by %.2f" \
+    [expr {100.0 * $placed_area / ($core_width * $core_height)}] \
+    [expr {100.0 * ($placed_area + ($area_growth - 1) * $cell_area) / ($core_width * $core_height)}] \
+    $area_growth]
+
+write_db $layout_dir/1_floorplan.odb
+write_def $layout_dir/1_floorplan.def
