@@ -13,10 +13,12 @@ MACROS := fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64
 MODE_SDCS := $(foreach mode,func_A func_B scan_shift,$(SDC_DIR)/$(mode).sdc)
 
 export TOP PLATFORM_DIR THREADS SDC_DIR LAYOUT_DIR
+export FLOW_HOOKS := tools/hooks
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 RTL_SOURCES := $(shell sed -e 's://.*::; s:#.*::' $(RTL_FILES) 2>/dev/null)
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/modes.tcl $(MODE_SDCS)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/modes.tcl flow/hooks.tcl flow/timing_report.tcl \
+    $(wildcard tools/hooks/*.tcl) $(MODE_SDCS)
 LAYPNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
 .PHONY: synth floorplan place
@@ -41,7 +43,7 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl flow/pdn
 
 place: $(LAYOUT_DIR)/2_3_placed.odb
 
-$(LAYOUT_DIR)/2_1_global.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/global_place.tcl flow/scan_swap.tcl flow/timing_report.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/2_1_global.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/global_place.tcl flow/scan_swap.tcl $(FLOW_COMMON)
 	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/2_1_global.log flow/global_place.tcl > /dev/null \
 	    || { tail -20 $(LAYOUT_DIR)/2_1_global.log; exit 1; }
 
@@ -49,6 +51,6 @@ $(LAYOUT_DIR)/2_2_stitched.odb: $(LAYOUT_DIR)/2_1_global.odb flow/scan_stitch.tc
 	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/2_2_stitched.log flow/scan_stitch.tcl > /dev/null \
 	    || { tail -20 $(LAYOUT_DIR)/2_2_stitched.log; exit 1; }
 
-$(LAYOUT_DIR)/2_3_placed.odb: $(LAYOUT_DIR)/2_2_stitched.odb flow/place.tcl flow/timing_report.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/2_3_placed.odb: $(LAYOUT_DIR)/2_2_stitched.odb flow/place.tcl $(FLOW_COMMON)
 	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/2_3_placed.log flow/place.tcl > /dev/null \
 	    || { tail -20 $(LAYOUT_DIR)/2_3_placed.log; exit 1; }
