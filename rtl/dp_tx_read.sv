@@ -112,6 +112,7 @@ module dp_tx_read (
   end
 
   // pair schedule
+  // offset_q counts nibbles from this cycle's first bit to the next block start
   always_comb begin
     available = write_count_q - read_count_q;
     pair_start = cycle_q == 7'd0;
