@@ -16,19 +16,26 @@ set layout_dir $::env(LAYOUT_DIR)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# netlist area
+# netlist area, and what the scan flops will add
 set cell_area 0.0
 set macro_area 0.0
+set scan_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} [$master getName] -> drive flavour]} {
+        set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        set scan_area [expr {$scan_area - $area \
+            + double([$scan_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu}]
     }
 }
-puts [format "netlist: standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "netlist: standard cells %.1f um2, macros %.1f um2, scan flops add %.1f um2" \
+    $cell_area $macro_area $scan_area]
 
 # macros by master, in data-flow order
 proc macros_of {block master_name} {
@@ -59,10 +66,12 @@ proc macro_height {block name} {
 }
 
 # core size
-# The core holds the netlist grown by area_growth for scan flops and repair,
-# the macros and the taps at the target utilization. Taps are estimated from
-# the rows (two endcaps and one tap each 2 x tap_distance) and from the row
-# pieces beside the macro row, about thirteen pieces of two endcaps.
+# The core holds the netlist with its scan flops, the growth of timing-driven
+# placement, the macros and the taps at the target utilization, so the target
+# is met by the placed design and the clock trees come on top. Taps are
+# estimated from the rows (two endcaps and one tap each 2 x tap_distance) and
+# from the row pieces beside the macro row, about thirteen pieces of two
+# endcaps.
 set tap_cell [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {double([$tap_cell getWidth]) * [$tap_cell getHeight] / $dbu / $dbu}]
 set macro_rows 0
@@ -71,8 +80,9 @@ foreach name [concat $lane_buffers $chunk_banks $interleave_buffers] {
 }
 set tap_estimate 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
-    set core_needed [expr {($cell_area * $area_growth + $macro_area + $tap_estimate) / $target_utilization}]
-    set rows [expr {int(ceil(sqrt($core_needed / $core_aspect) / $row_height))}]
+    set core_needed [expr {($cell_area * (1 + $placement_growth) + $scan_area + $macro_area + $tap_estimate) \
+        / $target_utilization}]
+    set rows [expr {int(round(sqrt($core_needed / $core_aspect) / $row_height))}]
     set core_height [expr {$rows * $row_height}]
     set sites [expr {int(round($core_aspect * $core_height / $site_width))}]
     set core_width [expr {$sites * $site_width}]
@@ -111,10 +121,21 @@ set ahb_gap [expr {$ahb_gap_min + 2 * $spare / $channel_units}]
 puts [format "pin channels %.2f um, shared chunk bank channels %.2f um, AHB gap %.2f um" \
     $channel [expr {2 * $channel}] $ahb_gap]
 
+# The placer puts a macro's pins on the M4 tracks, which can lift its top edge
+# past the core. Such a macro goes down by whole track pitches until it fits.
 proc place_in_row {block name x orientation top} {
+    set dbu [$block getDbUnitsPerMicron]
+    set pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
     set y [expr {$top - [macro_height $block $name]}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    [$block findInst $name] setPlacementStatus FIRM
+    set inst [$block findInst $name]
+    for {set step 0} {$step < 4} {incr step} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name $name -location [list $x [expr {$y - $step * $pitch}]] -orientation $orientation
+        if {[[$inst getBBox] yMax] <= round($top * $dbu)} {
+            break
+        }
+    }
+    $inst setPlacementStatus FIRM
     return [expr {$x + [macro_width $block $name]}]
 }
 
@@ -149,14 +170,16 @@ set core_mid_y [expr {($core_ly + $core_uy) / 2.0}]
 set west_top [expr {$core_uy - [macro_height $block [lindex $lane_buffers 0]] - $macro_halo_y}]
 set east_top [expr {$core_uy - [macro_height $block [lindex $interleave_buffers 0]] - $macro_halo_y}]
 set regions [dict create \
-    west_upper   [format "left:%.3f-%.3f" $core_mid_y $west_top] \
-    west_lower   [format "left:%.3f-%.3f" $core_ly $core_mid_y] \
-    east_upper   [format "right:%.3f-%.3f" $core_mid_y $east_top] \
-    east_lower   [format "right:%.3f-%.3f" $core_ly $core_mid_y] \
-    north_gap    [format "top:%.3f-%.3f" $ahb_gap_lx $ahb_gap_ux] \
-    south_west   [format "bottom:%.3f-%.3f" [expr {$core_lx + 0.05 * $core_width}] [expr {$core_lx + 0.30 * $core_width}]] \
-    south_centre [format "bottom:%.3f-%.3f" [expr {$core_lx + 0.40 * $core_width}] [expr {$core_lx + 0.60 * $core_width}]] \
-    south_east   [format "bottom:%.3f-%.3f" [expr {$core_lx + 0.70 * $core_width}] [expr {$core_lx + 0.95 * $core_width}]]]
+    west_upper [format "left:%.3f-%.3f" $core_mid_y $west_top] \
+    west_lower [format "left:%.3f-%.3f" $core_ly $core_mid_y] \
+    east_upper [format "right:%.3f-%.3f" $core_mid_y $east_top] \
+    east_lower [format "right:%.3f-%.3f" $core_ly $core_mid_y] \
+    north_gap [format "top:%.3f-%.3f" $ahb_gap_lx $ahb_gap_ux]]
+foreach {part shares} $south_parts {
+    lassign $shares low high
+    dict set regions $part [format "bottom:%.3f-%.3f" \
+        [expr {$core_lx + $low * $core_width}] [expr {$core_lx + $high * $core_width}]]
+}
 foreach {group patterns} $pin_groups {
     set ports [get_ports $patterns]
     if {[llength $ports] == 0} {
@@ -172,8 +195,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # bypass band
-set band [odb::dbBlockage_create $block [expr {int($core_lx * $dbu)}] [expr {int($core_ly * $dbu)}] \
-    [expr {int($core_ux * $dbu)}] [expr {int(($core_ly + $south_band_height) * $dbu)}]]
+set band [odb::dbBlockage_create $block [expr {round($core_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
+    [expr {round($core_ux * $dbu)}] [expr {round(($core_ly + $south_band_height) * $dbu)}]]
 $band setMaxDensity $south_band_density
 
 source flow/pdn.tcl
@@ -184,10 +207,9 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-puts [format "utilization: %.1f%% now, %.1f%% with the netlist grown by %.2f" \
+puts [format "utilization: %.1f%% now, %.1f%% with scan flops and placement growth" \
     [expr {100.0 * $placed_area / ($core_width * $core_height)}] \
-    [expr {100.0 * ($placed_area + ($area_growth - 1) * $cell_area) / ($core_width * $core_height)}] \
-    $area_growth]
+    [expr {100.0 * ($placed_area + $scan_area + $placement_growth * $cell_area) / ($core_width * $core_height)}]]
 
 write_db $layout_dir/1_floorplan.odb
 write_def $layout_dir/1_floorplan.def

@@ -91,20 +91,30 @@ proc release_port {block name} {
         return
     }
     $bterm disconnect
-    set loads 0
-    set ties {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            lappend ties [$iterm getInst]
-        } else {
-            incr loads
+
+    # drop the tie and port buffers that only the port read
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver NULL
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
         }
-    }
-    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-        foreach tie $ties {
-            odb::dbInst_destroy $tie
+        if {$loads > 0} {
+            return
         }
         odb::dbNet_destroy $net
+        set net NULL
+        if {$driver ne "NULL" && [regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+            set input [$driver findITerm A]
+            if {$input ne "NULL"} {
+                set net [$input getNet]
+            }
+            odb::dbInst_destroy $driver
+        }
     }
 }
 

@@ -1,6 +1,6 @@
 # floorplan
 set target_utilization 0.54
-set area_growth 1.15
+set placement_growth 0.02
 set core_aspect 2.0
 set core_margin_y 1.08
 set core_margin_x 2.16
@@ -38,6 +38,13 @@ set pin_groups {
     south_west   {frl_rx_clk frl_rx_rst_n}
     south_centre {clk_core core_rst_n pix_clk hclk hresetn scan_clk scan_en test_mode scan_in* scan_out*}
     south_east   {dp_tx_clk dp_tx_rst_n}
+}
+
+# parts of the south edge as shares of the core width
+set south_parts {
+    south_west   {0.05 0.30}
+    south_centre {0.40 0.60}
+    south_east   {0.70 0.95}
 }
 
 # routing
