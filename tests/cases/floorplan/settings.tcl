@@ -1,0 +1,60 @@
+# floorplan
+set target_utilization 0.20
+set placement_growth 0.02
+set core_aspect 2.0
+set core_margin_y 1.08
+set core_margin_x 2.16
+set row_height 0.270
+set site_width 0.054
+
+# macro row
+set macro_halo_x 1.0
+set macro_halo_y 1.5
+set pin_channel_min 6.0
+set macro_back_gap 2.0
+set ahb_gap_min 12.0
+set macro_edge_gap 1.5
+set lane_buffer_master fakeregfile_128x64
+set chunk_bank_master fakeram_256x64
+set interleave_master fakeregfile_64x64
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# bypass band along the south edge
+set south_band_height 15.0
+set south_band_density 30
+
+# pins, by edge and part of the edge
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_groups {
+    west_upper   {frl_rx_valid frl_rx_data*}
+    west_lower   {byp_in*}
+    east_upper   {dp_tx_data*}
+    east_lower   {byp_out*}
+    north_gap    {hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq}
+    south_west   {frl_rx_clk frl_rx_rst_n}
+    south_centre {clk_core core_rst_n pix_clk hclk hresetn scan_clk scan_en test_mode scan_in* scan_out*}
+    south_east   {dp_tx_clk dp_tx_rst_n}
+}
+
+# parts of the south edge as shares of the core width
+set south_parts {
+    south_west   {0.05 0.30}
+    south_centre {0.40 0.60}
+    south_east   {0.70 0.95}
+}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# placement
+set place_density 0.62
+set scan_chain_count 16
+set lockup_master DLLx1_ASAP7_75t_L
+set scan_excluded {u_clock_control/*}
+set scan_no_chain_end {*/stage1[[$]*}
