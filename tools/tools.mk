@@ -4,13 +4,8 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 
-SYNTH_DIR := $(BUILD)/synth
-LAYOUT_DIR := $(BUILD)/layout
-SDC_DIR ?= constraints
 SYNTH_SDC ?= $(firstword $(wildcard $(SDC_DIR)/flow.sdc) $(SDC_DIR)/func_A.sdc)
-RTL_FILES ?= rtl/files.f
-MACROS := fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64
-MODE_SDCS := $(foreach mode,func_A func_B scan_shift,$(SDC_DIR)/$(mode).sdc)
+EQCHECK_DIR := $(BUILD)/eqcheck
 
 export TOP PLATFORM_DIR THREADS SDC_DIR LAYOUT_DIR
 export FLOW_HOOKS := tools/hooks
@@ -20,8 +15,11 @@ RTL_SOURCES := $(shell sed -e 's://.*::; s:#.*::' $(RTL_FILES) 2>/dev/null)
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/modes.tcl flow/hooks.tcl flow/timing_report.tcl \
     $(wildcard tools/hooks/*.tcl) $(MODE_SDCS)
 LAYPNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+comma := ,
+empty :=
+space := $(empty) $(empty)
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place flow-check eqcheck
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
@@ -54,3 +52,50 @@ $(LAYOUT_DIR)/2_2_stitched.odb: $(LAYOUT_DIR)/2_1_global.odb flow/scan_stitch.tc
 $(LAYOUT_DIR)/2_3_placed.odb: $(LAYOUT_DIR)/2_2_stitched.odb flow/place.tcl $(FLOW_COMMON)
 	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/2_3_placed.log flow/place.tcl > /dev/null \
 	    || { tail -20 $(LAYOUT_DIR)/2_3_placed.log; exit 1; }
+
+# constraints, macros and supplies of the stitched global placement
+flow-check: $(LAYOUT_DIR)/2_2_stitched.odb flow/check_flow.tcl
+	CHECK_DB=$(LAYOUT_DIR)/2_2_stitched.odb \
+	    $(LAYPNR_RUN) -log $(LAYOUT_DIR)/flow_check.log flow/check_flow.tcl > /dev/null \
+	    || { grep -E '^FAIL|^Error' $(LAYOUT_DIR)/flow_check.log; exit 1; }
+	grep '^flow check' $(LAYOUT_DIR)/flow_check.log
+
+$(LAYOUT_DIR)/2_2_stitched.v: $(LAYOUT_DIR)/2_2_stitched.odb
+	echo 'read_db $(LAYOUT_DIR)/2_2_stitched.odb; write_verilog $@' > $(LAYOUT_DIR)/write_netlist.tcl
+	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/write_netlist.log $(LAYOUT_DIR)/write_netlist.tcl > /dev/null
+
+# The checker refuses inputs in its working folder and paths through links,
+# so it runs in the real folder with its inputs one folder below. The scan
+# outputs come off both designs and scan_en is held low.
+EQCHECK_LIBS = $(foreach flavour,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+EQCHECK_CLOCKS := clk_core, frl_rx_clk, dp_tx_clk, pix_clk, hclk, scan_clk
+
+eqcheck: $(LAYOUT_DIR)/2_2_stitched.v $(SYNTH_DIR)/$(TOP).v
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) --remove-port scan_out \
+	    --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_SOURCES) \
+	    > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	python3 scripts/remove_output_port.py $(LAYOUT_DIR)/2_2_stitched.v $(EQCHECK_DIR)/in/net.v \
+	    --top $(TOP) --port scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQCHECK_CLOCKS)]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQCHECK_DIR)/job.yaml
+	cd $(realpath $(BUILD))/eqcheck && $(EQCHECK) --config job.yaml
