@@ -10,6 +10,9 @@ rtl/chunk_ram.sv
 rtl/clock_control_sync_fall.sv
 rtl/clock_control_reset_flag.sv
 rtl/clock_control.sv
+rtl/ahb_regs_snapshot.sv
+rtl/ahb_regs_apply.sv
+rtl/ahb_regs.sv
 rtl/frl_rx_align.sv
 rtl/frl_rx_deskew.sv
 rtl/frl_rx_pack.sv
