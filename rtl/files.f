@@ -27,3 +27,5 @@ rtl/dp_tx_lane.sv
 rtl/dp_tx_read.sv
 rtl/dp_tx_write.sv
 rtl/dp_tx.sv
+rtl/bypass_pipe.sv
+rtl/cyllene_pcon.sv
