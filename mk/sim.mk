@@ -7,7 +7,7 @@ KIT_LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
 KIT_LIBERTY := $(sort $(wildcard $(KIT_LIBERTY_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*)) \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(KIT_LIBERTY_DIR)/$(macro).lib)
 
-.PHONY: sim-models rtl-lint
+.PHONY: sim-models rtl-lint design-files
 
 sim-models: $(KIT_CELLS)
 
@@ -24,3 +24,9 @@ rtl-lint: $(KIT_CELLS)
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-SPECIFYIGN \
 	  --top-module $(TOP) $(SIM_SOURCES) $(MACRO_MODELS) $(KIT_CELLS)
 	yosys -q -p "read_liberty -lib $(KIT_LIBERTY); read_slang $(SIM_SOURCES) --top $(TOP); hierarchy -check -top $(TOP)"
+
+# design.json names the same RTL as rtl/files.f, in the same order
+design-files:
+	python3 -c 'import json; design = json.load(open("design.json")); \
+	  design["files"] = [line.strip() for line in open("rtl/files.f") if line.strip()]; \
+	  open("design.json", "w").write(json.dumps(design, indent=2) + "\n")'
