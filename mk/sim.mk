@@ -19,7 +19,7 @@ $(KIT_CELLS): rtl/files.f $(SIM_SOURCES) mk/kit_cells.awk
 	awk -v cells="$$cells" -f mk/kit_cells.awk $(STDCELL_MODELS) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@.tmp
 	mv $@.tmp $@
 
-# elaborates the top in both front ends; warnings are printed, errors stop
+# elaborate the top in both front ends, stopping on errors only
 rtl-lint: $(KIT_CELLS)
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-SPECIFYIGN \
 	  --top-module $(TOP) $(SIM_SOURCES) $(MACRO_MODELS) $(KIT_CELLS)

@@ -101,8 +101,8 @@ module ahb_regs (
   logic [31:0] read_data;
 
   // address phase
-  // Taken on every edge with hresetn high, even while h_rst_n still holds the
-  // register file, so that no transfer after the reset is lost.
+  // taken on every edge with hresetn high, even while h_rst_n still holds the
+  // register file, so no transfer after the reset is lost
   always_ff @(posedge h_clk) begin
     if (!hresetn) begin
       data_valid <= 1'b0;

@@ -20,8 +20,8 @@ module ahb_regs_apply (
     .q   (req_seen)
   );
 
-  // A request raised before a core reset is ignored until it drops, because
-  // the register port answers it with ERROR.
+  // a request raised before a core reset is ignored until it drops, because
+  // the register port answers it with ERROR
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed       <= 1'b0;

@@ -43,8 +43,8 @@ module clock_control (
   logic clk_core_mux;
 
   // divide by 2
-  // The divider is cleared from the core reset port on raw clk_core, so that
-  // the divided clock runs before the core domain leaves reset.
+  // the divider is cleared from the core reset port on raw clk_core, so the
+  // divided clock runs again before the core domain leaves reset
   reset_sync u_divider_reset_sync (
     .clk       (clk_core),
     .arst_n    (core_rst_n_in),
@@ -74,8 +74,8 @@ module clock_control (
   );
 
   // enable hand-over on falling edges
-  // Each enable rises only once the other is seen low, so both gates are
-  // never open together and a gate closes only while its clock is low.
+  // an enable rises only after the other is seen low, and changes only while
+  // its own clock is low
   clock_control_sync_fall u_enable_b_sync (
     .clk (clk_core),
     .d   (enable_b),
@@ -97,8 +97,8 @@ module clock_control (
   end
 
   // glitch-free rate mux
-  // The rate gates take no test enable because test mode bypasses them at the
-  // core root.
+  // the rate gates take no test enable because test mode bypasses them at the
+  // core root
   clock_gate u_gate_a (
     .clk_in      (clk_core),
     .enable      (enable_a),

@@ -1,3 +1,4 @@
+rtl/gf1024_pkg.sv
 rtl/sync_bits.sv
 rtl/reset_sync.sv
 rtl/clock_gate.sv
@@ -20,7 +21,6 @@ rtl/frl_rx.sv
 rtl/lane_buffer_write.sv
 rtl/lane_buffer_read.sv
 rtl/lane_buffer.sv
-rtl/gf1024_pkg.sv
 rtl/dp_tx_rs_encoder.sv
 rtl/dp_tx_scrambler.sv
 rtl/dp_tx_lane.sv
