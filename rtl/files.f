@@ -1,4 +1,5 @@
 rtl/gf1024_pkg.sv
+rtl/gf256_pkg.sv
 rtl/sync_bits.sv
 rtl/reset_sync.sv
 rtl/clock_gate.sv
@@ -21,6 +22,16 @@ rtl/frl_rx.sv
 rtl/lane_buffer_write.sv
 rtl/lane_buffer_read.sv
 rtl/lane_buffer.sv
+rtl/rs_decoder_input.sv
+rtl/rs_decoder_syndrome.sv
+rtl/rs_decoder_ribm.sv
+rtl/rs_decoder_chien.sv
+rtl/rs_decoder_inverse.sv
+rtl/rs_decoder_forney.sv
+rtl/rs_decoder_results.sv
+rtl/rs_decoder_delay_line.sv
+rtl/rs_decoder_output.sv
+rtl/rs_decoder.sv
 rtl/dp_tx_rs_encoder.sv
 rtl/dp_tx_scrambler.sv
 rtl/dp_tx_lane.sv

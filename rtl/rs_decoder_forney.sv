@@ -1,0 +1,110 @@
+module rs_decoder_forney
+  import gf256_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       flush,
+  input  logic       start,
+  input  gf_t [1:0]  locator,
+  input  logic [1:0] locator_length,
+  input  logic       length_overflow,
+  input  gf_t [1:0]  first_syndromes,
+  input  logic [1:0] lane,
+  input  logic       search_done,
+  input  logic [1:0] root_count,
+  input  logic [5:0] root_a_group,
+  input  logic [2:0] root_a_lane,
+  input  gf_t        root_a_position,
+  input  logic [5:0] root_b_group,
+  input  logic [2:0] root_b_lane,
+  input  gf_t        root_b_position,
+  output logic       result_valid,
+  output logic [5:0] result_a_group,
+  output logic [2:0] result_a_lane,
+  output gf_t        result_a_value,
+  output logic       result_a_fix,
+  output logic [5:0] result_b_group,
+  output logic [2:0] result_b_lane,
+  output gf_t        result_b_value,
+  output logic       result_b_fix,
+  output logic       result_uncorrectable,
+  output logic       result_corrected,
+  output logic [1:0] result_lane
+);
+
+  // With t = 2, lambda'(x) = lambda1 and omega(x) = S0 lambda0 + (S1 lambda0 +
+  // S0 lambda1) x, so the error at position X is q (S0 X + S1) + S0 with
+  // q = lambda0 / lambda1. The one inverse of a block is lambda1's.
+  logic [5:1] step;
+  gf_t        lambda_0;
+  gf_t        lambda_1;
+  gf_t        syndrome_0;
+  gf_t        syndrome_1;
+  logic [1:0] length;
+  logic       overflow;
+  logic [1:0] block_lane;
+  gf_t        lambda_1_inverse;
+  gf_t        quotient;
+  gf_t        scale;
+  gf_t        offset;
+  logic [1:0] held_length;
+  logic       held_overflow;
+  logic [1:0] held_lane;
+  logic       uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      step <= '0;
+    else
+      step <= {step[4:1], start};
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      lambda_0 <= locator[0];
+      lambda_1 <= locator[1];
+      syndrome_0 <= first_syndromes[0];
+      syndrome_1 <= first_syndromes[1];
+      length <= locator_length;
+      overflow <= length_overflow;
+      block_lane <= lane;
+    end
+  end
+
+  rs_decoder_inverse u_inverse (
+    .clk     (clk),
+    .value   (lambda_1),
+    .inverse (lambda_1_inverse)
+  );
+
+  // these registers hold until the search of the block is done, which is
+  // later than the next block's start, so they load on their own step
+  always_ff @(posedge clk) begin
+    if (step[4])
+      quotient <= gf_mul(lambda_0, lambda_1_inverse);
+    if (step[5]) begin
+      scale <= gf_mul(syndrome_0, quotient);
+      offset <= gf_mul(syndrome_1, quotient) ^ syndrome_0;
+      held_length <= length;
+      held_overflow <= overflow;
+      held_lane <= block_lane;
+    end
+  end
+
+  assign uncorrectable = held_overflow || (root_count != held_length);
+
+  // the result goes straight into the result queue
+  assign result_valid = search_done;
+  assign result_a_group = root_a_group;
+  assign result_a_lane = root_a_lane;
+  assign result_a_value = gf_mul(scale, root_a_position) ^ offset;
+  assign result_a_fix = !uncorrectable && (root_count != 2'd0);
+  assign result_b_group = root_b_group;
+  assign result_b_lane = root_b_lane;
+  assign result_b_value = gf_mul(scale, root_b_position) ^ offset;
+  assign result_b_fix = !uncorrectable && (root_count == 2'd2);
+  assign result_uncorrectable = uncorrectable;
+  assign result_corrected = !uncorrectable && (root_count != 2'd0);
+  assign result_lane = held_lane;
+
+endmodule

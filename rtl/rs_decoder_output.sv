@@ -1,0 +1,232 @@
+module rs_decoder_output #(
+  parameter int P = 8
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           flush,
+  input  logic           advance,
+  output logic           output_ready,
+  input  logic           line_valid,
+  input  logic [8*P-1:0] line_data,
+  input  logic           result_empty,
+  output logic           result_pop,
+  input  logic [5:0]     head_a_group,
+  input  logic [2:0]     head_a_lane,
+  input  logic [7:0]     head_a_value,
+  input  logic           head_a_fix,
+  input  logic [5:0]     head_b_group,
+  input  logic [2:0]     head_b_lane,
+  input  logic [7:0]     head_b_value,
+  input  logic           head_b_fix,
+  input  logic           head_uncorrectable,
+  input  logic           head_corrected,
+  input  logic [1:0]     head_lane,
+  output logic           dec_valid,
+  output logic [63:0]    dec_data,
+  output logic [1:0]     dec_lane,
+  output logic           dec_first,
+  output logic           dec_last,
+  output logic           dec_uncorrectable,
+  input  logic           dec_ready,
+  output logic [31:0]    corrected_count,
+  output logic [31:0]    uncorrectable_count
+);
+
+  localparam int GROUPS = (256 + P - 1) / P;
+  localparam int LAST_SYMBOLS = 256 - (GROUPS - 1) * P;
+
+  logic       clear;
+  logic       move;
+  logic [5:0] group;
+  logic       block_start;
+
+  assign clear = !rst_n || flush;
+  assign move = advance && line_valid;
+  assign block_start = (group == 6'd0);
+  assign result_pop = move && block_start;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      group <= 6'd0;
+    else if (move)
+      group <= (group == 6'(GROUPS - 1)) ? 6'd0 : group + 6'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !flush && result_pop)
+      assert (!result_empty);
+  end
+
+  // result of the block leaving the line: the head at its first group,
+  // then the copy taken at that pop
+  logic [5:0] held_a_group;
+  logic [2:0] held_a_lane;
+  logic [7:0] held_a_value;
+  logic       held_a_fix;
+  logic [5:0] held_b_group;
+  logic [2:0] held_b_lane;
+  logic [7:0] held_b_value;
+  logic       held_b_fix;
+  logic       held_uncorrectable;
+  logic [1:0] held_lane;
+
+  always_ff @(posedge clk) begin
+    if (result_pop) begin
+      held_a_group <= head_a_group;
+      held_a_lane <= head_a_lane;
+      held_a_value <= head_a_value;
+      held_a_fix <= head_a_fix;
+      held_b_group <= head_b_group;
+      held_b_lane <= head_b_lane;
+      held_b_value <= head_b_value;
+      held_b_fix <= head_b_fix;
+      held_uncorrectable <= head_uncorrectable;
+      held_lane <= head_lane;
+    end
+  end
+
+  logic       hit_a;
+  logic       hit_b;
+  logic [2:0] lane_a;
+  logic [2:0] lane_b;
+  logic [7:0] value_a;
+  logic [7:0] value_b;
+
+  assign hit_a = block_start ? (head_a_fix && head_a_group == 6'd0) : (held_a_fix && held_a_group == group);
+  assign hit_b = block_start ? (head_b_fix && head_b_group == 6'd0) : (held_b_fix && held_b_group == group);
+  assign lane_a = block_start ? head_a_lane : held_a_lane;
+  assign lane_b = block_start ? head_b_lane : held_b_lane;
+  assign value_a = block_start ? head_a_value : held_a_value;
+  assign value_b = block_start ? head_b_value : held_b_value;
+
+  // correction
+  logic           corrected_valid;
+  logic [8*P-1:0] corrected_data;
+  logic           corrected_last;
+  logic [1:0]     corrected_lane;
+  logic           corrected_flag;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      corrected_valid <= 1'b0;
+    else if (advance)
+      corrected_valid <= line_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      for (int lane = 0; lane < P; lane++)
+        corrected_data[8*lane +: 8] <= line_data[8*lane +: 8]
+          ^ ((hit_a && lane_a == 3'(lane)) ? value_a : 8'h00)
+          ^ ((hit_b && lane_b == 3'(lane)) ? value_b : 8'h00);
+      corrected_last <= (group == 6'(GROUPS - 1));
+      corrected_lane <= block_start ? head_lane : held_lane;
+      corrected_flag <= block_start ? head_uncorrectable : held_uncorrectable;
+    end
+  end
+
+  // block counts, one cycle after the pop
+  logic count_corrected;
+  logic count_uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_corrected <= 1'b0;
+      count_uncorrectable <= 1'b0;
+      corrected_count <= 32'd0;
+      uncorrectable_count <= 32'd0;
+    end else begin
+      count_corrected <= result_pop && head_corrected;
+      count_uncorrectable <= result_pop && head_uncorrectable;
+      if (count_corrected)
+        corrected_count <= corrected_count + 32'd1;
+      if (count_uncorrectable)
+        uncorrectable_count <= uncorrectable_count + 32'd1;
+    end
+  end
+
+  // entries toward the output buffer
+  logic        push;
+  logic [63:0] push_data;
+
+  if (P == 8) begin : g_direct
+
+    assign push = advance && corrected_valid;
+    assign push_data = corrected_data;
+
+  end else begin : g_gearbox
+
+    // fewer than 8 bytes wait between entries, and 256 is a multiple of 8,
+    // so every block starts and ends on an entry boundary
+    localparam int CAPACITY = P + 7;
+
+    logic [8*CAPACITY-1:0] packed_data;
+    logic [3:0]            packed_count;
+    logic [3:0]            take;
+    logic                  complete;
+    logic [8*CAPACITY-1:0] combined;
+    logic [8*CAPACITY-1:0] inserted;
+    logic [CAPACITY-1:0]   insert_mask;
+
+    assign take = corrected_last ? 4'(LAST_SYMBOLS) : 4'(P);
+    assign complete = (packed_count + take >= 4'd8);
+    assign push = advance && corrected_valid && complete;
+    assign push_data = combined[63:0];
+
+    always_comb begin
+      inserted = (8*CAPACITY)'(corrected_data) << (8 * packed_count);
+      insert_mask = CAPACITY'(8'hFF) << packed_count;
+      for (int i = 0; i < CAPACITY; i++)
+        combined[8*i +: 8] = insert_mask[i] ? inserted[8*i +: 8] : packed_data[8*i +: 8];
+    end
+
+    always_ff @(posedge clk) begin
+      if (clear)
+        packed_count <= 4'd0;
+      else if (advance && corrected_valid)
+        packed_count <= packed_count + take - (complete ? 4'd8 : 4'd0);
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance && corrected_valid)
+        packed_data <= complete ? combined >> 64 : combined;
+    end
+
+  end
+
+  // two-entry output buffer: output_ready comes from its count alone, so
+  // dec_ready only reaches the buffer itself
+  logic [68:0] buffer [2];
+  logic [68:0] incoming;
+  logic [1:0]  buffer_count;
+  logic        entry_first;
+  logic        pull;
+
+  // the last group of a block always completes the block's last entry
+  assign incoming = {push_data, corrected_lane, corrected_flag, entry_first, corrected_last};
+  assign output_ready = (buffer_count != 2'd2);
+  assign dec_valid = (buffer_count != 2'd0);
+  assign pull = dec_valid && dec_ready;
+  assign {dec_data, dec_lane, dec_uncorrectable, dec_first, dec_last} = buffer[0];
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      buffer_count <= 2'd0;
+      entry_first <= 1'b1;
+    end else begin
+      buffer_count <= buffer_count + {1'b0, push} - {1'b0, pull};
+      if (push)
+        entry_first <= corrected_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pull)
+      buffer[0] <= (buffer_count == 2'd2) ? buffer[1] : incoming;
+    else if (push && buffer_count == 2'd0)
+      buffer[0] <= incoming;
+    if (push && (buffer_count == 2'd2 || (buffer_count == 2'd1 && !pull)))
+      buffer[1] <= incoming;
+  end
+
+endmodule
