@@ -257,9 +257,11 @@ wait state, except as below.
      - Outcome
    * - ``hsize`` other than 2 (word)
      - ERROR response (two cycles), no effect
+   * - Any write to ``CMD``
+     - One wait state in which the write data is registered, then as below
    * - Write to ``CMD`` with ``APPLY`` = 1 while clk_core's domain is running
-     - ``hreadyout`` is low until the core has taken the copy, then OKAY. The
-       core uses the new values from its next MTP start
+     - ``hreadyout`` stays low until the core has taken the copy, then OKAY.
+       The core uses the new values from its next MTP start
    * - Write to ``CMD`` with ``APPLY`` = 1 while clk_core's domain is in
        reset, or reset while the write waits
      - ERROR response, no effect
@@ -277,7 +279,9 @@ wait state, except as below.
 Reset of the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``hreadyout`` is high and ``hresp`` low while ``hresetn`` is low. The address
+``hreadyout`` is high and ``hresp`` low from the first rising edge of hclk
+at which ``hresetn`` is low until the end of the reset. Both outputs come from
+registers, so neither depends on ``hresetn`` or ``hwdata`` within a cycle. The address
 phase of a transfer is captured on every edge at which ``hresetn`` is high,
 even while the synchronized reset inside the block is still active. A transfer
 captured in that window is held in its data phase with ``hreadyout`` low until

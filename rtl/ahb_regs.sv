@@ -64,8 +64,12 @@ module ahb_regs (
   logic        apply_req;
   logic        apply_ack;
   logic        apply_ack_seen;
+  logic        cmd_taken;
+  logic        cmd_apply;
 
   logic        perform_ready;
+  logic        cmd_write;
+  logic        cmd_first;
   logic        apply_write;
   logic        size_error;
   logic        apply_error;
@@ -118,8 +122,12 @@ module ahb_regs (
   end
 
   // data phase
+  // A CMD write waits one cycle while its data is registered, so that no
+  // response depends on hwdata or on hresetn without a register between.
   assign perform_ready = data_valid && h_rst_n && !error_second && !apply_wait;
-  assign apply_write   = data_write && data_word && (data_addr == ADDR_CMD) && hwdata[0];
+  assign cmd_write     = data_write && data_word && (data_addr == ADDR_CMD);
+  assign cmd_first     = perform_ready && cmd_write && !cmd_taken;
+  assign apply_write   = cmd_taken && cmd_apply;
   assign size_error    = perform_ready && !data_word;
   assign apply_error   = perform_ready && apply_write && h_sees_core_reset;
   assign apply_start   = perform_ready && apply_write && !h_sees_core_reset;
@@ -127,11 +135,24 @@ module ahb_regs (
   assign wait_done     = apply_wait && !h_sees_core_reset && apply_req && apply_ack_seen;
   assign error_first   = size_error || apply_error || wait_error;
   assign hold          = data_valid && !h_rst_n;
-  assign write_enable  = perform_ready && data_write && data_word && !apply_write;
+  assign write_enable  = perform_ready && data_write && data_word && !cmd_write;
 
-  // hresetn overrides the response at once, not only from the next edge
-  assign hreadyout = !hresetn || !(error_first || apply_start || (apply_wait && !wait_done) || hold);
-  assign hresp     = hresetn && (error_first || error_second);
+  assign hreadyout = !(error_first || cmd_first || apply_start || (apply_wait && !wait_done) || hold);
+  assign hresp     = error_first || error_second;
+
+  always_ff @(posedge h_clk) begin
+    if (!hresetn) begin
+      cmd_taken <= 1'b0;
+    end else begin
+      cmd_taken <= cmd_first;
+    end
+  end
+
+  always_ff @(posedge h_clk) begin
+    if (cmd_first) begin
+      cmd_apply <= hwdata[0];
+    end
+  end
 
   always_ff @(posedge h_clk) begin
     if (!hresetn) begin
