@@ -273,9 +273,14 @@ The extractor leaves synchronization after its reset, after a flush of the
 lane buffer crossing, on a block whose status has ``GAP`` or ``BAD_MARKER``
 set, on an uncorrectable block, and on a loss of packet synchronization. It
 then discards every byte until the first byte of lane 0 of a block index whose
-lane-0 status has ``PACKET_START`` set and which is neither uncorrectable nor
-flagged ``GAP`` on a later lane. A chunk that was cut by the loss is not
-completed, and the words of it already written stay in the FIFO.
+lane-0 status has ``PACKET_START`` set and whose lane-0 block is not
+uncorrectable. ``GAP`` on that block index is part of the same event and does
+not cause a new loss. The extractor decides block by block in stream order, so
+an uncorrectable or ``BAD_MARKER`` block on a later lane of the same block
+index leaves synchronization again. ``PACKET_START`` is ignored while
+synchronized. A chunk that was cut by the loss is not completed, and the words
+of it already written stay in the FIFO. The bytes of a FIFO word left
+unfinished at a loss are discarded and counted.
 
 Chunk FIFO
 ----------
