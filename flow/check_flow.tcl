@@ -85,9 +85,6 @@ foreach inst [$block getInsts] {
 if {$unconnected > 5} {
     lappend failures "$unconnected supply pins in all are not on their nets"
 }
-# Global placement leaves cells off the rows, so the grid is checked on a
-# legalized copy that is not saved.
-detailed_placement
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {
         lappend failures "supply $net: $message"

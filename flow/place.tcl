@@ -6,18 +6,7 @@ source flow/timing_report.tcl
 source flow/hooks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The legalizer and check_placement take a partial blockage that covers taps
-# as hard. Global placement has kept to the band's density by now, so the
-# band goes on as a soft blockage.
 set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0} {
-        set box [$blockage getBBox]
-        set box_corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        odb::dbBlockage_destroy $blockage
-        [odb::dbBlockage_create $block {*}$box_corners] setSoft
-    }
-}
 
 # design rules, with buffer trees for scan_en and test_mode
 estimate_parasitics -placement
@@ -35,6 +24,20 @@ check_placement
 estimate_parasitics -placement
 report_design_area
 report_stage_timing 2_3_placed
+
+# threshold mix, against the 28% SLVT cap
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+}
+puts [format "SLVT: %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
 write_db $::env(LAYOUT_DIR)/2_3_placed.odb
 write_def $::env(LAYOUT_DIR)/2_3_placed.def
