@@ -39,4 +39,7 @@ rtl/dp_tx_read.sv
 rtl/dp_tx_write.sv
 rtl/dp_tx.sv
 rtl/bypass_pipe.sv
+rtl/chunk_extractor_header.sv
+rtl/chunk_extractor.sv
+rtl/chunk_fifo.sv
 rtl/cyllene_pcon.sv

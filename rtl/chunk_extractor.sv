@@ -1,0 +1,468 @@
+module chunk_extractor (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+  input  logic        dec_valid,
+  input  logic [63:0] dec_data,
+  input  logic [1:0]  dec_lane,
+  input  logic        dec_first,
+  input  logic        dec_last,
+  input  logic        dec_uncorrectable,
+  output logic        dec_ready,
+  output logic        cf_wr_valid,
+  output logic [63:0] cf_wr_data,
+  input  logic        cf_wr_ready,
+  output logic [3:0]  discard_inc
+);
+
+  localparam int QUEUE_DEPTH = 6;
+
+  logic clear;
+  logic accept;
+
+  assign clear = !rst_n || flush;
+  assign accept = dec_valid && dec_ready && !flush;
+
+  // block status at entry 0 of a lane block
+  logic lane_zero;
+  logic packet_start;
+  logic gap;
+  logic bad_marker;
+  logic gap_on_lane_zero;
+  logic kill;
+  logic candidate;
+
+  assign lane_zero = dec_lane == 2'd0;
+  assign packet_start = dec_data[0];
+  assign gap = dec_data[1];
+  assign bad_marker = dec_data[2];
+
+  // frl_rx flags every lane of the first block index after a drop, so a GAP
+  // on a later lane leaves sync only when lane 0 of that block index had none
+  always_comb begin
+    if (lane_zero) begin
+      kill = gap || bad_marker || dec_uncorrectable;
+    end else begin
+      kill = (gap && !gap_on_lane_zero) || bad_marker || dec_uncorrectable;
+    end
+  end
+
+  assign candidate = lane_zero && packet_start && !bad_marker && !dec_uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap_on_lane_zero <= 1'b0;
+    end else if (accept && dec_first && lane_zero) begin
+      gap_on_lane_zero <= gap;
+    end
+  end
+
+  // dword alignment of the message bytes
+  logic [1:0]  residue_count;
+  logic [23:0] residue;
+  logic [2:0]  side_bytes;
+  logic [3:0]  message_count;
+  logic [3:0]  total_count;
+  logic [87:0] message;
+  logic [87:0] placed;
+  logic [87:0] stream;
+  logic [23:0] residue_next;
+
+  // A block index holds exactly 251 dwords, so the residue is empty after
+  // lane 3. It is cleared there as well, counted as discarded, so that a
+  // broken lane order cannot shift the dwords of later block indices.
+  logic lane_three;
+
+  assign lane_three = dec_lane == 2'd3;
+
+  always_comb begin
+    if (dec_first) begin
+      message_count = 4'd7;
+    end else if (dec_last) begin
+      message_count = 4'd4;
+    end else begin
+      message_count = 4'd8;
+    end
+  end
+
+  always_comb begin
+    side_bytes = 3'd0;
+    if (dec_first) begin
+      side_bytes = 3'd1;
+    end else if (dec_last && lane_three) begin
+      side_bytes = 3'd4 + {1'b0, total_count[1:0]};
+    end else if (dec_last) begin
+      side_bytes = 3'd4;
+    end
+  end
+
+  assign total_count = {2'b00, residue_count} + message_count;
+  assign message = dec_first ? {32'd0, dec_data[63:8]} : {24'd0, dec_data};
+  assign placed = message << {residue_count, 3'b000};
+
+  always_comb begin
+    stream = placed;
+    for (int k = 0; k < 3; k++) begin
+      if (residue_count > 2'(k)) begin
+        stream[8*k +: 8] = residue[8*k +: 8];
+      end
+    end
+  end
+
+  assign residue_next = total_count[3] ? stream[87:64] : stream[55:32];
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      residue_count <= 2'd0;
+    end else if (accept && dec_last && lane_three) begin
+      residue_count <= 2'd0;
+    end else if (accept) begin
+      residue_count <= total_count[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      residue <= residue_next;
+    end
+  end
+
+  // stage 1: aligned dwords
+  logic        s1_valid;
+  logic [31:0] s1_dword0;
+  logic [31:0] s1_dword1;
+  logic        s1_two;
+  logic        s1_kill;
+  logic        s1_candidate;
+  logic [2:0]  s1_side;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      s1_dword0 <= stream[31:0];
+      s1_dword1 <= stream[63:32];
+      s1_two <= total_count[3];
+      s1_kill <= dec_first && kill;
+      s1_candidate <= dec_first && candidate;
+      s1_side <= side_bytes;
+    end
+  end
+
+  // stage 2: header decode of both dwords
+  logic       header0_valid;
+  logic       header0_chunk;
+  logic [9:0] header0_length;
+  logic       header0_zero;
+  logic [9:0] header0_less_one;
+  logic       header1_valid;
+  logic       header1_chunk;
+  logic [9:0] header1_length;
+  logic       header1_zero;
+  logic [9:0] header1_less_one;
+
+  chunk_extractor_header u_header0 (
+    .dword           (s1_dword0),
+    .valid           (header0_valid),
+    .chunk           (header0_chunk),
+    .length          (header0_length),
+    .length_zero     (header0_zero),
+    .length_less_one (header0_less_one)
+  );
+
+  chunk_extractor_header u_header1 (
+    .dword           (s1_dword1),
+    .valid           (header1_valid),
+    .chunk           (header1_chunk),
+    .length          (header1_length),
+    .length_zero     (header1_zero),
+    .length_less_one (header1_less_one)
+  );
+
+  logic        s2_valid;
+  logic [31:0] s2_dword0;
+  logic [31:0] s2_dword1;
+  logic        s2_two;
+  logic        s2_kill;
+  logic        s2_candidate;
+  logic [2:0]  s2_side;
+  logic        s2_header0_valid;
+  logic        s2_header0_chunk;
+  logic [9:0]  s2_header0_length;
+  logic        s2_header0_zero;
+  logic        s2_header0_one;
+  logic        s2_header0_two;
+  logic [9:0]  s2_header0_less_one;
+  logic        s2_header1_valid;
+  logic        s2_header1_chunk;
+  logic [9:0]  s2_header1_length;
+  logic        s2_header1_zero;
+  logic        s2_header1_one;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_dword0 <= s1_dword0;
+      s2_dword1 <= s1_dword1;
+      s2_two <= s1_two;
+      s2_kill <= s1_kill;
+      s2_candidate <= s1_candidate;
+      s2_side <= s1_side;
+      s2_header0_valid <= header0_valid;
+      s2_header0_chunk <= header0_chunk;
+      s2_header0_length <= header0_length;
+      s2_header0_zero <= header0_zero;
+      s2_header0_one <= header0_length == 10'd1;
+      s2_header0_two <= header0_length == 10'd2;
+      s2_header0_less_one <= header0_less_one;
+      s2_header1_valid <= header1_valid;
+      s2_header1_chunk <= header1_chunk;
+      s2_header1_length <= header1_length;
+      s2_header1_zero <= header1_zero;
+      s2_header1_one <= header1_length == 10'd1;
+    end
+  end
+
+  // stage 3: packet parse
+  // The zero and one flags of the remaining count are kept in registers, so
+  // the parse starts from flops and the count compares run beside it.
+  logic       in_sync;
+  logic [9:0] remaining;
+  logic       remaining_zero;
+  logic       remaining_one;
+  logic       chunk_packet;
+  logic [9:0] remaining_less_one;
+  logic [9:0] remaining_less_two;
+  logic       remaining_two;
+  logic       remaining_three;
+
+  assign remaining_less_one = remaining - 10'd1;
+  assign remaining_less_two = remaining - 10'd2;
+  assign remaining_two = remaining == 10'd2;
+  assign remaining_three = remaining == 10'd3;
+
+  logic       start;
+  logic       sync0;
+  logic       header0;
+  logic       payload0;
+  logic       chunk0;
+  logic       sync1;
+  logic       next_zero1;
+  logic       next_one1;
+  logic       type1;
+  logic [9:0] remaining1;
+  logic       header1;
+  logic       payload1;
+  logic       chunk1;
+  logic       sync_next;
+  logic       type_next;
+  logic [9:0] remaining_next;
+  logic       zero_next;
+  logic       one_next;
+  logic [1:0] chunk_dwords;
+  logic [1:0] parsed_dwords;
+  logic [3:0] discard_bytes;
+
+  always_comb begin
+    start = s2_candidate && (!in_sync || s2_kill);
+    sync0 = start || (in_sync && !s2_kill);
+
+    header0 = sync0 && (start || remaining_zero);
+    payload0 = sync0 && !start && !remaining_zero;
+    chunk0 = payload0 && chunk_packet;
+    sync1 = sync0 && !(header0 && !s2_header0_valid);
+
+    next_zero1 = header0 ? s2_header0_zero : remaining_one;
+    next_one1 = header0 ? s2_header0_one : remaining_two;
+    type1 = header0 ? s2_header0_chunk : chunk_packet;
+    remaining1 = header0 ? s2_header0_length : remaining_less_one;
+
+    header1 = s2_two && sync1 && next_zero1;
+    payload1 = s2_two && sync1 && !next_zero1;
+    chunk1 = payload1 && type1;
+
+    if (!s2_two) begin
+      sync_next = sync1;
+      type_next = type1;
+      remaining_next = remaining1;
+      zero_next = next_zero1;
+      one_next = next_one1;
+    end else if (header1) begin
+      sync_next = s2_header1_valid;
+      type_next = s2_header1_chunk;
+      remaining_next = s2_header1_length;
+      zero_next = s2_header1_zero;
+      one_next = s2_header1_one;
+    end else begin
+      sync_next = sync1;
+      type_next = type1;
+      remaining_next = header0 ? s2_header0_less_one : remaining_less_two;
+      zero_next = header0 ? s2_header0_one : remaining_two;
+      one_next = header0 ? s2_header0_two : remaining_three;
+    end
+
+    chunk_dwords = {1'b0, chunk0} + {1'b0, chunk1};
+    parsed_dwords = s2_two ? 2'd2 : 2'd1;
+    discard_bytes = {(parsed_dwords - chunk_dwords), 2'b00} + {1'b0, s2_side};
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      in_sync <= 1'b0;
+      remaining <= 10'd0;
+      remaining_zero <= 1'b1;
+      remaining_one <= 1'b0;
+      chunk_packet <= 1'b0;
+    end else if (s2_valid) begin
+      in_sync <= sync_next;
+      remaining <= remaining_next;
+      remaining_zero <= zero_next;
+      remaining_one <= one_next;
+      chunk_packet <= type_next;
+    end
+  end
+
+  logic        s3_valid;
+  logic [1:0]  s3_count;
+  logic [31:0] s3_chunk_first;
+  logic [31:0] s3_chunk_second;
+  logic        s3_drop;
+  logic [3:0]  s3_discard;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      s3_count <= chunk_dwords;
+      s3_chunk_first <= chunk0 ? s2_dword0 : s2_dword1;
+      s3_chunk_second <= s2_dword1;
+      s3_drop <= s2_kill;
+      s3_discard <= discard_bytes;
+    end
+  end
+
+  // stage 4: word assembly
+  logic        pending_valid;
+  logic [31:0] pending;
+  logic        pending_kept;
+  logic [1:0]  assembled;
+  logic        push;
+  logic [63:0] push_word;
+  logic [4:0]  discard_now;
+
+  assign pending_kept = pending_valid && !s3_drop;
+  assign assembled = {1'b0, pending_kept} + s3_count;
+  assign push = s3_valid && assembled[1];
+  assign push_word = pending_kept ? {s3_chunk_first, pending} : {s3_chunk_second, s3_chunk_first};
+
+  always_comb begin
+    discard_now = 5'd0;
+    if (s3_valid) begin
+      discard_now = {1'b0, s3_discard} + ((pending_valid && s3_drop) ? 5'd4 : 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      pending_valid <= 1'b0;
+    end else if (s3_valid) begin
+      pending_valid <= assembled[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid && assembled[0]) begin
+      if (assembled[1]) begin
+        pending <= s3_chunk_second;
+      end else if (!pending_kept) begin
+        pending <= s3_chunk_first;
+      end
+    end
+  end
+
+  // discards are passed on at up to 8 bytes a cycle
+  logic [5:0] discard_owed;
+
+  assign discard_inc = (discard_owed > 6'd8) ? 4'd8 : discard_owed[3:0];
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      discard_owed <= 6'd0;
+    end else begin
+      discard_owed <= discard_owed - {2'b00, discard_inc} + {1'b0, discard_now};
+    end
+  end
+
+  // output queue
+  logic [63:0] queue [QUEUE_DEPTH];
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
+  logic [2:0]  queue_count;
+  logic        pop;
+  logic [2:0]  in_flight;
+
+  assign cf_wr_valid = queue_count != 3'd0;
+  assign cf_wr_data = queue[queue_read];
+  assign pop = cf_wr_valid && cf_wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[queue_write] <= push_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      queue_write <= 3'd0;
+      queue_read <= 3'd0;
+      queue_count <= 3'd0;
+    end else begin
+      if (push) begin
+        queue_write <= (queue_write == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write + 3'd1;
+      end
+      if (pop) begin
+        queue_read <= (queue_read == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_read + 3'd1;
+      end
+      queue_count <= queue_count + {2'b00, push} - {2'b00, pop};
+    end
+  end
+
+  // Every stage can still push one word, so the decoder is held off while
+  // the queue, the stages and this cycle's input could fill the queue.
+  assign in_flight = {2'b00, s1_valid} + {2'b00, s2_valid} + {2'b00, s3_valid} + {2'b00, accept};
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      dec_ready <= 1'b0;
+    end else begin
+      dec_ready <= ({1'b0, queue_count} + {1'b0, in_flight}) < 4'(QUEUE_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && queue_count == 3'(QUEUE_DEPTH)));
+      assert (discard_owed < 6'd40);
+    end
+  end
+
+endmodule
