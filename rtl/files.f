@@ -42,4 +42,6 @@ rtl/bypass_pipe.sv
 rtl/chunk_extractor_header.sv
 rtl/chunk_extractor.sv
 rtl/chunk_fifo.sv
+rtl/fill_control.sv
+rtl/mtp_packer.sv
 rtl/cyllene_pcon.sv
