@@ -26,10 +26,10 @@ module rs_decoder
 
   localparam int GROUPS = (256 + P - 1) / P;
 
-  // A block's result is pushed 2 * GROUPS + 8 cycles after its first group
-  // enters the line: GROUPS for the syndromes, 5 for riBM, GROUPS + 2 for the
+  // A block's result is pushed 2 * GROUPS + 9 cycles after its first group
+  // enters the line: GROUPS for the syndromes, 6 for riBM, GROUPS + 2 for the
   // search and 1 for Forney. This depth makes it arrive just in time.
-  localparam int LINE_DEPTH = 2 * GROUPS + 7;
+  localparam int LINE_DEPTH = 2 * GROUPS + 8;
 
   logic           advance;
   logic           output_ready;
@@ -123,6 +123,8 @@ module rs_decoder
 
   rs_decoder_syndrome #(.P(P)) u_syndrome (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .flush         (flush),
     .advance       (advance),
     .group_valid   (group_valid),
     .group_data    (group_data),

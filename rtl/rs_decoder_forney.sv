@@ -35,7 +35,7 @@ module rs_decoder_forney
   // With t = 2, lambda'(x) = lambda1 and omega(x) = S0 lambda0 + (S1 lambda0 +
   // S0 lambda1) x, so the error at position X is q (S0 X + S1) + S0 with
   // q = lambda0 / lambda1. The one inverse of a block is lambda1's.
-  logic [5:1] step;
+  logic [9:1] step;
   gf_t        lambda_0;
   gf_t        lambda_1;
   gf_t        syndrome_0;
@@ -56,11 +56,12 @@ module rs_decoder_forney
     if (!rst_n || flush)
       step <= '0;
     else
-      step <= {step[4:1], start};
+      step <= {step[8:1], start};
   end
 
+  // the solver holds its result until its next block, at least GROUPS cycles on
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (step[1]) begin
       lambda_0 <= locator[0];
       lambda_1 <= locator[1];
       syndrome_0 <= first_syndromes[0];
@@ -77,12 +78,13 @@ module rs_decoder_forney
     .inverse (lambda_1_inverse)
   );
 
-  // these registers hold until the search of the block is done, which is
-  // later than the next block's start, so they load on their own step
+  // the inverse is ready 6 cycles after lambda1. These registers hold until
+  // the search of the block is done, which is later than the next block's
+  // start, so they load on their own step.
   always_ff @(posedge clk) begin
-    if (step[4])
+    if (step[8])
       quotient <= gf_mul(lambda_0, lambda_1_inverse);
-    if (step[5]) begin
+    if (step[9]) begin
       scale <= gf_mul(syndrome_0, quotient);
       offset <= gf_mul(syndrome_1, quotient) ^ syndrome_0;
       held_length <= length;

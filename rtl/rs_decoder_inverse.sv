@@ -6,23 +6,43 @@ module rs_decoder_inverse
   output gf_t  inverse
 );
 
-  // value^254 in three steps of one multiply each: value^3, then value^14 and
-  // value^15, then value^240 * value^14. Zero maps to zero.
+  // value^254 = value^-1, with a linear step and a multiply never in the
+  // same cycle: value^2, value^3, value^12, value^14 and value^15, value^240,
+  // value^254. Zero maps to zero.
   localparam gf_matrix_t SQUARE = frobenius_matrix(1);
   localparam gf_matrix_t FOURTH = frobenius_matrix(2);
   localparam gf_matrix_t SIXTEENTH = frobenius_matrix(4);
 
+  gf_t value_1;
   gf_t power_2;
+  gf_t power_2_delayed;
+  gf_t power_2_delayed_twice;
   gf_t power_3;
+  gf_t power_3_delayed;
+  gf_t power_12;
   gf_t power_14;
+  gf_t power_14_delayed;
   gf_t power_15;
+  gf_t power_240;
 
   always_ff @(posedge clk) begin
+    value_1 <= value;
     power_2 <= gf_linear(value, SQUARE);
-    power_3 <= gf_mul(gf_linear(value, SQUARE), value);
-    power_14 <= gf_mul(gf_linear(power_3, FOURTH), power_2);
-    power_15 <= gf_mul(gf_linear(power_3, FOURTH), power_3);
-    inverse <= gf_mul(gf_linear(power_15, SIXTEENTH), power_14);
+
+    power_3 <= gf_mul(power_2, value_1);
+    power_2_delayed <= power_2;
+
+    power_12 <= gf_linear(power_3, FOURTH);
+    power_3_delayed <= power_3;
+    power_2_delayed_twice <= power_2_delayed;
+
+    power_14 <= gf_mul(power_12, power_2_delayed_twice);
+    power_15 <= gf_mul(power_12, power_3_delayed);
+
+    power_240 <= gf_linear(power_15, SIXTEENTH);
+    power_14_delayed <= power_14;
+
+    inverse <= gf_mul(power_240, power_14_delayed);
   end
 
 endmodule

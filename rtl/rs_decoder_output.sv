@@ -125,9 +125,21 @@ module rs_decoder_output #(
     end
   end
 
-  // block counts, one cycle after the pop
-  logic count_corrected;
-  logic count_uncorrectable;
+  // Block counts. A count steps at most once a block, so its next value is
+  // prepared in two 16-bit halves a cycle ahead, off the critical path.
+  logic        count_corrected;
+  logic        count_uncorrectable;
+  logic [16:0] corrected_low_next;
+  logic [15:0] corrected_high_next;
+  logic [16:0] uncorrectable_low_next;
+  logic [15:0] uncorrectable_high_next;
+
+  always_ff @(posedge clk) begin
+    corrected_low_next <= {1'b0, corrected_count[15:0]} + 17'd1;
+    corrected_high_next <= corrected_count[31:16] + 16'd1;
+    uncorrectable_low_next <= {1'b0, uncorrectable_count[15:0]} + 17'd1;
+    uncorrectable_high_next <= uncorrectable_count[31:16] + 16'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,9 +151,11 @@ module rs_decoder_output #(
       count_corrected <= result_pop && head_corrected;
       count_uncorrectable <= result_pop && head_uncorrectable;
       if (count_corrected)
-        corrected_count <= corrected_count + 32'd1;
+        corrected_count <= {corrected_low_next[16] ? corrected_high_next : corrected_count[31:16],
+                            corrected_low_next[15:0]};
       if (count_uncorrectable)
-        uncorrectable_count <= uncorrectable_count + 32'd1;
+        uncorrectable_count <= {uncorrectable_low_next[16] ? uncorrectable_high_next : uncorrectable_count[31:16],
+                                uncorrectable_low_next[15:0]};
     end
   end
 

@@ -29,49 +29,51 @@ module rs_decoder_results (
   output logic [1:0] head_lane
 );
 
-  // a result waits while its block moves down the delay line, which holds
-  // at most two whole blocks behind the one leaving it
-  localparam int DEPTH = 3;
+  // A result waits until its block's first group leaves the delay line. The
+  // line holds each block in consecutive slots and is shorter than three
+  // blocks, so two entries are enough.
   localparam int WIDTH = 40;
 
-  logic [WIDTH-1:0] entry [DEPTH];
+  logic [WIDTH-1:0] entry [2];
   logic [WIDTH-1:0] incoming;
   logic [1:0]       count;
+  logic             write_pointer;
+  logic             read_pointer;
 
   assign incoming = {push_a_group, push_a_lane, push_a_value, push_a_fix,
                      push_b_group, push_b_lane, push_b_value, push_b_fix,
                      push_uncorrectable, push_corrected, push_lane};
 
+  // a pop only moves the read pointer, so the late pop signal meets no wide mux
   assign {head_a_group, head_a_lane, head_a_value, head_a_fix,
           head_b_group, head_b_lane, head_b_value, head_b_fix,
-          head_uncorrectable, head_corrected, head_lane} = entry[0];
+          head_uncorrectable, head_corrected, head_lane} = entry[read_pointer];
 
   assign empty = (count == 2'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush)
+    if (!rst_n || flush) begin
       count <= 2'd0;
-    else
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+    end else begin
       count <= count + {1'b0, push} - {1'b0, pop};
+      if (push)
+        write_pointer <= !write_pointer;
+      if (pop)
+        read_pointer <= !read_pointer;
+    end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (pop) begin
-        if (push && 2'(i + 1) == count)
-          entry[i] <= incoming;
-        else if (i + 1 < DEPTH)
-          entry[i] <= entry[i + 1];
-      end else if (push && 2'(i) == count) begin
-        entry[i] <= incoming;
-      end
-    end
+    if (push)
+      entry[write_pointer] <= incoming;
   end
 
   always_ff @(posedge clk) begin
     if (rst_n && !flush) begin
       assert (!pop || !empty);
-      assert (!push || pop || count != 2'(DEPTH));
+      assert (!push || pop || count != 2'd2);
     end
   end
 

@@ -4,6 +4,8 @@ module rs_decoder_syndrome
   parameter int P = 8
 ) (
   input  logic           clk,
+  input  logic           rst_n,
+  input  logic           flush,
   input  logic           advance,
   input  logic           group_valid,
   input  logic [8*P-1:0] group_data,
@@ -15,12 +17,11 @@ module rs_decoder_syndrome
   output logic [1:0]     syndrome_lane
 );
 
-  logic      update;
-  gf_t [3:0] partial;
+  logic        update;
+  gf_t [3:0]   sum;
   gf_t [P-1:0] symbol;
 
   assign update = advance && group_valid;
-  assign syndrome_load = update && group_last;
 
   // the status byte is not part of the codeword
   for (genvar lane = 0; lane < P; lane++) begin : g_symbol
@@ -38,7 +39,7 @@ module rs_decoder_syndrome
     localparam gf_matrix_t STEP = multiplier_matrix(alpha_power(j * P));
     gf_t [P:0] term;
 
-    assign term[P] = group_first ? 8'h00 : gf_linear(partial[j], STEP);
+    assign term[P] = group_first ? 8'h00 : gf_linear(syndrome[j], STEP);
 
     for (genvar lane = 0; lane < P; lane++) begin : g_weight
       localparam gf_matrix_t WEIGHT = multiplier_matrix(alpha_power(j * (P - 1 - lane)));
@@ -50,14 +51,23 @@ module rs_decoder_syndrome
         logic [P:0] column;
         for (int t = 0; t <= P; t++)
           column[t] = term[t][m];
-        syndrome[j][m] = ^column;
+        sum[j][m] = ^column;
       end
     end
   end
 
+  // the solver takes the syndromes of a block in the cycle after its last
+  // group, before the next block's first group replaces them
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      syndrome_load <= 1'b0;
+    else
+      syndrome_load <= update && group_last;
+  end
+
   always_ff @(posedge clk) begin
     if (update)
-      partial <= syndrome;
+      syndrome <= sum;
     if (update && group_first)
       syndrome_lane <= group_lane;
   end
