@@ -2,6 +2,7 @@
   "top": "cyllene_pcon",
   "files": [
     "rtl/gf1024_pkg.sv",
+    "rtl/gf256_pkg.sv",
     "rtl/sync_bits.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
@@ -24,6 +25,16 @@
     "rtl/lane_buffer_write.sv",
     "rtl/lane_buffer_read.sv",
     "rtl/lane_buffer.sv",
+    "rtl/rs_decoder_input.sv",
+    "rtl/rs_decoder_syndrome.sv",
+    "rtl/rs_decoder_ribm.sv",
+    "rtl/rs_decoder_chien.sv",
+    "rtl/rs_decoder_inverse.sv",
+    "rtl/rs_decoder_forney.sv",
+    "rtl/rs_decoder_results.sv",
+    "rtl/rs_decoder_delay_line.sv",
+    "rtl/rs_decoder_output.sv",
+    "rtl/rs_decoder.sv",
     "rtl/dp_tx_rs_encoder.sv",
     "rtl/dp_tx_scrambler.sv",
     "rtl/dp_tx_lane.sv",
@@ -31,6 +42,11 @@
     "rtl/dp_tx_write.sv",
     "rtl/dp_tx.sv",
     "rtl/bypass_pipe.sv",
+    "rtl/chunk_extractor_header.sv",
+    "rtl/chunk_extractor.sv",
+    "rtl/chunk_fifo.sv",
+    "rtl/fill_control.sv",
+    "rtl/mtp_packer.sv",
     "rtl/cyllene_pcon.sv"
   ],
   "inc": [],
