@@ -1,0 +1,22 @@
+# the steps of continuous integration; each runs to its end, and the summary counts them
+CI_STEPS := signoff-function model-test ci-flow eqcheck signoff-early
+SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff/ci_function
+
+.PHONY: ci signoff-function
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci step $$step: PASS in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci step $$step: FAIL in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# lock, design and bench, with mutants, in a folder of their own
+signoff-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_FUNCTION_OUT)
