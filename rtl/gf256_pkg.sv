@@ -10,7 +10,7 @@ package gf256_pkg;
     return {a[6:0], 1'b0} ^ (a[7] ? REDUCTION : 8'h00);
   endfunction
 
-  // alpha^power for any integer power, negative included
+  // alpha to any power
   function automatic gf_t alpha_power(int power);
     gf_t value;
     int exponent;
@@ -23,7 +23,7 @@ package gf256_pkg;
     return value;
   endfunction
 
-  // bit m of the product sums the terms a[i] & b[j] whose bit 8i+j is set in row m
+  // product terms by output bit
   function automatic gf_product_matrix_t product_matrix();
     gf_product_matrix_t rows;
     gf_t column;
@@ -38,7 +38,7 @@ package gf256_pkg;
 
   localparam gf_product_matrix_t PRODUCT_MATRIX = product_matrix();
 
-  // general multiplier, flat: one AND level and one XOR tree per output bit
+  // flat, so that each output bit is one XOR tree
   function automatic gf_t gf_mul(gf_t a, gf_t b);
     logic [63:0] terms;
     gf_t product;
@@ -50,7 +50,7 @@ package gf256_pkg;
     return product;
   endfunction
 
-  // row m selects the input bits whose sum is bit m of constant * a
+  // constant multiplier as a matrix
   function automatic gf_matrix_t multiplier_matrix(gf_t constant);
     gf_matrix_t rows;
     gf_t column;
@@ -63,7 +63,7 @@ package gf256_pkg;
     return rows;
   endfunction
 
-  // a ^ (2^k), a linear map: column j is alpha^(j * 2^k)
+  // a^(2^k) as a matrix
   function automatic gf_matrix_t frobenius_matrix(int k);
     gf_matrix_t rows;
     gf_t column;

@@ -26,9 +26,9 @@ module rs_decoder
 
   localparam int GROUPS = (256 + P - 1) / P;
 
-  // A block's result is pushed 2 * GROUPS + 9 cycles after its first group
-  // enters the line: GROUPS for the syndromes, 6 for riBM, GROUPS + 2 for the
-  // search and 1 for Forney. This depth makes it arrive just in time.
+  // the syndromes take GROUPS cycles, riBM 6, the search GROUPS + 2 and
+  // Forney 1, so a block's result is queued 2 * GROUPS + 9 cycles after its
+  // first group enters the line, just as that group leaves it
   localparam int LINE_DEPTH = 2 * GROUPS + 8;
 
   logic           advance;
@@ -91,9 +91,9 @@ module rs_decoder
   logic           line_valid;
   logic [8*P-1:0] line_data;
 
-  // The line holds still while a block is half in it and the next group is
+  // the line holds still while a block is half in it and its next group is
   // missing, so every block lies in consecutive slots and the schedule of
-  // syndrome, solver and search stays fixed.
+  // solver and search stays fixed
   assign advance = output_ready && (group_valid || !block_open);
 
   always_ff @(posedge clk) begin

@@ -29,7 +29,7 @@ module rs_decoder_chien
   localparam gf_matrix_t POSITION_STEP = multiplier_matrix(alpha_power(-P));
   localparam gf_t POSITION_START = alpha_power(TOP_POWER);
 
-  // byte 0 is the status byte, and for P < 8 the last group ends in padding
+  // lanes that hold code symbols
   function automatic logic [P-1:0] code_lanes(logic first, logic last);
     logic [P-1:0] mask;
     for (int lane = 0; lane < P; lane++)
@@ -37,12 +37,12 @@ module rs_decoder_chien
     return mask;
   endfunction
 
-  logic       active;
-  logic [5:0] group;
-  gf_t        constant_term;
-  gf_t        linear_term;
-  gf_t        square_term;
-  gf_t        position;
+  logic         active;
+  logic [5:0]   group;
+  gf_t          constant_term;
+  gf_t          linear_term;
+  gf_t          square_term;
+  gf_t          position;
   logic [P-1:0] root;
 
   logic         found_valid;
@@ -52,7 +52,7 @@ module rs_decoder_chien
   logic [P-1:0] found;
   gf_t          found_position;
 
-  // search: lambda at the inverse position of P bytes a cycle
+  // lambda at P positions
   for (genvar lane = 0; lane < P; lane++) begin : g_lane
     localparam gf_matrix_t LINEAR_LANE = multiplier_matrix(alpha_power(lane));
     localparam gf_matrix_t SQUARE_LANE = multiplier_matrix(alpha_power(2 * lane));
@@ -61,6 +61,7 @@ module rs_decoder_chien
     assign root[lane] = (sum == 8'h00);
   end
 
+  // group sequence
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       active <= 1'b0;
@@ -85,6 +86,7 @@ module rs_decoder_chien
       assert (!active || group == 6'(GROUPS - 1));
   end
 
+  // terms at lane 0 of the group
   always_ff @(posedge clk) begin
     if (start) begin
       constant_term <= locator[0];
@@ -98,6 +100,7 @@ module rs_decoder_chien
     end
   end
 
+  // roots of the group
   always_ff @(posedge clk) begin
     if (active) begin
       found_first <= (group == 6'd0);
@@ -108,8 +111,8 @@ module rs_decoder_chien
     end
   end
 
-  // selection: the lowest and the highest root of the group. Lambda has at
-  // most two roots, so root A is the first of the block and root B the last.
+  // lowest and highest root of the group. Lambda has at most two roots, so
+  // root A is the first of the block and root B the last.
   logic [P-1:0] lowest;
   logic [P-1:0] highest;
   logic         found_any;
@@ -159,6 +162,7 @@ module rs_decoder_chien
     end
   end
 
+  // roots of the block
   assign count_base = found_first ? 2'd0 : root_count;
   assign count_sum = {1'b0, count_base} + {2'd0, found_any} + {2'd0, found_two} + {2'd0, found_three};
   assign have_a_base = found_first ? 1'b0 : have_a;

@@ -32,7 +32,7 @@ module rs_decoder_forney
   output logic [1:0] result_lane
 );
 
-  // With t = 2, lambda'(x) = lambda1 and omega(x) = S0 lambda0 + (S1 lambda0 +
+  // with t = 2, lambda'(x) = lambda1 and omega(x) = S0 lambda0 + (S1 lambda0 +
   // S0 lambda1) x, so the error at position X is q (S0 X + S1) + S0 with
   // q = lambda0 / lambda1. The one inverse of a block is lambda1's.
   logic [9:1] step;
@@ -59,7 +59,8 @@ module rs_decoder_forney
       step <= {step[8:1], start};
   end
 
-  // the solver holds its result until its next block, at least GROUPS cycles on
+  // block context. The solver holds its result until its next block, at
+  // least GROUPS cycles on.
   always_ff @(posedge clk) begin
     if (step[1]) begin
       lambda_0 <= locator[0];
@@ -78,9 +79,9 @@ module rs_decoder_forney
     .inverse (lambda_1_inverse)
   );
 
-  // the inverse is ready 6 cycles after lambda1. These registers hold until
-  // the search of the block is done, which is later than the next block's
-  // start, so they load on their own step.
+  // the inverse is ready 6 cycles after lambda1. These registers must hold
+  // until the search of the block is done, after the next block's start, so
+  // they load on their own step.
   always_ff @(posedge clk) begin
     if (step[8])
       quotient <= gf_mul(lambda_0, lambda_1_inverse);
@@ -95,7 +96,7 @@ module rs_decoder_forney
 
   assign uncorrectable = held_overflow || (root_count != held_length);
 
-  // the result goes straight into the result queue
+  // result, into the queue
   assign result_valid = search_done;
   assign result_a_group = root_a_group;
   assign result_a_lane = root_a_lane;

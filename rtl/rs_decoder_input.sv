@@ -18,20 +18,16 @@ module rs_decoder_input #(
   output logic [1:0]     group_lane
 );
 
-  localparam int GROUPS = (256 + P - 1) / P;
-  localparam int LAST_SYMBOLS = 256 - (GROUPS - 1) * P;
-
   logic       clear;
   logic       group_enable;
   logic       accept;
-  logic [5:0] group_count;
   logic [4:0] entry_count;
 
   assign clear = !rst_n || flush;
   assign group_enable = !group_valid || advance;
   assign accept = lb_valid && lb_ready;
 
-  // entry count, for the block framing check and the lane capture
+  // entry count
   always_ff @(posedge clk) begin
     if (clear)
       entry_count <= 5'd0;
@@ -51,31 +47,30 @@ module rs_decoder_input #(
     assign lb_ready = group_enable;
 
     always_ff @(posedge clk) begin
-      if (clear) begin
+      if (clear)
         group_valid <= 1'b0;
-        group_count <= 6'd0;
-      end else if (group_enable) begin
+      else if (group_enable)
         group_valid <= lb_valid;
-        if (lb_valid)
-          group_count <= (group_count == 6'(GROUPS - 1)) ? 6'd0 : group_count + 6'd1;
-      end
     end
 
     always_ff @(posedge clk) begin
       if (accept) begin
         group_data <= lb_data;
-        group_first <= (group_count == 6'd0);
-        group_last <= (group_count == 6'(GROUPS - 1));
+        group_first <= (entry_count == 5'd0);
+        group_last <= (entry_count == 5'd31);
         group_lane <= lb_lane;
       end
     end
 
   end else begin : g_gearbox
 
-    // P + 7 bytes: an entry is taken whenever fewer than P bytes would remain,
-    // so at least P bytes are held at the start of every cycle
+    // an entry is taken whenever fewer than P bytes would remain, so P + 7
+    // bytes always hold the next group
+    localparam int GROUPS = (256 + P - 1) / P;
+    localparam int LAST_SYMBOLS = 256 - (GROUPS - 1) * P;
     localparam int CAPACITY = P + 7;
 
+    logic [5:0]            group_count;
     logic [8*CAPACITY-1:0] held;
     logic [3:0]            held_count;
     logic [3:0]            take;

@@ -6,9 +6,9 @@ module rs_decoder_inverse
   output gf_t  inverse
 );
 
-  // value^254 = value^-1, with a linear step and a multiply never in the
-  // same cycle: value^2, value^3, value^12, value^14 and value^15, value^240,
-  // value^254. Zero maps to zero.
+  // value^254 is the inverse, and zero maps to zero. A linear step and a
+  // multiply never share a cycle, so it takes the powers 2, 3, 12, 14 and 15,
+  // 240 and 254 in six.
   localparam gf_matrix_t SQUARE = frobenius_matrix(1);
   localparam gf_matrix_t FOURTH = frobenius_matrix(2);
   localparam gf_matrix_t SIXTEENTH = frobenius_matrix(4);

@@ -57,8 +57,7 @@ module rs_decoder_output #(
       assert (!result_empty);
   end
 
-  // result of the block leaving the line: the head at its first group,
-  // then the copy taken at that pop
+  // result of the leaving block
   logic [5:0] held_a_group;
   logic [2:0] held_a_lane;
   logic [7:0] held_a_value;
@@ -125,8 +124,8 @@ module rs_decoder_output #(
     end
   end
 
-  // Block counts. A count steps at most once a block, so its next value is
-  // prepared in two 16-bit halves a cycle ahead, off the critical path.
+  // block counts. A count steps at most once a block, so its next value is
+  // prepared a cycle ahead in two halves.
   logic        count_corrected;
   logic        count_uncorrectable;
   logic [16:0] corrected_low_next;
@@ -208,8 +207,8 @@ module rs_decoder_output #(
 
   end
 
-  // two-entry output buffer: output_ready comes from its count alone, so
-  // dec_ready only reaches the buffer itself
+  // two-entry output buffer, whose count alone gives output_ready, so that
+  // dec_ready goes no further than the buffer
   logic [68:0] buffer [2];
   logic [68:0] incoming;
   logic [1:0]  buffer_count;

@@ -29,7 +29,7 @@ module rs_decoder_results (
   output logic [1:0] head_lane
 );
 
-  // A result waits until its block's first group leaves the delay line. The
+  // a result waits until its block's first group leaves the delay line. The
   // line holds each block in consecutive slots and is shorter than three
   // blocks, so two entries are enough.
   localparam int WIDTH = 40;

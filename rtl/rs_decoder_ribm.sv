@@ -29,6 +29,7 @@ module rs_decoder_ribm
   assign delta_shifted = {8'h00, delta[6:1]};
   assign swap = (delta[0] != 8'h00) && (k >= 4'sd0);
 
+  // one iteration
   always_comb begin
     for (int i = 0; i < 7; i++)
       delta_next[i] = gf_mul(gamma, delta_shifted[i]) ^ gf_mul(delta[0], theta[i]);
@@ -54,6 +55,7 @@ module rs_decoder_ribm
     end
   end
 
+  // iteration count
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       busy <= 1'b0;

@@ -32,9 +32,8 @@ module rs_decoder_syndrome
     end
   end
 
-  // Horner over P symbols: the last symbol of a group has weight alpha^0.
-  // For P < 8 the block ends in padding, so byte b carries the power
-  // GROUPS * P - 1 - b, and the Chien search uses the same powers.
+  // Horner over P symbols. For P < 8 the block ends in padding, so byte b
+  // carries the power GROUPS * P - 1 - b, and the search uses the same powers.
   for (genvar j = 0; j < 4; j++) begin : g_power
     localparam gf_matrix_t STEP = multiplier_matrix(alpha_power(j * P));
     gf_t [P:0] term;
@@ -65,6 +64,7 @@ module rs_decoder_syndrome
       syndrome_load <= update && group_last;
   end
 
+  // accumulators
   always_ff @(posedge clk) begin
     if (update)
       syndrome <= sum;
