@@ -1,0 +1,198 @@
+Cyllene-PCON implementation plan
+================================
+
+``cyllene_pcon`` is implemented as one flat block in ASAP7 with twelve SRAM
+macros. The flow is synthesis, then placement and routing stages written in
+OpenROAD's Tcl (``flow/``), with a database and a DEF saved after each stage
+under ``build/layout/``. The tools that run each step are listed in
+``tools/README.rst``.
+
+A flat block was chosen because its 50,000 cells and twelve SRAMs fit the
+tools' memory and run time, and because one clk_core tree has to serve three
+modes within an 80 ps skew, which is simplest without partition boundaries.
+Timing sign-off is therefore flat timing of this one level.
+
+Floorplan
+---------
+
+Data enters at the west edge and leaves at the east edge, and the floorplan
+follows it. The core is twice as wide as it is high. Its size is computed by
+``flow/floorplan.tcl`` from the synthesized netlist: standard cells with the
+area that the scan flip-flops add, the macros, the taps and an allowance for
+placement growth, at 54% utilization.
+
+.. list-table:: Core size at the first synthesis
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - standard cells, synthesized
+     - 6,924 um2
+   * - added by the scan flip-flops
+     - 967 um2
+   * - macros (4 x 8.36 x 33.6, 4 x 16.72 x 42.0, 4 x 8.36 x 28.0 um)
+     - 4,869 um2
+   * - core, 220.32 x 110.16 um
+     - 24,270 um2
+   * - die, with 1.08 um and 2.16 um margins
+     - 224.64 x 112.32 um
+
+The final dimensions are set at RTL freeze and recorded in the README.
+
+Macro row
+~~~~~~~~~
+
+The twelve macros stand in one row flush with the north core edge, in
+data-flow order from west to east:
+
+1. the four lane buffers (``fakeregfile_128x64``), mirrored (MY) so that their
+   pins face east toward the decoder, which reads them at 1.125 GHz;
+2. a gap of at least 12 um for the AHB pins and the register file;
+3. the four chunk FIFO banks (``fakeram_256x64``), in two facing pairs, each
+   pair sharing one pin channel;
+4. the four interleave buffers (``fakeregfile_64x64``), unmirrored, so that
+   their pins face west toward the packer.
+
+Every macro has all its pins on one vertical edge on M4. Each pin channel is
+at least 6 um wide, because each SRAM input needs room for about five hold
+buffers. The logic runs west to east under the macro row in the order of the
+unit table of the specification.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west, upper part
+     - ``frl_rx_valid``, ``frl_rx_data``
+   * - west, lower part
+     - ``byp_in``
+   * - east, upper part
+     - ``dp_tx_data``
+   * - east, lower part
+     - ``byp_out``
+   * - north, in the gap between lane buffers and chunk FIFO
+     - AHB ports and ``irq``
+   * - south, west part
+     - ``frl_rx_clk``, ``frl_rx_rst_n``
+   * - south, centre
+     - ``clk_core``, ``core_rst_n``, ``pix_clk``, ``hclk``, ``hresetn``,
+       ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - south, east part
+     - ``dp_tx_clk``, ``dp_tx_rst_n``
+
+Horizontal pins are on M4 and vertical pins on M5.
+
+Bypass band
+~~~~~~~~~~~
+
+The pixel path's 161-bit bus crosses the block west to east. Its first
+register stage is placed at the west edge and its second at the east edge. A
+band 15 um high along the south edge has its placement density capped at 30%,
+so that its tracks stay free for the bus.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, pitch
+   * - M1, M2
+     - rails on every row
+     - 0.018 um
+   * - M5, M6
+     - straps
+     - 0.12 and 0.288 um, 5.4 um pitch
+   * - M7
+     - straps
+     - 0.544 um, 10.8 um pitch
+   * - M8, M9
+     - straps; the M9 straps are the block's supply pins
+     - 1.6 um, 21.6 um pitch
+   * - M5, M6 over each SRAM
+     - macro grid over the SRAM's M4 supply pins
+     - 2.16 um pitch
+
+The vias between M6 and M7 and between M8 and M9 use cut pitches of 0.078 um
+and 0.114 um, which keep the kit's via spacing rules. M8 and M9 carry no
+signal.
+
+The static drop limit is 3% of the supply at SS (18.9 mV at 0.63 V), with the
+activity of the sustained workload in func_A and 3 mW added for each SRAM. The
+drop is fed at the M9 pins. If the block is later placed inside a hierarchy,
+the 3% is shared with the levels above, since the drops add.
+
+Clocks
+------
+
+The clk_core tree starts at the core root scan mux, which sits with the rest
+of ``clock_control`` near the centre of the clk_core registers and SRAM clock
+pins, because the farthest sinks are the SRAM clock pins at the north edge.
+The other trees start at their roots after the scan mux. The SRAM clock pins
+are balanced with the registers of their domain.
+
+.. list-table:: Insertion delay budget of clk_core at SS
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - divider clock to output (rate B only), or none (rate A)
+     - 60 ps
+   * - clock gate, OR and root mux
+     - 100 ps
+   * - tree to the farthest register or SRAM clock pin
+     - 260 ps
+   * - total, target
+     - 420 ps
+
+The other clocks have 350 ps, all of it for their scan mux and tree. Skew is
+limited to 80 ps per domain and mode.
+
+Timing budget
+-------------
+
+A clk_core cycle at SS leaves about 650 ps for logic and wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 889
+   * - setup uncertainty, 3%
+     - -27
+   * - scan flip-flop clock to output and setup (SDFHx1 at SS)
+     - -115
+   * - skew allowance
+     - -30
+   * - derate on the unshared clock path
+     - -20
+   * - left for logic, before the 5% data-path derate
+     - 697
+   * - left for logic and wire after the derate
+     - about 650
+
+The SRAM outputs (218 ps clock to output in a typical-only view, derated 10%)
+are registered at once. LVT is the flavour of registers and clock buffers.
+SLVT is used only by timing repair, for at most 28% of the cells. Timing is
+repaired with all three modes loaded at SS and FF together, because hold
+buffers on the shared clk_core tree serve every mode.
+
+Design for test
+---------------
+
+Scan flip-flops replace the plain flip-flops after the floorplan. Sixteen
+chains are stitched by location after global placement, each from
+``scan_in[i]`` to ``scan_out[i]``. The ASAP7 scan flip-flop has only an
+inverted output, so each flip-flop inverts the shifted data. A lockup latch is
+inserted where a chain passes from one clock root to another. The registers of
+``clock_control`` (divider, hand-over registers, rate synchronizers and reset
+synchronizers) stay off the chains, and no chain ends on the first stage of a
+synchronizer.
