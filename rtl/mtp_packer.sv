@@ -40,14 +40,19 @@ module mtp_packer (
   assign alloc_end_raw = {1'b0, alloc_first} + {1'b0, alloc_count};
 
   always_ff @(posedge clk) begin
-    first_a <= (alloc_first == 6'd0) ? 6'd1 : alloc_first;
-    end_a <= (alloc_end_raw > 7'd64) ? 7'd64 : alloc_end_raw;
-  end
-
-  always_ff @(posedge clk) begin
-    first_b <= first_a;
-    end_b <= end_a;
-    allocated_b <= (end_a > {1'b0, first_a}) ? 6'(end_a - {1'b0, first_a}) : 6'd0;
+    if (!rst_n) begin
+      first_a <= 6'd1;
+      end_a <= 7'd1;
+      first_b <= 6'd1;
+      end_b <= 7'd1;
+      allocated_b <= 6'd0;
+    end else begin
+      first_a <= (alloc_first == 6'd0) ? 6'd1 : alloc_first;
+      end_a <= (alloc_end_raw > 7'd64) ? 7'd64 : alloc_end_raw;
+      first_b <= first_a;
+      end_b <= end_a;
+      allocated_b <= (end_a > {1'b0, first_a}) ? 6'(end_a - {1'b0, first_a}) : 6'd0;
+    end
   end
 
   // chunk slots wanted after stuffing
@@ -63,19 +68,29 @@ module mtp_packer (
   logic [5:0] wanted_spare_d;
 
   always_ff @(posedge clk) begin
-    first_c <= first_b;
-    end_c <= end_b;
-    allocated_c <= allocated_b;
-    wanted_c <= (allocated_b > stuff_count) ? allocated_b - stuff_count : 6'd0;
-  end
-
-  always_ff @(posedge clk) begin
-    first_d <= first_c;
-    end_d <= end_c;
-    allocated_d <= allocated_c;
-    wanted_d <= wanted_c;
-    wanted_end_d <= {1'b0, first_c} + {1'b0, wanted_c};
-    wanted_spare_d <= allocated_c - wanted_c;
+    if (!rst_n) begin
+      first_c <= 6'd1;
+      end_c <= 7'd1;
+      allocated_c <= 6'd0;
+      wanted_c <= 6'd0;
+      first_d <= 6'd1;
+      end_d <= 7'd1;
+      allocated_d <= 6'd0;
+      wanted_d <= 6'd0;
+      wanted_end_d <= 7'd1;
+      wanted_spare_d <= 6'd0;
+    end else begin
+      first_c <= first_b;
+      end_c <= end_b;
+      allocated_c <= allocated_b;
+      wanted_c <= (allocated_b > stuff_count) ? allocated_b - stuff_count : 6'd0;
+      first_d <= first_c;
+      end_d <= end_c;
+      allocated_d <= allocated_c;
+      wanted_d <= wanted_c;
+      wanted_end_d <= {1'b0, first_c} + {1'b0, wanted_c};
+      wanted_spare_d <= allocated_c - wanted_c;
+    end
   end
 
   // MTP start: C = min(wanted, W div 2)
@@ -106,15 +121,38 @@ module mtp_packer (
   logic [2:0] outstanding;
   logic [3:0] plan_count;
 
+  // The type of the slot after plan_slot is formed a cycle ahead. Slot 1
+  // takes its type from the allocation being decided at slot 0.
+  logic [6:0] slot_after;
+  logic [1:0] type_after;
+  logic [1:0] type_of_slot_one;
+  logic       slot_one_chunk;
+
+  assign slot_after = {1'b0, plan_slot} + 7'd1;
+
   always_comb begin
-    if (plan_slot == 6'd0) begin
-      plan_type = SLOT_HEADER;
-    end else if (({1'b0, plan_slot} < mtp_chunk_end) && (plan_slot >= mtp_first)) begin
-      plan_type = SLOT_CHUNK;
-    end else if (({1'b0, plan_slot} >= mtp_chunk_end) && ({1'b0, plan_slot} < mtp_end)) begin
-      plan_type = SLOT_STUFF;
+    if (slot_after == 7'd64) begin
+      type_after = SLOT_HEADER;
+    end else if ((slot_after < mtp_chunk_end) && (slot_after >= {1'b0, mtp_first})) begin
+      type_after = SLOT_CHUNK;
+    end else if ((slot_after >= mtp_chunk_end) && (slot_after < mtp_end)) begin
+      type_after = SLOT_STUFF;
     end else begin
-      plan_type = SLOT_FILL;
+      type_after = SLOT_FILL;
+    end
+  end
+
+  assign slot_one_chunk = (wanted_d != 6'd0) && (cf_words[10:1] != 10'd0);
+
+  always_comb begin
+    if (first_d != 6'd1) begin
+      type_of_slot_one = SLOT_FILL;
+    end else if (slot_one_chunk) begin
+      type_of_slot_one = SLOT_CHUNK;
+    end else if (end_d > 7'd1) begin
+      type_of_slot_one = SLOT_STUFF;
+    end else begin
+      type_of_slot_one = SLOT_FILL;
     end
   end
 
@@ -139,6 +177,7 @@ module mtp_packer (
   always_ff @(posedge clk) begin
     if (clear) begin
       plan_slot <= 6'd0;
+      plan_type <= SLOT_HEADER;
       sequence_number <= 8'd0;
       mtp_first <= 6'd1;
       mtp_chunk_end <= 7'd1;
@@ -150,6 +189,7 @@ module mtp_packer (
       underflow <= advance && (plan_type == SLOT_HEADER) && short;
       if (advance) begin
         plan_slot <= plan_slot + 6'd1;
+        plan_type <= (plan_type == SLOT_HEADER) ? type_of_slot_one : type_after;
       end
       if (advance && (plan_type == SLOT_HEADER)) begin
         sequence_number <= sequence_number + 8'd1;
@@ -250,15 +290,15 @@ module mtp_packer (
   logic [2:0]   prefetch_read;
   logic [2:0]   prefetch_count;
   logic         prefetch_empty;
-  logic         bypass;
   logic         prefetch_push;
   logic         prefetch_pop;
   logic [127:0] chunk_data;
 
+  // Returned data is always written, so the write strobe does not wait for
+  // the assembler. Data taken straight from the FIFO is popped as it lands.
   assign prefetch_empty = prefetch_count == 3'd0;
-  assign bypass = prefetch_empty && consume_chunk;
-  assign prefetch_push = returned && !bypass;
-  assign prefetch_pop = consume_chunk && !prefetch_empty;
+  assign prefetch_push = returned;
+  assign prefetch_pop = consume_chunk;
   assign chunk_data = prefetch_empty ? cf_rd_data : prefetch[prefetch_read];
 
   always_ff @(posedge clk) begin
@@ -356,7 +396,7 @@ module mtp_packer (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(returned && !bypass && prefetch_count == 3'(READ_CREDITS)));
+      assert (!(prefetch_push && !prefetch_pop && prefetch_count == 3'(READ_CREDITS)));
       assert (!(read_keep[2] && !cf_rd_valid));
     end
   end
