@@ -160,20 +160,17 @@ module chunk_extractor (
   logic       header0_chunk;
   logic [9:0] header0_length;
   logic       header0_zero;
-  logic [9:0] header0_less_one;
   logic       header1_valid;
   logic       header1_chunk;
   logic [9:0] header1_length;
   logic       header1_zero;
-  logic [9:0] header1_less_one;
 
   chunk_extractor_header u_header0 (
     .dword           (s1_dword0),
     .valid           (header0_valid),
     .chunk           (header0_chunk),
     .length          (header0_length),
-    .length_zero     (header0_zero),
-    .length_less_one (header0_less_one)
+    .length_zero     (header0_zero)
   );
 
   chunk_extractor_header u_header1 (
@@ -181,8 +178,7 @@ module chunk_extractor (
     .valid           (header1_valid),
     .chunk           (header1_chunk),
     .length          (header1_length),
-    .length_zero     (header1_zero),
-    .length_less_one (header1_less_one)
+    .length_zero     (header1_zero)
   );
 
   logic        s2_valid;
@@ -227,7 +223,7 @@ module chunk_extractor (
       s2_header0_zero <= header0_zero;
       s2_header0_one <= header0_length == 10'd1;
       s2_header0_two <= header0_length == 10'd2;
-      s2_header0_less_one <= header0_less_one;
+      s2_header0_less_one <= header0_length - 10'd1;
       s2_header1_valid <= header1_valid;
       s2_header1_chunk <= header1_chunk;
       s2_header1_length <= header1_length;

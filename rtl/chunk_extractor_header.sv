@@ -3,8 +3,7 @@ module chunk_extractor_header (
   output logic        valid,
   output logic        chunk,
   output logic [9:0]  length,
-  output logic        length_zero,
-  output logic [9:0]  length_less_one
+  output logic        length_zero
 );
 
   logic [7:0] packet_type;
@@ -31,7 +30,6 @@ module chunk_extractor_header (
 
   assign length = {length_high[3:0], length_low[7:2]};
   assign length_zero = length == 10'd0;
-  assign length_less_one = length - 10'd1;
   assign discarded_length_ok = (length_high[7:4] == 4'h0) && (length_low[1:0] == 2'b00);
   assign chunk_length_ok = (length_high[7:4] == 4'h0) && (length_low[3:0] == 4'h0) && !length_zero;
 
