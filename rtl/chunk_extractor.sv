@@ -37,8 +37,8 @@ module chunk_extractor (
   assign gap = dec_data[1];
   assign bad_marker = dec_data[2];
 
-  // frl_rx flags every lane of the first block index after a drop, so a GAP
-  // on a later lane leaves sync only when lane 0 of that block index had none
+  // a later lane leaves sync on GAP only when lane 0 of its block index had
+  // none, because frl_rx repeats the GAP of a drop on every lane
   always_comb begin
     if (lane_zero) begin
       kill = gap || bad_marker || dec_uncorrectable;
@@ -68,9 +68,8 @@ module chunk_extractor (
   logic [87:0] stream;
   logic [23:0] residue_next;
 
-  // A block index holds exactly 251 dwords, so the residue is empty after
-  // lane 3. It is cleared there as well, counted as discarded, so that a
-  // broken lane order cannot shift the dwords of later block indices.
+  // the residue is cleared after lane 3 and counted as discarded, which keeps
+  // a broken lane order from shifting the dwords of later block indices
   logic lane_three;
 
   assign lane_three = dec_lane == 2'd3;
@@ -233,8 +232,8 @@ module chunk_extractor (
   end
 
   // stage 3: packet parse
-  // The zero and one flags of the remaining count are kept in registers, so
-  // the parse starts from flops and the count compares run beside it.
+  // the zero and one flags of the remaining count are registers, which keeps
+  // the count compares out of the parse path
   logic       in_sync;
   logic [9:0] remaining;
   logic       remaining_zero;
@@ -442,8 +441,8 @@ module chunk_extractor (
     end
   end
 
-  // Every stage can still push one word, so the decoder is held off while
-  // the queue, the stages and this cycle's input could fill the queue.
+  // dec_ready drops while the queue, the stages and this cycle's input could
+  // fill the queue, because each stage can still push a word
   assign in_flight = {2'b00, s1_valid} + {2'b00, s2_valid} + {2'b00, s3_valid} + {2'b00, accept};
 
   always_ff @(posedge clk) begin

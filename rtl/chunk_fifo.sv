@@ -23,7 +23,7 @@ module chunk_fifo (
   assign read_pair = words_read[1];
   assign read_row = words_read[9:2];
 
-  // a read and a write on one bank: the read goes first
+  // the read wins a bank that both want
   logic conflict;
   logic full;
   logic write;
@@ -33,7 +33,7 @@ module chunk_fifo (
   assign cf_wr_ready = !full && !conflict;
   assign write = cf_wr_valid && cf_wr_ready;
 
-  // the sums are formed from the registers alone and picked by this cycle's accesses
+  // sums from the registers, picked by this cycle's accesses
   logic [12:0] written_plus_one;
   logic [12:0] read_plus_two;
   logic [10:0] words_plus_one;
@@ -134,7 +134,7 @@ module chunk_fifo (
     .rdata (bank_rdata[3])
   );
 
-  // read data, registered after the macros: cf_rd_valid follows cf_rd_slot by three cycles
+  // read data registered after the macros, three cycles after cf_rd_slot
   logic read_issued;
   logic read_issued_pair;
   logic read_done;

@@ -121,8 +121,8 @@ module mtp_packer (
   logic [2:0] outstanding;
   logic [3:0] plan_count;
 
-  // The type of the slot after plan_slot is formed a cycle ahead. Slot 1
-  // takes its type from the allocation being decided at slot 0.
+  // the type of the next slot is formed a cycle ahead, and slot 1 takes its
+  // type from the allocation decided at slot 0
   logic [6:0] slot_after;
   logic [1:0] type_after;
   logic [1:0] type_of_slot_one;
@@ -159,8 +159,8 @@ module mtp_packer (
   assign plan_room = plan_count != 4'(PLAN_DEPTH);
   assign credit = outstanding != 3'(READ_CREDITS);
 
-  // cf_words does not yet show a read issued in the cycle before, so an MTP
-  // start waits for a cycle without one
+  // an MTP start waits for a cycle without a read, because cf_words shows a
+  // read one cycle late
   always_comb begin
     advance = 1'b0;
     if (!flush && plan_room) begin
@@ -208,8 +208,8 @@ module mtp_packer (
     end
   end
 
-  // The incremented count is formed over two cycles beside the count.
-  // Underflows are at least one MTP apart, so it is up to date when taken.
+  // the incremented count is formed over two cycles beside the count, which
+  // is enough because underflows are at least one MTP apart
   logic [16:0] underflow_low_next;
   logic [15:0] underflow_high;
   logic [31:0] underflow_count_next;
@@ -230,8 +230,8 @@ module mtp_packer (
     end
   end
 
-  // Slot types waiting for the assembler, one-hot, in a shift queue whose
-  // entry 0 is the next slot, so that the assembler decodes from flops.
+  // slot types for the assembler, one-hot in a shift queue with the next slot
+  // in entry 0, to decode from flops
   logic [3:0] plan_queue [PLAN_DEPTH];
   logic [3:0] plan_onehot;
   logic [3:0] plan_position;
@@ -270,7 +270,7 @@ module mtp_packer (
     end
   end
 
-  // Reads still in the FIFO at a flush return after it and are dropped.
+  // reads still in the FIFO at a flush return after it and are dropped
   logic [2:0] read_keep;
   logic       returned;
 
@@ -294,8 +294,8 @@ module mtp_packer (
   logic         prefetch_pop;
   logic [127:0] chunk_data;
 
-  // Returned data is always written, so the write strobe does not wait for
-  // the assembler. Data taken straight from the FIFO is popped as it lands.
+  // returned data is always written, which keeps the assembler off the write
+  // strobe, and a slot taken straight from the FIFO is popped as it lands
   assign prefetch_empty = prefetch_count == 3'd0;
   assign prefetch_push = returned;
   assign prefetch_pop = consume_chunk;
