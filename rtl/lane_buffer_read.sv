@@ -44,8 +44,6 @@ module lane_buffer_read (
     logic [2:0]  fifo_count;
     logic        fifo_push;
     logic        fifo_pop;
-    logic [67:0] fifo_head;
-    logic        output_valid;
 
     function automatic logic [10:0] gray_to_binary(input logic [10:0] gray);
         for (int bit_index = 0; bit_index < 11; bit_index++) begin
@@ -139,10 +137,10 @@ module lane_buffer_read (
         end
     end
 
-    // prefetch queue, takes the SRAM output
+    // prefetch queue, takes the SRAM output; its head goes to the decoder, so
+    // lb_ready moves only the read pointer
     assign fifo_push = flight_valid;
-    assign fifo_pop = (fifo_count != 3'd0) && (!output_valid || lb_ready);
-    assign fifo_head = fifo[fifo_read_pointer];
+    assign fifo_pop = lb_valid && lb_ready;
 
     always_ff @(posedge clk) begin
         if (fifo_push) begin
@@ -166,23 +164,8 @@ module lane_buffer_read (
         end
     end
 
-    // output register, withdrawn as soon as a flush starts
-    always_ff @(posedge clk) begin
-        if (clear) begin
-            output_valid <= 1'b0;
-        end else if (fifo_pop) begin
-            output_valid <= 1'b1;
-        end else if (lb_ready) begin
-            output_valid <= 1'b0;
-        end
-    end
-
-    assign lb_valid = output_valid && !flushing;
-
-    always_ff @(posedge clk) begin
-        if (fifo_pop) begin
-            {lb_last, lb_first, lb_lane, lb_data} <= fifo_head;
-        end
-    end
+    // withdrawn as soon as a flush starts
+    assign lb_valid = (fifo_count != 3'd0) && !flushing;
+    assign {lb_last, lb_first, lb_lane, lb_data} = fifo[fifo_read_pointer];
 
 endmodule
