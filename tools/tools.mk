@@ -13,7 +13,7 @@ export NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 RTL_SOURCES := $(shell sed -e 's://.*::; s:#.*::' $(RTL_FILES) 2>/dev/null)
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/modes.tcl flow/hooks.tcl flow/timing_report.tcl \
-    $(wildcard tools/hooks/*.tcl) $(MODE_SDCS)
+    $(wildcard tools/hooks/*.tcl) $(MODE_SDCS) $(wildcard $(SDC_DIR)/*.tcl)
 LAYPNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 comma := ,
 empty :=
@@ -23,7 +23,7 @@ space := $(empty) $(empty)
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RTL_FILES) $(RTL_SOURCES) $(SYNTH_SDC)
+$(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RTL_FILES) $(RTL_SOURCES) $(SYNTH_SDC) $(wildcard $(SDC_DIR)/*.tcl)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	MACROS="$(MACROS)" SYNTH_DIR=$(SYNTH_DIR) RTL_FILES=$(RTL_FILES) SYNTH_SDC=$(SYNTH_SDC) \
@@ -66,7 +66,9 @@ $(LAYOUT_DIR)/2_2_stitched.v: $(LAYOUT_DIR)/2_2_stitched.odb
 
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real folder with its inputs one folder below. The scan
-# outputs come off both designs and scan_en is held low.
+# outputs come off both designs and scan_en is held low. The reference has x
+# where the RTL reads past the end of an array, so its x may take any value,
+# and datapath registers without reset may start from any value.
 EQCHECK_LIBS = $(foreach flavour,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -88,11 +90,14 @@ eqcheck: $(LAYOUT_DIR)/2_2_stitched.v $(SYNTH_DIR)/$(TOP).v
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
+	  echo "unset_registers: chosen_after_reset"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(EQCHECK_CLOCKS)]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {core_rst_n: 0, frl_rx_rst_n: 0, dp_tx_rst_n: 0, hresetn: 0}"; \
+	  echo "reset_cycles: 8"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
