@@ -75,14 +75,22 @@ proc macro_height {block name} {
 set tap_cell [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {double([$tap_cell getWidth]) * [$tap_cell getHeight] / $dbu / $dbu}]
 set macro_rows 0
+set macro_width_sum 0.0
 foreach name [concat $lane_buffers $chunk_banks $interleave_buffers] {
     set macro_rows [expr {max($macro_rows, int([macro_height $block $name] / $row_height))}]
+    set macro_width_sum [expr {$macro_width_sum + [macro_width $block $name]}]
 }
+set fixed_width [expr {$macro_width_sum + 2 * $macro_edge_gap + $macro_back_gap}]
+set row_width_min [expr {$fixed_width + 11 * $pin_channel_min + $ahb_gap_min}]
+
+# A netlist too small for the macro row gets the narrowest core that holds the
+# row, and then falls short of the target utilization.
+set rows_min [expr {int(ceil($row_width_min / $core_aspect / $row_height))}]
 set tap_estimate 0.0
 for {set pass 0} {$pass < 3} {incr pass} {
     set core_needed [expr {($cell_area * (1 + $placement_growth) + $scan_area + $macro_area + $tap_estimate) \
         / $target_utilization}]
-    set rows [expr {int(round(sqrt($core_needed / $core_aspect) / $row_height))}]
+    set rows [expr {max($rows_min, int(round(sqrt($core_needed / $core_aspect) / $row_height)))}]
     set core_height [expr {$rows * $row_height}]
     set sites [expr {int(round($core_aspect * $core_height / $site_width))}]
     set core_width [expr {$sites * $site_width}]
@@ -97,6 +105,9 @@ set die_ux [expr {$core_ux + $core_margin_x}]
 set die_uy [expr {$core_uy + $core_margin_y}]
 puts [format "core %.3f x %.3f um, %d rows of %d sites, die %.3f x %.3f um" \
     $core_width $core_height $rows $sites $die_ux $die_uy]
+if {$rows == $rows_min} {
+    puts "the macro row sets the core width"
+}
 
 initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy] \
@@ -106,16 +117,8 @@ source $platform/openRoad/make_tracks.tcl
 # The spare width is shared out over the pin channels and the AHB gap, each
 # over its minimum. The two shared chunk bank channels and the AHB gap, which
 # is also the last lane buffer's pin channel, take two shares each.
-set macro_width_sum 0.0
-foreach name [concat $lane_buffers $chunk_banks $interleave_buffers] {
-    set macro_width_sum [expr {$macro_width_sum + [macro_width $block $name]}]
-}
-set fixed_width [expr {$macro_width_sum + 2 * $macro_edge_gap + $macro_back_gap}]
 set channel_units 13
-set spare [expr {$core_width - $fixed_width - 11 * $pin_channel_min - $ahb_gap_min}]
-if {$spare < 0} {
-    error [format "macro row needs %.2f um more than the core width" [expr {-$spare}]]
-}
+set spare [expr {$core_width - $row_width_min}]
 set channel [expr {$pin_channel_min + $spare / $channel_units}]
 set ahb_gap [expr {$ahb_gap_min + 2 * $spare / $channel_units}]
 puts [format "pin channels %.2f um, shared chunk bank channels %.2f um, AHB gap %.2f um" \
