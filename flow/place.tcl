@@ -6,8 +6,6 @@ source flow/timing_report.tcl
 source flow/hooks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set block [ord::get_db_block]
-
 # design rules, with buffer trees for scan_en and test_mode
 estimate_parasitics -placement
 repair_design
@@ -26,6 +24,7 @@ report_design_area
 report_stage_timing 2_3_placed
 
 # threshold mix, against the 28% SLVT cap
+set block [ord::get_db_block]
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
