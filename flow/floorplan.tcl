@@ -172,11 +172,13 @@ puts [format "macro row ends %.2f um from the east core edge" [expr {$core_ux - 
 set core_mid_y [expr {($core_ly + $core_uy) / 2.0}]
 set west_top [expr {$core_uy - [macro_height $block [lindex $lane_buffers 0]] - $macro_halo_y}]
 set east_top [expr {$core_uy - [macro_height $block [lindex $interleave_buffers 0]] - $macro_halo_y}]
+# the bypass pins stay beside the band, so that the bus runs in it
+set bypass_top [expr {$core_ly + $south_band_height + $bypass_pin_margin}]
 set regions [dict create \
     west_upper [format "left:%.3f-%.3f" $core_mid_y $west_top] \
-    west_lower [format "left:%.3f-%.3f" $core_ly $core_mid_y] \
+    west_lower [format "left:%.3f-%.3f" $core_ly $bypass_top] \
     east_upper [format "right:%.3f-%.3f" $core_mid_y $east_top] \
-    east_lower [format "right:%.3f-%.3f" $core_ly $core_mid_y] \
+    east_lower [format "right:%.3f-%.3f" $core_ly $bypass_top] \
     north_gap [format "top:%.3f-%.3f" $ahb_gap_lx $ahb_gap_ux]]
 foreach {part shares} $south_parts {
     lassign $shares low high
