@@ -25,6 +25,7 @@ set tap_distance 25
 # bypass band along the south edge
 set south_band_height 15.0
 set south_band_density 30
+set bypass_pin_margin 5.0
 
 # pins, by edge and part of the edge
 set pin_hor_layer M4
