@@ -330,11 +330,27 @@ module chunk_extractor (
     end
   end
 
+  // whether stage 4 holds half a word, tracked here so that stage 4 takes
+  // its selects from flops
+  logic chunk_odd;
+  logic keep_half;
+
+  assign keep_half = chunk_odd && !s2_kill;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      chunk_odd <= 1'b0;
+    end else if (s2_valid) begin
+      chunk_odd <= keep_half ^ chunk0 ^ chunk1;
+    end
+  end
+
   logic        s3_valid;
   logic [1:0]  s3_count;
   logic [31:0] s3_chunk_first;
   logic [31:0] s3_chunk_second;
-  logic        s3_drop;
+  logic        s3_keep;
+  logic        s3_lost;
   logic [3:0]  s3_discard;
 
   always_ff @(posedge clk) begin
@@ -350,37 +366,27 @@ module chunk_extractor (
       s3_count <= chunk_dwords;
       s3_chunk_first <= chunk0 ? s2_dword0 : s2_dword1;
       s3_chunk_second <= s2_dword1;
-      s3_drop <= s2_kill;
+      s3_keep <= keep_half;
+      s3_lost <= chunk_odd && s2_kill;
       s3_discard <= discard_bytes;
     end
   end
 
   // stage 4: word assembly
-  logic        pending_valid;
   logic [31:0] pending;
-  logic        pending_kept;
   logic [1:0]  assembled;
   logic        push;
   logic [63:0] push_word;
   logic [4:0]  discard_now;
 
-  assign pending_kept = pending_valid && !s3_drop;
-  assign assembled = {1'b0, pending_kept} + s3_count;
+  assign assembled = {1'b0, s3_keep} + s3_count;
   assign push = s3_valid && assembled[1];
-  assign push_word = pending_kept ? {s3_chunk_first, pending} : {s3_chunk_second, s3_chunk_first};
+  assign push_word = s3_keep ? {s3_chunk_first, pending} : {s3_chunk_second, s3_chunk_first};
 
   always_comb begin
     discard_now = 5'd0;
     if (s3_valid) begin
-      discard_now = {1'b0, s3_discard} + ((pending_valid && s3_drop) ? 5'd4 : 5'd0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      pending_valid <= 1'b0;
-    end else if (s3_valid) begin
-      pending_valid <= assembled[0];
+      discard_now = {1'b0, s3_discard} + (s3_lost ? 5'd4 : 5'd0);
     end
   end
 
@@ -388,7 +394,7 @@ module chunk_extractor (
     if (s3_valid && assembled[0]) begin
       if (assembled[1]) begin
         pending <= s3_chunk_second;
-      end else if (!pending_kept) begin
+      end else if (!s3_keep) begin
         pending <= s3_chunk_first;
       end
     end
