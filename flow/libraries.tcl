@@ -2,7 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set macro_masters {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64}
 
-# lvt base, slvt for repair; rvt buffers only for the port drivers that the constraints name
+# lvt base and slvt for repair, with rvt buffers only for the port drivers that the constraints name
 foreach corner {SS FF} {
     set libraries($corner) {}
     foreach group {SEQ INVBUF SIMPLE AO OA} {

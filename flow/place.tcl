@@ -12,7 +12,7 @@ repair_design
 hook repair_design
 detailed_placement
 
-# setup in all modes at both corners; hold waits for the clock trees
+# setup in all modes at both corners, with hold left for after the clock trees
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement

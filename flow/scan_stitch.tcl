@@ -71,7 +71,7 @@ foreach item [lsort -index 0 -dictionary [lsort -index 1 -integer [lsort -index 
     lappend ordered [lindex $item 3]
 }
 
-# port nets; scan_out is tied low until it is stitched
+# port nets, with scan_out tied low until it is stitched
 proc port_net {block name} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
