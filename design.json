@@ -104,7 +104,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "cyllene_pcon_tb",
+    "files": [
+      "tb/ahb_lite_master.sv",
+      "tb/bypass_monitor.sv",
+      "tb/chunk_scoreboard.sv",
+      "tb/dp_monitor.sv",
+      "tb/frl_source.sv",
+      "tb/cyllene_pcon_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 8,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=rate_b",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=frl_reset",
+      "+test=dp_reset",
+      "+test=hclk_reset",
+      "+test=registers",
+      "+test=stopped_clock",
+      "+test=bank_conflict"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/cyllene_model.py",
   "macros": [
