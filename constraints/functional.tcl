@@ -18,13 +18,13 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# The divided clock is defined at the divider's output, so that gate B's enable check is timed in both
-# rates. The tree builder fails on a clock generated at a register output, so before the tree is built
-# the same clock is defined on gate B's output instead.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set div2_source [get_pins u_clock_control/u_divider/QN]
-} else {
+# The divided clock is defined at the divider's output, so that gate B's enable check and the registers
+# on the divided clock are timed in both rates. The tree builder fails on a clock generated at a register
+# output, so the clock tree stage sets ::building_clock_tree and gets the same clock on gate B's output.
+if {[info exists ::building_clock_tree] && $::building_clock_tree} {
     set div2_source [get_pins u_clock_control/u_gate_b/u_icg/GCLK]
+} else {
+    set div2_source [get_pins u_clock_control/u_divider/QN]
 }
 create_generated_clock -name clk_core_div2 -source [get_ports clk_core] -divide_by 2 $div2_source
 set_clock_uncertainty -setup [expr {0.03 * $div2_period}] [get_clocks clk_core_div2]

@@ -13,10 +13,12 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 300 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set div2_source [get_pins u_clock_control/u_divider/QN]
-} else {
+# the clock tree stage sets ::building_clock_tree, since the tree builder fails on a clock generated at a
+# register output
+if {[info exists ::building_clock_tree] && $::building_clock_tree} {
     set div2_source [get_pins u_clock_control/u_gate_b/u_icg/GCLK]
+} else {
+    set div2_source [get_pins u_clock_control/u_divider/QN]
 }
 create_generated_clock -name clk_core_div2 -source [get_ports clk_core] -divide_by 2 $div2_source
 set_clock_uncertainty -setup 300 [get_clocks clk_core_div2]
