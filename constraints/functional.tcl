@@ -59,6 +59,12 @@ foreach {name period} [list frl_rx_clk $frl_period dp_tx_clk $dp_period pix_clk 
     set_clock_uncertainty -hold 8 [get_clocks $name]
 }
 
+# tester's scan clock; the root muxes keep it from every register while test_mode is 0
+set scan_period 10000.0
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
 # functional mode: scan muxes select the functional clocks and resets, scan shift is off
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
@@ -108,6 +114,12 @@ set_max_delay -ignore_clock_latency $core_period -from $async_resets
 # asynchronous resets have no hold check; their release is synchronized
 set_false_path -hold -from $async_resets
 
+# scan ports
+# Scan inputs reach only the SI pins of the first flops, which scan_en = 0 deselects. They are held
+# at 0 so that they start no path.
+set_case_analysis 0 [get_ports scan_in*]
+set_output_delay -clock scan_clk -max 4000 [get_ports scan_out*]
+set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
 # scan_out follows the last flop of its chain and has no functional receiver
 set_false_path -to [get_ports scan_out*]
 
