@@ -36,6 +36,116 @@ what = "unread_input"
 names = ["hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "the widest register field is FILL_TARGET[13:0]; bits 31 to 14 of every register are reserved and not stored"
 
+# crossings
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the last flip-flop of each chain drives its scan_out, which is timed against scan_clk for the tester; in the functional modes nothing receives it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_buffer.u_write.write_gray", "u_lane_buffer.u_read.read_gray", "u_dp_tx.u_write.write_count_gray", "u_dp_tx.u_read.read_count_gray", "u_dp_tx.u_read.departure_gray"]
+reason = "Gray counts of the lane buffer, the interleave buffer and the departures, registered on their own clock and taken by sync_bits; each moves by at most one a cycle, and returns to zero only while both sides are in flush"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_buffer.u_leader.req", "u_lane_buffer.u_follower.ack", "u_lane_buffer.u_follower.need", "u_dp_tx.u_write.u_flush_leader.req", "u_dp_tx.u_read.u_flush_follower.ack", "u_dp_tx.u_read.u_flush_follower.need"]
+reason = "flush_req, flush_ack and flush_need are levels from registers of their own, each held until the answer from the other side has crossed back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.apply_req", "u_ahb_regs.u_apply.ack", "u_ahb_regs.u_frl_snapshot.src_toggle", "u_ahb_regs.u_frl_snapshot.dst_toggle", "u_ahb_regs.u_core_snapshot.src_toggle", "u_ahb_regs.u_core_snapshot.dst_toggle"]
+reason = "APPLY request and acknowledge levels and the counter snapshots' toggles, each a register that holds until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.rate"]
+reason = "CTRL.RATE is a register that changes only between streams; the hand-over registers take it on clk_core and on the divided clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control.enable_b"]
+reason = "gate B's enable, a register on the falling edge of the divided clock, is read back as the active rate in STATUS"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frl_rx.u_deskew.locked"]
+reason = "lanes_aligned, a register, is read as a status level in STATUS"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frl_rx.g_lane[*].u_align.state"]
+to = ["u_ahb_regs.u_status_sync.stage1"]
+reason = "each lane's locked flag is read as a status level in STATUS; the RTL decodes it from the two state bits of the alignment machine"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_frl_snapshot.src_held", "u_ahb_regs.u_core_snapshot.src_held"]
+reason = "counter values are held from one toggle to the next, and the register side loads them only in the cycle after its u_req_sync shows a new toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.held_first", "u_ahb_regs.held_count", "u_ahb_regs.held_target"]
+reason = "ALLOC and FILL_TARGET are frozen at the CMD write before apply_req rises, and the core copies load them only once u_apply.u_req_sync shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dp_tx.u_write.tags"]
+to = ["u_dp_tx.u_read.tag_hit_q"]
+reason = "a tag is written with its entry, at the edge that advances the write count, and the DP side reads only entries that its u_write_count_sync shows written"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_clock_control.u_divider"]
+modes = ["func_A", "func_B"]
+reason = "the divider's clear comes from stage 2 of u_divider_reset_sync through the test bypass; synthesis built that mux as an OA222 whose consensus term also takes the port, and with test_mode = 0 the term is redundant"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func_A", "func_B"]
+reason = "clears the core and divider reset synchronizers and the flags that the FRL, DP and register sides keep of the core reset; release passes two stages, and each flag then passes sync_bits"
+
+[[crossing]]
+scheme = "reset"
+from = ["frl_rx_rst_n"]
+modes = ["func_A", "func_B"]
+reason = "clears the FRL reset synchronizer and the flags that the core and register sides keep of it; release passes two stages, and each flag then passes sync_bits"
+
+[[crossing]]
+scheme = "reset"
+from = ["dp_tx_rst_n"]
+modes = ["func_A", "func_B"]
+reason = "clears the DP reset synchronizer and the flags that the core and register sides keep of it; release passes two stages, and each flag then passes sync_bits"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_clock_control.u_h_reset_sync.*"]
+modes = ["func_A", "func_B"]
+reason = "asserted asynchronously, it clears the register-side reset synchronizer, whose release passes two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_regs.data_*", "u_ahb_regs.cmd_taken", "u_ahb_regs.error_second", "u_ahb_regs.apply_wait", "u_ahb_regs.apply_req"]
+modes = ["func_A", "func_B"]
+reason = "the fabric releases hresetn on hclk, as AHB requires, and the SDC times it there; the address-phase and response registers sample it so that a transfer in the first cycle after release is kept"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func_A", "func_B"]
+reason = "the other registers of the port see it only through h_rst_n, which comes from stage 2 of u_h_reset_sync through the test bypass; synthesis built that mux as an OA222 whose consensus term also takes the port, and with test_mode = 0 the term is redundant"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "frl_rx_rst_n", "dp_tx_rst_n", "hresetn"]
+modes = ["scan_shift"]
+reason = "test_mode replaces each synchronized reset by its port, and the tester drives the ports on scan_clk"
+
 [[mode]]
 name = "func_A"
 sdc = ["constraints/func_A.sdc"]
