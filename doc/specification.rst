@@ -63,9 +63,10 @@ one or more modules whose names start with the unit name.
      - Divider, glitch-free rate mux, scan clock muxes, reset synchronizers
 
 The size parameter ``RS_SYMBOLS_PER_CYCLE`` (P) of ``cyllene_pcon`` sets how
-many code symbols the decoder takes per clk_core cycle. It may be 6, 7 or 8
-and is 8 in this design. A lane buffer read port gives 8 bytes a cycle, so a
-larger P would have nothing to feed it.
+many code symbols the decoder takes per clk_core cycle. It may be 6, 7 or 8,
+since a lane buffer read port gives 8 bytes a cycle and a larger P would have
+nothing to feed it. It is 7 in this design: of the three values, 7 gives the
+placed cell count nearest to the planned 50,000.
 
 Rates and throughput
 --------------------
@@ -88,17 +89,17 @@ Rates and throughput
    * - FRL payload, four lanes (16/18 of the line rate)
      - 5.33 byte/ns
      - 2.67 byte/ns
-   * - decoder capacity at P = 8 (255 symbols in 32 cycles)
-     - 8.96 byte/ns
-     - 4.48 byte/ns
+   * - decoder capacity at P = 7 (255 symbols in 37 cycles)
+     - 7.75 byte/ns
+     - 3.88 byte/ns
    * - DP payload, four lanes (3,760 of 3,960 bits)
      - 9.49 byte/ns
      - 4.75 byte/ns
 
 A block of 256 bytes takes ``ceil(256 / P)`` decoder cycles, so the decoder
-sustains ``255 / ceil(256 / P)`` code symbols per cycle: 7.97 at P = 8 and 5.86
-at P = 6. At 9 Gbps per symbol per cycle this is 71.7 and 52.7 Gbps, above the
-FRL line rate of 4 x 12 Gbps in both cases.
+sustains ``255 / ceil(256 / P)`` code symbols per cycle: 5.93 at P = 6, 6.89
+at P = 7 and 7.97 at P = 8. At 9 Gbps per symbol per cycle this is 53.4, 62.0
+and 71.7 Gbps, above the FRL line rate of 4 x 12 Gbps in every case.
 
 FRL receive
 -----------

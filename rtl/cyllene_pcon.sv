@@ -1,5 +1,5 @@
 module cyllene_pcon #(
-  parameter int RS_SYMBOLS_PER_CYCLE = 8
+  parameter int RS_SYMBOLS_PER_CYCLE = 7
 ) (
   input  logic         frl_rx_clk,
   input  logic         frl_rx_rst_n,
