@@ -39,7 +39,7 @@ taps included; the clock trees and hold buffers come later. P = 8 is smaller
 than P = 6 and 7 because its decoder needs no input or output gearbox.
 
 P is set to 7. It is the value nearest to 50,000 placed cells, 1.2% below it,
-and it keeps 45% of decoder capacity above the FRL line rate (62.0 Gbps
+and its decoder capacity stays 29% above the FRL line rate (62.0 Gbps
 against 48 Gbps). The design is neither padded nor cut to reach the planned
 size.
 
