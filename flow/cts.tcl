@@ -1,0 +1,278 @@
+source flow/settings.tcl
+source flow/layout_settings.tcl
+source flow/libraries.tcl
+read_db $::env(LAYOUT_DIR)/2_3_placed.odb
+# the tree builder fails on a clock generated at a register output
+set ::building_clock_tree 1
+source flow/modes.tcl
+source flow/timing_report.tcl
+source flow/hold_report.tcl
+source flow/hooks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set_wire_rc -clock -layer $clock_wire_layer
+
+# SRAM clock pins off their nets, so that the tree builder puts no macro tree under them
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getName] in $sram_clock_pins && $net ne "NULL"} {
+            lappend sram_pins [list $iterm $net]
+            $iterm disconnect
+        }
+    }
+}
+puts "clock tree: [llength $sram_pins] SRAM clock pins held off the tree"
+
+# trees
+estimate_parasitics -placement
+set cts_args [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
+hook clock_tree_options
+clock_tree_synthesis {*}$cts_args
+report_cts -out_file $::env(LAYOUT_DIR)/3_cts_tree.rpt
+
+# The clock generation cells are clocked at the root, so that the divided
+# clock and both gates start early. The tree builder balanced the divider
+# with the registers behind gate A and put ten buffers ahead of it, which
+# made func_B's insertion 700 ps; its buffers come out here, and the port net
+# gets one buffer of its own.
+proc strip_tree {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        strip_tree $output
+        foreach load [$output getITerms] {
+            if {![$load isOutputSignal]} {
+                $load disconnect
+                $load connect $net
+            }
+        }
+        $iterm disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+}
+
+set port_net [[$block findBTerm $clock_generation_port] getNet]
+strip_tree $port_net
+foreach name $clock_generation_cells {
+    set inst [$block findInst [string map {/ \\/} $name]]
+    if {$inst eq "NULL"} {
+        error "no clock generation cell $name"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            strip_tree [$iterm getNet]
+        }
+    }
+}
+set sum_x 0
+set sum_y 0
+set sinks [$port_net getITerms]
+foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -net [$port_net getName] -buffer_cell $clock_root_buffer \
+    -buffer_name clkbuf_generation -net_name clknet_generation \
+    -location [list [expr {$sum_x / [llength $sinks] / double($dbu)}] [expr {$sum_y / [llength $sinks] / double($dbu)}]]
+puts "clock tree: [llength $sinks] clock generation pins behind one buffer on $clock_generation_port"
+
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the net
+# that drives leaf buffers of its register tree and whose driver is nearest,
+# so that it is clocked with the registers of its domain. Hung on a leaf
+# net, the large pin load made one lane buffer's read clock 120 ps later
+# than its registers.
+proc leaf_buffers {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^BUF} [$master getName]]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            } elseif {[$master isSequential]} {
+                incr flops
+            }
+        }
+        if {$flops && [info exists driver] && [regexp {^BUF} [[$driver getMaster] getName]]} {
+            lappend leaves $driver
+        }
+        unset -nocomplain driver
+    }
+    return $leaves
+}
+
+set feeds [dict create]
+set sram_buffer_count 0
+foreach item $sram_pins {
+    lassign $item iterm net
+    if {![dict exists $feeds [$net getName]]} {
+        set nets {}
+        foreach leaf [leaf_buffers $net] {
+            set feed [[$leaf findITerm A] getNet]
+            foreach driver [$feed getITerms] {
+                if {[$driver isOutputSignal] && ![dict exists $nets [$feed getName]]} {
+                    dict set nets [$feed getName] [list $feed [$driver getInst] [$leaf getMaster]]
+                }
+            }
+        }
+        dict set feeds [$net getName] [dict values $nets]
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest {}
+    set nearest_distance -1
+    foreach candidate [dict get $feeds [$net getName]] {
+        lassign [[lindex $candidate 1] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+            set nearest $candidate
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "no register tree under [$net getName] for [[$iterm getInst] getName]"
+    }
+    lassign $nearest feed driver master
+
+    set macro_box [[$iterm getInst] getBBox]
+    set side [expr {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 1 : -1}]
+    set buffer [odb::dbInst_create $block $master "clkbuf_sram_$sram_buffer_count"]
+    set buffer_net [odb::dbNet_create $block "clknet_sram_$sram_buffer_count"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $buffer_net
+    $iterm connect $buffer_net
+    $buffer setLocation [expr {$pin_x + $side * 2 * $dbu}] $pin_y
+    $buffer setPlacementStatus PLACED
+    incr sram_buffer_count
+    puts [format "clock tree: %s/%s from %s, %.1f um from its driver" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$feed getName] \
+        [expr {$nearest_distance / double($dbu)}]]
+}
+
+# Registers that the tree builder left on a clock net without a buffer, such
+# as those on the divider output, get one, since sign-off wants a built tree
+# for every clock. Only their clock pins move, so gate B keeps its edge.
+set treeless [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {!([$master isSequential] && ![string match ICG* [$master getName]]) && ![$master isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && !([$master isBlock] && [[$iterm getMTerm] getName] in $sram_clock_pins)} {
+            continue
+        }
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver_master ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver_master [[[$candidate getInst] getMaster] getName]
+            }
+        }
+        if {![string match BUF* $driver_master]} {
+            dict lappend treeless [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+set count 0
+dict for {net_name pins} $treeless {
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell [lindex $clock_buffers 0] \
+        -buffer_name clkbuf_local_$count -net_name clknet_local_$count
+    puts "clock tree: [llength $pins] clock pins on $net_name behind a buffer"
+    incr count
+}
+
+global_connect
+detailed_placement
+
+# constraints again, with the divided clock at the divider and port delays against the trees
+set ::building_clock_tree 0
+set ::clock_tree_built 1
+foreach mode $modes {
+    read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
+}
+foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+hook clock_tree_repair
+report_stage_timing 3_cts_before_repair
+
+# setup and hold in every mode at both corners
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement
+
+# scan_en must reach the flops through a buffer tree
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set scan_enable_loads [llength [$scan_enable_net getITerms]]
+if {$scan_enable_loads > $scan_enable_fanout_limit} {
+    error "scan_en drives $scan_enable_loads pins itself, over $scan_enable_fanout_limit: it has no buffer tree"
+}
+puts "scan_en: $scan_enable_loads loads at the port net"
+
+estimate_parasitics -placement
+report_design_area
+report_stage_timing 3_cts
+report_stage_hold 3_cts
+
+# latency and skew of every clock; insertion at SS against its target
+set report [open $::env(LAYOUT_DIR)/3_cts_clocks.rpt w]
+foreach scene [get_scenes] {
+    set scene_name [get_name $scene]
+    with_output_to_variable latency [list report_clock_latency -scenes $scene]
+    with_output_to_variable skew [list report_clock_skew -scenes $scene]
+    puts $report "scene $scene_name\n$latency\n$skew"
+    if {![string match func_*_SS $scene_name]} {
+        continue
+    }
+    set clock ""
+    foreach line [split $latency \n] {
+        if {[regexp {^Clock (\S+)} $line -> clock]} {
+            continue
+        }
+        if {$clock ne "" && [regexp {^\s*[-\d.]+\s+([-\d.]+) latency$} $line -> insertion]} {
+            set target [expr {[dict exists $insertion_limits $clock] \
+                ? [dict get $insertion_limits $clock] : $insertion_limit_other}]
+            puts [format "insertion: %s %s %.1f ps, target %.1f%s" $scene_name $clock $insertion $target \
+                [expr {$insertion > $target ? ", over" : ""}]]
+            set clock ""
+        }
+    }
+}
+close $report
+
+write_db $::env(LAYOUT_DIR)/3_cts.odb
+write_def $::env(LAYOUT_DIR)/3_cts.def

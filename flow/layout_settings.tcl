@@ -1,0 +1,34 @@
+# clock trees
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_skew_limit 80.0
+set sram_clock_pins {clk rclk wclk}
+set clock_generation_port clk_core
+set clock_generation_cells {
+    u_clock_control/u_divider
+    u_clock_control/u_gate_a/u_icg
+    u_clock_control/u_gate_b/u_icg
+    u_clock_control/u_rate_or
+}
+set scan_enable_fanout_limit 32
+
+# insertion delay at SS in the functional modes, ps
+set insertion_limits {clk_core 420.0 clk_core_div2 420.0 clk_core_mux 420.0}
+set insertion_limit_other 350.0
+
+# timing repair after the trees
+set hold_margin 5.0
+
+# routing
+set routing_adjustment 0.25
+set sram_pin_keepout 0.06
+set congestion_iterations 100
+set route_iterations 64
+
+# detailed routing starts only above these slacks at global route, ps
+set route_setup_slack_min -10.0
+set route_hold_slack_min -5.0
+
+# fill after routing
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,144 @@
+source flow/settings.tcl
+source flow/layout_settings.tcl
+source flow/libraries.tcl
+set layout_dir $::env(LAYOUT_DIR)
+set step $::env(ROUTE_STEP)
+if {$step eq "global"} {
+    read_db $layout_dir/3_cts.odb
+} else {
+    read_db $layout_dir/4_global_route.odb
+}
+set ::clock_tree_built 1
+source flow/modes.tcl
+foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+source flow/timing_report.tcl
+source flow/hold_report.tcl
+source flow/hooks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+
+if {$step eq "global"} {
+    # A strip along each SRAM's pin edge is kept free of M5, so that no M4 to
+    # M5 via lands on a pin inside the macro. Where an M5 track ran through
+    # the pins of one lane buffer, such vias came within spacing of the ends
+    # of the macro's own M4 supply stripes, and 471 markers stayed there.
+    set keepout [expr {round($sram_pin_keepout * [$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set east 0
+        set west 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            if {[$pin xMax] == [$box xMax]} {
+                incr east
+            } elseif {[$pin xMin] == [$box xMin]} {
+                incr west
+            }
+        }
+        if {$east >= $west} {
+            odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $keepout}] [$box yMin] [$box xMax] [$box yMax]
+        } else {
+            odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $keepout}] [$box yMax]
+        }
+    }
+
+    # global route; an overflow stops the stage here
+    global_route -congestion_iterations $congestion_iterations -verbose \
+        -congestion_report_file $layout_dir/4_congestion.rpt
+    estimate_parasitics -global_routing
+    report_stage_timing 4_global_route_before_repair
+
+    # design rules, setup and hold on the global routes
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $layout_dir/4_congestion_design.rpt
+
+    estimate_parasitics -global_routing
+    repair_timing -setup -repair_tns 100
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin $hold_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $layout_dir/4_congestion_timing.rpt
+    global_connect
+    check_placement
+
+    # antennas; the kit states no antenna rules and has no diode cell
+    set antennas [check_antennas -report_file $layout_dir/4_antennas.rpt]
+    puts "antenna violations at global route: $antennas"
+
+    estimate_parasitics -global_routing
+    report_design_area
+    report_stage_timing 4_global_route
+    report_stage_hold 4_global_route
+    write_guides $layout_dir/4_global_route.guide
+
+    # Detailed routing starts only from a route with timing nearly met, so
+    # that a run of an hour is not spent on a layout that has to change.
+    set failures {}
+    foreach scene [get_scenes] {
+        foreach {check limit} [list max $route_setup_slack_min min $route_hold_slack_min] {
+            foreach path [find_timing_paths -scenes $scene -path_delay $check -group_path_count 1 -sort_by_slack] {
+                set slack [get_property $path slack]
+                if {$slack < $limit} {
+                    lappend failures [format "%s %s slack %.1f ps at %s, under %.1f" [get_name $scene] \
+                        $check $slack [get_full_name [get_property $path endpoint]] $limit]
+                }
+            }
+        }
+    }
+    if {[llength $failures]} {
+        write_db $layout_dir/4_global_route_unmet.odb
+        foreach failure $failures {
+            puts "FAIL: $failure"
+        }
+        error "global route: timing too far from met for detailed routing"
+    }
+
+    write_db $layout_dir/4_global_route.odb
+    write_def $layout_dir/4_global_route.def
+} else {
+    set route_args [list -output_drc $layout_dir/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+    hook detailed_route_options
+    detailed_route {*}$route_args
+
+    # the SRAM pin edge strips served the router alone
+    foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+
+    set antennas [check_antennas -report_file $layout_dir/5_antennas.rpt]
+    puts "antenna violations after detailed route: $antennas"
+    set markers 0
+    if {[file exists $layout_dir/5_route_drc.rpt]} {
+        set channel [open $layout_dir/5_route_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+    }
+    puts "detailed route: $markers violations left"
+
+    # the database goes out before extraction, which drops the router's patches
+    write_db $layout_dir/5_routed.odb
+    write_def $layout_dir/5_routed.def
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $layout_dir/5_routed.spef
+    read_spef $layout_dir/5_routed.spef
+    report_stage_timing 5_routed
+    report_stage_hold 5_routed
+}

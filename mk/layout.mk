@@ -1,0 +1,33 @@
+# GDS, the routed layout picture and the full sign-off run; the layout stages stand in tools/
+
+FINAL_DEF := $(LAYOUT_DIR)/6_final.def
+FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+PROJECT_CHECKS := check-floorplan $(if $(wildcard mk/checks.mk),check-skew check-insertion check-vt check-scan check-xprop)
+
+.PHONY: gds routed-image signoff
+
+gds: $(FINAL_GDS)
+
+# the SRAMs have no layout in the kit and go out as empty cells
+$(FINAL_GDS): $(LAYOUT_DIR)/6_final.odb scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(FINAL_DEF) $@ --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(FLOW_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--cells $(gds)) --allow-empty 'fake.*'
+
+routed-image: $(LAYOUT_DIR)/6_final.odb scripts/routed_image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(FINAL_DEF) \
+	    IMAGE_FILE=$(CURDIR)/doc/images/routed.png IMAGE_RESOLUTION=0.4 \
+	    openroad -exit scripts/routed_image.tcl > $(LAYOUT_DIR)/routed_image.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/routed_image.log; exit 1; }
+
+# One whole sign-off run at a time: it takes 20 to 40 minutes and up to 36 GB.
+# The project's checks run even when sign-off fails, and either failure fails the target.
+signoff: $(FINAL_GDS)
+	@status=0; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "project check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
