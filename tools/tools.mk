@@ -104,3 +104,5 @@ eqcheck: $(LAYOUT_DIR)/2_2_stitched.v $(SYNTH_DIR)/$(TOP).v
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQCHECK_DIR)/job.yaml
 	cd $(realpath $(BUILD))/eqcheck && $(EQCHECK) --config job.yaml
+
+include tools/backend.mk

@@ -1,0 +1,25 @@
+# clock trees, routing and fill; the stage scripts stand in flow/
+
+BACKEND_COMMON := $(FLOW_COMMON) flow/layout_settings.tcl flow/hold_report.tcl
+
+.PHONY: cts route final
+
+cts: $(LAYOUT_DIR)/3_cts.odb
+route: $(LAYOUT_DIR)/5_routed.odb
+final: $(LAYOUT_DIR)/6_final.odb
+
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/2_3_placed.odb flow/cts.tcl $(BACKEND_COMMON)
+	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/3_cts.log flow/cts.tcl > /dev/null \
+	    || { tail -20 $(LAYOUT_DIR)/3_cts.log; exit 1; }
+
+$(LAYOUT_DIR)/4_global_route.odb: $(LAYOUT_DIR)/3_cts.odb flow/route.tcl $(BACKEND_COMMON)
+	ROUTE_STEP=global $(LAYPNR_RUN) -log $(LAYOUT_DIR)/4_global_route.log flow/route.tcl > /dev/null \
+	    || { grep -E '^FAIL|Error' $(LAYOUT_DIR)/4_global_route.log; exit 1; }
+
+$(LAYOUT_DIR)/5_routed.odb: $(LAYOUT_DIR)/4_global_route.odb flow/route.tcl $(BACKEND_COMMON)
+	ROUTE_STEP=detailed $(LAYPNR_RUN) -log $(LAYOUT_DIR)/5_routed.log flow/route.tcl > /dev/null \
+	    || { tail -20 $(LAYOUT_DIR)/5_routed.log; exit 1; }
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_routed.odb flow/finish.tcl $(BACKEND_COMMON)
+	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/6_final.log flow/finish.tcl > /dev/null \
+	    || { tail -20 $(LAYOUT_DIR)/6_final.log; exit 1; }

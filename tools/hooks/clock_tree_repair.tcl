@@ -1,0 +1,2 @@
+# laypnr evens out the trees once the SRAM clock buffers stand
+repair_clock_tree -max_skew $clock_skew_limit
