@@ -160,3 +160,5 @@ sdc = ["constraints/scan_shift.sdc"]
 
 [files]
 synth = "build/synth/cyllene_pcon.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
