@@ -126,6 +126,14 @@ module frl_rx_align (
         end
     end
 
-    assign locked = (state != HUNT);
+    // lock status for the register port, from a register of its own so that
+    // its synchronizer never sees a decode glitch between the state bits
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            locked <= 1'b0;
+        end else begin
+            locked <= (state != HUNT);
+        end
+    end
 
 endmodule
