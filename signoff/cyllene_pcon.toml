@@ -46,7 +46,7 @@ reason = "the last flip-flop of each chain drives its scan_out, which is timed a
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane_buffer.u_write.write_gray", "u_lane_buffer.u_read.read_gray", "u_dp_tx.u_write.write_count_gray", "u_dp_tx.u_read.read_count_gray", "u_dp_tx.u_read.departure_gray"]
-reason = "Gray counts of the lane buffer, the interleave buffer and the departures, registered on their own clock and taken by sync_bits; each moves by at most one a cycle, and returns to zero only while both sides are in flush"
+reason = "Gray counts of the lane buffer, the interleave buffer and the departures, registered on their own clock and taken by sync_bits; each moves by at most one a cycle, except when a reset or flush clears it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,12 +82,12 @@ reason = "each lane's locked flag is read as a status level in STATUS; the RTL d
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.u_frl_snapshot.src_held", "u_ahb_regs.u_core_snapshot.src_held"]
-reason = "counter values are held from one toggle to the next, and the register side loads them only in the cycle after its u_req_sync shows a new toggle"
+reason = "counter values are held from one toggle to the next, and the register side loads them only when its u_req_sync shows a new toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.held_first", "u_ahb_regs.held_count", "u_ahb_regs.held_target"]
-reason = "ALLOC and FILL_TARGET are frozen at the CMD write before apply_req rises, and the core copies load them only once u_apply.u_req_sync shows the request"
+reason = "ALLOC and FILL_TARGET are frozen at the CMD write, no later than the edge at which apply_req rises, and the core copies load them only once u_apply.u_req_sync shows the request"
 
 [[crossing]]
 scheme = "qualified"
