@@ -236,12 +236,37 @@ global_connect
 check_placement
 
 # scan_en must reach the flops through a buffer tree
-set scan_enable_net [[$block findBTerm scan_en] getNet]
-set scan_enable_loads [llength [$scan_enable_net getITerms]]
-if {$scan_enable_loads > $scan_enable_fanout_limit} {
-    error "scan_en drives $scan_enable_loads pins itself, over $scan_enable_fanout_limit: it has no buffer tree"
+set queue [list [[$block findBTerm scan_en] getNet]]
+set widest 0
+set scan_enable_pins 0
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        incr loads
+        if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        } else {
+            incr scan_enable_pins
+        }
+    }
+    if {$loads > $widest} {
+        set widest $loads
+        set widest_net [$net getName]
+    }
 }
-puts "scan_en: $scan_enable_loads loads at the port net"
+if {$widest > $scan_enable_fanout_limit} {
+    error "scan_en: net $widest_net drives $widest pins, over $scan_enable_fanout_limit, so scan_en has no buffer tree"
+}
+puts "scan_en: $scan_enable_pins pins, at most $widest on one net"
 
 estimate_parasitics -placement
 report_design_area

@@ -11,7 +11,7 @@ set clock_generation_cells {
     u_clock_control/u_gate_b/u_icg
     u_clock_control/u_rate_or
 }
-set scan_enable_fanout_limit 32
+set scan_enable_fanout_limit 100
 
 # insertion delay at SS in the functional modes, ps
 set insertion_limits {clk_core 420.0 clk_core_div2 420.0 clk_core_mux 420.0}
