@@ -440,6 +440,12 @@ parity. Codeword 0's parity coefficients of x^3 to x^0 are symbols 388, 390,
 392 and 394, codeword 1's symbols 389, 391, 393 and 395. Each cycle carries
 four whole symbols, two of each codeword.
 
+A flush that begins during a data pair does not shorten it: the pair keeps its
+data headers and its parity, and the payload bits not yet taken from the
+buffer are sent as zeros, scrambled. The following pairs are idle until the
+flush ends, and the partial entry is dropped. A sink therefore sees zero bytes
+in the chunk slots of the last MTP before a flush.
+
 While dp_tx_clk's domain is in reset the lanes send zeros.
 
 Bypass

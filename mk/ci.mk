@@ -17,6 +17,6 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# lock, design and bench, with mutants, in a folder of their own
+# lock, design, bench, coverage and mutants, in a folder of their own
 signoff-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_FUNCTION_OUT)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)
