@@ -23,6 +23,7 @@ set hold_margin 5.0
 # routing
 set routing_adjustment 0.25
 set sram_pin_keepout 0.06
+set stacked_via_layers {M6}
 set congestion_iterations 100
 set route_iterations 64
 

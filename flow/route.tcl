@@ -53,6 +53,40 @@ if {$step eq "global"} {
         }
     }
 
+    # Where a supply strap ends under a wider strap above it, the grid holds
+    # narrow via arrays inside a wider array of the same layers, and their cuts
+    # stand 1 nm from the wider array's. The narrow arrays come out, since the
+    # wider one joins the same two straps; left in, they gave 48 cut spacing
+    # markers on V6.
+    set removed 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            set arrays {}
+            foreach box [$swire getWires] {
+                if {[$box isVia] && [$box getBlockVia] ne "NULL"
+                        && [[[$box getBlockVia] getBottomLayer] getName] in $stacked_via_layers} {
+                    lappend arrays $box
+                }
+            }
+            set inside {}
+            foreach inner $arrays {
+                foreach outer $arrays {
+                    if {[$inner xMin] >= [$outer xMin] && [$inner xMax] <= [$outer xMax]
+                            && [$inner yMin] >= [$outer yMin] && [$inner yMax] <= [$outer yMax]
+                            && [$inner getDX] * [$inner getDY] < [$outer getDX] * [$outer getDY]} {
+                        lappend inside $inner
+                        break
+                    }
+                }
+            }
+            foreach box $inside {
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+    puts "supply grid: $removed via arrays inside wider ones taken out"
+
     # global route; an overflow stops the stage here
     global_route -congestion_iterations $congestion_iterations -verbose \
         -congestion_report_file $layout_dir/4_congestion.rpt
