@@ -22,7 +22,7 @@ def chunk_size(rng):
     return 16 * rng.randint(129, 255)
 
 
-def build_transport(rng, indices, interval, first_sizes=()):
+def build_transport(rng, indices, interval, first_sizes=(), first_sequence=0):
     packetizer = Packetizer(rng.randint(*interval))
     chunks = []
     sizes = list(first_sizes)
@@ -45,7 +45,7 @@ def build_transport(rng, indices, interval, first_sizes=()):
         if kind is None:
             packetizer.pad(length // 4)
         elif kind == TYPE_CHUNK:
-            payload = len(chunks).to_bytes(4, "little") + rng.randbytes(length - 4)
+            payload = (first_sequence + len(chunks)).to_bytes(4, "little") + rng.randbytes(length - 4)
             chunks.append(payload)
             packetizer.add(kind, payload)
         else:
@@ -122,10 +122,10 @@ def write_hex(path, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
-def make_case(directory, name, seed, indices, interval, delays, first_sizes=(), correctable=0,
-              parity_errors=0, with_losses=False, gaps=0):
+def make_segment(name, seed, indices, interval, delays, first_sizes=(), correctable=0,
+                 parity_errors=0, with_losses=False, gaps=0, first_sequence=0):
     rng = random.Random(seed)
-    rows, chunks = build_transport(rng, indices, interval, first_sizes)
+    rows, chunks = build_transport(rng, indices, interval, first_sizes, first_sequence)
     payload = transport_blocks(rows)
     lead = [[frl_lane_block(MARKER_CONTINUE, rng.randbytes(MESSAGE_BYTES)) for _ in range(LANES)]
             for _ in range(1 + PREAMBLE_ROWS)]
@@ -203,23 +203,6 @@ def make_case(directory, name, seed, indices, interval, delays, first_sizes=(), 
     if first_written >= payload_base:
         raise RuntimeError(f"{name}: lanes align too late for the preamble")
 
-    path = os.path.join(directory, name)
-    os.makedirs(path, exist_ok=True)
-    write_hex(os.path.join(path, "frl.hex"), lines, 37)
-    pairs = [words[i] | words[i + 1] << 64 for i in range(0, len(words), 2)]
-    write_hex(os.path.join(path, "chunks.hex"), pairs, 32)
-    source_lines = [int.from_bytes(source[i:i + 16], "little") for i in range(0, len(source), 16)]
-    write_hex(os.path.join(path, "source_chunks.hex"), source_lines, 32)
-    index = []
-    line = 0
-    for chunk in chunks:
-        index.append(line << 16 | len(chunk) // 16)
-        line += len(chunk) // 16
-    write_hex(os.path.join(path, "chunks_index.hex"), index, 8)
-    meta = [len(lines), len(pairs), len(chunks), corrected, uncorrectable, indices, len(source_lines),
-            frl_first_line_of_row(payload_base, delays, gap_lines)]
-    write_hex(os.path.join(path, "meta.hex"), meta, 8)
-
     cut = [c for c in core.extractor.chunks if not c["complete"]]
     print(f"{name}: {len(lines)} lines, {indices} block indices, {len(chunks)} chunks "
           f"({len(source)} bytes, {len(source) / (64 * 3.0 * indices):.2f} byte/ns at rate A), "
@@ -227,7 +210,44 @@ def make_case(directory, name, seed, indices, interval, delays, first_sizes=(), 
           f"losses {[(kind, i - payload_base, n) for kind, i, n in events]}, "
           f"cut chunks {[(c['first_word'], c['words']) for c in cut]}, first written row {first_written}, "
           f"lane alignment bits {aligned}")
+    return {"lines": lines, "words": words, "chunks": chunks, "corrected": corrected,
+            "uncorrectable": uncorrectable, "indices": indices,
+            "first_line": frl_first_line_of_row(payload_base, delays, gap_lines)}
+
+
+def write_case(directory, name, segments):
+    """one case from segments played back to back, with segments.hex when there are several"""
+    lines, pairs, source_lines, index, bounds = [], [], [], [], []
+    line = 0
+    for segment in segments:
+        words = segment["words"]
+        start = len(lines)
+        lines += segment["lines"]
+        pairs += [words[i] | words[i + 1] << 64 for i in range(0, len(words), 2)]
+        source = b"".join(segment["chunks"])
+        source_lines += [int.from_bytes(source[i:i + 16], "little") for i in range(0, len(source), 16)]
+        for chunk in segment["chunks"]:
+            index.append(line << 16 | len(chunk) // 16)
+            line += len(chunk) // 16
+        bounds += [start, len(lines), len(pairs), len(index)]
+
+    path = os.path.join(directory, name)
+    os.makedirs(path, exist_ok=True)
+    write_hex(os.path.join(path, "frl.hex"), lines, 37)
+    write_hex(os.path.join(path, "chunks.hex"), pairs, 32)
+    write_hex(os.path.join(path, "source_chunks.hex"), source_lines, 32)
+    write_hex(os.path.join(path, "chunks_index.hex"), index, 8)
+    meta = [len(lines), len(pairs), len(index), sum(s["corrected"] for s in segments),
+            sum(s["uncorrectable"] for s in segments), sum(s["indices"] for s in segments),
+            len(source_lines), segments[0]["first_line"]]
+    write_hex(os.path.join(path, "meta.hex"), meta, 8)
+    if len(segments) > 1:
+        write_hex(os.path.join(path, "segments.hex"), bounds, 8)
     return meta
+
+
+def make_case(directory, name, seed, indices, interval, delays, **options):
+    return write_case(directory, name, [make_segment(name, seed, indices, interval, delays, **options)])
 
 
 def main():
@@ -238,6 +258,16 @@ def main():
     make_case(directory, "errors", 23, 100, (3, 7), [7 * 36 + 5, 36 + 28, 4 * 36 + 33, 11],
               correctable=40, parity_errors=10, with_losses=True)
     make_case(directory, "short", 37, 12, (4, 8), [0, 8 * 36, 3 * 36 + 17, 6 * 36 + 30], gaps=3)
+
+    # rate A, B and A again, each segment with its own lane delays and sequence numbers
+    segments = []
+    for seed, delays in ((41, [4 * 36 + 9, 0, 7 * 36 + 20, 2 * 36 + 31]),
+                         (43, [33, 6 * 36 + 2, 3 * 36 + 14, 8 * 36 + 5]),
+                         (47, [5 * 36 + 27, 8 * 36 + 11, 12, 36 + 19])):
+        first_sequence = sum(len(segment["chunks"]) for segment in segments)
+        segments.append(make_segment(f"rate_switch segment {len(segments) + 1}", seed, 10, (3, 6), delays,
+                                     first_sizes=(48, 16, 320), first_sequence=first_sequence))
+    write_case(directory, "rate_switch", segments)
     print(f"generated in {time.time() - start:.1f} s")
 
 
