@@ -31,6 +31,9 @@ module frl_rx_align (
     logic        expect_control;
 
     // character pair at the trial offset
+    // the offset runs from 1 to 36, not 0 to 35, so that a word always ends
+    // in the newest input word. At 0 a complete word would stay in the window
+    // until one more input word arrived.
     assign shifted = window[{1'b0, offset}+:36];
     assign header_0 = shifted[1:0];
     assign header_1 = shifted[19:18];
@@ -45,14 +48,14 @@ module frl_rx_align (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state <= HUNT;
-            offset <= 6'd0;
+            offset <= 6'd36;
             run_count <= 5'd0;
             word_count <= 6'd0;
         end else if (word_valid) begin
             case (state)
                 HUNT: begin
                     if (!headers_valid) begin
-                        offset <= (offset == 6'd35) ? 6'd0 : offset + 6'd1;
+                        offset <= (offset == 6'd36) ? 6'd1 : offset + 6'd1;
                         run_count <= 5'd0;
                     end else if (run_count == 5'd31) begin
                         state <= SEEK;
@@ -74,7 +77,7 @@ module frl_rx_align (
                         // window by one character, so the next word is the
                         // block start (offset down) or its second word (up)
                         state <= ALIGNED;
-                        if (offset < 6'd18) begin
+                        if (offset <= 6'd18) begin
                             offset <= offset + 6'd18;
                             word_count <= 6'd1;
                         end else begin
