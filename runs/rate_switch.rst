@@ -106,11 +106,21 @@ on the merged pulse:
 Not covered
 -----------
 
-The flip-flops start from random values. Started from x, the same run loses
-DP pair alignment at 476 ns because ``dp_tx_data`` stays unknown after reset,
-which is the open x-propagation item. The root watch passes in that run too,
-so the hand-over registers, which have no reset, settle by themselves.
+The flip-flops start from random values. Started from x, the same run fails
+from 280 ns on because ``dp_tx_data`` is unknown. Gate B's enable and its two
+synchronizers run on the divided clock, which the divider's reset holds high
+for the whole core reset, so they leave reset unknown. The core root is then
+unknown for four phases between 67.9 ns and 72.4 ns, after the divider
+restarts at 66.2 ns, and ``u_core_reset_sync`` and the core registers take
+that unknown clock. The root watch starts after reset and does not see it.
+
+A core reset is outside this check. In a variant of the bench that asserts
+``core_rst_n`` in rate B 0.2 ns after the core root falls, the divider's
+asynchronous clear drives the divided clock high at once, gate B passes it,
+and the root shows a low phase of 0.2 ns. The root then stays high until the
+divider restarts after the reset.
 
 Each switch falls at one phase of the divider, set by the bench's clocks.
 pix_clk is held still. The flow does not write ``6_final.v`` yet, so the
-routed run above used a netlist written from the final database outside the flow.
+routed run above used a netlist written from the final database outside the
+flow.

@@ -195,6 +195,17 @@ module rate_switch_tb;
     root_edge = $realtime;
   end
 
+  // the monitors compare with !=, so an unknown lane bit must fail here
+  int unknown_samples = 0;
+
+  always @(negedge dp_tx_clk) begin
+    if (dp_tx_rst_n === 1'b1 && root_watch && $isunknown(dp_tx_data)) begin
+      unknown_samples++;
+      if (unknown_samples <= 4) fail($sformatf("dp_tx_data %h", dp_tx_data));
+      else errors++;
+    end
+  end
+
   // resets
   int core_resets = 0;
   int frl_resets = 0;
@@ -234,15 +245,15 @@ module rate_switch_tb;
     do begin
       read_register(ADDRESS_STATUS, value);
       count += 2;
-    end while ((value & mask) != expected && count < cycles);
-    if ((value & mask) != expected)
+    end while ((value & mask) !== expected && count < cycles);
+    if ((value & mask) !== expected)
       fail($sformatf("%s: STATUS %h after %0d hclk cycles, expected %h in %h", what, value, count, expected, mask));
   endtask
 
   task automatic expect_count(input logic [11:0] address, input int expected, input string what);
     logic [31:0] value;
     read_register(address, value);
-    if (value != expected) fail($sformatf("%s is %0d, expected %0d", what, value, expected));
+    if (value !== expected) fail($sformatf("%s is %0d, expected %0d", what, value, expected));
   endtask
 
   task automatic apply();
@@ -306,6 +317,7 @@ module rate_switch_tb;
     int end_words = 2 * int'(bounds[4 * segment + 2]);
     realtime start = $realtime;
     logic [31:0] fullness;
+    bit drained;
     set_target(0);
     while (u_dp.u_scoreboard.position < end_words && $realtime - start < DELIVERY_LIMIT_NS) #200;
     if (u_dp.u_scoreboard.position != end_words)
@@ -313,9 +325,10 @@ module rate_switch_tb;
                      u_dp.u_scoreboard.position, end_words));
     do begin
       read_register(ADDRESS_FULLNESS, fullness);
-      if (fullness >= DRAINED_BYTES) #200;
-    end while (fullness >= DRAINED_BYTES && $realtime - start < DELIVERY_LIMIT_NS);
-    if (fullness >= DRAINED_BYTES)
+      drained = !$isunknown(fullness) && fullness < DRAINED_BYTES;
+      if (!drained) #200;
+    end while (!drained && $realtime - start < DELIVERY_LIMIT_NS);
+    if (!drained)
       fail($sformatf("segment %0d: FULLNESS %0d after %0.0f ns of drain", segment + 1, fullness,
                      $realtime - start));
     $display("[%0.3f ns] segment %0d drained in %0.1f ns: chunks %0d to %0d in words %0d to %0d, FULLNESS %0d",
