@@ -378,6 +378,8 @@ module rate_switch_tb;
     u_dp.u_scoreboard.load(CASE_DIRECTORY);
     u_dp.u_scoreboard.start(1);
     $readmemh({CASE_DIRECTORY, "/segments.hex"}, bounds);
+    if ($isunknown(bounds[4 * SEGMENTS - 2]) || bounds[4 * SEGMENTS - 2] != u_dp.u_scoreboard.meta[1])
+      fail("segments.hex does not end at the last line of chunks.hex");
 
     reset_all();
     root_half = core_half;
