@@ -1,0 +1,90 @@
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+  `include "scan_chains.svh"
+
+  localparam real SCAN_PERIOD = 10.0;
+  localparam int CYCLES = LONGEST_CHAIN + 64;
+
+  logic scan_clk = 0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+  wire [159:0] dp_tx_data;
+  wire [160:0] byp_out;
+  wire [31:0] hrdata;
+  wire hreadyout, hresp, irq;
+
+  // test mode, shift enabled; functional clocks and data held low, resets inactive
+  cyllene_pcon dut (
+    .clk_core(1'b0), .core_rst_n(1'b1),
+    .frl_rx_clk(1'b0), .frl_rx_rst_n(1'b1), .frl_rx_valid(1'b0), .frl_rx_data(144'b0),
+    .dp_tx_clk(1'b0), .dp_tx_rst_n(1'b1), .dp_tx_data(dp_tx_data),
+    .pix_clk(1'b0), .byp_in(161'b0), .byp_out(byp_out),
+    .hclk(1'b0), .hresetn(1'b1), .hsel(1'b0), .haddr(12'b0), .htrans(2'b0), .hwrite(1'b0),
+    .hsize(3'b0), .hwdata(32'b0), .hready(1'b1), .hrdata(hrdata), .hreadyout(hreadyout),
+    .hresp(hresp), .irq(irq),
+    .scan_clk(scan_clk), .scan_en(1'b1), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  bit sent [CHAIN_COUNT][CYCLES];
+  int unsigned state [CHAIN_COUNT];
+  int errors [CHAIN_COUNT];
+  int checked [CHAIN_COUNT];
+
+  function automatic bit next_bit(int chain);
+    state[chain] ^= state[chain] << 13;
+    state[chain] ^= state[chain] >> 17;
+    state[chain] ^= state[chain] << 5;
+    return state[chain][0];
+  endfunction
+
+  initial begin
+    int failed;
+    int flops;
+
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      state[chain] = 32'h9E3779B9 * (chain + 1);
+    end
+
+    // A bit driven before rising edge n leaves the chain before edge n + length.
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+        if (cycle >= CHAIN_LENGTH[chain]) begin
+          logic expected;
+          expected = sent[chain][cycle - CHAIN_LENGTH[chain]] ^ CHAIN_INVERTS[chain];
+          checked[chain]++;
+          if (scan_out[chain] !== expected) begin
+            if (errors[chain] < 3) begin
+              $display("chain %0d, cycle %0d: scan_out %b, expected %b", chain, cycle,
+                       scan_out[chain], expected);
+            end
+            errors[chain]++;
+          end
+        end
+        sent[chain][cycle] = next_bit(chain);
+        scan_in[chain] = sent[chain][cycle];
+      end
+      #(SCAN_PERIOD / 2) scan_clk = 1;
+      #(SCAN_PERIOD / 2) scan_clk = 0;
+    end
+
+    failed = 0;
+    flops = 0;
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      flops += CHAIN_LENGTH[chain];
+      if (errors[chain] != 0 || checked[chain] == 0) begin
+        $display("chain %0d: %0d of %0d bits wrong after %0d shifts", chain, errors[chain],
+                 checked[chain], CHAIN_LENGTH[chain]);
+        failed++;
+      end
+    end
+    if (failed != 0) begin
+      $display("FAIL scan_shift: %0d of %0d chains lost or changed bits", failed, CHAIN_COUNT);
+      $fatal(1, "scan shift failed");
+    end else begin
+      $display("PASS scan_shift: %0d chains, %0d flops, %0d shift cycles, every bit arrived after its chain's length",
+               CHAIN_COUNT, flops, CYCLES);
+    end
+    $finish;
+  end
+endmodule
