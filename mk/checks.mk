@@ -1,0 +1,116 @@
+# project checks of the targets that sign-off does not measure, with the simulator and
+# place-and-route command lines in tools/checks.mk
+
+# This file is read before mk/flow.mk, so paths that rules depend on are built
+# from BUILD here rather than from the flow's variables.
+CHECKS_DIR := $(BUILD)/checks
+CHECK_THREADS := 4
+CHECK_MACRO_MODELS := $(wildcard models/*.v)
+
+# the routed layout with its extraction, else the clock tree stage, else a
+# scratch tree of the placement
+SCRATCH_TREE_DEF := $(CHECKS_DIR)/scratch_cts.def
+CLOCK_TREE_DEF ?= $(firstword $(wildcard $(BUILD)/layout/6_final.def $(BUILD)/layout/3_cts.def) $(SCRATCH_TREE_DEF))
+CLOCK_SPEF ?= $(if $(filter %/6_final.def,$(CLOCK_TREE_DEF)),$(BUILD)/layout/6_final.spef)
+CLOCK_REPORTS := $(CHECKS_DIR)/clock_SS.tsv $(CHECKS_DIR)/clock_FF.tsv
+
+# the latest layout stage, by the flow's stage numbers
+VT_DEF ?= $(lastword $(sort $(wildcard $(BUILD)/layout/[0-9]_*.def)))
+
+# the routed netlist once there is one, else the stitched placement's
+FINAL_NETLIST := $(CHECKS_DIR)/6_final.v
+SCAN_NETLIST ?= $(if $(wildcard $(BUILD)/layout/6_final.odb),$(FINAL_NETLIST),$(BUILD)/layout/2_2_stitched.v)
+XPROP_NETLIST ?= $(SCAN_NETLIST)
+
+SELFTEST_CASES := tests/cases/checks
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+
+.PHONY: checks check-skew check-insertion check-vt check-scan check-xprop check-selftest
+
+checks: check-skew check-insertion check-vt check-scan check-xprop
+
+# clock latency at every register and SRAM clock pin, one session for each corner
+$(CHECKS_DIR)/clock_%.tsv: $(CLOCK_TREE_DEF) $(CLOCK_SPEF) scripts/clock_latency.tcl $(wildcard constraints/*)
+	@mkdir -p $(@D)
+	CORNER=$* CLOCK_TREE_DEF=$(CLOCK_TREE_DEF) SPEF=$(CLOCK_SPEF) SDC_DIR=$(SDC_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CLOCK_REPORT=$@.tmp CLOCK_PATHS=$(CHECKS_DIR)/clock_$*_paths.rpt \
+	    openroad -threads 2 -no_splash -exit scripts/clock_latency.tcl > $(CHECKS_DIR)/clock_$*.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/clock_$*.log; exit 1; }
+	mv $@.tmp $@
+
+check-skew: $(CLOCK_REPORTS)
+	python3 scripts/check_clock_tree.py skew $^
+
+check-insertion: $(CHECKS_DIR)/clock_SS.tsv
+	python3 scripts/check_clock_tree.py insertion $^
+
+check-vt:
+	python3 scripts/check_vt_mix.py $(VT_DEF) $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+
+# chain lengths and inversions, and cell models, from the netlist under test
+$(CHECKS_DIR)/scan/scan_chains.svh: $(SCAN_NETLIST) scripts/scan_chains.py scripts/verilog_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py $< --include $@.tmp > $(@D)/scan_chains.log \
+	    || { grep -E '^FAIL' $(@D)/scan_chains.log; exit 1; }
+	tail -1 $(@D)/scan_chains.log
+	mv $@.tmp $@
+
+define write_cell_models
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $< --kit-dir $(PLATFORM_DIR)/verilog/stdcell -o $@
+endef
+
+$(CHECKS_DIR)/scan/cell_models.v: $(SCAN_NETLIST) scripts/cell_models.py scripts/verilog_netlist.py
+	$(write_cell_models)
+
+$(CHECKS_DIR)/xprop/cell_models.v: $(XPROP_NETLIST) scripts/cell_models.py scripts/verilog_netlist.py
+	$(write_cell_models)
+
+# $(call run_bench,NAME,TOP,FILES,DIR): a run passes only with exit 0 and its PASS line
+define run_bench
+	$(if $(simulate),,$(error no simulator command: tools/checks.mk is not included))
+	@mkdir -p $(4)
+	@$(call simulate,$(2),$(3),$(4),$(4)/$(1).log); status=$$?; \
+	    grep -E '^(PASS|FAIL) $(1)' $(4)/$(1).log || echo "FAIL $(1): no verdict, see $(4)/$(1).log"; \
+	    test $$status -eq 0 && grep -q '^PASS $(1)' $(4)/$(1).log
+endef
+
+check-scan: $(CHECKS_DIR)/scan/scan_chains.svh $(CHECKS_DIR)/scan/cell_models.v
+	$(call run_bench,scan_shift,scan_shift_tb,tests/scan_shift_tb.sv $(SCAN_NETLIST) \
+	    $(CHECKS_DIR)/scan/cell_models.v $(CHECK_MACRO_MODELS),$(CHECKS_DIR)/scan)
+
+check-xprop: $(CHECKS_DIR)/xprop/cell_models.v
+	$(call run_bench,xprop,xprop_tb,tests/xprop_tb.sv $(XPROP_NETLIST) \
+	    $(CHECKS_DIR)/xprop/cell_models.v $(CHECK_MACRO_MODELS),$(CHECKS_DIR)/xprop)
+
+# $(call expect_failure,CASE,COMMAND,MESSAGE): the check must fail, and say why
+define expect_failure
+	@mkdir -p $(SELFTEST_DIR)
+	@if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+	    echo "FAIL selftest: $(1) passed"; exit 1; fi
+	@grep -q -e '$(strip $(3))' $(SELFTEST_DIR)/$(1).log \
+	    || { echo "FAIL selftest: $(1) failed without '$(strip $(3))'"; tail -5 $(SELFTEST_DIR)/$(1).log; exit 1; }
+	@echo "$(1): $$(grep -E '^FAIL' $(SELFTEST_DIR)/$(1).log | tail -1)"
+endef
+
+# every check on a bad input, which it must reject
+check-selftest:
+	python3 scripts/check_clock_tree.py skew $(SELFTEST_CASES)/clock_good_SS.tsv $(SELFTEST_CASES)/clock_good_FF.tsv
+	$(call expect_failure,skew_100ps,python3 scripts/check_clock_tree.py skew \
+	    $(SELFTEST_CASES)/clock_good_SS.tsv $(SELFTEST_CASES)/clock_skew_100ps_FF.tsv,FAIL skew: hclk 100.0 ps)
+	$(call expect_failure,skew_missing_mode,python3 scripts/check_clock_tree.py skew \
+	    $(SELFTEST_CASES)/clock_good_SS.tsv,no report of func_A at FF)
+	$(call expect_failure,insertion_func_B,python3 scripts/check_clock_tree.py insertion \
+	    $(SELFTEST_CASES)/clock_insertion_484ps_SS.tsv,FAIL insertion: clk_core_mux 484.0 ps in func_B)
+	$(call expect_failure,vt_30pct,python3 scripts/check_vt_mix.py $(SELFTEST_CASES)/vt_mix_30pct.def \
+	    $(foreach lef,$(FLOW_LEFS),--lef $(lef)),FAIL vt_mix: 30 SLVT of 100 cells)
+	$(call expect_failure,scan_broken_chain,$(MAKE) --no-print-directory check-scan \
+	    SCAN_NETLIST=$(SELFTEST_CASES)/scan_broken_chain.v CHECKS_DIR=$(SELFTEST_DIR)/scan_broken_chain,\
+	    FAIL scan chains: chain 6)
+	$(call expect_failure,scan_tied_enable,$(MAKE) --no-print-directory check-scan \
+	    SCAN_NETLIST=$(SELFTEST_CASES)/scan_tied_enable.v CHECKS_DIR=$(SELFTEST_DIR)/scan_tied_enable,\
+	    FAIL scan_shift: 1 of 16 chains)
+	$(call expect_failure,xprop_unreset,$(MAKE) --no-print-directory check-xprop \
+	    XPROP_NETLIST=$(SELFTEST_CASES)/xprop_unreset.v CHECKS_DIR=$(SELFTEST_DIR)/xprop_unreset,\
+	    FAIL xprop: .*register port)
+	@echo "PASS check-selftest: every check rejected its bad input"
