@@ -106,4 +106,5 @@ eqcheck: $(LAYOUT_DIR)/2_2_stitched.v $(SYNTH_DIR)/$(TOP).v
 	cd $(realpath $(BUILD))/eqcheck && $(EQCHECK) --config job.yaml
 
 include tools/backend.mk
+include tools/checks.mk
 include tools/rateswitch.mk
