@@ -30,8 +30,11 @@ module clock_control (
   output logic h_rate_b_active
 );
 
-  logic divider_rst_n;
+  logic divider_hold;
+  logic divider_d;
   logic clk_core_div2;
+  logic handover_rst_a_n;
+  logic handover_rst_b_n;
   logic rate_b_core;
   logic rate_b_div2;
   logic enable_a;
@@ -43,24 +46,48 @@ module clock_control (
   logic clk_core_mux;
 
   // divide by 2
-  // the divider is cleared from the core reset port on raw clk_core, so the
-  // divided clock runs again before the core domain leaves reset
-  reset_sync u_divider_reset_sync (
+  // the hold level is synchronous to clk_core, so the divided clock stops and
+  // restarts only at rising clk_core edges. A reset too short for this
+  // synchronizer leaves the divider running, which is safe because the
+  // hand-over registers clear through their own synchronizers
+  sync_bits #(.WIDTH(1)) u_divider_hold_sync (
+    .clk (clk_core),
+    .d   (!core_rst_n_in),
+    .q   (divider_hold)
+  );
+
+  OR2x2_ASAP7_75t_L u_divider_hold (
+    .A (clk_core_div2),
+    .B (divider_hold),
+    .Y (divider_d)
+  );
+
+  DFFHQNx1_ASAP7_75t_L u_divider (
+    .CLK (clk_core),
+    .D   (divider_d),
+    .QN  (clk_core_div2)
+  );
+
+  // hand-over resets
+  // the enables clear at once with the port, which cuts no pulse because a
+  // gate latches its enable only while its clock is low
+  reset_sync u_handover_reset_sync_a (
     .clk       (clk_core),
     .arst_n    (core_rst_n_in),
     .test_mode (test_mode),
-    .rst_n     (divider_rst_n)
+    .rst_n     (handover_rst_a_n)
   );
 
-  DFFASRHQNx1_ASAP7_75t_L u_divider (
-    .CLK    (clk_core),
-    .D      (clk_core_div2),
-    .RESETN (divider_rst_n),
-    .SETN   (1'b1),
-    .QN     (clk_core_div2)
+  reset_sync u_handover_reset_sync_b (
+    .clk       (clk_core_div2),
+    .arst_n    (core_rst_n_in),
+    .test_mode (test_mode),
+    .rst_n     (handover_rst_b_n)
   );
 
   // rate select into both clocks
+  // no reset, because each side leaves reset only after its synchronizer has
+  // taken the current rate
   sync_bits #(.WIDTH(1)) u_rate_sync_a (
     .clk (clk_core),
     .d   (rate_b),
@@ -77,23 +104,33 @@ module clock_control (
   // an enable rises only after the other is seen low, and changes only while
   // its own clock is low
   clock_control_sync_fall u_enable_b_sync (
-    .clk (clk_core),
-    .d   (enable_b),
-    .q   (enable_b_seen_a)
+    .clk   (clk_core),
+    .rst_n (handover_rst_a_n),
+    .d     (enable_b),
+    .q     (enable_b_seen_a)
   );
 
   clock_control_sync_fall u_enable_a_sync (
-    .clk (clk_core_div2),
-    .d   (enable_a),
-    .q   (enable_a_seen_b)
+    .clk   (clk_core_div2),
+    .rst_n (handover_rst_b_n),
+    .d     (enable_a),
+    .q     (enable_a_seen_b)
   );
 
-  always_ff @(negedge clk_core) begin
-    enable_a <= !rate_b_core && !enable_b_seen_a;
+  always_ff @(negedge clk_core or negedge handover_rst_a_n) begin
+    if (!handover_rst_a_n) begin
+      enable_a <= 1'b0;
+    end else begin
+      enable_a <= !rate_b_core && !enable_b_seen_a;
+    end
   end
 
-  always_ff @(negedge clk_core_div2) begin
-    enable_b <= rate_b_div2 && !enable_a_seen_b;
+  always_ff @(negedge clk_core_div2 or negedge handover_rst_b_n) begin
+    if (!handover_rst_b_n) begin
+      enable_b <= 1'b0;
+    end else begin
+      enable_b <= rate_b_div2 && !enable_a_seen_b;
+    end
   end
 
   // glitch-free rate mux
