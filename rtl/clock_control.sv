@@ -33,8 +33,7 @@ module clock_control (
   logic divider_hold;
   logic divider_d;
   logic clk_core_div2;
-  logic handover_rst_a_n;
-  logic handover_rst_b_n;
+  logic handover_rst_n;
   logic rate_b_core;
   logic rate_b_div2;
   logic enable_a;
@@ -68,26 +67,21 @@ module clock_control (
     .QN  (clk_core_div2)
   );
 
-  // hand-over resets
-  // the enables clear at once with the port, which cuts no pulse because a
-  // gate latches its enable only while its clock is low
-  reset_sync u_handover_reset_sync_a (
-    .clk       (clk_core),
-    .arst_n    (core_rst_n_in),
-    .test_mode (test_mode),
-    .rst_n     (handover_rst_a_n)
-  );
-
-  reset_sync u_handover_reset_sync_b (
+  // hand-over reset
+  // only gate B's side is reset. Its enable clears at once with the port,
+  // which cuts no pulse because a gate latches its enable only while its
+  // clock is low. Gate A's side follows through its synchronizer, so gate A
+  // keeps running through a core reset in rate A
+  reset_sync u_handover_reset_sync (
     .clk       (clk_core_div2),
     .arst_n    (core_rst_n_in),
     .test_mode (test_mode),
-    .rst_n     (handover_rst_b_n)
+    .rst_n     (handover_rst_n)
   );
 
   // rate select into both clocks
-  // no reset, because each side leaves reset only after its synchronizer has
-  // taken the current rate
+  // no reset, because gate B's side leaves reset only after its synchronizer
+  // has taken the current rate
   sync_bits #(.WIDTH(1)) u_rate_sync_a (
     .clk (clk_core),
     .d   (rate_b),
@@ -105,28 +99,24 @@ module clock_control (
   // its own clock is low
   clock_control_sync_fall u_enable_b_sync (
     .clk   (clk_core),
-    .rst_n (handover_rst_a_n),
+    .rst_n (1'b1),
     .d     (enable_b),
     .q     (enable_b_seen_a)
   );
 
   clock_control_sync_fall u_enable_a_sync (
     .clk   (clk_core_div2),
-    .rst_n (handover_rst_b_n),
+    .rst_n (handover_rst_n),
     .d     (enable_a),
     .q     (enable_a_seen_b)
   );
 
-  always_ff @(negedge clk_core or negedge handover_rst_a_n) begin
-    if (!handover_rst_a_n) begin
-      enable_a <= 1'b0;
-    end else begin
-      enable_a <= !rate_b_core && !enable_b_seen_a;
-    end
+  always_ff @(negedge clk_core) begin
+    enable_a <= !rate_b_core && !enable_b_seen_a;
   end
 
-  always_ff @(negedge clk_core_div2 or negedge handover_rst_b_n) begin
-    if (!handover_rst_b_n) begin
+  always_ff @(negedge clk_core_div2 or negedge handover_rst_n) begin
+    if (!handover_rst_n) begin
       enable_b <= 1'b0;
     end else begin
       enable_b <= rate_b_div2 && !enable_a_seen_b;
