@@ -473,9 +473,12 @@ constraints find them:
      - Cell
      - Role
    * - ``u_clock_control/u_divider``
-     - ``DFFASRHQNx1_ASAP7_75t_L``, QN fed back to D
+     - ``DFFHQNx1_ASAP7_75t_L``, QN fed back to D through ``u_divider_hold``
      - Divide-by-2 register, clocked by clk_core; ``clk_core_div2`` is
        generated at its QN pin
+   * - ``u_clock_control/u_divider_hold``
+     - ``OR2x2_ASAP7_75t_L``
+     - Holds the divided clock low during a core reset
    * - ``u_clock_control/u_gate_a/u_icg``
      - ``ICGx2_ASAP7_75t_L``
      - Rate A gate on clk_core
@@ -493,10 +496,33 @@ The rate field ``CTRL.RATE`` is synchronized into clk_core and into the
 divided clock. The enable of the gate being switched off falls first, on a
 falling edge of its own clock; the other gate's enable rises only after the
 first is seen low through a synchronizer on the other clock's falling edges.
-The hand-over registers and the divider are not on scan chains: they only make
-the clock that test mode bypasses. The divider is cleared
-asynchronously by a ``reset_sync`` of its own on clk_core, which
-``core_rst_n`` sets, so that simulation from reset is defined.
+The hand-over registers and the divider are not on scan chains, because they
+only make the clock that test mode bypasses.
+
+A core reset acts on the divider and on gate B's side of the hand-over only.
+While ``core_rst_n`` is low, the divider is held with the divided clock low.
+The hold passes a two-stage synchronizer on clk_core, so the divided clock
+stops and restarts at rising clk_core edges only. A core reset shorter than a
+clk_core period may leave the divider running, which is harmless. Gate B's
+enable and its synchronizer of gate A's enable take ``core_rst_n`` as an
+asynchronous reset, released through a ``reset_sync`` on the divided clock,
+which runs again before that synchronizer can release. The enable resets to
+0 and the synchronizer to 1, so that gate B treats gate A as enabled until
+gate A's real enable has passed both stages. Gate A's side has no reset. It
+sees gate B's enable fall and then follows ``CTRL.RATE``.
+
+A core reset in rate A therefore leaves gate A and the core root running. In
+rate B, gate B closes after its current high phase, and the core root stays
+low until gate B opens again. That must happen within 16 clk_core periods of
+``core_rst_n`` rising, so that the core is out of reset before a
+``CMD.APPLY`` that the register port accepts after the reset can reach it.
+The core registers then see two root edges with their synchronized reset low.
+
+No phase of the core root is shorter than half a clk_core period. The one
+exception is a core reset asserted within the setup and hold window of gate
+B's latch before the divided clock rises, which can shorten that pulse. Only
+core registers take it, and they are reset at the first root edges after the
+release.
 
 Modes
 ~~~~~
@@ -574,7 +600,7 @@ Reset of one domain alone
        the core copies of ALLOC and FILL_TARGET return to their reset values.
        Both crossings are flushed. The FRL side drops blocks and the DP side
        sends idle pairs until the flush ends. A CMD write gets an ERROR
-       response
+       response. In rate B the core root stops until the reset is released
    * - ``frl_rx_rst_n``
      - Alignment is lost and the lane-buffer crossing is flushed. The next
        block written carries ``GAP``, and the extractor resynchronizes on it
