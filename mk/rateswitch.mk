@@ -10,11 +10,12 @@ RATE_SWITCH_BENCH := tb/ahb_lite_master.sv tb/chunk_scoreboard.sv tb/dp_monitor.
     tests/rate_switch_tb.sv
 RATE_SWITCH_CASE := $(wildcard tests/cases/rate_switch/*.hex)
 RATE_SWITCH_LOG = $(RATE_SWITCH_DIR)/rate_switch.log
+RATE_SWITCH_RESET_LOG = $(RATE_SWITCH_DIR)/rate_switch_reset.log
 RATE_SWITCH_HELD_DIR = $(RATE_SWITCH_DIR)/held_handover
 
-PROJECT_CHECKS += check-rate-switch
+PROJECT_CHECKS += check-rate-switch check-rate-switch-reset
 
-.PHONY: check-rate-switch check-rate-switch-selftest
+.PHONY: check-rate-switch check-rate-switch-reset check-rate-switch-selftest
 
 # The kit's models of every cell that the netlist names, in each threshold
 # flavour. Fill and tap cells have no function and get empty modules.
@@ -29,18 +30,27 @@ $(RATE_SWITCH_DIR)/cell_models.v: $(RATE_SWITCH_NETLIST) mk/kit_cells.awk
 	rm $@.cells $@.rvt
 	mv $@.tmp $@
 
-# a failed run names its first failed check
-check-rate-switch: $(RATE_SWITCH_DIR)/cell_models.v $(RATE_SWITCH_NETLIST) $(RATE_SWITCH_BENCH) $(RATE_SWITCH_CASE)
+# $(call rate_switch_run,NAME,PLUSARGS,LOG): a failed run names its first failed check
+define rate_switch_run
 	$(if $(rate_switch_simulate),,$(error no simulator command: tools/rateswitch.mk is not included))
-	@$(call rate_switch_simulate,$(RATE_SWITCH_BENCH) $(RATE_SWITCH_NETLIST) $(RATE_SWITCH_DIR)/cell_models.v \
-	    $(wildcard models/*.v),$(RATE_SWITCH_LOG)); status=$$?; \
-	verdict="$$(grep -E '^(PASS|FAIL) rate_switch' $(RATE_SWITCH_LOG) | tail -n 1)"; \
-	first="$$(grep -m 1 'check failed: ' $(RATE_SWITCH_LOG) | sed 's/.*check failed: //')"; \
-	if [ -z "$$verdict" ]; then verdict="FAIL rate_switch: no verdict, exit $$status"; \
-	elif [ $$status -ne 0 ] && [ "$${verdict#PASS}" != "$$verdict" ]; then verdict="FAIL rate_switch: exit $$status"; fi; \
-	if [ "$${verdict#PASS}" = "$$verdict" ]; then verdict="$$verdict; first: $${first:-none}; see $(RATE_SWITCH_LOG)"; fi; \
+	@$(call rate_switch_simulate,$(2) $(RATE_SWITCH_BENCH) $(RATE_SWITCH_NETLIST) $(RATE_SWITCH_DIR)/cell_models.v \
+	    $(wildcard models/*.v),$(3)); status=$$?; \
+	verdict="$$(grep -E '^(PASS|FAIL) $(1):' $(3) | tail -n 1)"; \
+	first="$$(grep -m 1 'check failed: ' $(3) | sed 's/.*check failed: //')"; \
+	if [ -z "$$verdict" ]; then verdict="FAIL $(1): no verdict, exit $$status"; \
+	elif [ $$status -ne 0 ] && [ "$${verdict#PASS}" != "$$verdict" ]; then verdict="FAIL $(1): exit $$status"; fi; \
+	if [ "$${verdict#PASS}" = "$$verdict" ]; then verdict="$$verdict; first: $${first:-none}; see $(3)"; fi; \
 	echo "$$verdict"; \
 	[ $$status -eq 0 ] && [ "$${verdict#PASS}" != "$$verdict" ]
+endef
+
+check-rate-switch: $(RATE_SWITCH_DIR)/cell_models.v $(RATE_SWITCH_NETLIST) $(RATE_SWITCH_BENCH) $(RATE_SWITCH_CASE)
+	$(call rate_switch_run,rate_switch,,$(RATE_SWITCH_LOG))
+
+# core resets at several phases of the core root in rate B and A, and one
+# during a switch, each followed by traffic
+check-rate-switch-reset: $(RATE_SWITCH_DIR)/cell_models.v $(RATE_SWITCH_NETLIST) $(RATE_SWITCH_BENCH) $(RATE_SWITCH_CASE)
+	$(call rate_switch_run,rate_switch_reset,+core_resets,$(RATE_SWITCH_RESET_LOG))
 
 # Gate A's synchronizer of gate B's enable is tied low in a copy of the
 # netlist, so gate A opens while gate B still runs when rate A returns. The

@@ -26,6 +26,7 @@ module rate_switch_tb;
   localparam int TARGET = 2048;
   localparam int DRAINED_BYTES = 64;
   localparam int HANDOVER_PERIODS = 16;
+  localparam int RESTART_PERIODS = 16;
   localparam real CORE_PERIOD = 0.88889;
   localparam real FRL_PERIOD_A = 3.0;
   localparam real FRL_PERIOD_B = 5.988;
@@ -33,6 +34,8 @@ module rate_switch_tb;
   localparam real DP_PERIOD_B = 4.0;
   localparam real H_PERIOD = 4.0;
   localparam real DELIVERY_LIMIT_NS = 20000.0;
+  localparam real RESUME_LIMIT_NS = 4000.0;
+  localparam real CORE_RESET_NS = 30.0;
   localparam real WATCHDOG_NS = 80000.0;
 
   logic clk_core = 1'b0;
@@ -161,6 +164,8 @@ module rate_switch_tb;
   realtime root_edge = 0;
   realtime root_half = 0;
   realtime longest_handover = 0;
+  realtime root_restart = 0;
+  bit root_stopped = 0;
   int root_edges = 0;
   int root_faults = 0;
 
@@ -191,6 +196,10 @@ module rate_switch_tb;
         if (root_half == 0 && core_root === 1'b1 && phase > longest_handover) longest_handover = phase;
       end
       root_primed = 1;
+      if (root_stopped && core_root === 1'b1 && core_rst_n === 1'b1) begin
+        root_stopped = 0;
+        root_restart = $realtime;
+      end
     end
     root_edge = $realtime;
   end
@@ -269,6 +278,7 @@ module rate_switch_tb;
   endtask
 
   // reset and rate
+  bit rate_b_selected = 0;
 
   task automatic reset_all();
     #1;
@@ -291,6 +301,7 @@ module rate_switch_tb;
     root_half = 0;
     longest_handover = 0;
     write_register(ADDRESS_CTRL, 32'(rate_b));
+    rate_b_selected = rate_b;
     wait_status(STATUS_RATE_B_ACTIVE | STATUS_IN_RESET, rate_b ? STATUS_RATE_B_ACTIVE : '0, 64,
                 $sformatf("switch to rate %s", rate_b ? "B" : "A"));
     #(20 * CORE_PERIOD * 1ns);
@@ -300,6 +311,76 @@ module rate_switch_tb;
     if (longest_handover > HANDOVER_PERIODS * CORE_PERIOD)
       fail($sformatf("core root stopped for %0.3f ns during the switch, more than %0d clk_core periods",
                      longest_handover, HANDOVER_PERIODS));
+    set_link_rate(rate_b);
+  endtask
+
+  // core resets
+  // In rate B the root may stop while the core is in reset, and every other
+  // root rule holds. After the release CMD.APPLY is retried until the register
+  // port takes it, as software does.
+  bit core_reset_run = 0;
+  int extra_core_resets = 0;
+
+  task automatic apply_after_core_release();
+    int attempts = 0;
+    do begin
+      u_ahb.set(0, 1, ADDRESS_CMD, 32'h1);
+      u_ahb.run(1);
+      attempts++;
+    end while (u_ahb.result_error[0] && attempts < 32);
+    if (u_ahb.result_error[0]) fail("CMD.APPLY still refused 32 attempts after a core reset");
+    else u_dp.apply_configuration(FIRST_SLOT, SLOT_COUNT);
+  endtask
+
+  task automatic resume_after_core_reset(input realtime width, input string when);
+    int restarts = u_dp.restarts;
+    realtime released;
+    realtime start;
+    $display("[%0.3f ns] core reset %s, %0.1f ns long", $realtime, when, width);
+    core_rst_n = 1'b0;
+    extra_core_resets++;
+    #(width * 1ns);
+    core_rst_n = 1'b1;
+    released = $realtime;
+    root_stopped = 1;
+    apply_after_core_release();
+    wait_status(STATUS_RATE_B_ACTIVE | STATUS_IN_RESET, rate_b_selected ? STATUS_RATE_B_ACTIVE : '0, 64,
+                $sformatf("core reset %s", when));
+    if (root_stopped)
+      fail($sformatf("core reset %s: core root still stopped %0.1f ns after release", when, $realtime - released));
+    else if (root_restart - released > RESTART_PERIODS * CORE_PERIOD)
+      fail($sformatf("core reset %s: core root restarted %0.3f ns after release, more than %0d clk_core periods",
+                     when, root_restart - released, RESTART_PERIODS));
+    #(20 * CORE_PERIOD * 1ns);
+    root_half = rate_b_selected ? 2 * core_half : core_half;
+    start = $realtime;
+    while (u_dp.restarts == restarts && $realtime - start < RESUME_LIMIT_NS) #100;
+    if (u_dp.restarts == restarts)
+      fail($sformatf("core reset %s: no MTP stream restart within %0.0f ns", when, RESUME_LIMIT_NS));
+    if (!root_stopped)
+      $display("[%0.3f ns] core root rose %0.3f ns after the release, MTP stream restarted %0.1f ns after it", $realtime,
+               root_restart - released, $realtime - released);
+  endtask
+
+  task automatic core_reset(input bit after_rise, input realtime delay, input realtime width);
+    if (rate_b_selected) root_half = 0;
+    u_dp.core_reset();
+    if (after_rise) @(posedge core_root);
+    else @(negedge core_root);
+    #(delay * 1ns);
+    resume_after_core_reset(width, $sformatf("in rate %s %0.2f ns after a %s root edge", rate_b_selected ? "B" : "A",
+                                             delay, after_rise ? "rising" : "falling"));
+  endtask
+
+  // the reset falls while the gates hand over
+  task automatic switch_rate_through_core_reset(input bit rate_b, input realtime delay);
+    root_half = 0;
+    u_dp.core_reset();
+    write_register(ADDRESS_CTRL, 32'(rate_b));
+    rate_b_selected = rate_b;
+    #(delay * 1ns);
+    resume_after_core_reset(CORE_RESET_NS, $sformatf("%0.1f ns after CTRL.RATE was written for rate %s", delay,
+                                                     rate_b ? "B" : "A"));
     set_link_rate(rate_b);
   endtask
 
@@ -353,27 +434,33 @@ module rate_switch_tb;
 
   task automatic finish_run();
     int total;
+    string name = core_reset_run ? "rate_switch_reset" : "rate_switch";
     u_dp.finish();
     u_dp.u_scoreboard.finish(0);
-    if (core_resets != 1 || frl_resets != 1 || dp_resets != 1 || h_resets != 1)
-      fail($sformatf("resets applied: core %0d, FRL %0d, DP %0d, hclk %0d, one each expected",
-                     core_resets, frl_resets, dp_resets, h_resets));
-    if (u_dp.restarts != 1)
-      fail($sformatf("%0d MTP stream restarts, only the one after reset expected", u_dp.restarts));
+    if (core_resets != 1 + extra_core_resets || frl_resets != 1 || dp_resets != 1 || h_resets != 1)
+      fail($sformatf("resets applied: core %0d, FRL %0d, DP %0d, hclk %0d, expected %0d, 1, 1 and 1",
+                     core_resets, frl_resets, dp_resets, h_resets, 1 + extra_core_resets));
+    if (u_dp.restarts != 1 + extra_core_resets)
+      fail($sformatf("%0d MTP stream restarts, expected one after each of %0d resets", u_dp.restarts,
+                     1 + extra_core_resets));
     if (root_edges == 0) fail("core root never seen");
     total = errors + u_ahb.errors + u_dp.errors + u_dp.u_scoreboard.errors + u_frl.errors;
     $display("core root: %0d edges watched, %0d faults", root_edges, root_faults);
-    if (total == 0) begin
-      $display("PASS rate_switch: A to B to A without reset, %0d chunks in %0d words delivered once and in order, %0d data pairs with zero syndromes",
-               u_dp.u_scoreboard.chunks, u_dp.u_scoreboard.position, u_dp.data_pairs);
-    end else begin
-      $display("FAIL rate_switch: %0d checks failed", total);
+    if (total != 0) begin
+      $display("FAIL %s: %0d checks failed", name, total);
       $fatal(1, "rate switch failed");
+    end else if (core_reset_run) begin
+      $display("PASS %s: %0d core resets in rate A and B, %0d chunks in %0d words delivered once and in order, %0d data pairs with zero syndromes",
+               name, extra_core_resets, u_dp.u_scoreboard.chunks, u_dp.u_scoreboard.position, u_dp.data_pairs);
+    end else begin
+      $display("PASS %s: A to B to A without reset, %0d chunks in %0d words delivered once and in order, %0d data pairs with zero syndromes",
+               name, u_dp.u_scoreboard.chunks, u_dp.u_scoreboard.position, u_dp.data_pairs);
     end
     $finish;
   endtask
 
   initial begin
+    core_reset_run = $test$plusargs("core_resets");
     u_frl.load(CASE_DIRECTORY);
     u_dp.u_scoreboard.load(CASE_DIRECTORY);
     u_dp.u_scoreboard.start(1);
@@ -388,13 +475,35 @@ module rate_switch_tb;
     set_target(TARGET);
     run_segment(0, 0);
 
-    switch_rate(1);
-    set_target(TARGET);
-    run_segment(1, 1);
+    if (core_reset_run) begin
+      // each root edge and phase, and a pulse shorter than a clk_core period
+      switch_rate_through_core_reset(1, 6.0);
+      core_reset(0, 0.02, CORE_RESET_NS);
+      core_reset(0, 0.2, CORE_RESET_NS + 0.3);
+      core_reset(0, 0.6, CORE_RESET_NS + 0.6);
+      core_reset(1, 0.02, CORE_RESET_NS + 0.9);
+      core_reset(1, 0.5, CORE_RESET_NS + 1.2);
+      core_reset(0, 0.3, 0.5);
+      set_target(TARGET);
+      run_segment(1, 1);
 
-    switch_rate(0);
-    set_target(TARGET);
-    run_segment(2, 0);
+      switch_rate_through_core_reset(0, 3.0);
+      core_reset(0, 0.02, CORE_RESET_NS);
+      core_reset(0, 0.2, CORE_RESET_NS + 0.3);
+      core_reset(1, 0.02, CORE_RESET_NS + 0.6);
+      core_reset(1, 0.3, CORE_RESET_NS + 0.9);
+      core_reset(1, 0.1, 1.5);
+      set_target(TARGET);
+      run_segment(2, 0);
+    end else begin
+      switch_rate(1);
+      set_target(TARGET);
+      run_segment(1, 1);
+
+      switch_rate(0);
+      set_target(TARGET);
+      run_segment(2, 0);
+    end
 
     expect_count(ADDRESS_DROP_COUNT, 0, "DROP_COUNT");
     expect_count(ADDRESS_CORRECTED_COUNT, 0, "CORRECTED_COUNT");
