@@ -13,6 +13,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Every data port gets a buffer of its own, because sign-off wants no port to
+# meet logic directly; 165 ports still did after placement.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # SRAM clock pins off their nets, so that the tree builder puts no macro tree under them
 set sram_pins {}
 foreach inst [$block getInsts] {

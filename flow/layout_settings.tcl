@@ -18,7 +18,7 @@ set insertion_limits {clk_core 420.0 clk_core_div2 420.0 clk_core_mux 420.0}
 set insertion_limit_other 350.0
 
 # timing repair after the trees
-set hold_margin 5.0
+set hold_margin 10.0
 
 # routing
 set routing_adjustment 0.25

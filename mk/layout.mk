@@ -22,12 +22,20 @@ routed-image: $(LAYOUT_DIR)/6_final.odb scripts/routed_image.tcl
 	    openroad -exit scripts/routed_image.tcl > $(LAYOUT_DIR)/routed_image.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/routed_image.log; exit 1; }
 
+# The project checks judge the routed trees on extracted wires, and every
+# stage is held as sign-off saw it, so that a change made meanwhile starts no
+# rebuild under them.
+FINAL_STAGES := $(SYNTH_DIR)/$(TOP).v $(foreach stage,1_floorplan 2_1_global 2_2_stitched 2_3_placed \
+    3_cts 4_global_route 5_routed 6_final,$(LAYOUT_DIR)/$(stage).odb)
+FINAL_CHECK_ARGS := $(addprefix -o ,$(FINAL_STAGES)) CHECKS_DIR=$(BUILD)/checks/final \
+    CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef
+
 # One whole sign-off run at a time: it takes 20 to 40 minutes and up to 36 GB.
 # The project's checks run even when sign-off fails, and either failure fails the target.
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "project check $$check: FAIL"; status=1; }; \
+	    $(MAKE) --no-print-directory $(FINAL_CHECK_ARGS) $$check || { echo "project check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
