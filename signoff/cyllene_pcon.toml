@@ -70,14 +70,8 @@ reason = "gate B's enable, a register on the falling edge of the divided clock, 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frl_rx.u_deskew.locked"]
-reason = "lanes_aligned, a register, is read as a status level in STATUS"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_frl_rx.g_lane[*].u_align.state"]
-to = ["u_ahb_regs.u_status_sync.stage1"]
-reason = "each lane's locked flag is read as a status level in STATUS; the RTL decodes it from the two state bits of the alignment machine"
+from = ["u_frl_rx.u_deskew.locked", "u_frl_rx.g_lane[*].u_align.locked"]
+reason = "lanes_aligned and each lane's locked flag are registers, read as status levels in STATUS"
 
 [[crossing]]
 scheme = "qualified"
@@ -98,15 +92,15 @@ reason = "a tag is written with its entry, at the edge that advances the write c
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["u_clock_control.u_divider"]
+to = ["u_clock_control.enable_b"]
 modes = ["func_A", "func_B"]
-reason = "the divider's clear comes from stage 2 of u_divider_reset_sync through the test bypass; synthesis built that mux as an OA222 whose consensus term also takes the port, and with test_mode = 0 the term is redundant"
+reason = "gate B's enable is cleared from stage 2 of u_handover_reset_sync through the test bypass; synthesis built that mux as an OA222 whose consensus term also takes the port, and with test_mode = 0 the term is redundant"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func_A", "func_B"]
-reason = "clears the core and divider reset synchronizers and the flags that the FRL, DP and register sides keep of the core reset; release passes two stages, and each flag then passes sync_bits"
+reason = "clears the core and hand-over reset synchronizers and the flags that the FRL, DP and register sides keep of the core reset, and enters the divider hold through sync_bits; release passes two stages, and each flag then passes sync_bits"
 
 [[crossing]]
 scheme = "reset"
