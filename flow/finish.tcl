@@ -20,13 +20,13 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-# cells without fill and taps
+# cells without fill, taps and macros
 set cells 0
 set cell_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} {
+    if {[$master getType] in {BLOCK CORE_SPACER CORE_WELLTAP}} {
         continue
     }
     incr cells

@@ -1,0 +1,6 @@
+run,date,commit,stage,timing_from,wns_func_A_ps,tns_func_A_ps,wns_func_B_ps,tns_func_B_ps,wns_scan_shift_ps,tns_scan_shift_ps,worst_hold_ps,overflow,drc,cells,area_um2
+cts_first,2026-12-22,99e5aeb,clock trees before repair,placement estimate,16.6,0.0,16.6,0.0,685.9,0.0,-206.3,,,,
+route_first,2026-12-22,99e5aeb,detailed route,global route estimate,37.2,0.0,37.2,0.0,685.9,0.0,,0,511,,13799
+route_clean,2026-12-22,218bb77,final,extracted,49.7,0.0,49.7,0.0,576.3,0.0,3.8,0,0,,14168
+signoff_1,2026-12-22,ffb133e,sign-off,sign-off,59.1,0.0,59.1,0.0,559.8,0.0,-6.0,0,48,55896,14157
+route_vias,2026-12-22,c172c20,detailed route,extracted,30.8,0.0,30.8,0.0,531.9,0.0,3.6,0,0,,14157
