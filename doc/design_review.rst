@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it,
-working concrete cases through it. A second set of cases came from reading the
-plan and the requirements later. Each finding below holds for the plan as it
+The plan was reviewed before design work by working concrete cases through
+it. A second set of cases (C1 to C6) came from reading the plan and the
+requirements later. Each finding below holds for the plan as it
 was, and the specification now carries the fix. No requirement was eased.
 
 The last column names the bench run (``+test=NAME``), the project script or
