@@ -6,7 +6,10 @@ CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 PROJECT_CHECKS := check-floorplan $(if $(wildcard mk/checks.mk),check-skew check-insertion check-vt check-scan check-xprop)
 
-.PHONY: gds routed-image signoff
+VIEWS_DIR := $(BUILD)/views
+VIEW_LIBS := $(foreach mode,func_A func_B,$(foreach corner,SS FF,$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+
+.PHONY: gds routed-image signoff views
 
 gds: $(FINAL_GDS)
 
@@ -14,6 +17,24 @@ gds: $(FINAL_GDS)
 $(FINAL_GDS): $(LAYOUT_DIR)/6_final.odb scripts/merge_gds.py
 	python3 scripts/merge_gds.py $(FINAL_DEF) $@ --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(foreach lef,$(FLOW_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--cells $(gds)) --allow-empty 'fake.*'
+
+# hand-off views for the level above: GDS, abstract, netlist, timing models
+# of both rates at both corners, parasitics and the constraints of every mode
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEW_LIBS) \
+    $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/constraints
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).spef: $(LAYOUT_DIR)/6_final.odb
+	mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/6_final.spef $@
+
+$(VIEWS_DIR)/constraints: $(MODE_SDCS) $(wildcard $(SDC_DIR)/*.tcl)
+	rm -rf $@
+	mkdir -p $@
+	cp $^ $@/
 
 routed-image: $(LAYOUT_DIR)/6_final.odb scripts/routed_image.tcl
 	mkdir -p doc/images
@@ -28,13 +49,15 @@ routed-image: $(LAYOUT_DIR)/6_final.odb scripts/routed_image.tcl
 FINAL_STAGES := $(SYNTH_DIR)/$(TOP).v $(foreach stage,1_floorplan 2_1_global 2_2_stitched 2_3_placed \
     3_cts 4_global_route 5_routed 6_final,$(LAYOUT_DIR)/$(stage).odb)
 FINAL_CHECK_ARGS := $(addprefix -o ,$(FINAL_STAGES)) CHECKS_DIR=$(BUILD)/checks/final \
+    RATE_SWITCH_NETLIST=$(BUILD)/checks/final/6_final.v \
     CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef
 
-# One whole sign-off run at a time: it takes 20 to 40 minutes and up to 36 GB.
+# One whole sign-off run at a time: it takes 20 to 40 minutes and up to 36 GB,
+# and records its main figures in runs/signoff.csv.
 # The project's checks run even when sign-off fails, and either failure fails the target.
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $(FINAL_CHECK_ARGS) $$check || { echo "project check $$check: FAIL"; status=1; }; \
 	done; \
