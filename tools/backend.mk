@@ -23,3 +23,18 @@ $(LAYOUT_DIR)/5_routed.odb: $(LAYOUT_DIR)/4_global_route.odb flow/route.tcl $(BA
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_routed.odb flow/finish.tcl $(BACKEND_COMMON)
 	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/6_final.log flow/finish.tcl > /dev/null \
 	    || { tail -20 $(LAYOUT_DIR)/6_final.log; exit 1; }
+
+
+# hand-off views: the abstract and netlist in one session, each timing model in one of its own
+$(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_DIR)/6_final.odb flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=none $(LAYPNR_RUN) -log $(VIEWS_DIR)/abstract.log flow/views.tcl > /dev/null \
+	    || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/$(TOP).lef
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/6_final.odb flow/views.tcl $(MODE_SDCS) $(wildcard $(SDC_DIR)/*.tcl)
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) \
+	    $(LAYPNR_RUN) -log $(VIEWS_DIR)/$*.log flow/views.tcl > /dev/null \
+	    || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
