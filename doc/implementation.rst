@@ -114,14 +114,24 @@ Power grid
      - 0.544 um, 10.8 um pitch
    * - M8, M9
      - straps; the M9 straps are the block's supply pins
-     - 1.6 um, 21.6 um pitch
+     - 1.6 um, 10.8 um pitch
    * - M5, M6 over each SRAM
      - macro grid over the SRAM's M4 supply pins
      - 2.16 um pitch
+   * - M7 over each SRAM
+     - macro grid straps up to M8
+     - 0.544 um, 3.6 um pitch
 
 The vias between M6 and M7 and between M8 and M9 use cut pitches of 0.078 um
 and 0.114 um, which keep the kit's via spacing rules. M8 and M9 carry no
 signal.
+
+Each SRAM draws 4.8 mA at SS. The core's M7 pitch is wider than the 8.36 um
+SRAMs, so an SRAM can lie between two M7 straps of a rail. Its macro grid
+therefore has M7 straps of its own, which reach the M8 straps over it. With
+M8 and M9 at 21.6 um and no M7 in the macro grids, the worst SRAM dropped
+14.5% (sign-off run 2). With its own M7 it dropped 3.2%, and with M8 and M9
+also at 10.8 um 1.1%.
 
 The static drop limit is 3% of the supply at SS (18.9 mV at 0.63 V), with the
 activity of the sustained workload in func_A and 3 mW added for each SRAM. The
