@@ -97,6 +97,17 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set taps_per_row [expr {ceil($core_width / (2.0 * $tap_distance)) + 2}]
     set tap_estimate [expr {($rows * $taps_per_row + $macro_rows * 26) * $tap_area}]
 }
+
+# The outline is frozen with the RTL. The estimate above still runs, so a
+# netlist that has drifted from the frozen one is reported.
+if {$rows != $frozen_rows} {
+    puts "the netlist alone would give $rows rows; the frozen outline has $frozen_rows"
+}
+set rows $frozen_rows
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(round($core_aspect * $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+
 set core_lx $core_margin_x
 set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]

@@ -4,6 +4,9 @@ set placement_growth 0.02
 set core_aspect 2.0
 set core_margin_y 1.08
 set core_margin_x 2.16
+
+# outline at RTL freeze: 416 rows of 4,160 sites, 224.64 x 112.32 um
+set frozen_rows 416
 set row_height 0.270
 set site_width 0.054
 
