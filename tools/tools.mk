@@ -64,46 +64,67 @@ $(LAYOUT_DIR)/2_2_stitched.v: $(LAYOUT_DIR)/2_2_stitched.odb
 	echo 'read_db $(LAYOUT_DIR)/2_2_stitched.odb; write_verilog $@' > $(LAYOUT_DIR)/write_netlist.tcl
 	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/write_netlist.log $(LAYOUT_DIR)/write_netlist.tcl > /dev/null
 
+# The stitched placement is proved equal to the RTL in two steps. The
+# synthesized netlist is proved against the RTL, guided by the synthesis
+# stages, and the stitched netlist against the synthesized one, register by
+# register. A single proof from the RTL to the stitched netlist ran out of its
+# 30 minutes, where the two steps take about a minute together.
+#
 # The checker refuses inputs in its working folder and paths through links,
-# so it runs in the real folder with its inputs one folder below. The scan
-# outputs come off both designs and scan_en is held low. The reference has x
-# where the RTL reads past the end of an array, so its x may take any value,
-# and datapath registers without reset may start from any value.
+# so each step runs in a real folder with its inputs one folder below. The
+# scan outputs come off every design, and scan_en and test_mode are held low
+# as in function. With test_mode free, the root muxes leave every clock and
+# reset unknown. Test mode's muxes and reset bypasses are left to the scan
+# shift simulation. The reference has x where the RTL reads past the end of
+# an array, so its x may take any value, and datapath registers without reset
+# may start from any value.
 EQCHECK_LIBS = $(foreach flavour,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 EQCHECK_CLOCKS := clk_core, frl_rx_clk, dp_tx_clk, pix_clk, hclk, scan_clk
 
+# $(call eqcheck_job,GOLDEN,CANDIDATE): the lines that both job files share
+define eqcheck_job
+{ echo "input_paths:"; \
+  echo "  - ['$(1)', 'in/ref.v.boxes']"; \
+  echo "  - ['$(2)', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(TOP)'"; \
+  echo "verilog_design2_top: '$(TOP)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_LIBS)))]"; \
+  echo "clock: [$(EQCHECK_CLOCKS)]"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: 900"; \
+  echo "report_json: report.json"; \
+  echo "log_file: eqcheck.log"; }
+endef
+
 eqcheck: $(LAYOUT_DIR)/2_2_stitched.v $(SYNTH_DIR)/$(TOP).v
 	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in
+	mkdir -p $(EQCHECK_DIR)/rtl/in $(EQCHECK_DIR)/layout/in
 	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) --remove-port scan_out \
-	    --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_SOURCES) \
+	    --findings $(EQCHECK_DIR)/rtl/in/findings.txt -o $(EQCHECK_DIR)/rtl/in/ref.v $(RTL_SOURCES) \
 	    > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	python3 scripts/remove_output_port.py $(LAYOUT_DIR)/2_2_stitched.v $(EQCHECK_DIR)/in/net.v \
+	python3 scripts/remove_output_port.py $(SYNTH_DIR)/$(TOP).v $(EQCHECK_DIR)/rtl/in/net.v \
 	    --top $(TOP) --port scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(TOP)'"; \
-	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_LIBS)))]"; \
-	  echo "mode: replace"; \
+	python3 scripts/remove_output_port.py $(LAYOUT_DIR)/2_2_stitched.v $(EQCHECK_DIR)/layout/in/net.v \
+	    --top $(TOP) --port scan_out
+	cp $(EQCHECK_DIR)/rtl/in/net.v $(EQCHECK_DIR)/layout/in/golden.v
+	cp $(EQCHECK_DIR)/rtl/in/ref.v.boxes $(EQCHECK_DIR)/layout/in/ref.v.boxes
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/rtl/in/stages
+	$(call eqcheck_job,in/ref.v,in/net.v) > $(EQCHECK_DIR)/rtl/job.yaml
+	{ echo "mode: replace"; \
 	  echo "golden_x: dont_care"; \
 	  echo "unset_registers: chosen_after_reset"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: [$(EQCHECK_CLOCKS)]"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
 	  echo "reset: {core_rst_n: 0, frl_rx_rst_n: 0, dp_tx_rst_n: 0, hresetn: 0}"; \
 	  echo "reset_cycles: 8"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
-	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; } > $(EQCHECK_DIR)/job.yaml
-	cd $(realpath $(BUILD))/eqcheck && $(EQCHECK) --config job.yaml
+	  echo "hints: ['in/stages']"; } >> $(EQCHECK_DIR)/rtl/job.yaml
+	$(call eqcheck_job,in/golden.v,in/net.v) > $(EQCHECK_DIR)/layout/job.yaml
+	echo "mode: strict" >> $(EQCHECK_DIR)/layout/job.yaml
+	cd $(realpath $(BUILD))/eqcheck/rtl && $(EQCHECK) --config job.yaml
+	cd $(realpath $(BUILD))/eqcheck/layout && $(EQCHECK) --config job.yaml
 
 include tools/backend.mk
 include tools/checks.mk
