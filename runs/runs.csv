@@ -4,3 +4,5 @@ route_first,2026-12-22,99e5aeb,detailed route,global route estimate,37.2,0.0,37.
 route_clean,2026-12-22,218bb77,final,extracted,49.7,0.0,49.7,0.0,576.3,0.0,3.8,0,0,,14168
 signoff_1,2026-12-22,ffb133e,sign-off,sign-off,59.1,0.0,59.1,0.0,559.8,0.0,-6.0,0,48,55896,14157
 route_vias,2026-12-22,c172c20,detailed route,extracted,30.8,0.0,30.8,0.0,531.9,0.0,3.6,0,0,,14157
+signoff_2,2026-12-22,42b1aac,sign-off,sign-off,75.8,0.0,75.8,0.0,365.1,0.0,8.0,0,0,58214,14201
+grid_trial,2026-12-22,430978e,final,extracted,45.0,0.0,45.0,0.0,359.4,0.0,1.2,0,0,58177,14198
