@@ -241,6 +241,9 @@ continuous handshake, so a read returns a value at most about 20 hclk cycles
 old. An ``EVENTS`` bit is set when the copy of its counter changes to a value
 other than zero. ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is not zero.
 ``STATUS`` fields are synchronized levels, at most three hclk cycles old.
+``RATE_B_ACTIVE`` is gate B's enable. A core reset clears it at once, even
+with clk_core stopped, and it rises again only when gate B opens after the
+release.
 
 Transfers
 ---------
