@@ -52,12 +52,18 @@ FINAL_CHECK_ARGS := $(addprefix -o ,$(FINAL_STAGES)) CHECKS_DIR=$(BUILD)/checks/
     RATE_SWITCH_NETLIST=$(BUILD)/checks/final/6_final.v \
     CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef
 
-# One whole sign-off run at a time: it takes 20 to 40 minutes and up to 36 GB,
-# and records its main figures in runs/signoff.csv.
-# The project's checks run even when sign-off fails, and either failure fails the target.
+# One whole sign-off run at a time: it takes 20 to 40 minutes and up to 36 GB.
+# With RECORD=1 it writes its main figures to runs/signoff.csv, and otherwise
+# compares them with that file. The project's checks run even when sign-off
+# fails, and either failure fails the target. Their folders are emptied first,
+# since the stages are held old and nothing derived from them would be
+# remade.
+SIGNOFF_RECORD := $(if $(RECORD),--record)
+
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	rm -rf $(BUILD)/checks/final $(RATE_SWITCH_DIR); \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $(FINAL_CHECK_ARGS) $$check || { echo "project check $$check: FAIL"; status=1; }; \
 	done; \
