@@ -16,7 +16,7 @@ Floorplan
 ---------
 
 Data enters at the west edge and leaves at the east edge, and the floorplan
-follows it. The core is twice as wide as it is high. Its size is computed by
+follows it. The core is twice as wide as it is high. Its size was computed by
 ``flow/floorplan.tcl`` from the synthesized netlist: standard cells with the
 area that the scan flip-flops add, the macros, the taps and an allowance for
 placement growth, at 54% utilization.
@@ -37,7 +37,21 @@ placement growth, at 54% utilization.
    * - die, with 1.08 um and 2.16 um margins
      - 224.64 x 112.32 um
 
-The final dimensions are set at RTL freeze and recorded in the README.
+At RTL freeze the netlist had 7,360 um2 of standard cells, and its scan
+flip-flops add 1,017 um2. The outline was then fixed at 416 rows of 4,160
+sites.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - core
+     - 224.64 x 112.32 um, 25,232 um2
+   * - die, with 1.08 um and 2.16 um margins
+     - 228.96 x 114.48 um, 26,211 um2
+   * - utilization at the stitched global placement
+     - 53.6%
 
 Macro row
 ~~~~~~~~~
