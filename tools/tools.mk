@@ -19,7 +19,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: synth floorplan place flow-check eqcheck
+.PHONY: synth floorplan place flow-check equivalence
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
@@ -100,7 +100,7 @@ define eqcheck_job
   echo "log_file: eqcheck.log"; }
 endef
 
-eqcheck: $(LAYOUT_DIR)/2_2_stitched.v $(SYNTH_DIR)/$(TOP).v
+equivalence: $(LAYOUT_DIR)/2_2_stitched.v $(SYNTH_DIR)/$(TOP).v
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/rtl/in $(EQCHECK_DIR)/layout/in
 	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) --remove-port scan_out \
