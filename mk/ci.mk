@@ -1,5 +1,5 @@
 # the steps of continuous integration; each runs to its end, and the summary counts them
-CI_STEPS := signoff-function model-test ci-flow eqcheck signoff-early
+CI_STEPS := signoff-function model-test ci-flow equivalence signoff-early
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff/ci_function
 
 .PHONY: ci signoff-function
