@@ -576,8 +576,9 @@ handshake in which the clk_core side leads and the other side follows:
 2. The other side, seeing ``flush_req`` through a synchronizer, zeroes its
    pointer and counts and its copy of the core's pointer, and raises
    ``flush_ack``.
-3. The core side, once its own reset is released and ``flush_ack`` is seen,
-   zeroes its copy of the other side's pointer and lowers ``flush_req``.
+3. The core side, once its own reset is released and ``flush_ack`` is seen
+   high in a sample taken after ``flush_req`` rose, zeroes its copy of the
+   other side's pointer and lowers ``flush_req``.
 4. The other side, seeing ``flush_req`` low, lowers ``flush_ack`` and resumes.
    The core side resumes when it sees ``flush_ack`` low.
 
@@ -586,6 +587,25 @@ own reset and by its flag of the core's reset, and cleared once it has seen
 ``flush_req`` high. Neither side moves data across while it is in any step of
 the handshake, so both resume from zero. While the FRL side is in flush it
 drops blocks, and while the DP side is in flush it sends idle pairs.
+
+No acknowledge completes a request that it does not answer. The core side
+takes ``flush_ack`` through a two-stage synchronizer, which keeps the samples
+that it took before its clock stopped, so the first two values that it shows
+after ``flush_req`` rises may be older than the request. The core side
+therefore ignores ``flush_ack`` until ``flush_req`` has been high for two
+clk_core edges, so that every value it accepts was sampled after the request
+rose. The other side holds ``flush_ack`` high only while it sees
+``flush_req`` high, and it stays in flush while ``flush_ack`` or
+``flush_need`` is high. An acknowledge sampled after the request rose
+therefore means that the other side has been in flush without a break from
+some time after the request rose, or from before it, until it sees
+``flush_req`` low again; its pointers and its copy of the core side's pointer
+are zero when the core side leaves its flush. This holds whatever the resets
+and clock stops on either side. Release 1.0 accepted the first value after
+``flush_req`` rose: after two core reset pulses in rate B, whose core root
+stops until the reset is released, a flush could complete on an acknowledge
+kept from the flush before, and the FRL side then flushed while the core side
+read.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,7 +620,10 @@ Reset of one domain alone
        the core copies of ALLOC and FILL_TARGET return to their reset values.
        Both crossings are flushed. The FRL side drops blocks and the DP side
        sends idle pairs until the flush ends. A CMD write gets an ERROR
-       response. In rate B the core root stops until the reset is released
+       response. In rate B the core root stops until the reset is released.
+       Pulses that come during a flush, with the core root stopped between
+       them, restart it: the crossings resume only after a handshake whose
+       acknowledge was sampled after the last pulse (Crossing flush)
    * - ``frl_rx_rst_n``
      - Alignment is lost and the lane-buffer crossing is flushed. The next
        block written carries ``GAP``, and the extractor resynchronizes on it
