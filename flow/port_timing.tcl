@@ -128,9 +128,11 @@ if {$view eq "flat"} {
 
 # Input setup is the latest arrival before the next edge of the port's clock
 # at its port, and hold the time after that edge that the input must hold.
-# Outputs give the latest and earliest arrival after the edge.
+# Outputs give the latest and earliest arrival after the edge. An input also
+# gives the driving cell's delay into the port, which the model sees as one
+# lumped capacitance and the flat netlist as the wire's parasitics.
 set table [open $::env(PORT_TIMING) w]
-puts $table [join {mode corner view port clock check ps endpoint_clock} \t]
+puts $table [join {mode corner view port clock check ps endpoint_clock port_ps} \t]
 dict for {port clock} $port_clocks {
     set object [get_ports $port]
     set period [get_property [get_clocks $clock] period]
@@ -158,8 +160,12 @@ dict for {port clock} $port_clocks {
             hold {set value [expr {-$slack}]}
             default {set value [get_property $worst arrival]}
         }
+        set at_port ""
+        if {$side eq "-from"} {
+            set at_port [format %.2f [get_property [lindex [get_property $worst points] 0] arrival]]
+        }
         puts $table [join [list $mode $corner $view $port $clock $check [format %.2f $value] \
-            [get_name [get_property $worst endpoint_clock]]] \t]
+            [get_name [get_property $worst endpoint_clock]] $at_port] \t]
     }
 }
 close $table

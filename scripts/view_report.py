@@ -49,22 +49,23 @@ def list_table(header, rows):
 
 
 def read_ports(paths):
-    """{(mode, corner, port, check): {view: (ps, capturing clock)}}, and the clock of each port."""
+    """{(mode, corner, port, check): {view: (ps, capturing clock, arrival at the port)}}, and the clock of each port."""
     values = {}
     clocks = {}
     for path in paths:
         with open(path) as table:
             for row in csv.DictReader(table, delimiter="\t"):
                 key = (row["mode"], row["corner"], row["port"], row["check"])
-                values.setdefault(key, {})[row["view"]] = (float(row["ps"]), row["endpoint_clock"])
+                at_port = float(row["port_ps"]) if row.get("port_ps") else None
+                values.setdefault(key, {})[row["view"]] = (float(row["ps"]), row["endpoint_clock"], at_port)
                 clocks[(row["mode"], row["port"])] = row["clock"]
     return values, clocks
 
 
 def port_table(values, clocks, failures, notes):
-    """The table, and the largest difference at a port that its own clock captures."""
+    """The table, and every difference at a port that its own clock captures, largest first."""
     groups = collections.defaultdict(lambda: {"model": {}, "flat": {}, "difference": None})
-    largest = None
+    compared = []
     for (mode, corner, port, check), views in sorted(values.items()):
         if set(views) != {"model", "flat"}:
             failures.append(f"{mode} {corner} {port} {check} is timed in the {' '.join(views)} view only")
@@ -80,8 +81,10 @@ def port_table(values, clocks, failures, notes):
             label = f"{label}, captured by {captured}"
             notes.append(f"{mode} {corner} {port} {CHECKS[check][1]} is captured by {captured}, "
                          f"and the model is {difference:+.2f} ps off")
-        elif largest is None or entry > largest:
-            largest = entry
+        else:
+            at_port = [views[view][2] for view in ("model", "flat")]
+            at_port = None if None in at_port else at_port[0] - at_port[1]
+            compared.append(entry + (at_port,))
 
         group = groups[(mode, interface(port), check, label)]
         worst = CHECKS[check][0]
@@ -107,7 +110,7 @@ def port_table(values, clocks, failures, notes):
         rows.append(cells)
     header = ["Mode", "Interface", "Check", "SS model", "SS flat", "FF model", "FF flat",
               "Largest difference, model - flat"]
-    return list_table(header, rows), largest
+    return list_table(header, rows), sorted(compared, reverse=True)
 
 
 def latency_table(paths):
@@ -160,8 +163,8 @@ def main():
     failures = []
     notes = []
     values, clocks = read_ports(args.ports)
-    table, largest = port_table(values, clocks, failures, notes)
-    if largest is None:
+    table, compared = port_table(values, clocks, failures, notes)
+    if not compared:
         failures.append("no port is timed")
     for failure in failures:
         print(f"FAIL port timing: {failure}")
@@ -176,11 +179,19 @@ def main():
         output.write(latency_table(args.latency))
     with open(args.power_table, "w") as output:
         output.write(power_table(args.power))
-    size, difference, port, corner, mode, label = largest
+    size, _difference, port, corner, mode, label, _at_port = compared[0]
     summary = (f"models within {size:.2f} ps of the flat netlist (limit {LIMIT_PS} ps), "
                f"largest at {port}, {mode} {corner}, {label}")
-    if args.enforce_limit and size > LIMIT_PS:
-        print(f"FAIL port timing: {mode} {corner} {port} {label}: the model is {difference:+.2f} ps off the flat netlist")
+    # The driving cell at an input sees the model's pin as one lumped
+    # capacitance and the flat netlist's wire with its resistance, so a long
+    # wire from the pin makes the model's driver slower.
+    over = [entry for entry in compared if entry[0] > LIMIT_PS]
+    if args.enforce_limit and over:
+        for _size, difference, port, corner, mode, label, at_port in over:
+            share = "" if at_port is None else f", with the driving cell {at_port:+.2f} ps slower into the port"
+            print(f"FAIL port timing: {mode} {corner} {port} {label}: "
+                  f"the model is {difference:+.2f} ps off the flat netlist{share}")
+        print(f"FAIL port timing: {len(over)} checks over the limit of {LIMIT_PS} ps")
         return 1
     print(f"port timing: {summary}")
     return 0
