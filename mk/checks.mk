@@ -121,4 +121,15 @@ check-selftest:
 	$(call expect_failure,xprop_unreset,$(MAKE) --no-print-directory check-xprop \
 	    XPROP_NETLIST=$(SELFTEST_CASES)/xprop_unreset.v CHECKS_DIR=$(SELFTEST_DIR)/xprop_unreset,\
 	    FAIL xprop: .*register port)
+	@mkdir -p $(SELFTEST_DIR)
+	$(call view_ports,good)
+	$(call expect_failure,ports_driver_3ps,$(call view_ports,driver_3ps),\
+	    FAIL port timing: func_B FF byp_in.99. input setup: the model is +3.34 ps off)
 	@echo "PASS check-selftest: every check rejected its bad input"
+
+# $(call view_ports,CASE): the port timing check on one case of a flat and a model table
+view_ports = python3 scripts/view_report.py $(SELFTEST_CASES)/ports_$(1)_FF_flat.tsv \
+    $(SELFTEST_CASES)/ports_$(1)_FF_model.tsv --latency $(SELFTEST_CASES)/ports_latency_FF.tsv \
+    --power $(SELFTEST_CASES)/ports_power_FF.tsv --port-table $(SELFTEST_DIR)/ports_$(1).rst \
+    --latency-table $(SELFTEST_DIR)/ports_$(1)_latency.rst --power-table $(SELFTEST_DIR)/ports_$(1)_power.rst \
+    --enforce-limit
