@@ -113,6 +113,7 @@
       "tb/chunk_scoreboard.sv",
       "tb/dp_monitor.sv",
       "tb/frl_source.sv",
+      "tb/flush_monitor.sv",
       "tb/cyllene_pcon_tb.sv"
     ],
     "inc": [],
