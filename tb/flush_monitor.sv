@@ -26,7 +26,7 @@
 //     of the interleave buffer. A core reset shows at once in the synchronized reset, so the write and read
 //     windows after a core reset start at the port's fall even while the core root is stopped.
 //
-// Diagnostics, not checks: a REQUEST to RELEASE step of a leader is logged with the time of the acknowledge
+// (d) A REQUEST to RELEASE step of a leader is logged with the time of the acknowledge
 // sample that it used, and is called stale when the follower's flag of the core reset rose after that
 // acknowledge rose, or its need rose with or after it, so that the acknowledge answered a request from before
 // the last core reset that the follower saw (the 1.0 hazard). With +flush_trace every change of the handshake signals is printed.
@@ -42,6 +42,9 @@ module flush_monitor (
 
   // lane buffer
   input logic [1:0]  lb_state,
+  input logic        lb_completes,
+  input logic        lb_answer,
+  input logic [1:0]  lb_request,
   input logic        lb_ack_seen,
   input logic        lb_neighbour_in_reset,
   input logic        lb_ack,
@@ -57,6 +60,9 @@ module flush_monitor (
 
   // interleave buffer
   input logic [1:0]  ib_state,
+  input logic        ib_completes,
+  input logic        ib_answer,
+  input logic [1:0]  ib_request,
   input logic        ib_ack_seen,
   input logic        ib_neighbour_in_reset,
   input logic        ib_ack,
@@ -115,8 +121,20 @@ module flush_monitor (
   realtime lb_ack_rise = -1.0;
   realtime ib_ack_rise = -1.0;
   always @(negedge core_rst_port_n) last_core_fall = $realtime;
-  always @(posedge lb_ack) lb_ack_rise = $realtime;
-  always @(posedge ib_ack) ib_ack_rise = $realtime;
+  // when an answer rises, the time of the request sample that the follower acted on: its
+  // synchronizer's second stage holds the sample of two follower edges before
+  realtime lb_view [3] = '{-1.0, -1.0, -1.0};
+  realtime ib_view [3] = '{-1.0, -1.0, -1.0};
+  always @(posedge frl_clk) lb_view = '{lb_view[1], lb_view[2], $realtime};
+  always @(posedge dp_clk) ib_view = '{ib_view[1], ib_view[2], $realtime};
+  always @(posedge lb_answer) lb_ack_rise = lb_view[0];
+  always @(posedge ib_answer) ib_ack_rise = ib_view[0];
+  realtime lb_request_change = -1.0;
+  realtime ib_request_change = -1.0;
+  logic [1:0] lb_request_q = '0;
+  logic [1:0] ib_request_q = '0;
+  realtime last_core_edge = 0.0;
+
   realtime lb_flag_rise = -1.0;
   realtime ib_flag_rise = -1.0;
   always @(posedge lb_follower_flag) lb_flag_rise = $realtime;
@@ -151,15 +169,18 @@ module flush_monitor (
   int lb_req_edges = 0, ib_req_edges = 0;
   bit lb_req_q = 0, ib_req_q = 0;
 
-  task automatic leader_step(input string name, input logic [1:0] state, input logic ack_seen,
-                             input logic neighbour, input int req_edges, input realtime used_rise,
+  task automatic leader_step(input string name, input logic completes, input realtime request_change, input int req_edges, input realtime used_rise,
                              input realtime used_time, input realtime flag_rise, input realtime need_rise, inout int completions,
                              inout int stale, inout int min_edges);
-    if (core_rst_n && state == REQUEST && ack_seen && !neighbour) begin
-      bit is_stale = used_rise >= 0.0 && (used_rise < flag_rise || used_rise <= need_rise);
+    if (core_rst_n && completes) begin
+      bit is_stale = used_rise >= 0.0 && used_rise < request_change;
       completions++;
       if (req_edges < min_edges) min_edges = req_edges;
-      if (is_stale) stale++;
+      if (is_stale) begin
+        stale++;
+        fail($sformatf("%s: a flush completes on an acknowledge that rose at %0.3f ns, before the request that it completes",
+                       name, used_rise));
+      end
       if (is_stale || req_edges <= 2)
         $display("[%0.3f ns] flush: %s leader completes on the acknowledge sampled at %0.3f ns (high since %0.3f ns; last core_rst_n fall %0.3f ns, seen by the follower at %0.3f ns), request high for %0d core edges%s",
                  $realtime, name, used_time, used_rise, last_core_fall, flag_rise, req_edges, is_stale ? ": STALE" : "");
@@ -167,6 +188,12 @@ module flush_monitor (
   endtask
 
   always @(posedge core_clk) begin
+    // a request register changes only at a core edge, so a change seen at this edge was made at the last one
+    if (lb_request != lb_request_q) lb_request_change = last_core_edge;
+    if (ib_request != ib_request_q) ib_request_change = last_core_edge;
+    lb_request_q = lb_request;
+    ib_request_q = ib_request;
+    last_core_edge = $realtime;
     if (armed && core_seen) begin
       // (b) core side copies
       if (!lb_read_clear_q && !lb_read_clear && decreased(lb_arrivals_q, lb_arrivals))
@@ -201,20 +228,20 @@ module flush_monitor (
         end
       end
       // diagnostics of the leaders
-      leader_step("lane buffer", lb_state, lb_ack_seen, lb_neighbour_in_reset, lb_req_edges, lb_sample[1],
+      leader_step("lane buffer", lb_completes, lb_request_change, lb_req_edges, lb_sample[1],
                   lb_sample_time[1], lb_flag_rise, lb_need_rise, lb_completions, lb_stale, lb_min_request_edges);
-      leader_step("interleave buffer", ib_state, ib_ack_seen, ib_neighbour_in_reset, ib_req_edges, ib_sample[1],
+      leader_step("interleave buffer", ib_completes, ib_request_change, ib_req_edges, ib_sample[1],
                   ib_sample_time[1], ib_flag_rise, ib_need_rise, ib_completions, ib_stale, ib_min_request_edges);
     end
     lb_req_q = lb_req;
     ib_req_q = ib_req;
     lb_sample[1] = lb_sample[0];
     lb_sample_time[1] = lb_sample_time[0];
-    lb_sample[0] = lb_ack ? lb_ack_rise : -2.0;
+    lb_sample[0] = lb_answer ? lb_ack_rise : -2.0;
     lb_sample_time[0] = $realtime;
     ib_sample[1] = ib_sample[0];
     ib_sample_time[1] = ib_sample_time[0];
-    ib_sample[0] = ib_ack ? ib_ack_rise : -2.0;
+    ib_sample[0] = ib_answer ? ib_ack_rise : -2.0;
     ib_sample_time[0] = $realtime;
     lb_arrivals_q = lb_arrivals;
     lb_read_clear_q = lb_read_clear;
