@@ -1,0 +1,301 @@
+diff --git a/rtl/dp_tx.sv b/rtl/dp_tx.sv
+index aa8c72b..ec3334a 100644
+--- a/rtl/dp_tx.sv
++++ b/rtl/dp_tx.sv
+@@ -18,6 +18,8 @@ module dp_tx (
+ 
+   logic        flush_req;
+   logic        flush_ack;
++  logic        flush_req_phase;
++  logic        flush_ack_phase;
+   logic        flush_need;
+   logic [10:0] write_count_gray;
+   logic [10:0] read_count_gray;
+@@ -48,8 +50,10 @@ module dp_tx (
+     .rst_n              (core_rst_n),
+     .neighbour_in_reset (core_sees_dp_reset),
+     .ack_async          (flush_ack),
++    .ack_phase_async    (flush_ack_phase),
+     .need_async         (flush_need),
+     .req                (flush_req),
++    .req_phase          (flush_req_phase),
+     .flushing           (ib_flush),
+     .ib_wr_valid        (ib_wr_valid),
+     .ib_wr_tag          (ib_wr_tag),
+@@ -68,7 +72,9 @@ module dp_tx (
+     .rst_n              (dp_rst_n),
+     .neighbour_in_reset (dp_sees_core_reset),
+     .req_async          (flush_req),
++    .req_phase_async    (flush_req_phase),
+     .ack                (flush_ack),
++    .ack_phase          (flush_ack_phase),
+     .need               (flush_need),
+     .write_count_async  (write_count_gray),
+     .read_count_gray    (read_count_gray),
+diff --git a/rtl/dp_tx_read.sv b/rtl/dp_tx_read.sv
+index d6a4741..0031242 100644
+--- a/rtl/dp_tx_read.sv
++++ b/rtl/dp_tx_read.sv
+@@ -4,7 +4,9 @@ module dp_tx_read (
+   input  logic        neighbour_in_reset,
+ 
+   input  logic        req_async,
++  input  logic        req_phase_async,
+   output logic        ack,
++  output logic        ack_phase,
+   output logic        need,
+ 
+   input  logic [10:0] write_count_async,
+@@ -93,7 +95,9 @@ module dp_tx_read (
+     .rst_n              (rst_n),
+     .neighbour_in_reset (neighbour_in_reset),
+     .req_async          (req_async),
++    .req_phase_async    (req_phase_async),
+     .ack                (ack),
++    .ack_phase          (ack_phase),
+     .need               (need),
+     .flushing           (flushing)
+   );
+diff --git a/rtl/dp_tx_write.sv b/rtl/dp_tx_write.sv
+index 37dad02..be9d805 100644
+--- a/rtl/dp_tx_write.sv
++++ b/rtl/dp_tx_write.sv
+@@ -4,8 +4,10 @@ module dp_tx_write (
+   input  logic        neighbour_in_reset,
+ 
+   input  logic        ack_async,
++  input  logic        ack_phase_async,
+   input  logic        need_async,
+   output logic        req,
++  output logic        req_phase,
+   output logic        flushing,
+ 
+   input  logic        ib_wr_valid,
+@@ -47,8 +49,10 @@ module dp_tx_write (
+     .rst_n              (rst_n),
+     .neighbour_in_reset (neighbour_in_reset),
+     .ack_async          (ack_async),
++    .ack_phase_async    (ack_phase_async),
+     .need_async         (need_async),
+     .req                (req),
++    .req_phase          (req_phase),
+     .flushing           (flushing)
+   );
+ 
+diff --git a/rtl/flush_follower.sv b/rtl/flush_follower.sv
+index e3a12b9..aac21ab 100644
+--- a/rtl/flush_follower.sv
++++ b/rtl/flush_follower.sv
+@@ -3,34 +3,43 @@ module flush_follower (
+   input  logic rst_n,
+   input  logic neighbour_in_reset,
+   input  logic req_async,
++  input  logic req_phase_async,
+   output logic ack,
++  output logic ack_phase,
+   output logic need,
+   output logic flushing
+ );
+ 
+   logic req_seen;
++  logic req_phase_seen;
++  logic need_phase;
+   logic was_flushing;
+ 
+-  sync_bits #(.WIDTH(1)) u_req_sync (
++  sync_bits #(.WIDTH(2)) u_req_sync (
+     .clk (clk),
+-    .d   (req_async),
+-    .q   (req_seen)
++    .d   ({req_phase_async, req_async}),
++    .q   ({req_phase_seen, req_seen})
+   );
+ 
+   // ack waits for need to clear, so the leader cannot release while this
+-  // side still sees the core in reset
++  // side still sees the core in reset; need clears only on a request phase
++  // that changed after the reset, so that it is answered by a new request
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       need         <= 1'b1;
++      need_phase   <= req_phase_seen;
+       ack          <= 1'b0;
++      ack_phase    <= 1'b0;
+       was_flushing <= 1'b1;
+     end else begin
+       if (neighbour_in_reset) begin
+-        need <= 1'b1;
+-      end else if (req_seen) begin
++        need       <= 1'b1;
++        need_phase <= req_phase_seen;
++      end else if (req_seen && req_phase_seen != need_phase) begin
+         need <= 1'b0;
+       end
+       ack          <= req_seen && !need && was_flushing;
++      ack_phase    <= req_phase_seen;
+       was_flushing <= flushing;
+     end
+   end
+diff --git a/rtl/flush_leader.sv b/rtl/flush_leader.sv
+index 0061f79..8bca0a9 100644
+--- a/rtl/flush_leader.sv
++++ b/rtl/flush_leader.sv
+@@ -3,8 +3,10 @@ module flush_leader (
+   input  logic rst_n,
+   input  logic neighbour_in_reset,
+   input  logic ack_async,
++  input  logic ack_phase_async,
+   input  logic need_async,
+   output logic req,
++  output logic req_phase,
+   output logic flushing
+ );
+ 
+@@ -14,37 +16,55 @@ module flush_leader (
+     RELEASE = 2'd2
+   } state_t;
+ 
+-  state_t state;
+-  state_t state_next;
+-  logic   ack_seen;
+-  logic   need_seen;
++  state_t     state;
++  state_t     state_next;
++  logic       ack_seen;
++  logic       ack_phase_seen;
++  logic       need_seen;
++  logic       renew;
++  logic [1:0] request_age;
+ 
+-  sync_bits #(.WIDTH(2)) u_handshake_sync (
++  sync_bits #(.WIDTH(3)) u_handshake_sync (
+     .clk (clk),
+-    .d   ({ack_async, need_async}),
+-    .q   ({ack_seen, need_seen})
++    .d   ({ack_phase_async, ack_async, need_async}),
++    .q   ({ack_phase_seen, ack_seen, need_seen})
+   );
+ 
++  // An acknowledge counts only if it returns the phase of the request and
++  // was sampled at least two edges after the request rose. A new request
++  // takes the opposite of the phase that the other side last returned, and
++  // a request that the other side has seen while it still asks for a flush
++  // is renewed, since that side waits for a phase it has not seen.
+   always_comb begin
+     state_next = state;
++    renew = 1'b0;
+     case (state)
+       RUN: begin
+         if (neighbour_in_reset || need_seen) begin
+           state_next = REQUEST;
++          renew = 1'b1;
+         end
+       end
+       REQUEST: begin
+-        if (ack_seen && !neighbour_in_reset) begin
+-          state_next = RELEASE;
++        if (request_age[1] && ack_phase_seen == req_phase) begin
++          if (need_seen) begin
++            renew = 1'b1;
++          end else if (ack_seen && !neighbour_in_reset) begin
++            state_next = RELEASE;
++          end
+         end
+       end
+       RELEASE: begin
+-        if (!ack_seen) begin
++        if (neighbour_in_reset || need_seen) begin
++          state_next = REQUEST;
++          renew = 1'b1;
++        end else if (!ack_seen) begin
+           state_next = RUN;
+         end
+       end
+       default: begin
+         state_next = REQUEST;
++        renew = 1'b1;
+       end
+     endcase
+   end
+@@ -52,11 +72,21 @@ module flush_leader (
+   // req is a register of its own so that the crossing sees no decode glitch
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      state <= REQUEST;
+-      req   <= 1'b1;
++      state       <= REQUEST;
++      req         <= 1'b1;
++      req_phase   <= !ack_phase_seen;
++      request_age <= 2'd0;
+     end else begin
+       state <= state_next;
+       req   <= (state_next == REQUEST);
++      if (renew) begin
++        req_phase   <= !ack_phase_seen;
++        request_age <= 2'd0;
++      end else if (state_next != REQUEST) begin
++        request_age <= 2'd0;
++      end else begin
++        request_age <= {request_age[0], 1'b1};
++      end
+     end
+   end
+ 
+diff --git a/rtl/lane_buffer.sv b/rtl/lane_buffer.sv
+index fed3113..c7264fe 100644
+--- a/rtl/lane_buffer.sv
++++ b/rtl/lane_buffer.sv
+@@ -21,6 +21,8 @@ module lane_buffer (
+ 
+     logic        flush_req;
+     logic        flush_ack;
++    logic        flush_req_phase;
++    logic        flush_ack_phase;
+     logic        flush_need;
+     logic        frl_flushing;
+ 
+@@ -41,7 +43,9 @@ module lane_buffer (
+         .rst_n              (frl_rst_n),
+         .neighbour_in_reset (frl_sees_core_reset),
+         .req_async          (flush_req),
++        .req_phase_async    (flush_req_phase),
+         .ack                (flush_ack),
++        .ack_phase          (flush_ack_phase),
+         .need               (flush_need),
+         .flushing           (frl_flushing)
+     );
+@@ -72,8 +76,10 @@ module lane_buffer (
+         .rst_n              (core_rst_n),
+         .neighbour_in_reset (core_sees_frl_reset),
+         .ack_async          (flush_ack),
++        .ack_phase_async    (flush_ack_phase),
+         .need_async         (flush_need),
+         .req                (flush_req),
++        .req_phase          (flush_req_phase),
+         .flushing           (lb_flush)
+     );
+ 
+--- a/tb/cyllene_pcon_tb.sv
++++ b/tb/cyllene_pcon_tb.sv
+@@ -151,8 +151,8 @@
+     .dp_clk                (dut.dp_clk),
+     .dp_rst_n              (dut.dp_rst_n),
+     .lb_state              (dut.u_lane_buffer.u_leader.state),
+-    .lb_answer             (dut.u_lane_buffer.flush_ack),
+-    .lb_request            ({1'b0, dut.u_lane_buffer.flush_req}),
++    .lb_answer             (dut.u_lane_buffer.flush_ack && dut.u_lane_buffer.flush_ack_phase == dut.u_lane_buffer.flush_req_phase),
++    .lb_request            ({dut.u_lane_buffer.flush_req_phase, dut.u_lane_buffer.flush_req}),
+     .lb_completes          (dut.u_lane_buffer.u_leader.state == 2'd1 && dut.u_lane_buffer.u_leader.state_next == 2'd2),
+     .lb_ack_seen           (dut.u_lane_buffer.u_leader.ack_seen),
+     .lb_neighbour_in_reset (dut.u_lane_buffer.u_leader.neighbour_in_reset),
+@@ -167,8 +167,8 @@
+     .lb_frl_read_count     (dut.u_lane_buffer.u_write.read_count),
+     .lb_ram_write          (dut.u_lane_buffer.ram_write),
+     .ib_state              (dut.u_dp_tx.u_write.u_flush_leader.state),
+-    .ib_answer             (dut.u_dp_tx.flush_ack),
+-    .ib_request            ({1'b0, dut.u_dp_tx.flush_req}),
++    .ib_answer             (dut.u_dp_tx.flush_ack && dut.u_dp_tx.flush_ack_phase == dut.u_dp_tx.flush_req_phase),
++    .ib_request            ({dut.u_dp_tx.flush_req_phase, dut.u_dp_tx.flush_req}),
+     .ib_completes          (dut.u_dp_tx.u_write.u_flush_leader.state == 2'd1 && dut.u_dp_tx.u_write.u_flush_leader.state_next == 2'd2),
+     .ib_ack_seen           (dut.u_dp_tx.u_write.u_flush_leader.ack_seen),
+     .ib_neighbour_in_reset (dut.u_dp_tx.u_write.u_flush_leader.neighbour_in_reset),
