@@ -309,10 +309,12 @@ No port accepts a transfer while the logic behind it is in reset:
   response and can be repeated. Reads of clk_core counters return the last
   copy taken.
 
-A flush ends only when the other side has been in flush after the flush
-began, so no block or pair written before a flush is read after it. This
+A flush ends only on an acknowledge that returns the phase of its own
+request, so no block or pair written before a flush is read after it. This
 holds for any number of core reset pulses during a flush, with clk_core
 stopped between them as it is in rate B (specification, Crossing flush).
+Release 1.0 lacks the phase bit, and the integration notes list what that
+release does after such pulses.
 
 The first FRL word after ``frl_rx_rst_n`` rises is used for alignment. The
 first pair after ``dp_tx_rst_n`` rises starts within 16 dp_tx_clk cycles and is

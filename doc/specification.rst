@@ -568,44 +568,48 @@ Crossing flush
 ~~~~~~~~~~~~~~
 
 Both crossings (lane buffer and interleave buffer) are flushed by a four-phase
-handshake in which the clk_core side leads and the other side follows:
+handshake in which the clk_core side leads and the other side follows. The
+request carries a phase bit, ``flush_req_phase``, and the other side returns
+the phase that it sees as ``flush_ack_phase``. Each level crosses through a
+two-stage synchronizer of the receiving clock.
 
 1. The core side enters flush on its own reset, on its flag of the
    neighbour's reset, or when the neighbour asks for a flush. It zeroes its
-   pointer and counts and raises ``flush_req``.
-2. The other side, seeing ``flush_req`` through a synchronizer, zeroes its
-   pointer and counts and its copy of the core's pointer, and raises
-   ``flush_ack``.
-3. The core side, once its own reset is released and ``flush_ack`` is seen
-   high in a sample taken after ``flush_req`` rose, zeroes its copy of the
-   other side's pointer and lowers ``flush_req``.
+   pointer and counts, raises ``flush_req`` and sets ``flush_req_phase`` to
+   the opposite of the ``flush_ack_phase`` that it last saw.
+2. The other side, seeing ``flush_req`` high, zeroes its pointer and counts
+   and its copy of the core's pointer, and raises ``flush_ack``.
+3. The core side, once its own reset is released, completes the request on
+   ``flush_ack`` high with ``flush_ack_phase`` equal to its own phase, in a
+   sample taken at least two clk_core edges after the request or its phase
+   last changed. It zeroes its copy of the other side's pointer and lowers
+   ``flush_req``.
 4. The other side, seeing ``flush_req`` low, lowers ``flush_ack`` and resumes.
-   The core side resumes when it sees ``flush_ack`` low.
+   The core side resumes when it sees ``flush_ack`` low and no
+   ``flush_need``.
 
-The other side asks for a flush by holding a ``flush_need`` level, set by its
-own reset and by its flag of the core's reset, and cleared once it has seen
-``flush_req`` high. Neither side moves data across while it is in any step of
-the handshake, so both resume from zero. While the FRL side is in flush it
-drops blocks, and while the DP side is in flush it sends idle pairs.
+The other side asks for a flush by holding a ``flush_need`` level. Its own
+reset and its flag of the core's reset set it, and it is cleared only when
+``flush_req`` is seen high with a phase other than the one seen while it was
+being set. The core side answers ``flush_need`` with a new request: from RUN,
+from the release of step 4, and also during a request, if the other side
+returns the current phase and still holds ``flush_need``. Neither side moves
+data across while it is in any step of the handshake, so both resume from
+zero. While the FRL side is in flush it drops blocks, and while the DP side
+is in flush it sends idle pairs.
 
 No acknowledge completes a request that it does not answer. The core side
-takes ``flush_ack`` through a two-stage synchronizer, which keeps the samples
-that it took before its clock stopped, so the first two values that it shows
-after ``flush_req`` rises may be older than the request. The core side
-therefore ignores ``flush_ack`` until ``flush_req`` has been high for two
-clk_core edges, so that every value it accepts was sampled after the request
-rose. The other side holds ``flush_ack`` high only while it sees
-``flush_req`` high, and it stays in flush while ``flush_ack`` or
-``flush_need`` is high. An acknowledge sampled after the request rose
-therefore means that the other side has been in flush without a break from
-some time after the request rose, or from before it, until it sees
-``flush_req`` low again; its pointers and its copy of the core side's pointer
-are zero when the core side leaves its flush. This holds whatever the resets
-and clock stops on either side. Release 1.0 accepted the first value after
-``flush_req`` rose: after two core reset pulses in rate B, whose core root
-stops until the reset is released, a flush could complete on an acknowledge
-kept from the flush before, and the FRL side then flushed while the core side
-read.
+takes a new phase for every request and accepts only its own phase, and the
+other side returns a phase only after its synchronizer has shown it, so an
+acknowledge raised for an earlier request, or from a request sample taken
+before the request, carries the old phase and is ignored. The two-edge wait
+keeps the core side from acting on samples that its synchronizer took before
+the request changed. A flush that the other side asks for after a core reset
+is answered only by a request that it sees after its flag of that reset,
+whatever the resets and clock stops on either side. Release 1.0 had no phase
+and accepted the first value after ``flush_req`` rose. After core reset
+pulses during a flush it could complete on an acknowledge raised for the
+request before, or resume while the other side was still in flush.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -622,8 +626,8 @@ Reset of one domain alone
        sends idle pairs until the flush ends. A CMD write gets an ERROR
        response. In rate B the core root stops until the reset is released.
        Pulses that come during a flush, with the core root stopped between
-       them, restart it: the crossings resume only after a handshake whose
-       acknowledge was sampled after the last pulse (Crossing flush)
+       them, restart it: the crossings resume only after a request that the
+       other side has seen after its flag of the last pulse (Crossing flush)
    * - ``frl_rx_rst_n``
      - Alignment is lost and the lane-buffer crossing is flushed. The next
        block written carries ``GAP``, and the extractor resynchronizes on it
