@@ -1,5 +1,5 @@
-Crossing flush after core reset pulses in rate B, on the 1.0 RTL
-===============================================================
+Crossing flush after core reset pulses in rate B
+================================================
 
 The formal counterexample of ``runs/lane_buffer_mutant.rst`` (two core reset
 pulses during a flush, a stale ``flush_ack`` in the leader's synchronizer)
@@ -45,9 +45,12 @@ the ten older ones included, and checks:
     The accesses checked are FRL writes and core reads of the lane buffer,
     and core writes and DP reads of the interleave buffer.
 
-The monitor also logs each flush completion whose acknowledge rose before
-the follower's flag or ``need`` for the last core reset. That is the 1.0
-hazard: an acknowledge kept from an earlier request.
+(d) A leader completes a request only on an acknowledge that answers it. The
+    monitor takes the leader's REQUEST to RELEASE step from the leader's own
+    next state, and times each acknowledge by the request sample that the
+    follower acted on when it raised it, two follower edges before. The step
+    fails when that sample was taken before the request last changed (its
+    rise, or with the 1.1 patch also a change of its phase).
 
 ``make bench-flush-sweep`` draws every parameter from ``+seed=N``, with
 widths from 0.1 to 90 ns, gaps from 0.1 to 120 ns, offsets from 0 to 30 ns,
@@ -55,57 +58,62 @@ and in 40 % of the seeds a stop of the follower's PHY clock lasting 10 to
 600 ns. It writes ``build/bench_flush_sweep/sweep.tsv``. ``+fault=NAME``
 injects bench-only faults through ``force``.
 
-Results on 1.0
---------------
+Results
+-------
+
+The frozen RTL is release 1.0. The 1.1 RTL is the frozen RTL with the patch
+``eco/flush_handshake.patch`` applied to a copy, which also connects the
+phase bits to check (d). Both rows of the sweep use seeds 1 to 650 of each
+phase.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Variants
-     - Failed
-     - Outcome
-   * - ``make bench``, ten older runs with the new checks
-     - 10
-     - 0
-     - all pass; (b) and (c) hold in normal operation
-   * - ``make bench-flush-sweep``, seeds 1 to 150
-     - 2 x 150
-     - 1 + 1
-     - 28 and 22 variants with a stale completion
-   * - the same script, seeds 151 to 650
-     - 2 x 500
-     - 10 + 14
-     - 94 and 105 variants with a stale completion
-   * - all 1,300 variants, by check
-     - 1,300
-     - 26
-     - every failure is (c), "interleave buffer: core side writes N core
-       edges after the DP side entered flush". N is 18 to 25, or 138 to
-       341 when the DP clock stops during the DP side's flush.
-       There is no (a) or (b) failure and no lane-buffer failure, even
-       though 176 variants completed a lane-buffer flush on a stale
-       acknowledge (90 of them in ``flush_core_resets``)
+     - Release 1.0
+     - Release 1.1
+   * - ``make bench``, the ten older runs
+     - 10 of 10 pass
+     - 10 of 10 pass
+   * - ``make bench``, the three flush runs of design.json
+     - 1 passes, 2 fail
+     - 3 of 3 pass
+   * - ``make bench-flush-sweep``, 1,300 variants
+     - 90 fail: 34 lane-buffer and 66 interleave-buffer completions on an
+       acknowledge raised from a request sample older than the request (d),
+       and 26 core writes more than 3 edges into the DP side's flush (c)
+     - 0 fail
+   * - (a) and (b) in the sweep
+     - no failure
+     - no failure
 
-Most failing variants have a gap of 10 to 25 ns and a second pulse shorter
-than 3.5 ns. The core root restarts between the pulses, and the second pulse
-is short enough that it restarts again within about 7 ns. Twelve of the 26
-failing variants stop the DP clock. Stops are not needed: seed 127 below has
-none.
+No variant loses or repeats data on 1.0. The failures are in the handshake
+itself: a request completes on an acknowledge that answers an older request,
+or the core side resumes while the other side is still in flush. Most failing
+variants have a gap of 10 to 25 ns and a second pulse shorter than 3.5 ns, so
+that the core root restarts between the pulses and again within about 7 ns.
+Twelve of the 26 (c) failures stop the DP clock, but stops are not needed:
+seed 127 below has none.
+
+A leader that waits two edges after the request rises but has no phase
+(the first form of the 1.1 rule) still fails: at seed 357 of
+``flush_core_resets_dp`` the DP side raises ``ack`` at 3929 ns from a
+request sample of 3921 ns, the leader's new request rose at 3927.2 ns, and
+the leader completes on it at 3934.3 ns (d), then resumes on the following
+dip of ``ack`` while the DP side is in flush (c). That form failed 14 of the
+1,300 variants.
 
 Three runs are registered in design.json:
 
 * ``+test=flush_core_resets +starter=core +trigger=ack +starter_width=0.712
   +offset=1.295 +width1=1.427 +gap=25.749 +width2=4.839 +lead=104.526``
-  passes. It comes closest for the lane crossing: the lane-buffer leader
-  completes on an acknowledge that had been high since 3797.9 ns, before the
-  first pulse fell at 3799.2 ns, and every check still holds.
+  passes on both releases.
 * ``+test=flush_core_resets +starter=none +trigger=start +offset=24.718
-  +width1=1.475 +gap=12.453 +width2=0.426 +lead=227.756`` fails (sweep seed
-  127). It stays listed as a failing run.
+  +width1=1.475 +gap=12.453 +width2=0.426 +lead=227.756`` (sweep seed 127)
+  fails on 1.0 and passes on 1.1. It stays listed on 1.0 as a failing run.
 * ``+test=flush_core_resets_dp +starter=none +trigger=start +offset=11.210
-  +width1=25.209 +gap=20.005 +width2=2.383 +lead=385.591`` fails (sweep seed
-  15) in the same way, at 4140.3 ns. It stays listed as a failing run.
+  +width1=25.209 +gap=20.005 +width2=2.383 +lead=385.591`` (sweep seed 15)
+  fails on 1.0 in the same way and passes on 1.1.
 
 The failing sequence, seed 127
 ------------------------------
@@ -144,13 +152,9 @@ MTP checks and (b) all pass. What fails is the order of step 4 of the
 handshake: the core side resumes on an ``ack`` low that comes before the
 follower's answer to the current request.
 
-This request completed on a sample taken two edges after ``flush_req`` rose.
-As I read the specification's 1.1 rule (ignore ``flush_ack`` until
-``flush_req`` has been high for two edges), 1.1 would accept it too. Only a
-run of the 1.1 RTL on these variants can settle that. The same variants on
-the lane buffer would have the core side resume reading while the FRL side
-is still in flush. The FRL write count is held at zero then, so nothing
-could be read. This is why the lane buffer shows no failure.
+With the patch the DP side's acknowledge at 3949 ns returns the old phase,
+so the leader keeps its request until the DP side returns the new phase, and
+it does not resume before the DP side has left its flush.
 
 Why the formal trace does not occur with the block's clocks
 ----------------------------------------------------------
@@ -168,9 +172,10 @@ does not come back:
   root edges, and ``u_handshake_sync`` keeps clocking through them. The
   first ``ack_seen`` that the leader acts on is therefore the sample taken
   at the first root edge after the restart. No value from before the stop
-  survives. Staleness can only come from the follower's ``ack`` still
-  answering an older request at that edge. That happens in 176 variants,
-  but the follower has then been in flush without a break.
+  survives. Staleness can only come from the follower, whose ``ack`` can
+  rest on a request sample older than the request. That is the lane-buffer
+  failure of (d) in 34 variants, in each of which the FRL side stayed in
+  flush without a break, so nothing was written or read.
 * The FRL side cannot write while it sees a core reset.
   ``lb_open = !flushing && !frl_sees_core_reset``, and ``frl_rx_pack`` also
   masks writes with the flag. The flag rises two FRL edges after the fall
@@ -229,6 +234,8 @@ Each fault runs the default phase with ``+fault=NAME``. The fault is forced
        stops writing. The core-write rule of (c) is shown failing by the 26
        variants of the sweep on the 1.0 RTL
 
-``make bench`` on this branch: the ten older runs and the closest lane
-variant pass, and the two listed interleave-buffer variants fail as above
-(11 passed, 2 failed).
+   * - a leader with the two-edge wait and no phase
+     - (d) and (c) at seed 357, and 14 of the 1,300 sweep variants
+
+``make bench`` on the frozen RTL gives 11 passed and 2 failed, the two listed
+runs. On the 1.1 copy it gives 13 passed.
