@@ -1,17 +1,36 @@
-# Formal check of the lane buffer's read side with Yosys and SymbiYosys: the
-# lane buffer with the reset synchronizers and neighbour reset flags of
-# clock_control, both clocks free, every register from 0 and every input free.
-# It passes only if no block can end with its own index still unfinished and
-# the read side out of flush in the next cycle, which is what would make the
-# control term 'arrivals[10:5] != block' of ready_next redundant.
-FORMAL_DIR := $(BUILD)/formal
-FORMAL_LANE_BUFFER := tests/formal/lane_buffer.sby $(wildcard tests/formal/*.sv) \
-    $(addprefix rtl/,sync_bits.sv reset_bypass.sv reset_sync.sv clock_control_reset_flag.sv flush_leader.sv flush_follower.sv \
-    lane_buffer_write.sv lane_buffer_read.sv lane_buffer.sv)
+# Formal checks of the two crossings with Yosys and SymbiYosys: each buffer's
+# two sides with the reset synchronizers and neighbour reset flags of
+# clock_control in function mode, both clocks free, every register from 0 and
+# every input free. The lane buffer's check passes only if no block can end
+# with its own index still unfinished and the read side out of flush in the
+# next cycle. The interleave buffer's passes only if the DP side's copy of the
+# write count never runs more than the buffer's 64 entries ahead of its read
+# count outside a flush. FORMAL_RTL selects the RTL: the frozen rtl/ by
+# default, or the patched copy of a release, with FORMAL_DEFINES for the
+# harness's wiring of that copy.
+FORMAL_RTL ?= rtl
+FORMAL_DEFINES ?=
+FORMAL_DIR ?= $(BUILD)/formal
+FORMAL_HARNESS := $(wildcard tests/formal/*.sv)
+FORMAL_LANE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
+    lane_buffer_write lane_buffer_read lane_buffer
+FORMAL_INTERLEAVE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
+    dp_tx_write dp_tx_read
 
-.PHONY: formal-lane-buffer
+.PHONY: formal-lane-buffer formal-interleave-buffer
 
-formal-lane-buffer: $(FORMAL_LANE_BUFFER)
+# $(call formal_run,NAME): the check's job with the selected RTL, run in its own folder
+define formal_run
 	@mkdir -p $(FORMAL_DIR)
-	@sby -f -d $(FORMAL_DIR)/lane_buffer tests/formal/lane_buffer.sby > $(FORMAL_DIR)/lane_buffer.log 2>&1; \
-	status=$$?; grep -E 'summary: (engine|counterexample|  failed)|DONE' $(FORMAL_DIR)/lane_buffer.log; exit $$status
+	@sed -e 's|^rtl/|$(FORMAL_RTL)/|' -e 's|^read_slang |read_slang $(FORMAL_DEFINES) |' tests/formal/$(1).sby \
+	    > $(FORMAL_DIR)/$(1).sby
+	@sby -f -d $(FORMAL_DIR)/$(1) $(FORMAL_DIR)/$(1).sby > $(FORMAL_DIR)/$(1).log 2>&1; \
+	status=$$?; grep -E 'summary: (engine|counterexample|  failed|Elapsed clock)|DONE' $(FORMAL_DIR)/$(1).log; exit $$status
+endef
+
+formal-lane-buffer: tests/formal/lane_buffer.sby $(FORMAL_HARNESS) $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_LANE_RTL)))
+	$(call formal_run,lane_buffer)
+
+formal-interleave-buffer: tests/formal/interleave_buffer.sby $(FORMAL_HARNESS) \
+    $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_INTERLEAVE_RTL)))
+	$(call formal_run,interleave_buffer)

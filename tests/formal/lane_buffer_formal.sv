@@ -62,6 +62,19 @@ module lane_buffer_formal (
         .arrivals            ()
     );
 
+    // frl_rx writes whole blocks of 32 entries, and starts one only when
+    // lb_room shows space for it
+    logic [4:0] block_left = 5'd0;
+
+    always @(posedge frl_clk) begin
+        if (!frl_rst_n || !u_lane_buffer.lb_open)
+            block_left <= 5'd0;
+        else if (lb_wr_valid)
+            block_left <= block_left - 5'd1;
+    end
+
+    always @* assume (!lb_wr_valid || block_left != 5'd0 || u_lane_buffer.lb_room);
+
     // The read side's ready_next is read only in the cycle after a block ends.
     // If the block's own index is still unfinished at that end, ready_next
     // depends on the term 'arrivals[10:5] != block', and the next read differs

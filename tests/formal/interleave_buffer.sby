@@ -1,0 +1,24 @@
+[options]
+mode prove
+multiclock on
+
+[engines]
+abc pdr
+
+[script]
+read_slang sync_bits.sv bypass_cells.sv reset_bypass.sv reset_sync.sv clock_control_reset_flag.sv flush_leader.sv flush_follower.sv dp_tx_write.sv dp_tx_read.sv interleave_buffer_formal.sv --top interleave_buffer_formal
+proc
+memory_map
+setundef -init -zero
+
+[files]
+rtl/sync_bits.sv
+tests/formal/bypass_cells.sv
+rtl/reset_bypass.sv
+rtl/reset_sync.sv
+rtl/clock_control_reset_flag.sv
+rtl/flush_leader.sv
+rtl/flush_follower.sv
+rtl/dp_tx_write.sv
+rtl/dp_tx_read.sv
+tests/formal/interleave_buffer_formal.sv
