@@ -113,7 +113,6 @@
       "tb/chunk_scoreboard.sv",
       "tb/dp_monitor.sv",
       "tb/frl_source.sv",
-      "tb/flush_monitor.sv",
       "tb/cyllene_pcon_tb.sv"
     ],
     "inc": [],
@@ -133,7 +132,6 @@
       "+test=registers",
       "+test=stopped_clock",
       "+test=bank_conflict",
-      "+test=flush_core_resets +starter=core +trigger=ack +starter_width=0.712 +offset=1.295 +width1=1.427 +gap=25.749 +width2=4.839 +lead=104.526",
       "+test=flush_core_resets +starter=none +trigger=start +offset=24.718 +width1=1.475 +gap=12.453 +width2=0.426 +lead=227.756",
       "+test=flush_core_resets_dp +starter=none +trigger=start +offset=11.210 +width1=25.209 +gap=20.005 +width2=2.383 +lead=385.591"
     ]

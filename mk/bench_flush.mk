@@ -1,13 +1,56 @@
-# sweep of the crossing flush phases over core reset pulse timing, on the bench of mk/bench.mk
-# (runs/flush_after_core_reset.rst). design.json lists only a few fixed variants; this target runs
-# FLUSH_SWEEP_SEEDS seeds of each crossing's phase and reports how many failed.
-FLUSH_SWEEP_DIR := $(BUILD)/bench_flush_sweep
+# The crossing flush checks look inside the design, so they are built into a
+# bench of their own (FLUSH_PROBE) beside the one of design.json, whose runs
+# stay on the ports. FLUSH_RELEASE=1.1 builds it on the patched copy of the
+# RTL and bench (runs/flush_after_core_reset.rst).
+FLUSH_RELEASE ?= 1.0
+ifeq ($(FLUSH_RELEASE),1.1)
+FLUSH_SRC := $(BUILD)/eco/src
+FLUSH_DESIGN := $(FLUSH_SRC)/design.json
+FLUSH_RTL_FILES := $(FLUSH_SRC)/files.f
+FLUSH_TB := $(FLUSH_SRC)/tb
+else
+FLUSH_DESIGN := design.json
+FLUSH_RTL_FILES := rtl/files.f
+FLUSH_TB := tb
+endif
+FLUSH_DIR := $(BUILD)/bench_flush_$(FLUSH_RELEASE)
+FLUSH_BENCH := $(FLUSH_DIR)/$(BENCH_TOP)
 FLUSH_SWEEP_SEEDS ?= 150
 FLUSH_SWEEP_FIRST ?= 1
 FLUSH_SWEEP_JOBS ?= 4
 
-.PHONY: bench-flush-sweep
+# the variants of runs/flush_after_core_reset.rst: the closest lane-buffer variant and sweep seeds 127 and 15
+FLUSH_RUNS := \
+    "+test=flush_core_resets +starter=core +trigger=ack +starter_width=0.712 +offset=1.295 +width1=1.427 +gap=25.749 +width2=4.839 +lead=104.526" \
+    "+test=flush_core_resets +starter=none +trigger=start +offset=24.718 +width1=1.475 +gap=12.453 +width2=0.426 +lead=227.756" \
+    "+test=flush_core_resets_dp +starter=none +trigger=start +offset=11.210 +width1=25.209 +gap=20.005 +width2=2.383 +lead=385.591"
 
-bench-flush-sweep: $(BENCH_DIR)/$(BENCH_TOP)
-	python3 scripts/bench_flush_sweep.py --bench $(BENCH_DIR)/$(BENCH_TOP) --out $(FLUSH_SWEEP_DIR) \
+.PHONY: bench-flush bench-flush-sweep
+
+$(FLUSH_BENCH): $(FLUSH_DESIGN) $(FLUSH_RTL_FILES) $(BENCH_MODELS) $(wildcard $(FLUSH_TB)/*) $(wildcard rtl/*.sv)
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps --Mdir $(@D) --top-module $(BENCH_TOP) \
+	  +define+FLUSH_PROBE +incdir+$(FLUSH_TB) -f $(FLUSH_RTL_FILES) $(BENCH_MODELS) \
+	  $$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(FLUSH_DESIGN)) \
+	  $(FLUSH_TB)/flush_monitor.sv -o $(BENCH_TOP) > $(@D)/build.log 2>&1 \
+	  || { tail -n 20 $(@D)/build.log; exit 1; }
+
+# the listed variants, judged as make bench judges its runs
+bench-flush: $(FLUSH_BENCH)
+	@passed=0; failed=0; \
+	for args in $(FLUSH_RUNS); do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); log=$(FLUSH_DIR)/$$name.log; \
+	  $(FLUSH_BENCH) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    passed=$$((passed + 1)); echo "PASS $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name: $$(grep -m1 'check failed' $$log)"; \
+	  fi; \
+	done; \
+	echo "release $(FLUSH_RELEASE): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+bench-flush-sweep: $(FLUSH_BENCH)
+	python3 scripts/bench_flush_sweep.py --bench $(FLUSH_BENCH) --out $(FLUSH_DIR)/sweep \
 	  --period $(BENCH_PERIOD_NS) --seeds $(FLUSH_SWEEP_SEEDS) --first $(FLUSH_SWEEP_FIRST) --jobs $(FLUSH_SWEEP_JOBS)
