@@ -1,8 +1,6 @@
-diff --git a/rtl/dp_tx.sv b/rtl/dp_tx.sv
-index aa8c72b..ec3334a 100644
 --- a/rtl/dp_tx.sv
 +++ b/rtl/dp_tx.sv
-@@ -18,6 +18,8 @@ module dp_tx (
+@@ -18,6 +18,8 @@
  
    logic        flush_req;
    logic        flush_ack;
@@ -11,7 +9,7 @@ index aa8c72b..ec3334a 100644
    logic        flush_need;
    logic [10:0] write_count_gray;
    logic [10:0] read_count_gray;
-@@ -48,8 +50,10 @@ module dp_tx (
+@@ -48,8 +50,10 @@
      .rst_n              (core_rst_n),
      .neighbour_in_reset (core_sees_dp_reset),
      .ack_async          (flush_ack),
@@ -22,7 +20,7 @@ index aa8c72b..ec3334a 100644
      .flushing           (ib_flush),
      .ib_wr_valid        (ib_wr_valid),
      .ib_wr_tag          (ib_wr_tag),
-@@ -68,7 +72,9 @@ module dp_tx (
+@@ -68,7 +72,9 @@
      .rst_n              (dp_rst_n),
      .neighbour_in_reset (dp_sees_core_reset),
      .req_async          (flush_req),
@@ -32,11 +30,9 @@ index aa8c72b..ec3334a 100644
      .need               (flush_need),
      .write_count_async  (write_count_gray),
      .read_count_gray    (read_count_gray),
-diff --git a/rtl/dp_tx_read.sv b/rtl/dp_tx_read.sv
-index d6a4741..0031242 100644
 --- a/rtl/dp_tx_read.sv
 +++ b/rtl/dp_tx_read.sv
-@@ -4,7 +4,9 @@ module dp_tx_read (
+@@ -4,7 +4,9 @@
    input  logic        neighbour_in_reset,
  
    input  logic        req_async,
@@ -46,7 +42,7 @@ index d6a4741..0031242 100644
    output logic        need,
  
    input  logic [10:0] write_count_async,
-@@ -93,7 +95,9 @@ module dp_tx_read (
+@@ -93,7 +95,9 @@
      .rst_n              (rst_n),
      .neighbour_in_reset (neighbour_in_reset),
      .req_async          (req_async),
@@ -56,11 +52,9 @@ index d6a4741..0031242 100644
      .need               (need),
      .flushing           (flushing)
    );
-diff --git a/rtl/dp_tx_write.sv b/rtl/dp_tx_write.sv
-index 37dad02..be9d805 100644
 --- a/rtl/dp_tx_write.sv
 +++ b/rtl/dp_tx_write.sv
-@@ -4,8 +4,10 @@ module dp_tx_write (
+@@ -4,8 +4,10 @@
    input  logic        neighbour_in_reset,
  
    input  logic        ack_async,
@@ -71,7 +65,7 @@ index 37dad02..be9d805 100644
    output logic        flushing,
  
    input  logic        ib_wr_valid,
-@@ -47,8 +49,10 @@ module dp_tx_write (
+@@ -47,8 +49,10 @@
      .rst_n              (rst_n),
      .neighbour_in_reset (neighbour_in_reset),
      .ack_async          (ack_async),
@@ -82,11 +76,9 @@ index 37dad02..be9d805 100644
      .flushing           (flushing)
    );
  
-diff --git a/rtl/flush_follower.sv b/rtl/flush_follower.sv
-index e3a12b9..aac21ab 100644
 --- a/rtl/flush_follower.sv
 +++ b/rtl/flush_follower.sv
-@@ -3,34 +3,43 @@ module flush_follower (
+@@ -3,34 +3,43 @@
    input  logic rst_n,
    input  logic neighbour_in_reset,
    input  logic req_async,
@@ -136,11 +128,9 @@ index e3a12b9..aac21ab 100644
        was_flushing <= flushing;
      end
    end
-diff --git a/rtl/flush_leader.sv b/rtl/flush_leader.sv
-index 0061f79..8bca0a9 100644
 --- a/rtl/flush_leader.sv
 +++ b/rtl/flush_leader.sv
-@@ -3,8 +3,10 @@ module flush_leader (
+@@ -3,8 +3,10 @@
    input  logic rst_n,
    input  logic neighbour_in_reset,
    input  logic ack_async,
@@ -151,7 +141,7 @@ index 0061f79..8bca0a9 100644
    output logic flushing
  );
  
-@@ -14,37 +16,55 @@ module flush_leader (
+@@ -14,37 +16,55 @@
      RELEASE = 2'd2
    } state_t;
  
@@ -217,7 +207,7 @@ index 0061f79..8bca0a9 100644
        end
      endcase
    end
-@@ -52,11 +72,21 @@ module flush_leader (
+@@ -52,11 +72,21 @@
    // req is a register of its own so that the crossing sees no decode glitch
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -241,11 +231,9 @@ index 0061f79..8bca0a9 100644
      end
    end
  
-diff --git a/rtl/lane_buffer.sv b/rtl/lane_buffer.sv
-index fed3113..c7264fe 100644
 --- a/rtl/lane_buffer.sv
 +++ b/rtl/lane_buffer.sv
-@@ -21,6 +21,8 @@ module lane_buffer (
+@@ -21,6 +21,8 @@
  
      logic        flush_req;
      logic        flush_ack;
@@ -254,7 +242,7 @@ index fed3113..c7264fe 100644
      logic        flush_need;
      logic        frl_flushing;
  
-@@ -41,7 +43,9 @@ module lane_buffer (
+@@ -41,7 +43,9 @@
          .rst_n              (frl_rst_n),
          .neighbour_in_reset (frl_sees_core_reset),
          .req_async          (flush_req),
@@ -264,7 +252,7 @@ index fed3113..c7264fe 100644
          .need               (flush_need),
          .flushing           (frl_flushing)
      );
-@@ -72,8 +76,10 @@ module lane_buffer (
+@@ -72,8 +76,10 @@
          .rst_n              (core_rst_n),
          .neighbour_in_reset (core_sees_frl_reset),
          .ack_async          (flush_ack),
@@ -275,9 +263,9 @@ index fed3113..c7264fe 100644
          .flushing           (lb_flush)
      );
  
---- a/tb/cyllene_pcon_tb.sv
-+++ b/tb/cyllene_pcon_tb.sv
-@@ -151,8 +151,8 @@
+--- a/tb/flush_probe.svh
++++ b/tb/flush_probe.svh
+@@ -10,12 +10,12 @@
      .dp_clk                (dut.dp_clk),
      .dp_rst_n              (dut.dp_rst_n),
      .lb_state              (dut.u_lane_buffer.u_leader.state),
@@ -288,7 +276,12 @@ index fed3113..c7264fe 100644
      .lb_completes          (dut.u_lane_buffer.u_leader.state == 2'd1 && dut.u_lane_buffer.u_leader.state_next == 2'd2),
      .lb_ack_seen           (dut.u_lane_buffer.u_leader.ack_seen),
      .lb_neighbour_in_reset (dut.u_lane_buffer.u_leader.neighbour_in_reset),
-@@ -167,8 +167,8 @@
+-    .lb_ack                (dut.u_lane_buffer.flush_ack),
++    .lb_ack                (dut.u_lane_buffer.flush_ack && dut.u_lane_buffer.flush_ack_phase == dut.u_lane_buffer.flush_req_phase),
+     .lb_need               (dut.u_lane_buffer.flush_need),
+     .lb_follower_flag      (dut.frl_sees_core_reset),
+     .lb_req                (dut.u_lane_buffer.flush_req),
+@@ -26,12 +26,12 @@
      .lb_frl_read_count     (dut.u_lane_buffer.u_write.read_count),
      .lb_ram_write          (dut.u_lane_buffer.ram_write),
      .ib_state              (dut.u_dp_tx.u_write.u_flush_leader.state),
@@ -299,3 +292,8 @@ index fed3113..c7264fe 100644
      .ib_completes          (dut.u_dp_tx.u_write.u_flush_leader.state == 2'd1 && dut.u_dp_tx.u_write.u_flush_leader.state_next == 2'd2),
      .ib_ack_seen           (dut.u_dp_tx.u_write.u_flush_leader.ack_seen),
      .ib_neighbour_in_reset (dut.u_dp_tx.u_write.u_flush_leader.neighbour_in_reset),
+-    .ib_ack                (dut.u_dp_tx.flush_ack),
++    .ib_ack                (dut.u_dp_tx.flush_ack && dut.u_dp_tx.flush_ack_phase == dut.u_dp_tx.flush_req_phase),
+     .ib_need               (dut.u_dp_tx.flush_need),
+     .ib_follower_flag      (dut.dp_sees_core_reset),
+     .core_root_enable      (dut.u_clock_control.enable_b),
