@@ -19,9 +19,9 @@ IMAGE_DEF ?= $(LAYOUT_DIR)/2_3_placed.def
 # synthesis, floorplan, global placement and scan stitching, held to the flow checks
 ci-flow: test-flow flow-check check-floorplan
 
-check-floorplan: $(LAYOUT_DIR)/2_2_stitched.odb
+check-floorplan: $(CHECK_DEF:.def=.odb)
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/settings.tcl \
-	    $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+	    $(foreach lef,$(FLOW_LEFS),--lef $(lef)) $(CHECK_FLOORPLAN_ARGS)
 
 test-flow:
 	python3 -m pytest -q tests/flow

@@ -28,6 +28,15 @@ ECO_RTL_FILES := $(ECO_SRC)/files.f
 ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
 ECO_LAYOUT := $(ECO_DIR)/layout
 
+# Sign-off, the project checks and the views judge release 1.1 unless
+# RELEASE=1.0, in a make of their own whose folders all lie under ECO_DIR.
+RELEASE ?= 1.1
+ECO_DELEGATE := $(and $(filter 1.1,$(RELEASE)),$(filter-out command line,$(origin LAYOUT_DIR)))
+ECO_MAKE_ARGS := LAYOUT_DIR=$(ECO_LAYOUT) SYNTH_DIR=$(ECO_DIR)/synth VIEWS_DIR=$(ECO_DIR)/views \
+    CHECKS_DIR=$(ECO_DIR)/checks RATE_SWITCH_DIR=$(ECO_DIR)/rate_switch \
+    SIGNOFF_CONFIG=signoff/$(TOP)_1_1.toml SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_1_1 \
+    -o $(ECO_LAYOUT)/6_final.odb -o $(ECO_NETLIST)
+
 .PHONY: eco-src eco-synth
 
 eco-src: $(ECO_DESIGN)

@@ -3,6 +3,7 @@
 FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 PROJECT_CHECKS := check-floorplan $(if $(wildcard mk/checks.mk),check-skew check-insertion check-vt check-scan check-xprop)
 
@@ -32,9 +33,11 @@ $(FINAL_GDS): $(LAYOUT_DIR)/6_final.odb scripts/merge_gds.py
 # constraints of every mode, timing models of every mode at SS and FF, each
 # read back, the pin order, and the models' port timing against the flat
 # netlist's.
+ifeq ($(ECO_DELEGATE),)
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_lvs.v \
     $(VIEWS_DIR)/$(TOP).spef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_READBACKS) $(VIEWS_DIR)/$(TOP)_pins.csv \
     $(VIEWS_DIR)/port_timing.rst
+endif
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	mkdir -p $(@D)
@@ -66,10 +69,12 @@ $(VIEWS_DIR)/port_timing.rst $(VIEWS_DIR)/clock_latency.rst $(VIEWS_DIR)/power.r
 
 # the models against the flat netlist, held to the comparison's limit
 .PHONY: check-views
+ifeq ($(ECO_DELEGATE),)
 check-views: $(VIEWS_DIR)/port_timing.rst
 	python3 scripts/view_report.py $(PORT_TIMINGS) --latency $(CLOCK_LATENCIES) --power $(VIEW_POWERS) \
 	    --port-table $(VIEWS_WORK)/port_timing_check.rst --latency-table $(VIEWS_WORK)/clock_latency_check.rst \
 	    --power-table $(VIEWS_WORK)/power_check.rst --enforce-limit
+endif
 
 routed-image: $(LAYOUT_DIR)/6_final.odb scripts/routed_image.tcl
 	mkdir -p doc/images
@@ -83,9 +88,16 @@ routed-image: $(LAYOUT_DIR)/6_final.odb scripts/routed_image.tcl
 # rebuild under them.
 FINAL_STAGES := $(SYNTH_DIR)/$(TOP).v $(foreach stage,1_floorplan 2_1_global 2_2_stitched 2_3_placed \
     3_cts 4_global_route 5_routed 6_1_fill 6_final,$(LAYOUT_DIR)/$(stage).odb)
-FINAL_CHECK_ARGS := $(addprefix -o ,$(FINAL_STAGES)) CHECKS_DIR=$(BUILD)/checks/final \
-    RATE_SWITCH_NETLIST=$(BUILD)/checks/final/6_final.v \
-    CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef
+FINAL_CHECKS_DIR := $(CHECKS_DIR)/final
+FINAL_CHECK_ARGS := $(addprefix -o ,$(FINAL_STAGES)) CHECKS_DIR=$(FINAL_CHECKS_DIR) \
+    RATE_SWITCH_NETLIST=$(FINAL_CHECKS_DIR)/6_final.v SCAN_NETLIST=$(FINAL_CHECKS_DIR)/6_final.v \
+    CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef VT_DEF=$(FINAL_DEF)
+
+# The ECO's layout has no stitched placement of its own, so its floorplan and
+# scan check reads the final DEF, on which the utilization target is only noted.
+ifeq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+FINAL_CHECK_ARGS += CHECK_DEF=$(FINAL_DEF) CHECK_FLOORPLAN_ARGS=--routed
+endif
 
 # One whole sign-off run at a time: it takes 20 to 40 minutes and up to 36 GB.
 # With RECORD=1 it writes its main figures to runs/signoff.csv, and otherwise
@@ -95,18 +107,34 @@ FINAL_CHECK_ARGS := $(addprefix -o ,$(FINAL_STAGES)) CHECKS_DIR=$(BUILD)/checks/
 # remade.
 SIGNOFF_RECORD := $(if $(RECORD),--record)
 
+.PHONY: project-checks signoff-1.0
+
+ifeq ($(ECO_DELEGATE),)
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
-	rm -rf $(BUILD)/checks/final $(RATE_SWITCH_DIR); \
-	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory $(FINAL_CHECK_ARGS) $$check || { echo "project check $$check: FAIL"; status=1; }; \
-	done; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
 	$(MAKE) --no-print-directory clock-generation-report || status=1; \
 	exit $$status
 
+# every project check on the final layout, each run to its end
+project-checks:
+	@status=0; \
+	rm -rf $(FINAL_CHECKS_DIR) $(RATE_SWITCH_DIR); \
+	for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $(FINAL_CHECK_ARGS) $$check || { echo "project check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+else
+views signoff project-checks check-views: $(ECO_LAYOUT)/6_final.gds
+	$(MAKE) --no-print-directory $(ECO_MAKE_ARGS) $@
+endif
+
+signoff-1.0:
+	$(MAKE) --no-print-directory RELEASE=1.0 signoff
+
 # enable, divider and pulse-width slacks of the clock generation cells, from sign-off's tables
-CLOCK_GENERATION_REPORT := $(BUILD)/checks/clock_generation.tsv
+CLOCK_GENERATION_REPORT := $(CHECKS_DIR)/clock_generation.tsv
 
 .PHONY: clock-generation-report
 

@@ -211,7 +211,7 @@ class Checker:
             self.fail(f"outline {width:.2f} x {height:.2f} um: ratio {width / height:.3f}, not {aspect:g}:1")
         self.notes.append(f"outline {width:.3f} x {height:.3f} um")
 
-    def check_utilization(self):
+    def check_utilization(self, routed=False):
         core_lx, core_ly, core_ux, core_uy = self.core()
         core_area = (core_ux - core_lx) * (core_uy - core_ly)
         area = 0.0
@@ -219,11 +219,16 @@ class Checker:
             if component["location"] is None:
                 self.fail(f"{name} is not placed")
                 continue
+            if routed and component["master"].startswith("FILLER"):
+                continue
             width, height = self.size(name)
             area += width * height
         utilization = 100.0 * area / core_area
         target = 100.0 * self.number("target_utilization")
         self.notes.append(f"utilization {utilization:.2f}% of a {core_area:.0f} um2 core")
+        # the target holds at the stitched placement, before the trees and repair
+        if routed:
+            return
         if abs(utilization - target) > 1.0:
             self.fail(f"utilization {utilization:.2f}% is off the target {target:.0f}% by more than 1 point")
 
@@ -452,9 +457,9 @@ class Checker:
                               f"(limit {limit:.1f}), {latches} lockup latches")
             self.notes.append(f"scan links {wire:.0f} um, cell to cell by location")
 
-    def run(self):
+    def run(self, routed=False):
         self.check_outline()
-        self.check_utilization()
+        self.check_utilization(routed)
         row = self.check_macros()
         self.check_keepouts(row)
         self.check_pins(row)
@@ -467,10 +472,12 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--routed", action="store_true",
+                        help="a filled layout: utilization without fill, noted but not judged")
     arguments = parser.parse_args()
 
     checker = Checker(read_def(arguments.def_file), read_settings(arguments.settings), read_lef(arguments.lef))
-    checker.run()
+    checker.run(arguments.routed)
     for note in checker.notes:
         print(f"note: {note}")
     for failure in checker.failures:
