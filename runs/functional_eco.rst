@@ -1,0 +1,232 @@
+Functional ECO of release 1.1
+=============================
+
+Release 1.1 changes both sides of the two flush crossings. Each flush_leader
+sends a request phase (``req_phase``) with its request, renews that phase when
+the other side still asks for a flush, and takes an acknowledge only when it
+returns the same phase and was sampled at least two edges after the request
+rose (``request_age``). Each flush_follower returns the synchronized request
+phase (``ack_phase``) and clears ``need`` only on a request phase that changed
+after the reset (``need_phase``). The handshake synchronizer of each leader
+widens from 2 to 3 bits and the request synchronizer of each follower from 1
+to 2 bits. The change is ``eco/flush_handshake.patch`` against the RTL and
+bench of release 1.0, which stay as they are in ``rtl/`` and ``tb/``.
+
+The layout of release 1.1 is this change built as a functional ECO on the
+routed database of release 1.0, so that every other cell, wire and clock tree
+stays as it was signed off.
+
+Stage
+-----
+
+The targets run in this order, each from the one before, and ``make
+eco-gds`` runs them all from an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``release-1-0``
+     - commit ``280eeba`` extracted into ``build/release_1_0/src`` and built
+       to its routed database at 8 threads, held to the DEF checksum in
+       ``runs/release_1_0.sha256``
+   * - ``eco-src``
+     - ``rtl/`` and ``tb/`` copied to ``build/eco/src`` with the patch
+       applied, a file list naming the copy, and a copy of ``design.json``
+       whose RTL and bench paths point into it
+   * - ``eco-synth``
+     - ``build/eco/synth/cyllene_pcon.v``, from the frozen synthesis rule and
+       settings on the copy's file list
+   * - ``eco-patch``
+     - ``build/eco/layout/6_3_eco_patch.txt``, the cones of the registers in
+       ``flow/eco_registers.txt``
+   * - ``eco-layout``
+     - ``build/eco/layout/6_final.{odb,def,spef}``
+   * - ``eco-gds``
+     - ``build/eco/layout/6_final.gds``
+
+``scripts/eco_cones.py`` follows the D input of each listed register back
+through the resynthesized netlist and stops at a register, macro or
+instantiated cell that the release database holds under the same name, at a
+new register, or at a port. The one-bit request synchronizers of release 1.0
+carry no bit index (``u_req_sync/stage1``), while the widened ones are
+``stage1[0]`` and ``stage1[1]``. The register list maps each such bit 0 to its
+release name, so the existing flip-flops keep their names and places.
+
+A new register becomes a scan flip-flop (SDFHx1) on the clock leaf net and
+scan enable of a register of the same instance, a changed one where the
+instance has one, and enters that register's chain just ahead of it. The new
+synchronizer bits take stage1[0] of their own synchronizer, so each new
+flip-flop lies in a chain of its own clock domain and no lockup latch is
+needed. The rest of the stage (``flow/functional_eco.tcl``) is unchanged from
+the first ECO of this block: dead gates removed backwards from the old D
+nets, new cells legalized with every start cell locked, hold and setup
+checked at the patch endpoints, incremental route of the touched nets, and
+refill.
+
+Results
+-------
+
+.. code-block:: text
+
+   eco cones: 28 registers, 18 new, 77 cells, 95 nets
+   eco: patch of 18 new registers and 77 cone cells, 24 dead gates removed
+   eco: 2 hold buffers, 0 endpoints failing setup after repair
+   eco: 97 cells added, 24 removed, 0 resized, 0 moved
+   eco: 164 nets rerouted, 0 router violations left
+   eco: antenna violations after rerouting: 0
+
+Synthesis of the copy took 7 s and the stage 16 s at 8 threads. The two hold
+buffers stand ahead of the first stage of each follower's new request
+synchronizer bit (``u_req_sync/stage1[1]``), where scan_shift at FF had 4.7
+ps and 8.7 ps against the 10 ps margin before repair and 15.7 ps and 19.5 ps
+after it. In scan_shift every clock is scan_clk, so the crossing from
+req_phase is timed there as a path of one clock. The worst patch endpoint on
+the release wires was +416.9 ps of setup (u_dp_tx/u_write/u_flush_leader
+state[1], func_A at SS) and +10.6 ps of hold (the leader's new handshake
+stage1[2], scan_shift at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Cells (without fill, taps and macros)
+     - 57,264
+     - 57,337
+   * - Cell area
+     - 9,261.5 um2
+     - 9,272.8 um2
+   * - Registers in synthesis
+     - 13,980
+     - 13,998
+   * - Scan chains
+     - 16 of 870 to 871 flip-flops, 4 lockup latches
+     - 16 of 870 to 875 flip-flops (limit 889.0), 4 lockup latches
+   * - Setup, func_A at SS
+     - +174.1 ps
+     - +174.1 ps
+   * - Setup, func_B at SS
+     - +230.2 ps
+     - +229.5 ps
+   * - Setup, scan_shift at SS
+     - +337.5 ps
+     - +337.5 ps
+   * - Hold, every mode at FF
+     - +10.5 ps
+     - +10.5 ps
+   * - Timed endpoints
+     - 87,633
+     - 87,741
+   * - Wire length
+     - 325,084 um
+     - 325,951 um
+
+The release 1.0 figures are those of the first ECO's record, taken by
+sign-off on the rebuilt release database. The release 1.1 slacks are from
+``signoff_try_1``.
+
+Sign-off
+--------
+
+Release 1.1 has its own configuration, ``signoff/cyllene_pcon_1_1.toml``. It
+includes the same limits file and repeats the macros, modes, inserted scan,
+allowed latches and unread inputs, and crossings of the release 1.0
+configuration. The four phase registers join the synchronizer entry of the
+flush levels. Its design description is the patched copy's, and its files
+are those under ``build/eco``. Its ``[frozen]`` table starts from the rebuilt
+release DEF and keeps ports, pin shapes, pin order, outline, placement and
+clock tree, except for the 18 new flip-flops, which are new clock tree sinks,
+and the 24 removed gates. The list follows the patch, so any later edit of
+the patch must renew it.
+
+``make signoff`` runs this configuration and then the project checks on the
+release 1.1 layout, with every folder under ``build/eco`` and the sign-off
+output in ``build/signoff/cyllene_pcon_1_1``. ``make views`` and ``make
+project-checks`` work on the same layout. ``RELEASE=1.0`` (or ``make
+signoff-1.0``) selects the release 1.0 configuration and the layout built
+from ``rtl/``, whose rules are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Items
+     - Result
+   * - ``signoff_try_1``
+     - ``frozen,equiv,timing``
+     - PASS, 10 of 10 (equiv, frozen, parasitics, electrical, corners,
+       slack, constrained, clocks, exceptions, sdc), 777 s
+   * - ``signoff_try_2``
+     - ``structure,crossings,placement,routing,antenna,grid,macros,lock,design``
+     - 7 passed (lock, structure, placement, grid, crossings, macros,
+       routing), antenna not applicable, design FAIL, 194 s
+   * - ``signoff_try_3``
+     - ``design`` on the release 1.0 configuration
+     - FAIL, the same two items
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 99 s
+   PASS  frozen       7 of 7 items passed, 101 s
+           note: placement: frozen.except allows 24 changes
+           note: clock_tree: frozen.except allows 18 changes
+   PASS  slack        72 of 72 items passed, 159 s
+   PASS  crossings    20 of 20 items passed, 55 s
+   FAIL  design       12 of 14 items passed, 38 s
+           fail bench/runs: 13 runs (at most 12)
+           fail bench/inside: 107 places where the bench reaches inside the design
+
+The frozen figures are 97 cells added, 24 removed, 0 resized, 0 moved and 193
+nets rerouted. The stage itself counts 164 rerouted nets, the nets whose
+wires it destroyed, and the difference was not traced.
+
+The design check fails on two items that do not come from the ECO. Release
+1.0's own configuration fails them too (``signoff_try_3``): the design
+description lists 13 bench runs against a limit of 12, and the bench reaches
+into the design at 101 places, to which the patch's two bench lines add 6.
+Both stay as listed misses of release 1.1.
+
+Project checks
+--------------
+
+``make project-checks`` ran on the release 1.1 layout, and every check
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and scan
+     - pass, 16 chains of 870 to 875 flip-flops (limit 889.0), 4 lockup
+       latches, utilization 56.61% without fill (noted, not judged)
+   * - Skew
+     - 43.4 ps worst (clk_core_mux, func_A, SS), limit 80 ps
+   * - Insertion
+     - 378.0 ps worst (clk_core_mux, func_B, SS), limit 420 ps
+   * - SLVT share
+     - 141 of 57,337 cells, 0.2%
+   * - Scan shift
+     - 16 chains, 13,945 flip-flops, 4 lockup latches
+   * - Four-state reset
+     - no output unknown after each of 5 resets
+   * - Rate switch
+     - A to B to A, 27 chunks delivered once and in order
+   * - Rate switch with resets
+     - 13 core resets in rate A and B, 27 chunks delivered once and in order
+
+``make views`` built every view from the release 1.1 database in 51 s at 4
+threads. ``make check-views`` fails as on release 1.0, with the models 3.34
+ps off the flat netlist at byp_in[99] (func_B, FF, input setup) against the
+2 ps limit.
+
+Not checked
+-----------
+
+The whole sign-off was not run. The function checks (bench, coverage,
+mutants, gatesim), rtl, size, power, IR drop, DRC, LVS, levels and the
+records have not been run on release 1.1, so the bench has not yet run on
+the patched RTL under sign-off. The clock generation report was not run.
