@@ -17,9 +17,6 @@ release-1-0: $(RELEASE_STAMP)
 $(RELEASE_STAMP): runs/release_1_0.sha256 scripts/rebuild_release.sh
 	bash scripts/rebuild_release.sh $(RELEASE_COMMIT) runs/release_1_0.sha256 $(RELEASE_DIR) $(RELEASE_THREADS)
 
-
-# This file is read before mk/flow.mk, so paths that rules depend on are built
-# from BUILD here rather than from the flow's variables.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH_FILE := eco/flush_handshake.patch
