@@ -77,7 +77,10 @@ Results
    eco: 164 nets rerouted, 0 router violations left
    eco: antenna violations after rerouting: 0
 
-Synthesis of the copy took 7 s and the stage 16 s at 8 threads. The two hold
+Synthesis of the copy took 7 s and the stage 16 s at 8 threads. ``make
+eco-gds`` in an empty build folder took 4 min 9 s at 8 threads, with the
+release rebuild passing its checksum in 214 s, and wrote the same final DEF
+(sha256 ``ec429281e463c296...``). The two hold
 buffers stand ahead of the first stage of each follower's new request
 synchronizer bit (``u_req_sync/stage1[1]``), where scan_shift at FF had 4.7
 ps and 8.7 ps against the 10 ps margin before repair and 15.7 ps and 19.5 ps
