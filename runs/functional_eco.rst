@@ -226,10 +226,14 @@ threads. ``make check-views`` fails as on release 1.0, with the models 3.34
 ps off the flat netlist at byp_in[99] (func_B, FF, input setup) against the
 2 ps limit.
 
+The clock generation report, run on the tables of ``signoff_try_1``, shows
+every enable, divider and pulse-width slack positive, the least being +24.8
+ps of divider hold at FF.
+
 Not checked
 -----------
 
 The whole sign-off was not run. The function checks (bench, coverage,
 mutants, gatesim), rtl, size, power, IR drop, DRC, LVS, levels and the
 records have not been run on release 1.1, so the bench has not yet run on
-the patched RTL under sign-off. The clock generation report was not run.
+the patched RTL under sign-off.
