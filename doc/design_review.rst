@@ -137,3 +137,110 @@ exists and passes; the README lists the open ones.
      - The address phase is captured from the hresetn port, and hreadyout is
        held low until the synchronized reset ends.
      - ``hclk_reset``
+
+Flush handshake, release 1.1
+----------------------------
+
+The crossing flush was reviewed again for release 1.1, with the change in
+front of the review: each reset alone at each step of the handshake, either
+clock stopped, reset pulses shorter than a synchronizer, several core reset
+pulses in one flush, and a rate switch during a flush. The cases were worked
+with a formal model of the handshake alone (both modules, the reset
+synchronizers and the reset flags, free or realistic clocks, to a bounded
+depth), random simulations of each crossing with tagged data, and the
+bench's flush phases and their seeded sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Release 1.0: after core reset pulses during a flush a request
+       completed on an acknowledge raised for the request before, either
+       kept in the core side's synchronizer (formal counterexample of the
+       lane buffer, with clk_core stopped) or raised by the other side from a
+       request sample older than the request (bench, rate B, no clock stop).
+     - high
+     - The request carries a phase bit that the acknowledge must return, a
+       new request takes the opposite of the last returned phase, and the
+       core side acts only on samples taken two edges after the request
+       changed.
+     - ``flush_core_resets`` and ``flush_core_resets_dp``, check (d);
+       ``make bench-flush-sweep`` (90 of 1,300 variants fail on 1.0, none
+       on 1.1); ``make formal-lane-buffer``
+   * - F2
+     - Release 1.0: the core side resumed on a one-cycle dip of
+       ``flush_ack`` that the other side's ``flush_need`` caused, while that
+       side was still in flush, and then wrote the interleave buffer.
+     - medium
+     - In the release step a ``flush_need`` sends the core side back to a
+       new request, and it resumes only with ``flush_ack`` and
+       ``flush_need`` both low.
+     - check (c) of the flush phases; registered runs at sweep seeds 127 and
+       15
+   * - F3
+     - The first form of the change (the two-edge wait without a phase)
+       still completed a request on an acknowledge that the other side had
+       raised from a request sample taken before the request rose (sweep
+       seed 357 of ``flush_core_resets_dp``), and the core side then
+       resumed while the DP side was in flush.
+     - low
+     - The phase bit of F1. No data were lost in these cases.
+     - check (d) at seed 357 (14 of 1,300 variants fail with the first form)
+   * - F4
+     - The first specification text blamed the stale sample on a stopped
+       clock only. The first two values that the synchronizer shows after a
+       request changes always predate it, with both clocks running.
+     - low
+     - Crossing flush says so, and the two-edge wait covers it.
+     - specification, Crossing flush
+   * - F5
+     - With the phase bit, a one-bit phase can still come round to the value
+       of an earlier request. A reset of the FRL or DP side sets
+       ``flush_ack_phase`` to 0 although that side never saw phase 0, and a
+       core reset with clk_core running takes the phase from that echo and
+       then again from the late echo of the request before. The request
+       after the reset then completes on the acknowledge of the request two
+       before it. Shown by the handshake model's answer check, with
+       realistic clocks at step 55 and with only an FRL or DP reset at step
+       48. No data moved in any of these traces (the data checks pass to
+       depth 200, and 160 with late-resolving synchronizers).
+     - medium
+     - Open. Keeping the echo during the reset, and keeping the phase during
+       the core reset, were each tried in the model and still fail. A
+       direction to try: the follower lowers ``flush_ack`` whenever
+       ``flush_req`` or its phase changes, the core side accepts only after
+       a low sample taken after the request began, and the phase never
+       changes while the current one is unechoed.
+     - open; handshake model, answer and realans checks
+   * - F6
+     - With the phase bit, a four-state simulation that starts the FRL or DP
+       clock only after the core reset has been released stays in flush with
+       ``flush_req_phase`` and ``need_phase`` unknown, since both take values
+       from unreset synchronizers. Silicon starts from some value and the
+       liveness check passes from a random start, but the four-state check
+       of the requirements fails for that start.
+     - medium
+     - Open. Reset values of the phase registers that do not depend on the
+       other domain, proved together with the fix of F5.
+     - open; four-state simulation with a late PHY clock
+   * - F7
+     - The specification says an acknowledge is accepted from a sample taken
+       at least two clk_core edges after the request changed. The RTL's
+       decision at the third edge uses the sample taken at the first, one
+       edge after the change.
+     - low
+     - Open: the text or one more stage of ``request_age``.
+     - specification, Crossing flush
+   * - F8
+     - The specification says each request takes a new phase. A core reset
+       within the round trip of a new request re-takes the same phase from
+       the echo that has not yet changed.
+     - low
+     - Open, with F5.
+     - specification, Crossing flush

@@ -1,8 +1,8 @@
 # the steps of continuous integration; each runs to its end, and the summary counts them
-CI_STEPS := signoff-function model-test ci-flow equivalence signoff-early
+CI_STEPS := signoff-function signoff-function-1.1 bench-flush-1.1 model-test ci-flow equivalence signoff-early
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff/ci_function
 
-.PHONY: ci signoff-function
+.PHONY: ci signoff-function signoff-function-1.1 bench-flush-1.1
 
 ci:
 	@passed=0; failed=0; \
@@ -20,3 +20,11 @@ ci:
 # lock, design, bench, coverage and mutants, in a folder of their own
 signoff-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)
+
+# the same for release 1.1, on the patched copy of the RTL and bench
+signoff-function-1.1: eco-src
+	signoff run signoff/$(TOP)_1_1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)_1_1
+
+# the crossing flush checks of the probe build on release 1.1; on 1.0 two listed variants fail
+bench-flush-1.1: eco-src
+	$(MAKE) --no-print-directory FLUSH_RELEASE=1.1 bench-flush
