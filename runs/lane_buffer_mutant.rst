@@ -76,3 +76,16 @@ earlier form of the check (the block end alone) had no answer after 20
 minutes. The flush handshake's behaviour
 after reset pulses during a flush needs a decision of its own, and the RTL is
 unchanged here.
+
+Release 1.1
+-----------
+
+The function sign-off of the release 1.1 copy (``signoff run
+signoff/cyllene_pcon_1_1.toml --only lock,design,bench,coverage,mutants``,
+with the bench's two flush runs) still reports mutant 108 as the control
+survivor (19 of 20), with one more survivor among all modules (29 of 30):
+bit 0 of ``state_next`` stuck at 0 in the release step of the interleave
+buffer's flush_leader, a line that the patch added. Both stay listed. The
+flush runs of design.json drive only ports and check the delivered data, and
+the state in which the term matters needs a flush that the design itself
+answers wrongly, which release 1.1 is meant to prevent.
