@@ -310,9 +310,13 @@ No port accepts a transfer while the logic behind it is in reset:
   copy taken.
 
 A flush ends only on an acknowledge that returns the phase of its own
-request, so no block or pair written before a flush is read after it. This
-holds for any number of core reset pulses during a flush, with clk_core
-stopped between them as it is in rate B (specification, Crossing flush).
+request and rose after that phase was set, so no block or pair written before
+a flush is read after it. This holds for any number of resets of either side
+during a flush, with either clock stopped, clk_core included as it is in rate
+B during a core reset (specification, Crossing flush). The request phase is
+set only at power-up, when both sides have been in reset together, so the
+first flush after power-up ends even if the FRL or DP clock starts after the
+core reset.
 Release 1.0 lacks the phase bit, and the integration notes list what that
 release does after such pulses.
 

@@ -569,47 +569,70 @@ Crossing flush
 
 Both crossings (lane buffer and interleave buffer) are flushed by a four-phase
 handshake in which the clk_core side leads and the other side follows. The
-request carries a phase bit, ``flush_req_phase``, and the other side returns
-the phase that it sees as ``flush_ack_phase``. Each level crosses through a
-two-stage synchronizer of the receiving clock.
+request carries a phase bit, ``flush_req_phase``, which the other side returns
+as ``flush_ack_phase``. The other side also shows its own reset on a level of
+its own, ``flush_resetting``. Each level comes from a register and crosses
+through a two-stage synchronizer of the receiving clock.
 
 1. The core side enters flush on its own reset, on its flag of the
    neighbour's reset, or when the neighbour asks for a flush. It zeroes its
-   pointer and counts, raises ``flush_req`` and sets ``flush_req_phase`` to
-   the opposite of the ``flush_ack_phase`` that it last saw.
+   pointer and counts and raises ``flush_req``. Entering flush from RUN or
+   from step 4 also inverts ``flush_req_phase``, and a reset keeps it.
 2. The other side, seeing ``flush_req`` high, zeroes its pointer and counts
    and its copy of the core's pointer, and raises ``flush_ack``.
 3. The core side, once its own reset is released, completes the request on
-   ``flush_ack`` high with ``flush_ack_phase`` equal to its own phase, in a
-   sample taken at least two clk_core edges after the request or its phase
-   last changed. It zeroes its copy of the other side's pointer and lowers
-   ``flush_req``.
+   ``flush_ack`` high with ``flush_ack_phase`` equal to its own phase. It
+   zeroes its copy of the other side's pointer and lowers ``flush_req``.
 4. The other side, seeing ``flush_req`` low, lowers ``flush_ack`` and resumes.
    The core side resumes when it sees ``flush_ack`` low and no
    ``flush_need``.
+
+The core side uses a sample of the other side's levels only if its
+synchronizer took the sample at a clk_core edge after the one at which
+``flush_req_phase`` last changed, so such a sample is first used at the third
+edge after the change. It takes ``flush_ack_phase`` only from a sample that
+shows ``flush_resetting`` low. Step 3 also needs a sample of ``flush_ack`` low
+taken after the change, so an acknowledge that was already high when the
+phase changed never completes the request. If the first such sample shows
+``flush_ack`` high with the current phase, the core side inverts the phase,
+and the other side lowers ``flush_ack`` before it answers the new phase.
+
+During a request the core side inverts ``flush_req_phase`` only on a sample
+that returns the current phase. A new request from RUN or from step 4 follows
+a completion, which had such a sample. The phase is kept through a reset of
+the core domain alone, so an older acknowledge never carries the current
+phase. It is set to 0 only after both sides have been seen in reset for six
+clk_core edges, as at power-up, so that it has a value in four-state
+simulation. The other side changes ``flush_ack_phase`` only while
+``flush_ack`` is low, and ``flush_ack`` only while ``flush_ack_phase`` holds,
+so the core side never samples a mix of the two.
 
 The other side asks for a flush by holding a ``flush_need`` level. Its own
 reset and its flag of the core's reset set it, and it is cleared only when
 ``flush_req`` is seen high with a phase other than the one seen while it was
 being set. The core side answers ``flush_need`` with a new request: from RUN,
-from the release of step 4, and also during a request, if the other side
-returns the current phase and still holds ``flush_need``. Neither side moves
-data across while it is in any step of the handshake, so both resume from
-zero. While the FRL side is in flush it drops blocks, and while the DP side
-is in flush it sends idle pairs.
+from the release of step 4, and during a request, if a counting sample
+returns the current phase while ``flush_need`` is still high. Neither side
+moves data across while it is in any step of the handshake, so both resume
+from zero. While the FRL side is in flush it drops blocks, and while the DP
+side is in flush it sends idle pairs.
 
-No acknowledge completes a request that it does not answer. The core side
-takes a new phase for every request and accepts only its own phase, and the
-other side returns a phase only after its synchronizer has shown it, so an
-acknowledge raised for an earlier request, or from a request sample taken
-before the request, carries the old phase and is ignored. The two-edge wait
-keeps the core side from acting on samples that its synchronizer took before
-the request changed. A flush that the other side asks for after a core reset
-is answered only by a request that it sees after its flag of that reset,
-whatever the resets and clock stops on either side. Release 1.0 had no phase
-and accepted the first value after ``flush_req`` rose. After core reset
-pulses during a flush it could complete on an acknowledge raised for the
-request before, or resume while the other side was still in flush.
+``flush_resetting`` rises at the first edge of the other side's reset, before
+any other level changes, and falls one edge after the first edge out of
+reset, at which ``flush_ack_phase`` is reloaded from the synchronizer. Until
+then ``flush_ack_phase`` holds its value from before the reset, which can be
+older than the request that the core side shows.
+
+No acknowledge completes a request that it does not answer. The other side
+raises ``flush_ack`` only from a request sample that shows the phase it
+returns, and the core side completes a request only on a rise of
+``flush_ack`` after its last phase change that returns the current phase. A
+model of the handshake alone proves this, and that the core side leaves flush
+only after the other side has been in flush during it, for every sequence of
+resets and clock stops of both sides (make formal-handshake). Release 1.0 had
+no phase and accepted the first value after ``flush_req`` rose. After core
+reset pulses during a flush it could complete on an acknowledge raised for
+the request before, or resume while the other side was still in flush.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -627,7 +650,8 @@ Reset of one domain alone
        response. In rate B the core root stops until the reset is released.
        Pulses that come during a flush, with the core root stopped between
        them, restart it: the crossings resume only after a request that the
-       other side has seen after its flag of the last pulse (Crossing flush)
+       other side has seen after its flag of the last pulse. The request
+       phase is kept through the reset (Crossing flush)
    * - ``frl_rx_rst_n``
      - Alignment is lost and the lane-buffer crossing is flushed. The next
        block written carries ``GAP``, and the extractor resynchronizes on it
