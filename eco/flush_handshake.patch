@@ -1,26 +1,28 @@
 --- a/rtl/dp_tx.sv
 +++ b/rtl/dp_tx.sv
-@@ -18,6 +18,8 @@
+@@ -18,6 +18,9 @@
  
    logic        flush_req;
    logic        flush_ack;
 +  logic        flush_req_phase;
 +  logic        flush_ack_phase;
++  logic        flush_resetting;
    logic        flush_need;
    logic [10:0] write_count_gray;
    logic [10:0] read_count_gray;
-@@ -48,8 +50,10 @@
+@@ -48,8 +51,11 @@
      .rst_n              (core_rst_n),
      .neighbour_in_reset (core_sees_dp_reset),
      .ack_async          (flush_ack),
 +    .ack_phase_async    (flush_ack_phase),
      .need_async         (flush_need),
++    .resetting_async    (flush_resetting),
      .req                (flush_req),
 +    .req_phase          (flush_req_phase),
      .flushing           (ib_flush),
      .ib_wr_valid        (ib_wr_valid),
      .ib_wr_tag          (ib_wr_tag),
-@@ -68,7 +72,9 @@
+@@ -68,8 +74,11 @@
      .rst_n              (dp_rst_n),
      .neighbour_in_reset (dp_sees_core_reset),
      .req_async          (flush_req),
@@ -28,11 +30,13 @@
      .ack                (flush_ack),
 +    .ack_phase          (flush_ack_phase),
      .need               (flush_need),
++    .resetting          (flush_resetting),
      .write_count_async  (write_count_gray),
      .read_count_gray    (read_count_gray),
+     .departure_gray     (departure_gray),
 --- a/rtl/dp_tx_read.sv
 +++ b/rtl/dp_tx_read.sv
-@@ -4,7 +4,9 @@
+@@ -4,8 +4,11 @@
    input  logic        neighbour_in_reset,
  
    input  logic        req_async,
@@ -40,9 +44,11 @@
    output logic        ack,
 +  output logic        ack_phase,
    output logic        need,
++  output logic        resetting,
  
    input  logic [10:0] write_count_async,
-@@ -93,7 +95,9 @@
+   output logic [10:0] read_count_gray,
+@@ -93,8 +96,11 @@
      .rst_n              (rst_n),
      .neighbour_in_reset (neighbour_in_reset),
      .req_async          (req_async),
@@ -50,27 +56,31 @@
      .ack                (ack),
 +    .ack_phase          (ack_phase),
      .need               (need),
++    .resetting          (resetting),
      .flushing           (flushing)
    );
+ 
 --- a/rtl/dp_tx_write.sv
 +++ b/rtl/dp_tx_write.sv
-@@ -4,8 +4,10 @@
+@@ -4,8 +4,11 @@
    input  logic        neighbour_in_reset,
  
    input  logic        ack_async,
 +  input  logic        ack_phase_async,
    input  logic        need_async,
++  input  logic        resetting_async,
    output logic        req,
 +  output logic        req_phase,
    output logic        flushing,
  
    input  logic        ib_wr_valid,
-@@ -47,8 +49,10 @@
+@@ -47,8 +50,11 @@
      .rst_n              (rst_n),
      .neighbour_in_reset (neighbour_in_reset),
      .ack_async          (ack_async),
 +    .ack_phase_async    (ack_phase_async),
      .need_async         (need_async),
++    .resetting_async    (resetting_async),
      .req                (req),
 +    .req_phase          (req_phase),
      .flushing           (flushing)
@@ -78,7 +88,7 @@
  
 --- a/rtl/flush_follower.sv
 +++ b/rtl/flush_follower.sv
-@@ -3,34 +3,43 @@
+@@ -3,35 +3,62 @@
    input  logic rst_n,
    input  logic neighbour_in_reset,
    input  logic req_async,
@@ -86,6 +96,7 @@
    output logic ack,
 +  output logic ack_phase,
    output logic need,
++  output logic resetting,
    output logic flushing
  );
  
@@ -93,6 +104,7 @@
 +  logic req_phase_seen;
 +  logic need_phase;
    logic was_flushing;
++  logic was_reset;
  
 -  sync_bits #(.WIDTH(1)) u_req_sync (
 +  sync_bits #(.WIDTH(2)) u_req_sync (
@@ -103,18 +115,34 @@
 +    .q   ({req_phase_seen, req_seen})
    );
  
-   // ack waits for need to clear, so the leader cannot release while this
+-  // ack waits for need to clear, so the leader cannot release while this
 -  // side still sees the core in reset
-+  // side still sees the core in reset; need clears only on a request phase
-+  // that changed after the reset, so that it is answered by a new request
++  // resetting tells the leader to ignore ack_phase, which holds a value from
++  // before the reset until the first edge after it. Only resetting changes on
++  // the first edge in and on the last edge out, so that the leader never
++  // samples a changed ack, need or ack_phase without it. ack_phase changes
++  // only while ack is low and ack only while ack_phase holds.
    always_ff @(posedge clk) begin
++    was_reset <= !rst_n;
      if (!rst_n) begin
-       need         <= 1'b1;
-+      need_phase   <= req_phase_seen;
-       ack          <= 1'b0;
-+      ack_phase    <= 1'b0;
+-      need         <= 1'b1;
+-      ack          <= 1'b0;
++      resetting    <= 1'b1;
        was_flushing <= 1'b1;
++      if (resetting) begin
++        need       <= 1'b1;
++        need_phase <= req_phase_seen;
++        ack        <= 1'b0;
++      end
++    end else if (was_reset) begin
++      ack_phase    <= req_phase_seen;
++      was_flushing <= flushing;
      end else begin
++      resetting <= 1'b0;
++
++      // ack waits for need to clear, so the leader cannot release while
++      // this side still sees the core in reset; need clears only on a request
++      // phase that changed after the reset, so that a new request answers it
        if (neighbour_in_reset) begin
 -        need <= 1'b1;
 -      end else if (req_seen) begin
@@ -123,25 +151,31 @@
 +      end else if (req_seen && req_phase_seen != need_phase) begin
          need <= 1'b0;
        end
-       ack          <= req_seen && !need && was_flushing;
-+      ack_phase    <= req_phase_seen;
+-      ack          <= req_seen && !need && was_flushing;
++
++      ack          <= req_seen && !need && was_flushing && req_phase_seen == ack_phase;
        was_flushing <= flushing;
++      if (!ack) begin
++        ack_phase <= req_phase_seen;
++      end
      end
    end
+ 
 --- a/rtl/flush_leader.sv
 +++ b/rtl/flush_leader.sv
-@@ -3,8 +3,10 @@
+@@ -3,8 +3,11 @@
    input  logic rst_n,
    input  logic neighbour_in_reset,
    input  logic ack_async,
 +  input  logic ack_phase_async,
    input  logic need_async,
++  input  logic resetting_async,
    output logic req,
 +  output logic req_phase,
    output logic flushing
  );
  
-@@ -14,37 +16,55 @@
+@@ -14,37 +17,62 @@
      RELEASE = 2'd2
    } state_t;
  
@@ -154,23 +188,30 @@
 +  logic       ack_seen;
 +  logic       ack_phase_seen;
 +  logic       need_seen;
++  logic       resetting_seen;
++  logic       answered;
 +  logic       renew;
++  logic       low_seen;
 +  logic [1:0] request_age;
++  logic [4:0] both_in_reset;
  
 -  sync_bits #(.WIDTH(2)) u_handshake_sync (
-+  sync_bits #(.WIDTH(3)) u_handshake_sync (
++  sync_bits #(.WIDTH(4)) u_handshake_sync (
      .clk (clk),
 -    .d   ({ack_async, need_async}),
 -    .q   ({ack_seen, need_seen})
-+    .d   ({ack_phase_async, ack_async, need_async}),
-+    .q   ({ack_phase_seen, ack_seen, need_seen})
++    .d   ({resetting_async, ack_phase_async, ack_async, need_async}),
++    .q   ({resetting_seen, ack_phase_seen, ack_seen, need_seen})
    );
  
-+  // An acknowledge counts only if it returns the phase of the request and
-+  // was sampled at least two edges after the request rose. A new request
-+  // takes the opposite of the phase that the other side last returned, and
-+  // a request that the other side has seen while it still asks for a flush
-+  // is renewed, since that side waits for a phase it has not seen.
++  // An echo counts only if sampled after the phase last changed, and not
++  // while the other side is in reset, since ack_phase may then predate it.
++  assign answered = request_age[1] && !resetting_seen && ack_phase_seen == req_phase;
++
++  // An acknowledge completes a request only after a low sample taken since
++  // the phase changed. One that is high from the first sample is made to
++  // drop by a new phase, as is one that the other side cannot give because
++  // it waits for a phase change.
    always_comb begin
      state_next = state;
 +    renew = 1'b0;
@@ -184,8 +225,8 @@
        REQUEST: begin
 -        if (ack_seen && !neighbour_in_reset) begin
 -          state_next = RELEASE;
-+        if (request_age[1] && ack_phase_seen == req_phase) begin
-+          if (need_seen) begin
++        if (answered) begin
++          if (need_seen || (ack_seen && !low_seen)) begin
 +            renew = 1'b1;
 +          end else if (ack_seen && !neighbour_in_reset) begin
 +            state_next = RELEASE;
@@ -207,7 +248,7 @@
        end
      endcase
    end
-@@ -52,11 +72,21 @@
+@@ -52,11 +80,35 @@
    // req is a register of its own so that the crossing sees no decode glitch
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -215,34 +256,49 @@
 -      req   <= 1'b1;
 +      state       <= REQUEST;
 +      req         <= 1'b1;
-+      req_phase   <= !ack_phase_seen;
 +      request_age <= 2'd0;
++      low_seen    <= 1'b0;
      end else begin
        state <= state_next;
        req   <= (state_next == REQUEST);
-+      if (renew) begin
-+        req_phase   <= !ack_phase_seen;
++      if (renew || state_next != REQUEST) begin
 +        request_age <= 2'd0;
-+      end else if (state_next != REQUEST) begin
-+        request_age <= 2'd0;
++        low_seen    <= 1'b0;
 +      end else begin
 +        request_age <= {request_age[0], 1'b1};
++        if (request_age[1] && !ack_seen) begin
++          low_seen <= 1'b1;
++        end
 +      end
++    end
++  end
++
++  // The phase changes only on an echo of the current one, and a reset of
++  // this side alone keeps it, so that no older acknowledge can carry the new
++  // phase. It is set only when both sides have been in reset for five
++  // edges, which gives it a value at power-up.
++  always_ff @(posedge clk) begin
++    both_in_reset <= (!rst_n && neighbour_in_reset) ? {both_in_reset[3:0], 1'b1} : 5'd0;
++    if (!rst_n && neighbour_in_reset && both_in_reset[4]) begin
++      req_phase <= 1'b0;
++    end else if (rst_n && renew) begin
++      req_phase <= !req_phase;
      end
    end
  
 --- a/rtl/lane_buffer.sv
 +++ b/rtl/lane_buffer.sv
-@@ -21,6 +21,8 @@
+@@ -21,6 +21,9 @@
  
      logic        flush_req;
      logic        flush_ack;
 +    logic        flush_req_phase;
 +    logic        flush_ack_phase;
++    logic        flush_resetting;
      logic        flush_need;
      logic        frl_flushing;
  
-@@ -41,7 +43,9 @@
+@@ -41,8 +44,11 @@
          .rst_n              (frl_rst_n),
          .neighbour_in_reset (frl_sees_core_reset),
          .req_async          (flush_req),
@@ -250,14 +306,17 @@
          .ack                (flush_ack),
 +        .ack_phase          (flush_ack_phase),
          .need               (flush_need),
++        .resetting          (flush_resetting),
          .flushing           (frl_flushing)
      );
-@@ -72,8 +76,10 @@
+ 
+@@ -72,8 +78,11 @@
          .rst_n              (core_rst_n),
          .neighbour_in_reset (core_sees_frl_reset),
          .ack_async          (flush_ack),
 +        .ack_phase_async    (flush_ack_phase),
          .need_async         (flush_need),
++        .resetting_async    (flush_resetting),
          .req                (flush_req),
 +        .req_phase          (flush_req_phase),
          .flushing           (lb_flush)

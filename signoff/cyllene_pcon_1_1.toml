@@ -55,8 +55,8 @@ reason = "Gray counts of the lane buffer, the interleave buffer and the departur
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_buffer.u_leader.req", "u_lane_buffer.u_follower.ack", "u_lane_buffer.u_follower.need", "u_dp_tx.u_write.u_flush_leader.req", "u_dp_tx.u_read.u_flush_follower.ack", "u_dp_tx.u_read.u_flush_follower.need", "u_lane_buffer.u_leader.req_phase", "u_lane_buffer.u_follower.ack_phase", "u_dp_tx.u_write.u_flush_leader.req_phase", "u_dp_tx.u_read.u_flush_follower.ack_phase"]
-reason = "flush_req, flush_ack and flush_need are levels from registers of their own, each held until the answer from the other side has crossed back. The phase levels flush_req_phase and flush_ack_phase are registers too: req_phase changes only when a request is raised or renewed, and ack_phase follows the synchronized request phase, so each holds while the other side samples it, and the receiving side compares it only together with the level it belongs to"
+from = ["u_lane_buffer.u_leader.req", "u_lane_buffer.u_follower.ack", "u_lane_buffer.u_follower.need", "u_dp_tx.u_write.u_flush_leader.req", "u_dp_tx.u_read.u_flush_follower.ack", "u_dp_tx.u_read.u_flush_follower.need", "u_lane_buffer.u_leader.req_phase", "u_lane_buffer.u_follower.ack_phase", "u_dp_tx.u_write.u_flush_leader.req_phase", "u_dp_tx.u_read.u_flush_follower.ack_phase", "u_lane_buffer.u_follower.resetting", "u_dp_tx.u_read.u_flush_follower.resetting"]
+reason = "flush_req, flush_ack, flush_need and flush_resetting are levels from registers of their own, each held until the answer from the other side has crossed back. The phase levels flush_req_phase and flush_ack_phase are registers too: req_phase changes only on an echo of the current phase or when a request is raised after a completion, and ack_phase changes only while flush_ack is low, so each holds while the other side samples it, and the receiving side compares it only together with the level it belongs to"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -151,20 +151,30 @@ start = "build/release_1_0/build/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     "u_lane_buffer.u_leader.req_phase$_DFFE_PP_", "u_lane_buffer.u_leader.request_age[0]$_SDFF_PP0_",
-    "u_lane_buffer.u_leader.request_age[1]$_SDFF_PP0_", "u_lane_buffer.u_leader.u_handshake_sync.stage1[2]$_DFF_P_",
-    "u_lane_buffer.u_leader.u_handshake_sync.stage2[2]$_DFF_P_", "u_dp_tx.u_write.u_flush_leader.req_phase$_DFFE_PP_",
+    "u_lane_buffer.u_leader.request_age[1]$_SDFF_PP0_", "u_lane_buffer.u_leader.low_seen$_SDFFE_PP0P_",
+    "u_lane_buffer.u_leader.both_in_reset[0]$_DFF_P_", "u_lane_buffer.u_leader.both_in_reset[1]$_DFF_P_",
+    "u_lane_buffer.u_leader.both_in_reset[2]$_DFF_P_", "u_lane_buffer.u_leader.both_in_reset[3]$_DFF_P_",
+    "u_lane_buffer.u_leader.both_in_reset[4]$_DFF_P_", "u_lane_buffer.u_leader.u_handshake_sync.stage1[2]$_DFF_P_",
+    "u_lane_buffer.u_leader.u_handshake_sync.stage1[3]$_DFF_P_", "u_lane_buffer.u_leader.u_handshake_sync.stage2[2]$_DFF_P_",
+    "u_lane_buffer.u_leader.u_handshake_sync.stage2[3]$_DFF_P_", "u_dp_tx.u_write.u_flush_leader.req_phase$_DFFE_PP_",
     "u_dp_tx.u_write.u_flush_leader.request_age[0]$_SDFF_PP0_", "u_dp_tx.u_write.u_flush_leader.request_age[1]$_SDFF_PP0_",
-    "u_dp_tx.u_write.u_flush_leader.u_handshake_sync.stage1[2]$_DFF_P_", "u_dp_tx.u_write.u_flush_leader.u_handshake_sync.stage2[2]$_DFF_P_",
-    "u_lane_buffer.u_follower.ack_phase$_DFF_P_", "u_lane_buffer.u_follower.need_phase$_DFFE_PP_",
+    "u_dp_tx.u_write.u_flush_leader.low_seen$_SDFFE_PP0P_", "u_dp_tx.u_write.u_flush_leader.both_in_reset[0]$_DFF_P_",
+    "u_dp_tx.u_write.u_flush_leader.both_in_reset[1]$_DFF_P_", "u_dp_tx.u_write.u_flush_leader.both_in_reset[2]$_DFF_P_",
+    "u_dp_tx.u_write.u_flush_leader.both_in_reset[3]$_DFF_P_", "u_dp_tx.u_write.u_flush_leader.both_in_reset[4]$_DFF_P_",
+    "u_dp_tx.u_write.u_flush_leader.u_handshake_sync.stage1[2]$_DFF_P_", "u_dp_tx.u_write.u_flush_leader.u_handshake_sync.stage1[3]$_DFF_P_",
+    "u_dp_tx.u_write.u_flush_leader.u_handshake_sync.stage2[2]$_DFF_P_", "u_dp_tx.u_write.u_flush_leader.u_handshake_sync.stage2[3]$_DFF_P_",
+    "u_lane_buffer.u_follower.ack_phase$_DFFE_PP_", "u_lane_buffer.u_follower.need_phase$_DFFE_PP_",
+    "u_lane_buffer.u_follower.was_reset$_DFF_P_", "u_lane_buffer.u_follower.resetting$_DFFE_PP_",
     "u_lane_buffer.u_follower.u_req_sync.stage1[1]$_DFF_P_", "u_lane_buffer.u_follower.u_req_sync.stage2[1]$_DFF_P_",
-    "u_dp_tx.u_read.u_flush_follower.ack_phase$_DFF_P_", "u_dp_tx.u_read.u_flush_follower.need_phase$_DFFE_PP_",
+    "u_dp_tx.u_read.u_flush_follower.ack_phase$_DFFE_PP_", "u_dp_tx.u_read.u_flush_follower.need_phase$_DFFE_PP_",
+    "u_dp_tx.u_read.u_flush_follower.was_reset$_DFF_P_", "u_dp_tx.u_read.u_flush_follower.resetting$_DFFE_PP_",
     "u_dp_tx.u_read.u_flush_follower.u_req_sync.stage1[1]$_DFF_P_", "u_dp_tx.u_read.u_flush_follower.u_req_sync.stage2[1]$_DFF_P_",
     "_081466_", "_081467_", "_081470_", "_081471_", "_081473_", "_081474_",
     "_081475_", "_081480_", "_081481_", "_081482_", "_081483_", "_081484_",
     "_081485_", "_081486_", "_081487_", "_081488_", "_081489_", "_081490_",
     "_082583_", "_082584_", "_082585_", "_082666_", "_082667_", "_082668_",
 ]
-reason = "the flush handshake change adds 18 flip-flops to the clock tree leaves of their neighbours: req_phase, request_age[1:0] and the third handshake synchronizer bit (stage1[2], stage2[2]) in each flush_leader, and ack_phase, need_phase and the second request synchronizer bit (stage1[1], stage2[1]) in each flush_follower. It removes the 24 gates of release 1.0 that fed only the old next state of state and req in the leaders and of need in the followers. Every other change is a connection: the new cones drive the D pins of the changed registers, and the new flip-flops enter the scan chains ahead of a register of their own instance"
+reason = "the flush handshake change adds 38 flip-flops to the clock tree leaves of their neighbours: req_phase, request_age[1:0], low_seen, both_in_reset[4:0] and the handshake synchronizer bits 2 and 3 (stage1, stage2) in each flush_leader, and ack_phase, need_phase, was_reset, resetting and the second request synchronizer bit (stage1[1], stage2[1]) in each flush_follower. It removes the 24 gates of release 1.0 that fed only the old next state of state and req in the leaders and of need and ack in the followers. Every other change is a connection: the new cones drive the D pins of the changed registers, and the new flip-flops enter the scan chains ahead of a register of their own instance"
 
 [files]
 synth = "build/eco/synth/cyllene_pcon.v"

@@ -17,6 +17,7 @@ module interleave_buffer_formal (
     logic        flush_need;
     logic        flush_req_phase;
     logic        flush_ack_phase;
+    logic        flush_resetting;
     logic        ib_flush;
     logic        ib_wr_ready;
     logic [63:0] tags;
@@ -60,6 +61,7 @@ module interleave_buffer_formal (
         .ack_async          (flush_ack),
 `ifdef FLUSH_PHASE
         .ack_phase_async    (flush_ack_phase),
+        .resetting_async    (flush_resetting),
         .req_phase          (flush_req_phase),
 `endif
         .need_async         (flush_need),
@@ -86,6 +88,7 @@ module interleave_buffer_formal (
 `ifdef FLUSH_PHASE
         .req_phase_async    (flush_req_phase),
         .ack_phase          (flush_ack_phase),
+        .resetting          (flush_resetting),
 `endif
         .need               (flush_need),
         .write_count_async  (write_count_gray),
