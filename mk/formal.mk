@@ -7,7 +7,9 @@
 # write count never runs more than the buffer's 64 entries ahead of its read
 # count outside a flush. FORMAL_RTL selects the RTL: the frozen rtl/ by
 # default, or the patched copy of a release, with FORMAL_DEFINES for the
-# harness's wiring of that copy.
+# harness's wiring of that copy. The handshake model holds the two flush
+# modules alone, with both clocks free to stop and both resets free, and runs
+# on the patched copy of release 1.1, since release 1.0 has no phase levels.
 FORMAL_RTL ?= rtl
 FORMAL_DEFINES ?=
 FORMAL_DIR ?= $(BUILD)/formal
@@ -17,15 +19,16 @@ FORMAL_LANE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag fl
 FORMAL_INTERLEAVE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
     dp_tx_write dp_tx_read
 
-.PHONY: formal-lane-buffer formal-interleave-buffer
+.PHONY: formal-lane-buffer formal-interleave-buffer formal-handshake
 
-# $(call formal_run,NAME): the check's job with the selected RTL, run in its own folder
+# $(call formal_run,NAME[,TASK,RTL]): the check's job with the selected RTL, run in its own folder
 define formal_run
 	@mkdir -p $(FORMAL_DIR)
-	@sed -e 's|^rtl/|$(FORMAL_RTL)/|' -e 's|^read_slang |read_slang $(FORMAL_DEFINES) |' tests/formal/$(1).sby \
+	@sed -e 's|^rtl/|$(or $(3),$(FORMAL_RTL))/|' -e 's|^read_slang |read_slang $(FORMAL_DEFINES) |' tests/formal/$(1).sby \
 	    > $(FORMAL_DIR)/$(1).sby
-	@sby -f -d $(FORMAL_DIR)/$(1) $(FORMAL_DIR)/$(1).sby > $(FORMAL_DIR)/$(1).log 2>&1; \
-	status=$$?; grep -E 'summary: (engine|counterexample|  failed|Elapsed clock)|DONE' $(FORMAL_DIR)/$(1).log; exit $$status
+	@sby -f -d $(FORMAL_DIR)/$(1)$(if $(2),_$(2)) $(FORMAL_DIR)/$(1).sby $(2) > $(FORMAL_DIR)/$(1)$(if $(2),_$(2)).log 2>&1; \
+	status=$$?; grep -E 'summary: (engine|counterexample|  failed|Elapsed clock)|DONE' $(FORMAL_DIR)/$(1)$(if $(2),_$(2)).log; \
+	exit $$status
 endef
 
 formal-lane-buffer: tests/formal/lane_buffer.sby $(FORMAL_HARNESS) $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_LANE_RTL)))
@@ -34,3 +37,9 @@ formal-lane-buffer: tests/formal/lane_buffer.sby $(FORMAL_HARNESS) $(addprefix $
 formal-interleave-buffer: tests/formal/interleave_buffer.sby $(FORMAL_HARNESS) \
     $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_INTERLEAVE_RTL)))
 	$(call formal_run,interleave_buffer)
+
+formal-handshake: eco-src tests/formal/flush_handshake.sby $(FORMAL_HARNESS)
+	$(call formal_run,flush_handshake,data,$(ECO_SRC)/rtl)
+	$(call formal_run,flush_handshake,answer,$(ECO_SRC)/rtl)
+	$(call formal_run,flush_handshake,live,$(ECO_SRC)/rtl)
+	$(call formal_run,flush_handshake,cover,$(ECO_SRC)/rtl)
