@@ -25,7 +25,7 @@ FLUSH_RUNS := \
     "+test=flush_core_resets +starter=none +trigger=start +offset=24.718 +width1=1.475 +gap=12.453 +width2=0.426 +lead=227.756" \
     "+test=flush_core_resets_dp +starter=none +trigger=start +offset=11.210 +width1=25.209 +gap=20.005 +width2=2.383 +lead=385.591"
 
-.PHONY: bench-flush bench-flush-sweep
+.PHONY: bench-flush bench-flush-sweep check-flush-start
 
 $(FLUSH_BENCH): $(FLUSH_DESIGN) $(FLUSH_RTL_FILES) $(BENCH_MODELS) $(wildcard $(FLUSH_TB)/*) $(wildcard rtl/*.sv)
 	@mkdir -p $(@D)
@@ -54,3 +54,8 @@ bench-flush: $(FLUSH_BENCH)
 bench-flush-sweep: $(FLUSH_BENCH)
 	python3 scripts/bench_flush_sweep.py --bench $(FLUSH_BENCH) --out $(FLUSH_DIR)/sweep \
 	  --period $(BENCH_PERIOD_NS) --seeds $(FLUSH_SWEEP_SEEDS) --first $(FLUSH_SWEEP_FIRST) --jobs $(FLUSH_SWEEP_JOBS)
+
+# four-state start with the FRL and DP clocks late, on the RTL of FLUSH_RELEASE
+check-flush-start: $(FLUSH_RTL_FILES) $(KIT_CELLS)
+	$(call run_bench,flush_start,flush_start_tb,tests/flush_start_tb.sv tests/xprop_tb.sv \
+	    $$(sed '/^\s*$$/d' $(FLUSH_RTL_FILES)) $(KIT_CELLS) $(CHECK_MACRO_MODELS),$(FLUSH_DIR)/flush_start)

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module xprop_tb;
+module xprop_tb #(
+  parameter bit LATE_PHY = 1'b0
+);
   localparam real CORE_PERIOD = 0.88889;
   localparam real FRL_PERIOD = 3.0;
   localparam real DP_PERIOD = 2.0;
@@ -13,9 +15,11 @@ module xprop_tb;
   logic dp_tx_clk = 0;
   logic pix_clk = 0;
   logic hclk = 0;
+  // with LATE_PHY the FRL and DP clocks start only after the core reset ends
+  bit phy_clocks = !LATE_PHY;
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
-  always #(FRL_PERIOD / 2) frl_rx_clk = ~frl_rx_clk;
-  always #(DP_PERIOD / 2) dp_tx_clk = ~dp_tx_clk;
+  always #(FRL_PERIOD / 2) frl_rx_clk = phy_clocks && !frl_rx_clk;
+  always #(DP_PERIOD / 2) dp_tx_clk = phy_clocks && !dp_tx_clk;
   always #(PIX_PERIOD / 2) pix_clk = ~pix_clk;
   always #(H_PERIOD / 2) hclk = ~hclk;
 
@@ -194,6 +198,7 @@ module xprop_tb;
     #2.9 dp_tx_rst_n = 1;
     #1.3 core_rst_n = 1;
     #3.1 hresetn = 1;
+    #20.0 phy_clocks = 1;
     repeat (60) @(posedge hclk);
     read_registers("power-up");
 
@@ -223,4 +228,8 @@ module xprop_tb;
     end
     $finish;
   end
+endmodule
+
+module xprop_late_phy_tb;
+  xprop_tb #(.LATE_PHY(1'b1)) u_bench ();
 endmodule
