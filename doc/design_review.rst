@@ -148,7 +148,10 @@ pulses in one flush, and a rate switch during a flush. The cases were worked
 with a formal model of the handshake alone (both modules, the reset
 synchronizers and the reset flags, free or realistic clocks, to a bounded
 depth), random simulations of each crossing with tagged data, and the
-bench's flush phases and their seeded sweep.
+bench's flush phases and their seeded sweep. F5 to F8 were found in that
+review of the first form of the change, and the rule was then redesigned
+(specification, Crossing flush). The redesign was checked in the same model,
+now with proofs by induction, and reviewed again in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -166,13 +169,12 @@ bench's flush phases and their seeded sweep.
        lane buffer, with clk_core stopped) or raised by the other side from a
        request sample older than the request (bench, rate B, no clock stop).
      - high
-     - The request carries a phase bit that the acknowledge must return, a
-       new request takes the opposite of the last returned phase, and the
-       core side acts only on samples taken two edges after the request
-       changed.
+     - The request carries a phase bit that the acknowledge must return,
+       the core side uses only samples taken after the phase last changed,
+       and it needs a low acknowledge sample before the one it accepts.
      - ``flush_core_resets`` and ``flush_core_resets_dp``, check (d);
        ``make bench-flush-sweep`` (90 of 1,300 variants fail on 1.0, none
-       on 1.1); ``make formal-lane-buffer``
+       on 1.1); ``make formal-handshake``, answer check
    * - F2
      - Release 1.0: the core side resumed on a one-cycle dip of
        ``flush_ack`` that the other side's ``flush_need`` caused, while that
@@ -200,47 +202,54 @@ bench's flush phases and their seeded sweep.
      - Crossing flush says so, and the two-edge wait covers it.
      - specification, Crossing flush
    * - F5
-     - With the phase bit, a one-bit phase can still come round to the value
-       of an earlier request. A reset of the FRL or DP side sets
-       ``flush_ack_phase`` to 0 although that side never saw phase 0, and a
-       core reset with clk_core running takes the phase from that echo and
-       then again from the late echo of the request before. The request
-       after the reset then completes on the acknowledge of the request two
-       before it. Shown by the handshake model's answer check, with
-       realistic clocks at step 55 and with only an FRL or DP reset at step
-       48. No data moved in any of these traces (the data checks pass to
-       depth 200, and 160 with late-resolving synchronizers).
+     - With the phase bit of the first form, a one-bit phase can still come
+       round to the value of an earlier request. A reset of the FRL or DP
+       side sets ``flush_ack_phase`` to 0 although that side never saw phase
+       0, and a core reset with clk_core running takes the phase from that
+       echo and then again from the late echo of the request before. The
+       request after the reset then completes on the acknowledge of the
+       request two before it. Shown by the handshake model's answer check,
+       with realistic clocks at step 55 and with only an FRL or DP reset at
+       step 48. No data moved in any of these traces.
      - medium
-     - Open. Keeping the echo during the reset, and keeping the phase during
-       the core reset, were each tried in the model and still fail. A
-       direction to try: the follower lowers ``flush_ack`` whenever
-       ``flush_req`` or its phase changes, the core side accepts only after
-       a low sample taken after the request began, and the phase never
-       changes while the current one is unechoed.
-     - open; handshake model, answer and realans checks
+     - The core side keeps its phase through its own reset and inverts it
+       only on a sample, taken after the last change, that returns the
+       current phase, or for a new request after a completion. The follower
+       raises ``flush_resetting`` before any other level in its reset and
+       reloads ``flush_ack_phase`` before dropping it, and the core side
+       ignores the echo while it sees that level. An acknowledge counts only
+       after a low sample taken since the last change.
+     - ``make formal-handshake``, answer check proved by induction; it fails
+       on the review's model of the first form and on each of three mutants
+       of the new core side
    * - F6
-     - With the phase bit, a four-state simulation that starts the FRL or DP
-       clock only after the core reset has been released stays in flush with
-       ``flush_req_phase`` and ``need_phase`` unknown, since both take values
-       from unreset synchronizers. Silicon starts from some value and the
-       liveness check passes from a random start, but the four-state check
-       of the requirements fails for that start.
+     - With the phase bit of the first form, a four-state simulation that
+       starts the FRL or DP clock only after the core reset has been
+       released stays in flush with ``flush_req_phase`` and ``need_phase``
+       unknown, since both take values from unreset synchronizers.
      - medium
-     - Open. Reset values of the phase registers that do not depend on the
-       other domain, proved together with the fix of F5.
-     - open; four-state simulation with a late PHY clock
+     - The phase no longer takes a value from the other domain. It is set
+       to 0 after both sides have been seen in reset for six clk_core edges,
+       which a power-up reset gives if it holds ``core_rst_n`` with the FRL
+       or DP reset that long in rate A, and the follower's phases come from
+       its synchronizer once its clock runs.
+     - ``make check-flush-start`` (fails on the first form with both
+       crossings in flush and the phases unknown)
    * - F7
-     - The specification says an acknowledge is accepted from a sample taken
+     - The specification said an acknowledge is accepted from a sample taken
        at least two clk_core edges after the request changed. The RTL's
-       decision at the third edge uses the sample taken at the first, one
-       edge after the change.
+       decision at the third edge uses the sample taken at the first edge
+       after the change.
      - low
-     - Open: the text or one more stage of ``request_age``.
+     - The specification now says that a sample counts if the synchronizer
+       took it at an edge after the change, and that such a sample is first
+       used at the third edge.
      - specification, Crossing flush
    * - F8
-     - The specification says each request takes a new phase. A core reset
-       within the round trip of a new request re-takes the same phase from
-       the echo that has not yet changed.
+     - The specification said each request takes a new phase. A core reset
+       within the round trip of a new request re-took the same phase from
+       the echo that had not yet changed.
      - low
-     - Open, with F5.
+     - The phase is kept through a core reset, and the specification says
+       which steps invert it.
      - specification, Crossing flush

@@ -1,0 +1,124 @@
+Flush handshake redesign
+========================
+
+The design review of release 1.1's first candidate left two medium findings
+open (design review, "Flush handshake, release 1.1", F5 and F6). In that
+candidate the leader took its request phase from the follower's echo at each
+core reset and at each renewal, and the follower set its echo to 0 in reset.
+After an FRL or DP reset and core resets the one-bit phase could come round
+to an earlier request's value, so a request completed on the acknowledge of
+the request two before it, and a four-state start with a late PHY clock left
+both phases unknown.
+
+Each candidate below was run in the review's model of the handshake alone
+(both modules, reset synchronizers and flags, a start of 20 solver steps in
+reset with both clocks running). The answer check holds a ghost epoch beside
+each request; the data checks are those of the model's first use. Bounded
+runs used depths of 80 (free clocks), 100 (clk_core stopping only in a core
+reset, the far clock at most half as fast and free to stop) and 177 for the
+liveness check, which stops resets at step 100 and expects both sides out of
+flush at step 175.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule tried
+     - Result
+   * - First candidate (run 8)
+     - answer fails at step 55 (realistic clocks) and 48 (only FRL or DP
+       resets); late PHY clock leaves the phases unknown
+   * - Phase owned by the leader, inverted on each renewal, set to 0 by
+       every core reset; a low acknowledge sample needed before completion
+     - answer fails at step 50 (free) and 52 (realistic): the reset took the
+       phase back to a value that older samples in the follower's
+       synchronizer still carried. Without a renewal when the first sample
+       is already high, the liveness check also failed (a stale high
+       acknowledge was never lowered)
+   * - Phase kept through every reset, no power-up value
+     - answer, realistic, FRL or DP only, core only and liveness pass, but
+       the phase has no reset at all, so four-state simulation stays unknown
+   * - As above, with the phase set to 0 after six clk_core edges of both
+       sides in reset
+     - answer fails at step 50, realistic at 64, and at 67 with the far
+       clock never stopping: during its own reset the follower's echo still
+       came from pre-reset samples, and the leader inverted its phase on it
+   * - Echo frozen during the follower's reset, the follower's reset shown
+       as ack and need together
+     - answer fails at step 72 and realistic at 91: in the edge between
+       need rising and ack rising the stale echo showed with need high
+   * - A level of its own for the follower's reset (``flush_resetting``),
+       plus a wait after the power-up value until the follower showed a
+       reset
+     - liveness fails at step 175: with clk_core stopped through the
+       follower's whole reset the leader never saw it and waited forever
+   * - ``flush_resetting`` without that wait (the patch)
+     - every bounded run passes; proved by induction below
+
+The patch's rule is in the specification, "Crossing flush". The follower
+changes ``flush_resetting`` alone on the first edge of its reset and on the
+last edge out of it, reloads ``flush_ack_phase`` from a post-reset sample in
+between, and changes ``flush_ack_phase`` only while ``flush_ack`` is low. The
+leader keeps its phase through a core reset, inverts it only on a counting
+echo of the current phase or for a new request after a completion, ignores
+the echo while it sees ``flush_resetting``, and needs a low sample before the
+one it accepts.
+
+Proofs
+------
+
+``make formal-handshake`` holds the patched RTL itself (not the review's
+copies) with the same environment. Each task ran at one thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Engine
+     - Result
+   * - data: the core side leaves flush only after the far side was in
+       flush during it, and the far side enters flush while the core side
+       runs only with need raised
+     - abc pdr
+     - proved in under 1 s
+   * - answer: the data checks, and a request completes only on an
+       acknowledge raised from a sample of that request
+     - abc pdr
+     - proved in 39 s
+   * - live
+     - bmc, depth 177
+     - pass in 38 s
+   * - cover: a completion after a flush began, and one during a far-side
+       reset
+     - bmc cover
+     - both reached, in 9 s
+
+Each was seen to fail. The answer proof fails on the review's model of the
+first candidate (step 53), and on three mutants of the new leader: without
+the low sample (step 78), with the echo used during the follower's reset
+(step 62), and with the phase set to 0 by every core reset (step 64). The
+data proof fails on a leader that completes without an acknowledge
+(step 66).
+
+With each synchronizer bit free to resolve to its old value one cycle late,
+the data proof still passes. The answer check then fails, since the ghost
+epoch does not follow a bit that resolves late, and the liveness check fails
+at step 175: the leader can see ``flush_need`` still high beside an echo that
+has already changed, renews its phase once more, and the flush takes longer
+than the window. With the check moved to step 230 (depth 232) it passes, so
+the flush ends, later. The answer check with late-resolving bits is not
+decided, and is listed rather than counted as a pass.
+
+What the model leaves out: the data paths themselves (the lane buffer's and
+interleave buffer's own formal checks cover them and did not decide), starts
+other than 20 steps of both sides in reset with both clocks running, and
+any clock relation but free or the realistic one above.
+
+RTL runs
+--------
+
+On the patched copy the probe build's three listed flush variants pass and
+the 1,300-variant sweep has no failure and no stale-acknowledge completion
+(``make FLUSH_RELEASE=1.1 bench-flush bench-flush-sweep``). ``make
+check-flush-start`` passes on the patch and fails on the first candidate,
+with both crossings in flush and their phases unknown.
