@@ -1,8 +1,9 @@
 # the steps of continuous integration; each runs to its end, and the summary counts them
-CI_STEPS := signoff-function signoff-function-1.1 bench-flush-1.1 model-test ci-flow equivalence signoff-early
+CI_STEPS := signoff-function signoff-function-1.1 bench-flush-1.1 check-flush-start-1.1 formal-handshake model-test ci-flow \
+    equivalence signoff-early
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff/ci_function
 
-.PHONY: ci signoff-function signoff-function-1.1 bench-flush-1.1
+.PHONY: ci signoff-function signoff-function-1.1 bench-flush-1.1 check-flush-start-1.1
 
 ci:
 	@passed=0; failed=0; \
@@ -28,3 +29,7 @@ signoff-function-1.1: eco-src
 # the crossing flush checks of the probe build on release 1.1; on 1.0 two listed variants fail
 bench-flush-1.1: eco-src
 	$(MAKE) --no-print-directory FLUSH_RELEASE=1.1 bench-flush
+
+# the four-state start with late FRL and DP clocks on release 1.1
+check-flush-start-1.1: eco-src
+	$(MAKE) --no-print-directory FLUSH_RELEASE=1.1 check-flush-start
