@@ -118,10 +118,10 @@
 -  // ack waits for need to clear, so the leader cannot release while this
 -  // side still sees the core in reset
 +  // resetting tells the leader to ignore ack_phase, which holds a value from
-+  // before the reset until the first edge after it. Only resetting changes on
-+  // the first edge in and on the last edge out, so that the leader never
-+  // samples a changed ack, need or ack_phase without it. ack_phase changes
-+  // only while ack is low and ack only while ack_phase holds.
++  // before the reset until the first edge after it. resetting rises alone on
++  // the first edge in, and ack, need and ack_phase change in reset or on the
++  // first edge out only while it is high. ack_phase changes only while ack is
++  // low and ack only while ack_phase holds.
    always_ff @(posedge clk) begin
 +    was_reset <= !rst_n;
      if (!rst_n) begin
@@ -275,8 +275,8 @@
 +
 +  // The phase changes only on an echo of the current one, and a reset of
 +  // this side alone keeps it, so that no older acknowledge can carry the new
-+  // phase. It is set only when both sides have been in reset for five
-+  // edges, which gives it a value at power-up.
++  // phase. It is set on the sixth edge with both sides seen in reset, which
++  // gives it a value at power-up.
 +  always_ff @(posedge clk) begin
 +    both_in_reset <= (!rst_n && neighbour_in_reset) ? {both_in_reset[3:0], 1'b1} : 5'd0;
 +    if (!rst_n && neighbour_in_reset && both_in_reset[4]) begin
