@@ -151,7 +151,10 @@ depth), random simulations of each crossing with tagged data, and the
 bench's flush phases and their seeded sweep. F5 to F8 were found in that
 review of the first form of the change, and the rule was then redesigned
 (specification, Crossing flush). The redesign was checked in the same model,
-now with proofs by induction, and reviewed again in the same way.
+now with proofs by induction, and reviewed again in the same way, this time
+also with synchronizer bits and reset releases that may resolve one cycle
+late and with four-state simulations of power-up. F9 to F12 are that
+review's findings.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +256,55 @@ now with proofs by induction, and reviewed again in the same way.
      - The phase is kept through a core reset, and the specification says
        which steps invert it.
      - specification, Crossing flush
+   * - F9
+     - With synchronizer bits that may resolve one cycle late, the power-up
+       setting of the phase can act while the far clock is stopped and the
+       follower has not yet registered its reset. The leader sets the phase
+       to 0 without an echo, then samples ``flush_resetting`` late as low
+       beside the follower's stale ``flush_ack_phase`` and a high
+       ``flush_need``, and inverts the phase on it. Two more inversions on
+       lagging echoes follow, a request completes on the acknowledge of an
+       older one, and the core side resumes while the far side is still in
+       flush. The data effect was not shown, since the pointer logic was
+       outside the review.
+     - medium
+     - Open. Without the power-up setting every check with late bits
+       passes, but the phase then has no value in four-state simulation.
+       Waiting after the setting until the follower shows a reset deadlocked
+       the liveness check. A variant that skips the wait when the follower's
+       reset was seen during the overlap deadlocked it with free clocks and
+       still failed with late bits. A source that acts only at power-up is
+       needed, and the block has none.
+     - ``make formal-handshake-late``, data (step 89) and answer (step 98)
+       fail; both pass with the setting removed
+   * - F10
+     - The handshake model did not check the release order that release 1.0
+       broke: a leader that leaves step 4 without waiting for ``flush_ack``
+       low passed the data proof. The model also had no late-resolving
+       synchronizers.
+     - medium
+     - The model asserts that the core side resumes only with the far side
+       out of flush, in reset or asking again, which the patch meets and the
+       mutant fails. The late-resolving model is a target of its own.
+     - ``make formal-handshake`` (data and answer with the resume check);
+       ``make formal-handshake-late``
+   * - F11
+     - A four-state simulation that pulls both reset ports low at 1 ps and
+       starts the PHY clock after the core reset leaves the phases unknown
+       with the core reset held for five clk_core edges, and needs seven if
+       the ports are low from time zero without an edge. Neither the
+       specification nor the integration notes said what overlap the ports
+       must have.
+     - low
+     - The specification and the integration notes ask for the core reset
+       and the FRL or DP reset to be held together for at least eight
+       clk_core cycles at power-up.
+     - ``make check-flush-start`` (the xprop bench holds them for about 36)
+   * - F12
+     - Two comments of the patch did not match the RTL: the follower's said
+       only ``resetting`` changes on the last edge out of reset, and the
+       leader's named five edges where the phase is set on the sixth.
+     - low
+     - Both comments corrected; the netlist and the final DEF are
+       unchanged.
+     - review of the patch

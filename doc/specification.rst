@@ -603,7 +603,9 @@ a completion, which had such a sample. The phase is kept through a reset of
 the core domain alone, so an older acknowledge never carries the current
 phase. It is set to 0 only after both sides have been seen in reset for six
 clk_core edges, as at power-up, so that it has a value in four-state
-simulation. The other side changes ``flush_ack_phase`` only while
+simulation. At power-up ``core_rst_n`` must therefore be held low together
+with ``frl_rx_rst_n`` or ``dp_tx_rst_n`` for at least eight clk_core cycles,
+with clk_core running. The other side changes ``flush_ack_phase`` only while
 ``flush_ack`` is low, and ``flush_ack`` only while ``flush_ack_phase`` holds,
 so the core side never samples a mix of the two.
 
@@ -627,9 +629,14 @@ No acknowledge completes a request that it does not answer. The other side
 raises ``flush_ack`` only from a request sample that shows the phase it
 returns, and the core side completes a request only on a rise of
 ``flush_ack`` after its last phase change that returns the current phase. A
-model of the handshake alone proves this, and that the core side leaves flush
-only after the other side has been in flush during it, for every sequence of
-resets and clock stops of both sides (make formal-handshake). Release 1.0 had
+model of the handshake alone proves this, that the core side leaves flush
+only after the other side has been in flush during it, and that it resumes
+only with the other side out of flush, in reset or asking again, for every
+sequence of resets and clock stops of both sides (make formal-handshake). The
+proofs take each synchronizer bit at the edge that samples it. If a bit may
+resolve one cycle late, the power-up setting of the phase can act on a stale
+echo while the other side's clock is stopped, and a request can then complete
+on an older acknowledge (design review, F9, open). Release 1.0 had
 no phase and accepted the first value after ``flush_req`` rose. After core
 reset pulses during a flush it could complete on an acknowledge raised for
 the request before, or resume while the other side was still in flush.

@@ -19,7 +19,7 @@ FORMAL_LANE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag fl
 FORMAL_INTERLEAVE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
     dp_tx_write dp_tx_read
 
-.PHONY: formal-lane-buffer formal-interleave-buffer formal-handshake
+.PHONY: formal-lane-buffer formal-interleave-buffer formal-handshake formal-handshake-late
 
 # $(call formal_run,NAME[,TASK,RTL]): the check's job with the selected RTL, run in its own folder
 define formal_run
@@ -43,3 +43,10 @@ formal-handshake: eco-src tests/formal/flush_handshake.sby $(FORMAL_HARNESS)
 	$(call formal_run,flush_handshake,answer,$(ECO_SRC)/rtl)
 	$(call formal_run,flush_handshake,live,$(ECO_SRC)/rtl)
 	$(call formal_run,flush_handshake,cover,$(ECO_SRC)/rtl)
+
+# The same model with synchronizer bits that may resolve a cycle late. It
+# fails on the current patch (design review, R1), and runs outside CI.
+formal-handshake-late: eco-src tests/formal/flush_handshake_late.sby $(FORMAL_HARNESS)
+	$(call formal_run,flush_handshake_late,late_data,$(ECO_SRC)/rtl)
+	$(call formal_run,flush_handshake_late,late_answer,$(ECO_SRC)/rtl)
+	$(call formal_run,flush_handshake_late,late_live,$(ECO_SRC)/rtl)

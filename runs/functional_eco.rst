@@ -2,15 +2,18 @@ Functional ECO of release 1.1
 =============================
 
 Release 1.1 changes both sides of the two flush crossings. Each flush_leader
-sends a request phase (``req_phase``) with its request, renews that phase when
-the other side still asks for a flush, and takes an acknowledge only when it
-returns the same phase and was sampled at least two edges after the request
-rose (``request_age``). Each flush_follower returns the synchronized request
-phase (``ack_phase``) and clears ``need`` only on a request phase that changed
-after the reset (``need_phase``). The handshake synchronizer of each leader
-widens from 2 to 3 bits and the request synchronizer of each follower from 1
-to 2 bits. The change is ``eco/flush_handshake.patch`` against the RTL and
-bench of release 1.0, which stay as they are in ``rtl/`` and ``tb/``.
+sends a request phase (``req_phase``) with its request, keeps it through its
+own reset and inverts it only on an echo of the current phase
+(``request_age``), needs a low acknowledge sample before it completes
+(``low_seen``), and sets the phase at power-up after five edges with both
+sides in reset (``both_in_reset``). Each flush_follower returns the
+synchronized request phase (``ack_phase``), clears ``need`` only on a request
+phase that changed after the reset (``need_phase``), and shows its own reset
+on ``resetting`` (with ``was_reset`` for the edge after it). The handshake
+synchronizer of each leader widens from 2 to 4 bits and the request
+synchronizer of each follower from 1 to 2 bits. The change is
+``eco/flush_handshake.patch`` against the RTL and bench of release 1.0, which
+stay as they are in ``rtl/`` and ``tb/``.
 
 The layout of release 1.1 is this change built as a functional ECO on the
 routed database of release 1.0, so that every other cell, wire and clock tree
@@ -52,7 +55,10 @@ instantiated cell that the release database holds under the same name, at a
 new register, or at a port. The one-bit request synchronizers of release 1.0
 carry no bit index (``u_req_sync/stage1``), while the widened ones are
 ``stage1[0]`` and ``stage1[1]``. The register list maps each such bit 0 to its
-release name, so the existing flip-flops keep their names and places.
+release name, so the existing flip-flops keep their names and places. Each
+follower's ``ack`` now holds on the edge after a reset, so synthesis gives it
+a different suffix, and the list maps it to its release flip-flop in the same
+way.
 
 A new register becomes a scan flip-flop (SDFHx1) on the clock leaf net and
 scan enable of a register of the same instance, a changed one where the
@@ -70,66 +76,72 @@ Results
 
 .. code-block:: text
 
-   eco cones: 28 registers, 18 new, 77 cells, 95 nets
-   eco: patch of 18 new registers and 77 cone cells, 24 dead gates removed
-   eco: 2 hold buffers, 0 endpoints failing setup after repair
-   eco: 97 cells added, 24 removed, 0 resized, 0 moved
-   eco: 164 nets rerouted, 0 router violations left
+   eco cones: 48 registers, 38 new, 131 cells, 169 nets
+   eco: patch of 38 new registers and 131 cone cells, 24 dead gates removed
+   eco: 1 hold buffers, 0 endpoints failing setup after repair
+   eco: 170 cells added, 24 removed, 0 resized, 0 moved
+   eco: 237 nets rerouted, 0 router violations left
    eco: antenna violations after rerouting: 0
 
-Synthesis of the copy took 7 s and the stage 16 s at 8 threads. ``make
-eco-gds`` in an empty build folder took 4 min 9 s at 8 threads, with the
-release rebuild passing its checksum in 214 s, and wrote the same final DEF
-(sha256 ``ec429281e463c296...``). The two hold
-buffers stand ahead of the first stage of each follower's new request
-synchronizer bit (``u_req_sync/stage1[1]``), where scan_shift at FF had 4.7
-ps and 8.7 ps against the 10 ps margin before repair and 15.7 ps and 19.5 ps
-after it. In scan_shift every clock is scan_clk, so the crossing from
-req_phase is timed there as a path of one clock. The worst patch endpoint on
-the release wires was +416.9 ps of setup (u_dp_tx/u_write/u_flush_leader
-state[1], func_A at SS) and +10.6 ps of hold (the leader's new handshake
-stage1[2], scan_shift at FF).
+In sign-off run 9 ``make eco-layout`` and its release rebuild took about
+4 min at 8 threads, and the stage wrote a final DEF with the sha256
+``8e09ae05c5a18976...``, the same as a build of the same commits in a working
+copy. The hold buffer stands ahead of the first stage of a follower's new
+request synchronizer bit, where scan_shift at FF times the crossing from
+req_phase as a path of one clock. The worst patch endpoint after repair was
++10.3 ps of hold (scan_shift at FF) and its setup stayed far from critical.
+The first candidate's figures (sign-off run 8) are in the second column.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.0
-     - Release 1.1
+     - Run 8
+     - Run 9
    * - Cells (without fill, taps and macros)
      - 57,264
      - 57,337
+     - 57,410
    * - Cell area
      - 9,261.5 um2
      - 9,272.8 um2
-   * - Registers in synthesis
-     - 13,980
-     - 13,998
+     - 9,284.8 um2
+   * - New registers
+     - 
+     - 18
+     - 38
    * - Scan chains
      - 16 of 870 to 871 flip-flops, 4 lockup latches
      - 16 of 870 to 875 flip-flops (limit 889.0), 4 lockup latches
+     - 16 of 870 to 879 flip-flops (limit 890.3), 4 lockup latches
    * - Setup, func_A at SS
+     - +174.1 ps
      - +174.1 ps
      - +174.1 ps
    * - Setup, func_B at SS
      - +230.2 ps
      - +229.5 ps
+     - +230.2 ps
    * - Setup, scan_shift at SS
      - +337.5 ps
      - +337.5 ps
+     - +337.0 ps
    * - Hold, every mode at FF
      - +10.5 ps
      - +10.5 ps
+     - +10.3 ps
    * - Timed endpoints
      - 87,633
      - 87,741
+     - 87,861
    * - Wire length
      - 325,084 um
      - 325,951 um
+     - 326,304 um
 
 The release 1.0 figures are those of the first ECO's record, taken by
-sign-off on the rebuilt release database. The release 1.1 slacks are from
-``signoff_try_1``.
+sign-off on the rebuilt release database. The run 9 figures are sign-off's.
 
 Sign-off
 --------
@@ -137,13 +149,14 @@ Sign-off
 Release 1.1 has its own configuration, ``signoff/cyllene_pcon_1_1.toml``. It
 includes the same limits file and repeats the macros, modes, inserted scan,
 allowed latches and unread inputs, and crossings of the release 1.0
-configuration. The four phase registers join the synchronizer entry of the
-flush levels. Its design description is the patched copy's, and its files
+configuration. The phase registers and the followers' resetting join the
+synchronizer entry of the flush levels. Its design description is the patched copy's, and its files
 are those under ``build/eco``. Its ``[frozen]`` table starts from the rebuilt
 release DEF and keeps ports, pin shapes, pin order, outline, placement and
-clock tree, except for the 18 new flip-flops, which are new clock tree sinks,
-and the 24 removed gates. The list follows the patch, so any later edit of
-the patch must renew it.
+clock tree, except for the new flip-flops, which are new clock tree sinks,
+and the removed gates: 18 and 24 for the first candidate, 38 and 24 for the
+patch of run 9. The list follows the patch, so any later edit of the patch
+must renew it, from the stage's patch file and its log.
 
 ``make signoff`` runs this configuration and then the project checks on the
 release 1.1 layout, with every folder under ``build/eco`` and the sign-off
@@ -195,8 +208,9 @@ Both stay as listed misses of release 1.1.
 Project checks
 --------------
 
-``make project-checks`` ran on the release 1.1 layout, and every check
-passed.
+``make project-checks`` ran on the release 1.1 layout of sign-off run 9,
+and every check passed. The first candidate's figures differed only as the
+second column of the table above shows.
 
 .. list-table::
    :header-rows: 1
@@ -204,16 +218,16 @@ passed.
    * - Check
      - Result
    * - Floorplan and scan
-     - pass, 16 chains of 870 to 875 flip-flops (limit 889.0), 4 lockup
-       latches, utilization 56.61% without fill (noted, not judged)
+     - pass, 16 chains of 870 to 879 flip-flops (limit 890.3), 4 lockup
+       latches
    * - Skew
      - 43.4 ps worst (clk_core_mux, func_A, SS), limit 80 ps
    * - Insertion
-     - 378.0 ps worst (clk_core_mux, func_B, SS), limit 420 ps
+     - 377.8 ps worst (clk_core_mux, func_B, SS), limit 420 ps
    * - SLVT share
-     - 141 of 57,337 cells, 0.2%
+     - 141 of 57,410 cells, 0.2%
    * - Scan shift
-     - 16 chains, 13,945 flip-flops, 4 lockup latches
+     - 16 chains, 13,965 flip-flops, 4 lockup latches
    * - Four-state reset
      - no output unknown after each of 5 resets
    * - Rate switch
@@ -221,10 +235,10 @@ passed.
    * - Rate switch with resets
      - 13 core resets in rate A and B, 27 chunks delivered once and in order
 
-``make views`` built every view from the release 1.1 database in 51 s at 4
-threads. ``make check-views`` fails as on release 1.0, with the models 3.34
-ps off the flat netlist at byp_in[99] (func_B, FF, input setup) against the
-2 ps limit.
+``make views`` built every view from the run 9 database. ``make
+check-views`` fails as on release 1.0, with 20 checks over the 2 ps limit and
+the models 3.34 ps off the flat netlist at byp_in[99] (func_B, FF, input
+setup).
 
 The clock generation report, run on the tables of ``signoff_try_1``, shows
 every enable, divider and pulse-width slack positive, the least being +24.8

@@ -89,3 +89,7 @@ buffer's flush_leader, a line that the patch added. Both stay listed. The
 flush runs of design.json drive only ports and check the delivered data, and
 the state in which the term matters needs a flush that the design itself
 answers wrongly, which release 1.1 is meant to prevent.
+
+With the redesigned handshake of sign-off run 9 the same function sign-off
+catches 30 of 30 mutants and 19 of 20 in control. Mutant 108 is the only
+survivor, and the leader's release step no longer has the surviving term.

@@ -137,6 +137,8 @@ module flush_handshake_formal (
     far_open_run <= far_flushing ? 3'd0 : (far_open_run == 3'd7 ? 3'd7 : far_open_run + 3'd1);
   end
 
+  // the liveness run leaves these to the proofs, which hold them for every step
+`ifndef LIVENESS
   always @(posedge gclk) begin
     if (!starting) begin
       // the core side leaves flush only after the far side was in flush during it
@@ -144,12 +146,15 @@ module flush_handshake_formal (
       // the far side enters flush while the core side runs only with need raised
       assert (!(started && !far_clear_q && far_flushing && !core_clear) || need || !far_rst_n || far_sees_core_reset
               || far_open_run < 3'd3);
+      // the core side resumes only once the far side is out of flush, in reset, or asking again
+      assert (!(core_clear_q && !core_clear) || !far_flushing || need || !far_rst_n);
 `ifdef CHECK_ANSWER
       // a request completes only on an acknowledge raised from a sample of itself
       if (req_q && !req) assert (core_epoch2_q == epoch_q);
 `endif
     end
   end
+`endif
 
 `ifdef REALISTIC
   // clk_core stops only in a core reset; the far clock is at most half as fast and may stop
@@ -160,8 +165,24 @@ module flush_handshake_formal (
   end
 `endif
 
+`ifdef RATIO
+  // at least two clk_core edges between far edges, except in a core reset
+  logic [1:0] core_edges = 2'd0;
+  wire core_edge = core_clk && !core_clk_q;
+  always_ff @(posedge gclk) begin
+    if (far_edge) core_edges <= {1'b0, core_edge};
+    else if (core_edge && core_edges != 2'd2) core_edges <= core_edges + 2'd1;
+  end
+  always @(*) begin
+    if (!starting && far_edge) assume (core_edges == 2'd2 || !core_rst_n || !core_port_rst_n);
+  end
+`endif
+
+`ifndef LIVENESS_STEP
+`define LIVENESS_STEP 8'd175
+`endif
 `ifdef LIVENESS
-  // from step 100 on, no resets and both clocks regular, so both sides are out of flush by step 175
+  // from step 100 on, no resets and both clocks regular, so both sides are out of flush by LIVENESS_STEP
   logic [7:0] step = 8'd0;
   logic far_toggle = 1'b0;
   always_ff @(posedge gclk) begin
@@ -172,7 +193,7 @@ module flush_handshake_formal (
     if (step >= 8'd100) assume (core_port_rst_n && far_port_rst_n && core_enable && far_enable == far_toggle);
   end
   always @(posedge gclk) begin
-    if (step == 8'd175) assert (!core_flushing && !far_flushing && core_rst_n && far_rst_n);
+    if (step == `LIVENESS_STEP) assert (!core_flushing && !far_flushing && core_rst_n && far_rst_n);
   end
 `endif
 
