@@ -275,8 +275,9 @@ review's findings.
        reset was seen during the overlap deadlocked it with free clocks and
        still failed with late bits. A source that acts only at power-up is
        needed, and the block has none.
-     - ``make formal-handshake-late``, data (step 89) and answer (step 98)
-       fail; both pass with the setting removed
+     - ``make formal-handshake-late``: its data and answer runs fail on the
+       resume check (steps 93 and 88 in one run), and pass with the setting
+       removed
    * - F10
      - The handshake model did not check the release order that release 1.0
        broke: a leader that leaves step 4 without waiting for ``flush_ack``

@@ -19,7 +19,8 @@ FORMAL_LANE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag fl
 FORMAL_INTERLEAVE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
     dp_tx_write dp_tx_read
 
-.PHONY: formal-lane-buffer formal-interleave-buffer formal-handshake formal-handshake-late
+.PHONY: formal-lane-buffer formal-interleave-buffer formal-handshake formal-handshake-late \
+    $(addprefix formal-handshake-,late_data late_answer late_live)
 
 # $(call formal_run,NAME[,TASK,RTL]): the check's job with the selected RTL, run in its own folder
 define formal_run
@@ -45,8 +46,12 @@ formal-handshake: eco-src tests/formal/flush_handshake.sby $(FORMAL_HARNESS)
 	$(call formal_run,flush_handshake,cover,$(ECO_SRC)/rtl)
 
 # The same model with synchronizer bits that may resolve a cycle late. It
-# fails on the current patch (design review, R1), and runs outside CI.
-formal-handshake-late: eco-src tests/formal/flush_handshake_late.sby $(FORMAL_HARNESS)
-	$(call formal_run,flush_handshake_late,late_data,$(ECO_SRC)/rtl)
-	$(call formal_run,flush_handshake_late,late_answer,$(ECO_SRC)/rtl)
-	$(call formal_run,flush_handshake_late,late_live,$(ECO_SRC)/rtl)
+# fails on the current patch (design review, F9), and runs outside CI;
+# make -k runs all three tasks.
+FORMAL_LATE_TASKS := late_data late_answer late_live
+
+formal-handshake-late: $(addprefix formal-handshake-,$(FORMAL_LATE_TASKS))
+
+$(addprefix formal-handshake-,$(FORMAL_LATE_TASKS)): formal-handshake-%: eco-src tests/formal/flush_handshake_late.sby \
+    $(FORMAL_HARNESS)
+	$(call formal_run,flush_handshake_late,$*,$(ECO_SRC)/rtl)

@@ -77,17 +77,18 @@ copies) with the same environment. Each task ran at one thread:
      - Engine
      - Result
    * - data: the core side leaves flush only after the far side was in
-       flush during it, and the far side enters flush while the core side
-       runs only with need raised
+       flush during it, resumes only with the far side out of flush, in
+       reset or asking again, and the far side enters flush while the core
+       side runs only with need raised
      - abc pdr
      - proved in under 1 s
    * - answer: the data checks, and a request completes only on an
        acknowledge raised from a sample of that request
      - abc pdr
-     - proved in 39 s
+     - proved in 43 s
    * - live
      - bmc, depth 177
-     - pass in 38 s
+     - pass in 9 s
    * - cover: a completion after a flush began, and one during a far-side
        reset
      - bmc cover
@@ -98,16 +99,19 @@ first candidate (step 53), and on three mutants of the new leader: without
 the low sample (step 78), with the echo used during the follower's reset
 (step 62), and with the phase set to 0 by every core reset (step 64). The
 data proof fails on a leader that completes without an acknowledge
-(step 66).
+(step 66), and, with the resume check, on one that leaves step 4 without
+waiting for the acknowledge to fall.
 
-With each synchronizer bit free to resolve to its old value one cycle late,
-the data proof still passes. The answer check then fails, since the ghost
-epoch does not follow a bit that resolves late, and the liveness check fails
-at step 175: the leader can see ``flush_need`` still high beside an echo that
-has already changed, renews its phase once more, and the flush takes longer
-than the window. With the check moved to step 230 (depth 232) it passes, so
-the flush ends, later. The answer check with late-resolving bits is not
-decided, and is listed rather than counted as a pass.
+With each synchronizer bit and each reset release free to resolve one cycle
+late (``make formal-handshake-late``, with at least two clk_core edges
+between far edges outside a core reset), the data and answer runs fail on the
+resume check that the second review added (steps 93 and 88 in one run; the
+trace lengths of the induction engine differ between runs). This is finding
+F9 of the design review: the power-up setting of the phase acts on a stale
+echo while the far clock is stopped. With the setting removed from the
+leader both runs pass. The liveness run passes only with its window moved
+from step 175 to step 230, since a late bit can cost the leader one more
+renewal.
 
 What the model leaves out: the data paths themselves (the lane buffer's and
 interleave buffer's own formal checks cover them and did not decide), starts
