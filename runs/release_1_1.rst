@@ -135,6 +135,10 @@ Before and after
      - 29 of 30, 19 of 20
      - 30 of 30, 19 of 20
 
+The run table has a row for run 9 with its area left
+empty, because the ECO stage does not report the flow's design area; the
+cell area above is sign-off's.
+
 The worst hold in run 9 is the new crossing from the DP leader's req_phase to
 the follower's request synchronizer in scan_shift at FF (+10.3 ps), where
 every clock is scan_clk and the path is timed as one of a single clock.

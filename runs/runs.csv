@@ -13,3 +13,4 @@ clock_builder,2026-12-22,7feea70,final,extracted,45.9,0.0,45.9,0.0,433.1,0.0,1.6
 clock_divider,2026-12-22,f0f6181,final,extracted,45.5,0.0,45.5,0.0,321.3,0.0,9.2,0,0,56945,14087
 signoff_5,2026-12-22,af40ec3,sign-off,sign-off,174.1,0.0,230.2,0.0,337.5,0.0,10.5,0,0,57264,14130
 release_1_0,2026-12-22,280eeba,sign-off,sign-off,174.1,0.0,230.2,0.0,337.5,0.0,10.5,0,0,57264,14130
+release_1_1_run9,2026-12-23,ed17f4a,sign-off,sign-off,174.1,0.0,230.2,0.0,337.0,0.0,10.3,0,0,57410,
