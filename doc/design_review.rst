@@ -273,8 +273,11 @@ review's findings.
        Waiting after the setting until the follower shows a reset deadlocked
        the liveness check. A variant that skips the wait when the follower's
        reset was seen during the overlap deadlocked it with free clocks and
-       still failed with late bits. A source that acts only at power-up is
-       needed, and the block has none.
+       still failed with late bits. A setting that acts only while the
+       follower shows ``flush_resetting``, also after the core reset until
+       the first completion, failed the resume check with ideal bits at step
+       56. A source that acts only at power-up is needed, and the block has
+       none.
      - ``make formal-handshake-late``: its data and answer runs fail on the
        resume check (steps 93 and 88 in one run), and pass with the setting
        removed

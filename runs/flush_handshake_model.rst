@@ -109,7 +109,10 @@ resume check that the second review added (steps 93 and 88 in one run; the
 trace lengths of the induction engine differ between runs). This is finding
 F9 of the design review: the power-up setting of the phase acts on a stale
 echo while the far clock is stopped. With the setting removed from the
-leader both runs pass. The liveness run passes only with its window moved
+leader both runs pass. A setting that acts only while the leader sees
+``flush_resetting`` high, in its own reset or before its first completion
+after it, fails the resume check even with ideal bits (step 56): it changes
+the phase in the middle of a request. The liveness run passes only with its window moved
 from step 175 to step 230, since a late bit can cost the leader one more
 renewal.
 
