@@ -175,7 +175,7 @@
    output logic flushing
  );
  
-@@ -14,37 +17,62 @@
+@@ -14,37 +17,63 @@
      RELEASE = 2'd2
    } state_t;
  
@@ -193,7 +193,8 @@
 +  logic       renew;
 +  logic       low_seen;
 +  logic [1:0] request_age;
-+  logic [4:0] both_in_reset;
++  logic [4:0] neighbour_reset_edges;
++  logic       phase_set;
  
 -  sync_bits #(.WIDTH(2)) u_handshake_sync (
 +  sync_bits #(.WIDTH(4)) u_handshake_sync (
@@ -248,7 +249,7 @@
        end
      endcase
    end
-@@ -52,11 +80,35 @@
+@@ -52,11 +81,39 @@
    // req is a register of its own so that the crossing sees no decode glitch
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -261,7 +262,7 @@
      end else begin
        state <= state_next;
        req   <= (state_next == REQUEST);
-+      if (renew || state_next != REQUEST) begin
++      if (renew || phase_set || state_next != REQUEST) begin
 +        request_age <= 2'd0;
 +        low_seen    <= 1'b0;
 +      end else begin
@@ -275,11 +276,15 @@
 +
 +  // The phase changes only on an echo of the current one, and a reset of
 +  // this side alone keeps it, so that no older acknowledge can carry the new
-+  // phase. It is set on the sixth edge with both sides seen in reset, which
-+  // gives it a value at power-up.
++  // phase. It is set to 0 on the sixth edge at which both the other side's
++  // reset port and its resetting level are seen, which gives it a value at
++  // power-up. The port is needed too, because resetting can still be seen for
++  // a few edges after the other side has left reset and reloaded ack_phase.
++  assign phase_set = neighbour_in_reset && resetting_seen && neighbour_reset_edges[4];
++
 +  always_ff @(posedge clk) begin
-+    both_in_reset <= (!rst_n && neighbour_in_reset) ? {both_in_reset[3:0], 1'b1} : 5'd0;
-+    if (!rst_n && neighbour_in_reset && both_in_reset[4]) begin
++    neighbour_reset_edges <= (neighbour_in_reset && resetting_seen) ? {neighbour_reset_edges[3:0], 1'b1} : 5'd0;
++    if (phase_set) begin
 +      req_phase <= 1'b0;
 +    end else if (rst_n && renew) begin
 +      req_phase <= !req_phase;
