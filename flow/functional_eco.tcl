@@ -240,6 +240,40 @@ while {[llength $pending]} {
 puts "eco: patch of $new_registers new registers and [expr {[llength $new_cells] - $new_registers}] cone cells,\
     $removed_cells dead gates removed"
 
+# A data input whose only load is a buffer far from its pin has a long
+# port wire, which a timing model can hold only as one lumped capacitance on
+# the port, and the models then ask several ps more input setup than the flat
+# netlist. Each such buffer moves next to its pin.
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer_reach [expr {20 * $dbu}]
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+            || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set master [$buffer getMaster]
+    if {![string match BUFx* [$master getName]]} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$buffer getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $port_buffer_reach} {
+        continue
+    }
+    set x [expr {max([$core xMin], min($pin_x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($pin_y, [$core yMax] - [$master getHeight]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers $buffer
+    puts "eco: port buffer [$buffer getName] of [$bterm getName] moves next to its pin"
+}
+
 # Each new cell starts at the mean place of the cells on its nets, placed
 # ones first, and the legalizer takes it from there.
 proc net_neighbours {inst} {
@@ -358,10 +392,10 @@ if {$hold_buffers > 0 || [dict size $setup_short] > 0} {
 }
 puts "eco: $hold_buffers hold buffers, [dict size $setup_short] endpoints failing setup after repair"
 
-# Only new cells move: every start cell is locked while the legalizer runs,
-# and gets its own status back afterwards.
+# Only new cells and the port buffers move: every other start cell is
+# locked while the legalizer runs, and gets its own status back afterwards.
 foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} {
+    if {[dict exists $start_status [$inst getName]] && $inst ni $port_buffers} {
         $inst setPlacementStatus LOCKED
     }
 }

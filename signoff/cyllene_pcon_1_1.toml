@@ -152,15 +152,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     "u_lane_buffer.u_leader.req_phase$_DFFE_PP_", "u_lane_buffer.u_leader.request_age[0]$_SDFF_PP0_",
     "u_lane_buffer.u_leader.request_age[1]$_SDFF_PP0_", "u_lane_buffer.u_leader.low_seen$_SDFFE_PP0P_",
-    "u_lane_buffer.u_leader.both_in_reset[0]$_DFF_P_", "u_lane_buffer.u_leader.both_in_reset[1]$_DFF_P_",
-    "u_lane_buffer.u_leader.both_in_reset[2]$_DFF_P_", "u_lane_buffer.u_leader.both_in_reset[3]$_DFF_P_",
-    "u_lane_buffer.u_leader.both_in_reset[4]$_DFF_P_", "u_lane_buffer.u_leader.u_handshake_sync.stage1[2]$_DFF_P_",
+    "u_lane_buffer.u_leader.neighbour_reset_edges[0]$_DFF_P_", "u_lane_buffer.u_leader.neighbour_reset_edges[1]$_DFF_P_",
+    "u_lane_buffer.u_leader.neighbour_reset_edges[2]$_DFF_P_", "u_lane_buffer.u_leader.neighbour_reset_edges[3]$_DFF_P_",
+    "u_lane_buffer.u_leader.neighbour_reset_edges[4]$_DFF_P_", "u_lane_buffer.u_leader.u_handshake_sync.stage1[2]$_DFF_P_",
     "u_lane_buffer.u_leader.u_handshake_sync.stage1[3]$_DFF_P_", "u_lane_buffer.u_leader.u_handshake_sync.stage2[2]$_DFF_P_",
     "u_lane_buffer.u_leader.u_handshake_sync.stage2[3]$_DFF_P_", "u_dp_tx.u_write.u_flush_leader.req_phase$_DFFE_PP_",
     "u_dp_tx.u_write.u_flush_leader.request_age[0]$_SDFF_PP0_", "u_dp_tx.u_write.u_flush_leader.request_age[1]$_SDFF_PP0_",
-    "u_dp_tx.u_write.u_flush_leader.low_seen$_SDFFE_PP0P_", "u_dp_tx.u_write.u_flush_leader.both_in_reset[0]$_DFF_P_",
-    "u_dp_tx.u_write.u_flush_leader.both_in_reset[1]$_DFF_P_", "u_dp_tx.u_write.u_flush_leader.both_in_reset[2]$_DFF_P_",
-    "u_dp_tx.u_write.u_flush_leader.both_in_reset[3]$_DFF_P_", "u_dp_tx.u_write.u_flush_leader.both_in_reset[4]$_DFF_P_",
+    "u_dp_tx.u_write.u_flush_leader.low_seen$_SDFFE_PP0P_", "u_dp_tx.u_write.u_flush_leader.neighbour_reset_edges[0]$_DFF_P_",
+    "u_dp_tx.u_write.u_flush_leader.neighbour_reset_edges[1]$_DFF_P_", "u_dp_tx.u_write.u_flush_leader.neighbour_reset_edges[2]$_DFF_P_",
+    "u_dp_tx.u_write.u_flush_leader.neighbour_reset_edges[3]$_DFF_P_", "u_dp_tx.u_write.u_flush_leader.neighbour_reset_edges[4]$_DFF_P_",
     "u_dp_tx.u_write.u_flush_leader.u_handshake_sync.stage1[2]$_DFF_P_", "u_dp_tx.u_write.u_flush_leader.u_handshake_sync.stage1[3]$_DFF_P_",
     "u_dp_tx.u_write.u_flush_leader.u_handshake_sync.stage2[2]$_DFF_P_", "u_dp_tx.u_write.u_flush_leader.u_handshake_sync.stage2[3]$_DFF_P_",
     "u_lane_buffer.u_follower.ack_phase$_DFFE_PP_", "u_lane_buffer.u_follower.need_phase$_DFFE_PP_",
@@ -173,8 +173,9 @@ except = [
     "_081475_", "_081480_", "_081481_", "_081482_", "_081483_", "_081484_",
     "_081485_", "_081486_", "_081487_", "_081488_", "_081489_", "_081490_",
     "_082583_", "_082584_", "_082585_", "_082666_", "_082667_", "_082668_",
+    "hold8957", "rebuffer1968", "hold8620", "rebuffer1970", "load_slew2733", "hold8236",
 ]
-reason = "the flush handshake change adds 38 flip-flops to the clock tree leaves of their neighbours: req_phase, request_age[1:0], low_seen, both_in_reset[4:0] and the handshake synchronizer bits 2 and 3 (stage1, stage2) in each flush_leader, and ack_phase, need_phase, was_reset, resetting and the second request synchronizer bit (stage1[1], stage2[1]) in each flush_follower. It removes the 24 gates of release 1.0 that fed only the old next state of state and req in the leaders and of need and ack in the followers. Every other change is a connection: the new cones drive the D pins of the changed registers, and the new flip-flops enter the scan chains ahead of a register of their own instance"
+reason = "the flush handshake change adds 38 flip-flops to the clock tree leaves of their neighbours: req_phase, request_age[1:0], low_seen, neighbour_reset_edges[4:0] and the handshake synchronizer bits 2 and 3 (stage1, stage2) in each flush_leader, and ack_phase, need_phase, was_reset, resetting and the second request synchronizer bit (stage1[1], stage2[1]) in each flush_follower. It removes the 24 gates of release 1.0 that fed only the old next state of state and req in the leaders and of need and ack in the followers. It moves the six buffers that are the only loads of byp_in[136], byp_in[36], byp_in[42], byp_in[99], scan_in[12] and scan_in[15], and lay 60 to 72 um from their pins, next to the pins, so that the timing models' lumped port capacitance matches the flat wires. Every other change is a connection: the new cones drive the D pins of the changed registers, and the new flip-flops enter the scan chains ahead of a register of their own instance"
 
 [files]
 synth = "build/eco/synth/cyllene_pcon.v"
