@@ -1,5 +1,5 @@
 # the steps of continuous integration; each runs to its end, and the summary counts them
-CI_STEPS := signoff-function signoff-function-1.1 bench-flush-1.1 check-flush-start-1.1 formal-handshake model-test ci-flow \
+CI_STEPS := signoff-function signoff-function-1.1 bench-flush-1.1 check-flush-start-1.1 formal-handshake formal-handshake-late model-test ci-flow \
     equivalence signoff-early
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff/ci_function
 

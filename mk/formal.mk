@@ -45,9 +45,8 @@ formal-handshake: eco-src tests/formal/flush_handshake.sby $(FORMAL_HARNESS)
 	$(call formal_run,flush_handshake,live,$(ECO_SRC)/rtl)
 	$(call formal_run,flush_handshake,cover,$(ECO_SRC)/rtl)
 
-# The same model with synchronizer bits that may resolve a cycle late. It
-# fails on the current patch (design review, F9), and runs outside CI;
-# make -k runs all three tasks.
+# The same model with synchronizer bits and reset releases that may resolve
+# a cycle late; make -k runs all three tasks to their end.
 FORMAL_LATE_TASKS := late_data late_answer late_live
 
 formal-handshake-late: $(addprefix formal-handshake-,$(FORMAL_LATE_TASKS))
