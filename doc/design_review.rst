@@ -154,7 +154,7 @@ review of the first form of the change, and the rule was then redesigned
 now with proofs by induction, and reviewed again in the same way, this time
 also with synchronizer bits and reset releases that may resolve one cycle
 late and with four-state simulations of power-up. F9 to F12 are that
-review's findings.
+review's findings, and F13 was found after F9 was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -232,12 +232,12 @@ review's findings.
        unknown, since both take values from unreset synchronizers.
      - medium
      - The phase no longer takes a value from the other domain. It is set
-       to 0 after both sides have been seen in reset for six clk_core edges,
-       which a power-up reset gives if it holds ``core_rst_n`` with the FRL
-       or DP reset that long in rate A, and the follower's phases come from
-       its synchronizer once its clock runs.
+       to 0 while the core side sees the other side held in reset (F9's
+       fix), and the follower's phases come from its synchronizer once its
+       clock runs.
      - ``make check-flush-start`` (fails on the first form with both
-       crossings in flush and the phases unknown)
+       crossings in flush and the phases unknown); since F9's fix it passes
+       only through the bench's later FRL and DP reset pulses (F13)
    * - F7
      - The specification said an acknowledge is accepted from a sample taken
        at least two clk_core edges after the request changed. The RTL's
@@ -268,19 +268,17 @@ review's findings.
        flush. The data effect was not shown, since the pointer logic was
        outside the review.
      - medium
-     - Open. Without the power-up setting every check with late bits
-       passes, but the phase then has no value in four-state simulation.
-       Waiting after the setting until the follower shows a reset deadlocked
-       the liveness check. A variant that skips the wait when the follower's
-       reset was seen during the overlap deadlocked it with free clocks and
-       still failed with late bits. A setting that acts only while the
-       follower shows ``flush_resetting``, also after the core reset until
-       the first completion, failed the resume check with ideal bits at step
-       56. A source that acts only at power-up is needed, and the block has
-       none.
-     - ``make formal-handshake-late``: its data and answer runs fail on the
-       resume check (steps 93 and 88 in one run), and pass with the setting
-       removed
+     - The phase is set only at the sixth of a run of clk_core edges at
+       which the core side sees both its flag of the other side's reset port
+       and ``flush_resetting`` high, so the follower is known to be in reset
+       and reloads ``flush_ack_phase`` after the setting. The core side's own
+       reset plays no part. With ``flush_resetting`` alone the setting can
+       act on a sample taken after the follower has left reset, and the data
+       and answer proofs fail with ideal and with late bits; without the run
+       of six edges they fail too.
+     - ``make formal-handshake`` and ``make formal-handshake-late``: data,
+       answer and liveness pass with ideal and with late bits, and fail on
+       the previous setting (late bits) and on both mutants
    * - F10
      - The handshake model did not check the release order that release 1.0
        broke: a leader that leaves step 4 without waiting for ``flush_ack``
@@ -302,7 +300,8 @@ review's findings.
      - low
      - The specification and the integration notes ask for the core reset
        and the FRL or DP reset to be held together for at least eight
-       clk_core cycles at power-up.
+       clk_core cycles at power-up. Since F9's fix they ask instead for each
+       FRL and DP reset to be held with its clock running (F13).
      - ``make check-flush-start`` (the xprop bench holds them for about 36)
    * - F12
      - Two comments of the patch did not match the RTL: the follower's said
@@ -312,3 +311,20 @@ review's findings.
      - Both comments corrected; the netlist and the final DEF are
        unchanged.
      - review of the patch
+   * - F13
+     - Found after F9's fix, by a four-state probe. A power-up that releases
+       ``frl_rx_rst_n`` and ``dp_tx_rst_n`` before their clocks start leaves
+       both crossings in flush with the phases unknown until that side's
+       reset is next held with its clock running, since the setting now
+       needs the follower's own reset under way. The core reset's overlap no
+       longer sets the phase.
+     - low
+     - None in the RTL, since a setting without the follower's reset is
+       F9. The specification and the integration notes ask for each FRL and
+       DP reset to be held low with its clock and clk_core running for at
+       least two cycles of its own clock and twelve clk_core cycles. The
+       silicon is not affected, but the formal model does not cover a start
+       without the setting.
+     - ``make check-flush-start-early`` fails on the patch (phases unknown
+       at the power-up reads) and passes on the previous setting; it runs
+       outside CI

@@ -314,9 +314,10 @@ request and rose after that phase was set, so no block or pair written before
 a flush is read after it. This holds for any number of resets of either side
 during a flush, with either clock stopped, clk_core included as it is in rate
 B during a core reset (specification, Crossing flush). The request phase is
-set only at power-up, when both sides have been in reset together, so the
-first flush after power-up ends even if the FRL or DP clock starts after the
-core reset.
+set only while the FRL or DP side is held in reset with its clock running, so
+in four-state simulation the first flush after power-up ends once
+``frl_rx_rst_n`` and ``dp_tx_rst_n`` have each been held low that way for at
+least two cycles of their own clock and twelve clk_core cycles.
 Release 1.0 lacks the phase bit, and the integration notes list what that
 release does after such pulses.
 

@@ -601,11 +601,17 @@ During a request the core side inverts ``flush_req_phase`` only on a sample
 that returns the current phase. A new request from RUN or from step 4 follows
 a completion, which had such a sample. The phase is kept through a reset of
 the core domain alone, so an older acknowledge never carries the current
-phase. It is set to 0 only after both sides have been seen in reset for six
-clk_core edges, as at power-up, so that it has a value in four-state
-simulation. At power-up ``core_rst_n`` must therefore be held low together
-with ``frl_rx_rst_n`` or ``dp_tx_rst_n`` for at least eight clk_core cycles,
-with clk_core running. The other side changes ``flush_ack_phase`` only while
+phase. It is set to 0 at the sixth of a run of clk_core edges at which the
+core side sees both its flag of the other side's reset port and
+``flush_resetting`` high, so that it has a value in four-state simulation.
+The flag is needed as well as ``flush_resetting``, because a sample of
+``flush_resetting`` can still be high a few edges after the other side has
+left reset and reloaded ``flush_ack_phase``, and a setting then could make
+that reloaded, older phase look current. The other side's reset port must
+therefore be held low with its own clock and clk_core running, for at least
+two cycles of its own clock and twelve clk_core cycles, at power-up or at a
+later reset of that side, before the phase has a value in four-state
+simulation. The other side changes ``flush_ack_phase`` only while
 ``flush_ack`` is low, and ``flush_ack`` only while ``flush_ack_phase`` holds,
 so the core side never samples a mix of the two.
 
@@ -633,10 +639,8 @@ model of the handshake alone proves this, that the core side leaves flush
 only after the other side has been in flush during it, and that it resumes
 only with the other side out of flush, in reset or asking again, for every
 sequence of resets and clock stops of both sides (make formal-handshake). The
-proofs take each synchronizer bit at the edge that samples it. If a bit may
-resolve one cycle late, the power-up setting of the phase can act on a stale
-echo while the other side's clock is stopped, and a request can then complete
-on an older acknowledge (design review, F9, open). Release 1.0 had
+same proofs hold with synchronizer bits that may resolve one cycle late
+(make formal-handshake-late). Release 1.0 had
 no phase and accepted the first value after ``flush_req`` rose. After core
 reset pulses during a flush it could complete on an acknowledge raised for
 the request before, or resume while the other side was still in flush.

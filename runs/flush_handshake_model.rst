@@ -68,7 +68,8 @@ Proofs
 ------
 
 ``make formal-handshake`` holds the patched RTL itself (not the review's
-copies) with the same environment. Each task ran at one thread:
+copies) with the same environment. Each task ran at one thread on the
+previous patch, whose setting needed both sides in reset (commit a9fada6):
 
 .. list-table::
    :header-rows: 1
@@ -104,17 +105,75 @@ waiting for the acknowledge to fall.
 
 With each synchronizer bit and each reset release free to resolve one cycle
 late (``make formal-handshake-late``, with at least two clk_core edges
-between far edges outside a core reset), the data and answer runs fail on the
-resume check that the second review added (steps 93 and 88 in one run; the
-trace lengths of the induction engine differ between runs). This is finding
-F9 of the design review: the power-up setting of the phase acts on a stale
-echo while the far clock is stopped. With the setting removed from the
-leader both runs pass. A setting that acts only while the leader sees
-``flush_resetting`` high, in its own reset or before its first completion
-after it, fails the resume check even with ideal bits (step 56): it changes
-the phase in the middle of a request. The liveness run passes only with its window moved
-from step 175 to step 230, since a late bit can cost the leader one more
-renewal.
+between far edges outside a core reset), the data and answer runs of the
+previous patch failed on the resume check that the second review added
+(steps 93 and 88 in one run; the trace lengths of the induction engine
+differ between runs). This was finding F9 of the design review: the power-up
+setting of the phase, taken after six edges with both sides in reset, acted
+on a stale echo while the far clock was stopped. With the setting removed
+from the leader both runs passed. A setting that acted only while the leader
+saw ``flush_resetting`` high, in its own reset or before its first completion
+after it, failed the resume check even with ideal bits (step 56). The
+liveness run passes only with its window moved from step 175 to step 230,
+since a late bit can cost the leader one more renewal.
+
+Setting tied to the follower's reset
+------------------------------------
+
+Each setting below was run in both models, with the data and answer proofs
+and the liveness run. The resume check is the one that fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Setting of ``flush_req_phase`` to 0
+     - Result
+   * - Whenever ``flush_resetting`` and ``flush_ack_phase`` are seen high,
+       with the follower showing ``flush_ack_phase`` high in reset
+     - data fails at step 116 and answer at 57 with ideal bits, and at 68
+       and 70 with late bits. The leader still saw ``flush_resetting`` high
+       after the follower had left reset and reloaded ``flush_ack_phase``
+       from a sample older than the leader's last inversion, and set the
+       phase back to that value
+   * - At the sixth edge of a run with ``flush_resetting`` seen high
+     - data fails at step 95 and answer at 107 (ideal), 135 and 97 (late),
+       in the same way
+   * - Whenever the flag of the other side's reset port and
+       ``flush_resetting`` are both seen high
+     - data fails at step 65 and answer at 92 (ideal), 99 and 68 (late)
+   * - At the sixth edge of a run with the flag and ``flush_resetting``
+       both seen high, and the core side in reset
+     - every run passes
+   * - At the sixth edge of a run with the flag and ``flush_resetting``
+       both seen high (the patch)
+     - every run passes; also without restarting the sample age at the
+       setting, which the patch does so that the age counts from every
+       phase change
+
+The patch's setting does not need the core reset, so a reset of the FRL or
+DP side alone, held with its clock running, gives the phase a value as well.
+With the patch every task of both models passes at one thread (run on
+2026-12-23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Ideal bits
+     - Late bits
+   * - data (abc pdr)
+     - proved in 25 s
+     - proved in 21 s
+   * - answer (abc pdr)
+     - proved in 39 s
+     - proved in 54 s
+   * - live (bmc)
+     - pass, depth 177, 5 s
+     - pass, depth 232, 11 s
+   * - cover (bmc)
+     - both reached, 11 s
+     - not run
 
 What the model leaves out: the data paths themselves (the lane buffer's and
 interleave buffer's own formal checks cover them and did not decide), starts
@@ -128,4 +187,9 @@ On the patched copy the probe build's three listed flush variants pass and
 the 1,300-variant sweep has no failure and no stale-acknowledge completion
 (``make FLUSH_RELEASE=1.1 bench-flush bench-flush-sweep``). ``make
 check-flush-start`` passes on the patch and fails on the first candidate,
-with both crossings in flush and their phases unknown.
+with both crossings in flush and their phases unknown. Since the setting
+needs the follower's reset under way, the patch passes it only through the
+bench's later FRL and DP reset pulses. ``make check-flush-start-early``
+judges the same start at the power-up register reads: it fails on the patch
+with both crossings in flush and the phases unknown, and passes on the
+previous setting (design review, F13).
