@@ -69,28 +69,37 @@ needed. The rest of the stage (``flow/functional_eco.tcl``) is unchanged from
 the first ECO of this block: dead gates removed backwards from the old D
 nets, new cells legalized with every start cell locked, hold and setup
 checked at the patch endpoints, incremental route of the touched nets, and
-refill.
+refill. Since sign-off run 10 it also moves each buffer that is the only load
+of a data input and lies more than 20 um from the pin next to that pin, with
+the other start cells locked. The timing models hold a port wire as one
+lumped capacitance, and six such wires of 60 to 72 um had made them ask up to
+3.34 ps more input setup than flat timing (``make check-views``).
 
 Results
 -------
 
 .. code-block:: text
 
-   eco cones: 48 registers, 38 new, 131 cells, 169 nets
-   eco: patch of 38 new registers and 131 cone cells, 24 dead gates removed
+   eco cones: 48 registers, 38 new, 141 cells, 179 nets
+   eco: patch of 38 new registers and 141 cone cells, 24 dead gates removed
+   eco: port buffer rebuffer1970 of byp_in[99] moves next to its pin
    eco: 1 hold buffers, 0 endpoints failing setup after repair
-   eco: 170 cells added, 24 removed, 0 resized, 0 moved
-   eco: 237 nets rerouted, 0 router violations left
+   eco: 180 cells added, 24 removed, 0 resized, 6 moved
+   eco: 259 nets rerouted, 0 router violations left
    eco: antenna violations after rerouting: 0
 
-In sign-off run 9 ``make eco-layout`` and its release rebuild took about
-4 min at 8 threads, and the stage wrote a final DEF with the sha256
-``8e09ae05c5a18976...``, the same as a build of the same commits in a working
-copy. The hold buffer stands ahead of the first stage of a follower's new
-request synchronizer bit, where scan_shift at FF times the crossing from
-req_phase as a path of one clock. The worst patch endpoint after repair was
-+10.3 ps of hold (scan_shift at FF) and its setup stayed far from critical.
-The first candidate's figures (sign-off run 8) are in the second column.
+Those are the lines of sign-off run 10 (commit ``1fd2b89``), with one of the
+six port buffer lines. Its final DEF has the sha256 ``8c1c733443e5d924...``,
+the same as a build of the same files in a working copy, and sign-off counts
+180 cells added, 24 removed, 6 moved and 304 nets rerouted. In sign-off run 9
+(commit ``ed17f4a``, without the port buffer step and with the previous phase
+setting) the stage added 170 cells, moved none and rerouted 237 nets, and
+wrote a final DEF with the sha256 ``8e09ae05c5a18976...``. In both runs the
+hold buffer stands ahead of the first stage of a follower's new request
+synchronizer bit, where scan_shift at FF times the crossing from req_phase
+as a path of one clock. Sign-off's worst hold is the same crossing from the
+DP leader's req_phase (+9.5 ps in run 10, +10.3 ps in run 9). The first
+candidate's figures (sign-off run 8) are in the second column.
 
 .. list-table::
    :header-rows: 1
@@ -99,23 +108,29 @@ The first candidate's figures (sign-off run 8) are in the second column.
      - Release 1.0
      - Run 8
      - Run 9
+     - Run 10
    * - Cells (without fill, taps and macros)
      - 57,264
      - 57,337
      - 57,410
+     - 57,420
    * - Cell area
      - 9,261.5 um2
      - 9,272.8 um2
      - 9,284.8 um2
+     - 9,285.2 um2
    * - New registers
      - 
      - 18
+     - 38
      - 38
    * - Scan chains
      - 16 of 870 to 871 flip-flops, 4 lockup latches
      - 16 of 870 to 875 flip-flops (limit 889.0), 4 lockup latches
      - 16 of 870 to 879 flip-flops (limit 890.3), 4 lockup latches
+     - 16 of 870 to 879 flip-flops (limit 890.3), 4 lockup latches
    * - Setup, func_A at SS
+     - +174.1 ps
      - +174.1 ps
      - +174.1 ps
      - +174.1 ps
@@ -123,25 +138,30 @@ The first candidate's figures (sign-off run 8) are in the second column.
      - +230.2 ps
      - +229.5 ps
      - +230.2 ps
+     - +229.8 ps
    * - Setup, scan_shift at SS
      - +337.5 ps
      - +337.5 ps
      - +337.0 ps
+     - +337.4 ps
    * - Hold, every mode at FF
      - +10.5 ps
      - +10.5 ps
      - +10.3 ps
+     - +9.5 ps
    * - Timed endpoints
      - 87,633
      - 87,741
+     - 87,861
      - 87,861
    * - Wire length
      - 325,084 um
      - 325,951 um
      - 326,304 um
+     - 326,452 um
 
 The release 1.0 figures are those of the first ECO's record, taken by
-sign-off on the rebuilt release database. The run 9 figures are sign-off's.
+sign-off on the rebuilt release database. The figures of runs 9 and 10 are sign-off's.
 
 Sign-off
 --------
@@ -155,7 +175,7 @@ are those under ``build/eco``. Its ``[frozen]`` table starts from the rebuilt
 release DEF and keeps ports, pin shapes, pin order, outline, placement and
 clock tree, except for the new flip-flops, which are new clock tree sinks,
 and the removed gates: 18 and 24 for the first candidate, 38 and 24 for the
-patch of run 9. The list follows the patch, so any later edit of the patch
+patches of runs 9 and 10, and since run 10 the six moved port buffers. The list follows the patch, so any later edit of the patch
 must renew it, from the stage's patch file and its log.
 
 ``make signoff`` runs this configuration and then the project checks on the
@@ -208,9 +228,9 @@ Both stay as listed misses of release 1.1.
 Project checks
 --------------
 
-``make project-checks`` ran on the release 1.1 layout of sign-off run 9,
-and every check passed. The first candidate's figures differed only as the
-second column of the table above shows.
+``make project-checks`` ran on the release 1.1 layout of sign-off run 10,
+and every check passed. Run 9's figures differed only as the table above
+shows, and by 0.5 ps of insertion.
 
 .. list-table::
    :header-rows: 1
@@ -219,13 +239,13 @@ second column of the table above shows.
      - Result
    * - Floorplan and scan
      - pass, 16 chains of 870 to 879 flip-flops (limit 890.3), 4 lockup
-       latches
+       latches; utilization 56.66% on the routed DEF (noted only)
    * - Skew
-     - 43.4 ps worst (clk_core_mux, func_A, SS), limit 80 ps
+     - 43.4 ps worst (clk_core_mux, func_B, SS), limit 80 ps
    * - Insertion
-     - 377.8 ps worst (clk_core_mux, func_B, SS), limit 420 ps
+     - 378.3 ps worst (clk_core_mux, func_B, SS), limit 420 ps
    * - SLVT share
-     - 141 of 57,410 cells, 0.2%
+     - 141 of 57,420 cells, 0.2%
    * - Scan shift
      - 16 chains, 13,965 flip-flops, 4 lockup latches
    * - Four-state reset
@@ -235,19 +255,19 @@ second column of the table above shows.
    * - Rate switch with resets
      - 13 core resets in rate A and B, 27 chunks delivered once and in order
 
-``make views`` built every view from the run 9 database. ``make
-check-views`` fails as on release 1.0, with 20 checks over the 2 ps limit and
-the models 3.34 ps off the flat netlist at byp_in[99] (func_B, FF, input
-setup).
+``make views`` built every view from the run 10 database (the same DEF, built
+in a working copy). ``make check-views`` passes: the models come within
+1.77 ps of the flat netlist, the largest difference at hrdata[10] (scan_shift,
+SS, output). On the run 9 database it failed with 20 checks over the 2 ps
+limit and 3.34 ps at byp_in[99] (func_B, FF, input setup).
 
-The clock generation report, run on the tables of ``signoff_try_1``, shows
-every enable, divider and pulse-width slack positive, the least being +24.8
-ps of divider hold at FF.
+The clock generation report of run 10 shows every enable, divider and
+pulse-width slack positive, the least being +24.9 ps of divider hold at FF.
 
 Not checked
 -----------
 
-The whole sign-off was not run. The function checks (bench, coverage,
-mutants, gatesim), rtl, size, power, IR drop, DRC, LVS, levels and the
-records have not been run on release 1.1, so the bench has not yet run on
-the patched RTL under sign-off.
+The tries above ran parts of sign-off only. Since sign-off run 9 every
+check runs in the whole 1.1 sign-off (run record "Release 1.1 runs"). The
+stage's own count of rerouted nets (259 in run 10) stays below sign-off's
+(304), and the difference was not traced.

@@ -93,3 +93,8 @@ answers wrongly, which release 1.1 is meant to prevent.
 With the redesigned handshake of sign-off run 9 the same function sign-off
 catches 30 of 30 mutants and 19 of 20 in control. Mutant 108 is the only
 survivor, and the leader's release step no longer has the surviving term.
+
+In the draw of sign-off run 10 (commit ``1fd2b89``) the same term is mutant
+109. That run catches 30 of 30 mutants and 18 of 20 in control, the other
+control survivor being mutant 99, which never sets the DP leader's request
+phase (run record "Release 1.1 runs").

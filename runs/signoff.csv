@@ -17,17 +17,17 @@ cyllene_pcon,timed_endpoints,87633
 cyllene_pcon,wire_length_um,325084
 cyllene_pcon_1_1,bench_rs_symbols_per_cycle,6.8862
 cyllene_pcon_1_1,bench_workload_end_ns,28088
-cyllene_pcon_1_1,cell_area_um2,9284.82
+cyllene_pcon_1_1,cell_area_um2,9285.23
 cyllene_pcon_1_1,core_area_um2,25231.6
 cyllene_pcon_1_1,die_area_um2,26211.3
 cyllene_pcon_1_1,excepted_endpoints,1218
 cyllene_pcon_1_1,exceptions,38
-cyllene_pcon_1_1,hold_slack_ns,0.010347
+cyllene_pcon_1_1,hold_slack_ns,0.009473
 cyllene_pcon_1_1,max_delays_ns,14.6667
 cyllene_pcon_1_1,period_ns,0.88889
-cyllene_pcon_1_1,power_mw,93.5357
+cyllene_pcon_1_1,power_mw,93.5363
 cyllene_pcon_1_1,rs_capacity_gbps,61.9758
-cyllene_pcon_1_1,setup_slack_ns,0.174075
-cyllene_pcon_1_1,synth_cells,47828
+cyllene_pcon_1_1,setup_slack_ns,0.174095
+cyllene_pcon_1_1,synth_cells,47917
 cyllene_pcon_1_1,timed_endpoints,87861
-cyllene_pcon_1_1,wire_length_um,326304
+cyllene_pcon_1_1,wire_length_um,326452
