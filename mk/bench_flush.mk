@@ -25,7 +25,7 @@ FLUSH_RUNS := \
     "+test=flush_core_resets +starter=none +trigger=start +offset=24.718 +width1=1.475 +gap=12.453 +width2=0.426 +lead=227.756" \
     "+test=flush_core_resets_dp +starter=none +trigger=start +offset=11.210 +width1=25.209 +gap=20.005 +width2=2.383 +lead=385.591"
 
-.PHONY: bench-flush bench-flush-sweep check-flush-start check-flush-start-early
+.PHONY: bench-flush bench-flush-sweep check-flush-start check-flush-start-early check-flush-start-held
 
 $(FLUSH_BENCH): $(FLUSH_DESIGN) $(FLUSH_RTL_FILES) $(BENCH_MODELS) $(wildcard $(FLUSH_TB)/*) $(wildcard rtl/*.sv)
 	@mkdir -p $(@D)
@@ -59,6 +59,12 @@ bench-flush-sweep: $(FLUSH_BENCH)
 check-flush-start: $(FLUSH_RTL_FILES) $(KIT_CELLS)
 	$(call run_bench,flush_start,flush_start_tb,tests/flush_start_tb.sv tests/xprop_tb.sv \
 	    $$(sed '/^\s*$$/d' $(FLUSH_RTL_FILES)) $(KIT_CELLS) $(CHECK_MACRO_MODELS),$(FLUSH_DIR)/flush_start)
+
+# The same start with the shortest FRL and DP resets of the integration
+# notes after the clocks start, judged before any reset of one domain alone.
+check-flush-start-held: $(FLUSH_RTL_FILES) $(KIT_CELLS)
+	$(call run_bench,flush_start_held,flush_start_held_tb,tests/flush_start_held_tb.sv tests/xprop_tb.sv \
+	    $$(sed '/^\s*$$/d' $(FLUSH_RTL_FILES)) $(KIT_CELLS) $(CHECK_MACRO_MODELS),$(FLUSH_DIR)/flush_start_held)
 
 # The same start judged before any reset of one domain alone. Release 1.1
 # fails it, since its FRL and DP resets end before their clocks start (design

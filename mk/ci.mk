@@ -1,9 +1,9 @@
 # the steps of continuous integration; each runs to its end, and the summary counts them
-CI_STEPS := signoff-function signoff-function-1.1 bench-flush-1.1 check-flush-start-1.1 formal-handshake formal-handshake-late model-test ci-flow \
+CI_STEPS := signoff-function signoff-function-1.1 bench-flush-1.1 check-flush-start-1.1 check-flush-start-held-1.1 formal-handshake formal-handshake-late model-test ci-flow \
     equivalence signoff-early
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff/ci_function
 
-.PHONY: ci signoff-function signoff-function-1.1 bench-flush-1.1 check-flush-start-1.1
+.PHONY: ci signoff-function signoff-function-1.1 bench-flush-1.1 check-flush-start-1.1 check-flush-start-held-1.1
 
 ci:
 	@passed=0; failed=0; \
@@ -33,3 +33,7 @@ bench-flush-1.1: eco-src
 # the four-state start with late FRL and DP clocks on release 1.1
 check-flush-start-1.1: eco-src
 	$(MAKE) --no-print-directory FLUSH_RELEASE=1.1 check-flush-start
+
+# the same start with the shortest FRL and DP resets that the integration notes allow
+check-flush-start-held-1.1: eco-src
+	$(MAKE) --no-print-directory FLUSH_RELEASE=1.1 check-flush-start-held
