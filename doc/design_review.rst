@@ -322,9 +322,9 @@ review's findings, and F13 was found after F9 was fixed.
      - None in the RTL, since a setting without the follower's reset is
        F9. The specification and the integration notes ask for each FRL and
        DP reset to be held low with its clock and clk_core running for at
-       least two cycles of its own clock and twelve clk_core cycles. The
-       silicon is not affected, but the formal model does not cover a start
-       without the setting.
+       least one cycle of its own clock plus ten clk_core cycles. In
+       silicon the phase has some value at such a start, but the formal
+       model does not cover a start without the setting.
      - ``make check-flush-start-early`` fails on the patch (phases unknown
        at the power-up reads) and passes on the previous setting; it runs
        outside CI

@@ -603,17 +603,17 @@ a completion, which had such a sample. The phase is kept through a reset of
 the core domain alone, so an older acknowledge never carries the current
 phase. It is set to 0 at the sixth of a run of clk_core edges at which the
 core side sees both its flag of the other side's reset port and
-``flush_resetting`` high, so that it has a value in four-state simulation.
-The flag is needed as well as ``flush_resetting``, because a sample of
+``flush_resetting`` high, so that it has a value in four-state simulation. The
+flag is needed as well as ``flush_resetting``, because a sample of
 ``flush_resetting`` can still be high a few edges after the other side has
 left reset and reloaded ``flush_ack_phase``, and a setting then could make
 that reloaded, older phase look current. The other side's reset port must
 therefore be held low with its own clock and clk_core running, for at least
-two cycles of its own clock and twelve clk_core cycles, at power-up or at a
-later reset of that side, before the phase has a value in four-state
-simulation. The other side changes ``flush_ack_phase`` only while
-``flush_ack`` is low, and ``flush_ack`` only while ``flush_ack_phase`` holds,
-so the core side never samples a mix of the two.
+one cycle of its own clock plus ten clk_core cycles, at power-up or at a later
+reset of that side, before the phase has a value in four-state simulation. The
+other side changes ``flush_ack_phase`` only while ``flush_ack`` is low, and
+``flush_ack`` only while ``flush_ack_phase`` holds, so the core side never
+samples a mix of the two.
 
 The other side asks for a flush by holding a ``flush_need`` level. Its own
 reset and its flag of the core's reset set it, and it is cleared only when
