@@ -327,4 +327,5 @@ review's findings, and F13 was found after F9 was fixed.
        model does not cover a start without the setting.
      - ``make check-flush-start-early`` fails on the patch (phases unknown
        at the power-up reads) and passes on the previous setting; it runs
-       outside CI
+       outside CI. ``make check-flush-start-held`` passes with the shortest
+       FRL and DP resets that the integration notes allow
