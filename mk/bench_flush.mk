@@ -1,7 +1,7 @@
 # The crossing flush checks look inside the design, so they are built into a
 # bench of their own (FLUSH_PROBE) beside the one of design.json, whose runs
 # stay on the ports. FLUSH_RELEASE=1.1 builds it on the patched copy of the
-# RTL and bench (runs/flush_after_core_reset.rst).
+# RTL and bench (run record "Crossing flush after core reset pulses in rate B").
 FLUSH_RELEASE ?= 1.0
 ifeq ($(FLUSH_RELEASE),1.1)
 FLUSH_SRC := $(BUILD)/eco/src
@@ -19,7 +19,7 @@ FLUSH_SWEEP_SEEDS ?= 150
 FLUSH_SWEEP_FIRST ?= 1
 FLUSH_SWEEP_JOBS ?= 4
 
-# the variants of runs/flush_after_core_reset.rst: the closest lane-buffer variant and sweep seeds 127 and 15
+# the variants of that run record: the closest lane-buffer variant and sweep seeds 127 and 15
 FLUSH_RUNS := \
     "+test=flush_core_resets +starter=core +trigger=ack +starter_width=0.712 +offset=1.295 +width1=1.427 +gap=25.749 +width2=4.839 +lead=104.526" \
     "+test=flush_core_resets +starter=none +trigger=start +offset=24.718 +width1=1.475 +gap=12.453 +width2=0.426 +lead=227.756" \
@@ -56,19 +56,19 @@ bench-flush-sweep: $(FLUSH_BENCH)
 	  --period $(BENCH_PERIOD_NS) --seeds $(FLUSH_SWEEP_SEEDS) --first $(FLUSH_SWEEP_FIRST) --jobs $(FLUSH_SWEEP_JOBS)
 
 # four-state start with the FRL and DP clocks late, on the RTL of FLUSH_RELEASE
-check-flush-start: $(FLUSH_RTL_FILES) $(KIT_CELLS)
+check-flush-start: $(FLUSH_RTL_FILES) $(BUILD)/sim/kit_cells.v
 	$(call run_bench,flush_start,flush_start_tb,tests/flush_start_tb.sv tests/xprop_tb.sv \
 	    $$(sed '/^\s*$$/d' $(FLUSH_RTL_FILES)) $(KIT_CELLS) $(CHECK_MACRO_MODELS),$(FLUSH_DIR)/flush_start)
 
 # The same start with the shortest FRL and DP resets of the integration
 # notes after the clocks start, judged before any reset of one domain alone.
-check-flush-start-held: $(FLUSH_RTL_FILES) $(KIT_CELLS)
+check-flush-start-held: $(FLUSH_RTL_FILES) $(BUILD)/sim/kit_cells.v
 	$(call run_bench,flush_start_held,flush_start_held_tb,tests/flush_start_held_tb.sv tests/xprop_tb.sv \
 	    $$(sed '/^\s*$$/d' $(FLUSH_RTL_FILES)) $(KIT_CELLS) $(CHECK_MACRO_MODELS),$(FLUSH_DIR)/flush_start_held)
 
 # The same start judged before any reset of one domain alone. Release 1.1
 # fails it, since its FRL and DP resets end before their clocks start (design
 # review, F13), and it runs outside CI.
-check-flush-start-early: $(FLUSH_RTL_FILES) $(KIT_CELLS)
+check-flush-start-early: $(FLUSH_RTL_FILES) $(BUILD)/sim/kit_cells.v
 	$(call run_bench,flush_start_early,flush_start_early_tb,tests/flush_start_early_tb.sv tests/xprop_tb.sv \
 	    $$(sed '/^\s*$$/d' $(FLUSH_RTL_FILES)) $(KIT_CELLS) $(CHECK_MACRO_MODELS),$(FLUSH_DIR)/flush_start_early)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sweep of the crossing flush phases over core reset pulse timing (runs/flush_after_core_reset.rst).
+"""Sweep of the crossing flush phases over core reset pulse timing (run record "Crossing flush after core reset pulses in rate B").
 
 Runs +test=flush_core_resets and +test=flush_core_resets_dp once per seed; each seed draws the starter of the
 flush, the point of the handshake, the offset, both pulse widths, the gap, the lead time and an optional stop of
