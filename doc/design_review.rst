@@ -154,7 +154,7 @@ review of the first form of the change, and the rule was then redesigned
 now with proofs by induction, and reviewed again in the same way, this time
 also with synchronizer bits and reset releases that may resolve one cycle
 late and with four-state simulations of power-up. F9 to F12 are that
-review's findings, and F13 was found after F9 was fixed.
+review's findings. F13 was found after F9 was fixed, and F14 after F13.
 
 .. list-table::
    :header-rows: 1
@@ -322,10 +322,23 @@ review's findings, and F13 was found after F9 was fixed.
      - None in the RTL, since a setting without the follower's reset is
        F9. The specification and the integration notes ask for each FRL and
        DP reset to be held low with its clock and clk_core running for at
-       least one cycle of its own clock plus ten clk_core cycles. In
+       least one cycle of its own clock plus ten core root cycles (F14). In
        silicon the phase has some value at such a start, but the formal
        model does not cover a start without the setting.
      - ``make check-flush-start-early`` fails on the patch (phases unknown
        at the power-up reads) and passes on the previous setting; it runs
        outside CI. ``make check-flush-start-held`` passes with the shortest
        FRL and DP resets that the integration notes allow
+   * - F14
+     - Found after F13, by reading the setting against the clocking. The
+       hold was stated as one cycle of the FRL or DP clock plus ten clk_core
+       cycles, but the setting counts core root edges, and the core root runs
+       at half the clk_core rate in rate B. A reset held that long in rate B
+       gives five root edges, fewer than the setting needs.
+     - low
+     - The specification, the interface and the integration notes state the
+       hold in core root cycles: ten, which are twenty clk_core cycles in
+       rate B.
+     - ``make check-flush-start-held`` in rate A, which passes with ten and
+       with eight root cycles and fails with seven or six (run by hand on
+       copies of the bench). No check runs the start in rate B

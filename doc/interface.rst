@@ -317,7 +317,8 @@ B during a core reset (specification, Crossing flush). The request phase is
 set only while the FRL or DP side is held in reset with its clock running, so
 in four-state simulation the first flush after power-up ends once
 ``frl_rx_rst_n`` and ``dp_tx_rst_n`` have each been held low that way for at
-least one cycle of their own clock plus ten clk_core cycles.
+least one cycle of their own clock plus ten core root cycles (ten clk_core
+cycles in rate A, twenty in rate B).
 Release 1.0 lacks the phase bit, and the integration notes list what that
 release does after such pulses.
 

@@ -601,16 +601,19 @@ During a request the core side inverts ``flush_req_phase`` only on a sample
 that returns the current phase. A new request from RUN or from step 4 follows
 a completion, which had such a sample. The phase is kept through a reset of
 the core domain alone, so an older acknowledge never carries the current
-phase. It is set to 0 at the sixth of a run of clk_core edges at which the
+phase. It is set to 0 at the sixth of a run of core root edges at which the
 core side sees both its flag of the other side's reset port and
 ``flush_resetting`` high, so that it has a value in four-state simulation. The
 flag is needed as well as ``flush_resetting``, because a sample of
 ``flush_resetting`` can still be high a few edges after the other side has
 left reset and reloaded ``flush_ack_phase``, and a setting then could make
 that reloaded, older phase look current. The other side's reset port must
-therefore be held low with its own clock and clk_core running, for at least
-one cycle of its own clock plus ten clk_core cycles, at power-up or at a later
-reset of that side, before the phase has a value in four-state simulation. The
+therefore be held low with its own clock and the core root running, for at
+least one cycle of its own clock plus ten core root cycles, at power-up or at
+a later reset of that side, before the phase has a value in four-state
+simulation. The core root runs at half the clk_core rate in rate B, so ten of
+its cycles are ten clk_core cycles in rate A and twenty in rate B. The
+setting takes eight of them in the four-state start. The
 other side changes ``flush_ack_phase`` only while ``flush_ack`` is low, and
 ``flush_ack`` only while ``flush_ack_phase`` holds, so the core side never
 samples a mix of the two.

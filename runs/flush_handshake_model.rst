@@ -193,7 +193,7 @@ bench's later FRL and DP reset pulses. ``make check-flush-start-early``
 judges the same start at the power-up register reads: it fails on the patch
 with both crossings in flush and the phases unknown, and passes on the
 previous setting (design review, F13). ``make check-flush-start-held`` adds
-FRL and DP resets of one cycle of their own clock plus ten clk_core cycles
+FRL and DP resets of one cycle of their own clock plus ten core root cycles
 after the clocks start, and passes. It fails on a copy whose DP leader never
 sets its phase, and a probe with resets of 3 ns (FRL) and 2 ns (DP) left the
 interleave buffer's phases unknown.

@@ -2,9 +2,9 @@
 
 // The late FRL and DP clock start of flush_start_tb, followed by the shortest
 // FRL and DP resets that the integration notes allow with the clocks running:
-// one cycle of their own clock plus ten clk_core cycles. Both crossings must
-// then be out of flush with known phases before the bench resets any domain
-// on its own.
+// one cycle of their own clock plus ten core root cycles, which are clk_core
+// cycles at power-up in rate A. Both crossings must then be out of flush with
+// known phases before the bench resets any domain on its own.
 module flush_start_held_tb;
   xprop_tb #(.LATE_PHY(1'b1)) u_bench ();
 
