@@ -76,12 +76,17 @@ check-views: $(VIEWS_DIR)/port_timing.rst
 	    --power-table $(VIEWS_WORK)/power_check.rst --enforce-limit
 endif
 
+# release 1.1's picture stands beside release 1.0's
+ROUTED_IMAGE := doc/images/routed$(if $(filter 1.1,$(RELEASE)),_1_1).png
+
+ifeq ($(ECO_DELEGATE),)
 routed-image: $(LAYOUT_DIR)/6_final.odb scripts/routed_image.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(FINAL_DEF) \
-	    IMAGE_FILE=$(CURDIR)/doc/images/routed.png IMAGE_RESOLUTION=0.4 \
+	    IMAGE_FILE=$(CURDIR)/$(ROUTED_IMAGE) IMAGE_RESOLUTION=0.4 \
 	    openroad -exit scripts/routed_image.tcl > $(LAYOUT_DIR)/routed_image.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/routed_image.log; exit 1; }
+endif
 
 # The project checks judge the routed trees on extracted wires, and every
 # stage is held as sign-off saw it, so that a change made meanwhile starts no
@@ -126,7 +131,7 @@ project-checks:
 	done; \
 	exit $$status
 else
-views signoff project-checks check-views: $(ECO_LAYOUT)/6_final.gds
+views signoff project-checks check-views routed-image: $(ECO_LAYOUT)/6_final.gds
 	$(MAKE) --no-print-directory $(ECO_MAKE_ARGS) $@
 endif
 
