@@ -92,4 +92,276 @@ module lane_buffer_formal (
             assert (!unfinished_at_end);
     end
 
+`ifndef PROPERTY_ONLY
+    // Invariants meant to make the check inductive. Each is asserted, so the
+    // solver proves it with the property rather than taking it as given.
+    // PROPERTY_ONLY leaves them out.
+    function automatic logic [10:0] to_gray(input logic [10:0] count);
+        return count ^ (count >> 1);
+    endfunction
+
+    function automatic logic [10:0] ahead(input logic [10:0] from, input logic [10:0] to);
+        return to - from;
+    endfunction
+
+    // write side
+    wire [10:0] write_count = u_lane_buffer.u_write.write_count;
+    wire [10:0] write_gray = u_lane_buffer.u_write.write_gray;
+    wire [10:0] frl_read_count = u_lane_buffer.u_write.read_count;
+    logic [10:0] read_stage1 = 11'd0;
+    logic [10:0] read_stage2 = 11'd0;
+    wire        need = u_lane_buffer.u_follower.need;
+    wire        write_clearing = !frl_rst_n || !u_lane_buffer.lb_open;
+    wire        read_copy_clearing = !frl_rst_n || u_lane_buffer.frl_flushing;
+
+    // read side
+    wire        clear = u_lane_buffer.u_read.clear;
+    logic [10:0] write_stage1 = 11'd0;
+    logic [10:0] write_stage2 = 11'd0;
+    wire [10:0] arrivals = u_lane_buffer.u_read.arrivals;
+    wire [5:0]  block = u_lane_buffer.u_read.block;
+    wire [10:0] block_base = {block, 5'd0};
+    wire [1:0]  lane = u_lane_buffer.u_read.lane;
+    wire [4:0]  entry = u_lane_buffer.u_read.entry;
+    wire        active = u_lane_buffer.u_read.active;
+    wire [10:0] read_count = u_lane_buffer.u_read.read_count;
+    logic [10:0] read_gray_count = 11'd0;
+    wire        lane_3_in_flight = u_lane_buffer.u_read.flight_valid && u_lane_buffer.u_read.flight_lane == 2'd3;
+    wire [10:0] arrived_ahead = ahead(block_base, arrivals);
+
+    // binary copies of the Gray-coded counts and their synchronizer stages
+    always @(posedge core_clk) begin
+        write_stage1 <= write_count;
+        write_stage2 <= write_stage1;
+        read_gray_count <= clear ? 11'd0 : read_count;
+    end
+
+    always @(posedge frl_clk) begin
+        read_stage1 <= read_gray_count;
+        read_stage2 <= read_stage1;
+    end
+
+    // a far side flush on its way to the leader, by stage
+    wire        need_stage1 = u_lane_buffer.u_leader.u_handshake_sync.stage1[0];
+    wire        need_stage2 = u_lane_buffer.u_leader.u_handshake_sync.stage2[0];
+    wire        flag_held_n = u_core_sees_frl.u_reset_sync.stage2;
+    wire        flag_stage1_n = u_core_sees_frl.u_level_sync.stage1;
+    wire        flag_stage2_n = u_core_sees_frl.u_level_sync.stage2;
+    wire        flush_at_stage2 = need_stage2 || !flag_stage2_n;
+    wire        flush_at_stage1 = flush_at_stage2 || need_stage1 || !flag_stage1_n;
+    wire        flush_at_far_side = flush_at_stage1 || need || !flag_held_n;
+
+    // Bookkeeping by solver step. A read epoch starts at the first clk_core
+    // edge of a flush or reset, which zeroes the read side's counts. A count
+    // is current if it was taken in the present epoch, or, for the FRL
+    // side's own counts, if that side last started from zero after the epoch
+    // began. A far side flush leaves a boundary between the write count and
+    // the copies taken before it, which moves with them towards arrivals.
+    logic [23:0] step_state;
+    logic        started;
+    logic        core_clk_q;
+    logic        frl_clk_q;
+    logic        clear_q;
+    logic        write_clearing_q;
+    logic        read_copy_clearing_q;
+    logic        zeroed_q;
+    logic        far_current_q;
+    logic        write_stage1_current_q;
+    logic        write_stage2_current_q;
+    logic        arrivals_current_q;
+    logic        read_stage1_current_q;
+    logic        read_stage2_current_q;
+    logic        boundary_at_write_q;
+    logic        boundary_at_stage1_q;
+    logic        boundary_at_stage2_q;
+    logic [2:0]  running_edges_q;
+
+    assign {started, core_clk_q, frl_clk_q, clear_q, write_clearing_q, read_copy_clearing_q, zeroed_q, far_current_q,
+            write_stage1_current_q, write_stage2_current_q, arrivals_current_q, read_stage1_current_q,
+            read_stage2_current_q, boundary_at_write_q, boundary_at_stage1_q, boundary_at_stage2_q,
+            running_edges_q} = step_state[18:0];
+
+    wire core_edge = started && core_clk && !core_clk_q;
+    wire frl_edge = started && frl_clk && !frl_clk_q;
+    wire epoch_start = core_edge && clear_q && !zeroed_q;
+    wire zeroed = core_edge ? clear_q : zeroed_q;
+
+    // a far side flush counts only while the read side is held zeroed
+    wire zeroed_flush = zeroed_q && clear_q;
+    wire write_cleared = frl_edge && write_clearing_q;
+
+    logic far_current;
+    always @* begin
+        if (epoch_start)
+            far_current = frl_edge && read_copy_clearing_q;
+        else if (frl_edge && read_copy_clearing_q)
+            far_current = zeroed_flush;
+        else if (write_cleared)
+            far_current = zeroed_flush && read_stage2_current_q;
+        else if (frl_edge)
+            far_current = far_current_q && read_stage2_current_q;
+        else
+            far_current = far_current_q;
+    end
+
+    wire write_stage1_current = epoch_start ? 1'b0 : core_edge ? far_current_q : write_stage1_current_q;
+    wire write_stage2_current = epoch_start ? 1'b0 : core_edge ? write_stage1_current_q : write_stage2_current_q;
+    wire arrivals_current = core_edge ? clear_q || write_stage2_current_q : arrivals_current_q;
+    wire read_stage1_current = epoch_start ? 1'b0 : frl_edge ? 1'b1 : read_stage1_current_q;
+    wire read_stage2_current = epoch_start ? 1'b0 : frl_edge ? read_stage1_current_q : read_stage2_current_q;
+
+    wire boundary_at_write = write_cleared || (core_edge ? 1'b0 : boundary_at_write_q);
+    wire boundary_at_stage1 = core_edge ? boundary_at_write_q : boundary_at_stage1_q;
+    wire boundary_at_stage2 = core_edge ? boundary_at_stage1_q : boundary_at_stage2_q;
+
+    // clk_core edges run since the read side was last zeroed, up to 7
+    wire [2:0] running_edges = zeroed ? 3'd0
+        : core_edge && running_edges_q != 3'd7 ? running_edges_q + 3'd1 : running_edges_q;
+    wire counts_past_boundary = far_current && (boundary_at_write || boundary_at_stage1 || boundary_at_stage2)
+        || write_stage1_current && (boundary_at_stage1 || boundary_at_stage2) || write_stage2_current && boundary_at_stage2;
+
+    lane_buffer_step_register u_step_register (
+        .clock (1'b0),
+        .d     ({5'd0, 1'b1, core_clk, frl_clk, clear, write_clearing, read_copy_clearing, zeroed, far_current,
+                 write_stage1_current, write_stage2_current, arrivals_current, read_stage1_current,
+                 read_stage2_current, boundary_at_write, boundary_at_stage1, boundary_at_stage2, running_edges}),
+        .q     (step_state)
+    );
+
+    always @* begin
+        // local relations of each side
+        assert (write_gray == to_gray(write_count));
+        assert (u_lane_buffer.u_write_sync.stage1 == to_gray(write_stage1));
+        assert (u_lane_buffer.u_write_sync.stage2 == to_gray(write_stage2));
+        assert (u_lane_buffer.u_read.read_gray == to_gray(read_gray_count));
+        assert (u_lane_buffer.u_read_sync.stage1 == to_gray(read_stage1));
+        assert (u_lane_buffer.u_read_sync.stage2 == to_gray(read_stage2));
+        assert (5'(block_left + write_count[4:0]) == 5'd0);
+        assert (read_count == {block, lane == 2'd3 ? entry : 5'd0});
+        assert (11'(read_gray_count + {10'd0, lane_3_in_flight}) == read_count);
+        assert (active == (lane != 2'd0 || entry != 5'd0));
+        assert (!u_lane_buffer.u_read.block_moved || !active);
+        if (!clear)
+            assert (u_lane_buffer.u_read.block_plus_one == 6'(block + 6'd1));
+        // the first read issues on the third edge after the read side starts
+        if (!zeroed && running_edges <= 3'd1)
+            assert (!u_lane_buffer.u_read.ready_current && !u_lane_buffer.u_read.ready_next
+                && !u_lane_buffer.u_read.block_moved);
+        if (!zeroed && running_edges <= 3'd2)
+            assert (!active && entry == 5'd0 && !u_lane_buffer.u_read.flight_valid);
+        if (!zeroed && running_edges <= 3'd3)
+            assert (read_count == 11'd0 && block == 6'd0 && lane == 2'd0 && entry <= 5'd1 && !lane_3_in_flight
+                && read_gray_count == 11'd0);
+        if (zeroed) begin
+            assert (!read_stage1_current || read_stage1 == 11'd0);
+            assert (!read_stage2_current || read_stage2 == 11'd0);
+            assert (!far_current || frl_read_count == 11'd0);
+        end
+        if (running_edges == 3'd0)
+            assert (read_count == 11'd0 && read_gray_count == 11'd0 && arrivals == 11'd0 && block == 6'd0
+                && (u_lane_buffer.u_read.block_plus_one == 6'd1 || !zeroed) && !active && !u_lane_buffer.u_read.flight_valid
+                && !u_lane_buffer.u_read.block_moved && !u_lane_buffer.u_read.ready_current
+                && !u_lane_buffer.u_read.ready_next);
+
+        // a block is read only once it has arrived
+        if (arrivals_current) begin
+            assert (ahead(read_count, arrivals) <= 11'd128);
+        end
+        if (arrivals_current && !clear) begin
+            assert (!active || arrived_ahead >= 11'd32);
+            assert (u_lane_buffer.u_read.block_moved || !u_lane_buffer.u_read.ready_current || arrived_ahead >= 11'd32);
+            assert (!u_lane_buffer.u_read.block_moved || !u_lane_buffer.u_read.ready_next || arrived_ahead >= 11'd32);
+        end
+        assert (!unfinished_at_end);
+
+        // current counts keep their order around the loop: read count copies
+        // on the FRL side, read count, arrivals, write count copies on the
+        // core side, write count, and at most 128 entries beyond the FRL
+        // side's read count
+        if (far_current) begin
+            assert (ahead(frl_read_count, read_count) <= ahead(frl_read_count, write_count));
+            assert ({1'b0, ahead(frl_read_count, write_count)} + {7'd0, block_left} <= 12'd128);
+            assert (!u_lane_buffer.lb_room || ahead(frl_read_count, write_count) <= 11'd96);
+            assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, write_count)
+                && {1'b0, ahead(read_gray_count, write_count)} + {7'd0, block_left} <= 12'd128);
+        end
+        if (far_current)
+            assert (ahead(frl_read_count, read_gray_count) <= ahead(frl_read_count, read_count)
+                && ahead(frl_read_count, read_count) <= 11'd128);
+        if (read_stage2_current)
+            assert (ahead(read_stage2, read_gray_count) <= ahead(read_stage2, read_count)
+                && ahead(read_stage2, read_count) <= 11'd128);
+        if (read_stage1_current)
+            assert (ahead(read_stage1, read_gray_count) <= ahead(read_stage1, read_count)
+                && ahead(read_stage1, read_count) <= 11'd128);
+        if (far_current && read_stage2_current)
+            assert (ahead(frl_read_count, read_stage2) <= ahead(frl_read_count, read_gray_count));
+        if (far_current && read_stage1_current)
+            assert (ahead(frl_read_count, read_stage1) <= ahead(frl_read_count, read_gray_count));
+        if (read_stage2_current && read_stage1_current)
+            assert (ahead(read_stage2, read_stage1) <= ahead(read_stage2, read_gray_count));
+        if (read_stage2_current && far_current)
+            assert ({1'b0, ahead(read_stage2, write_count)} + {7'd0, block_left} <= 12'd128
+                && ahead(read_stage2, read_count) <= ahead(read_stage2, write_count));
+        if (read_stage1_current && far_current)
+            assert ({1'b0, ahead(read_stage1, write_count)} + {7'd0, block_left} <= 12'd128
+                && ahead(read_stage1, read_count) <= ahead(read_stage1, write_count));
+        if (write_stage1_current) begin
+            assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, write_stage1)
+                && ahead(read_gray_count, write_stage1) <= 11'd128);
+            if (far_current && !boundary_at_write)
+                assert (ahead(read_count, write_stage1) <= ahead(read_count, write_count));
+            if (read_stage2_current)
+                assert (ahead(read_stage2, read_count) <= ahead(read_stage2, write_stage1)
+                    && ahead(read_stage2, write_stage1) <= 11'd128);
+            if (read_stage1_current)
+                assert (ahead(read_stage1, read_count) <= ahead(read_stage1, write_stage1)
+                    && ahead(read_stage1, write_stage1) <= 11'd128);
+        end
+        if (write_stage2_current) begin
+            assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, write_stage2)
+                && ahead(read_gray_count, write_stage2) <= 11'd128);
+            if (write_stage1_current && !boundary_at_stage1)
+                assert (ahead(read_count, write_stage2) <= ahead(read_count, write_stage1));
+            if (far_current && !boundary_at_write && !boundary_at_stage1)
+                assert (ahead(read_count, write_stage2) <= ahead(read_count, write_count));
+            if (read_stage2_current)
+                assert (ahead(read_stage2, read_count) <= ahead(read_stage2, write_stage2)
+                    && ahead(read_stage2, write_stage2) <= 11'd128);
+            if (read_stage1_current)
+                assert (ahead(read_stage1, read_count) <= ahead(read_stage1, write_stage2)
+                    && ahead(read_stage1, write_stage2) <= 11'd128);
+        end
+        if (arrivals_current) begin
+            assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, arrivals)
+                && ahead(read_gray_count, arrivals) <= 11'd128);
+            if (write_stage2_current && !boundary_at_stage2)
+                assert (ahead(read_count, arrivals) <= ahead(read_count, write_stage2));
+            if (write_stage1_current && !boundary_at_stage1 && !boundary_at_stage2)
+                assert (ahead(read_count, arrivals) <= ahead(read_count, write_stage1));
+            if (far_current && !boundary_at_write && !boundary_at_stage1 && !boundary_at_stage2)
+                assert (ahead(read_count, arrivals) <= ahead(read_count, write_count));
+            if (read_stage2_current)
+                assert (ahead(read_stage2, read_count) <= ahead(read_stage2, arrivals)
+                    && ahead(read_stage2, arrivals) <= 11'd128);
+            if (read_stage1_current)
+                assert (ahead(read_stage1, read_count) <= ahead(read_stage1, arrivals)
+                    && ahead(read_stage1, arrivals) <= 11'd128);
+        end
+
+        // while the read side runs, every count it can see is current or
+        // overtaken by a flush that reaches the leader first
+        // (proved by the control task of make formal-lane-buffer, assumed by its data task)
+        if (!clear) begin
+            control_arrivals: assert (arrivals_current);
+            control_write_stage2: assert (write_stage2_current && !boundary_at_stage2 || flush_at_stage2);
+            control_write_stage1: assert (write_stage1_current && !boundary_at_stage1 || flush_at_stage1);
+            control_far_side: assert (far_current && !boundary_at_write || flush_at_far_side);
+            control_read_stages: assert (read_stage1_current && read_stage2_current);
+        end
+        if (!zeroed && counts_past_boundary)
+            control_boundary_soon: assert (running_edges <= 3'd3);
+    end
+`endif
+
 endmodule
