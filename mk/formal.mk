@@ -32,8 +32,11 @@ define formal_run
 	exit $$status
 endef
 
+# The lane buffer's control task proves the bookkeeping facts of the flush
+# handshake, which its data task then assumes.
 formal-lane-buffer: tests/formal/lane_buffer.sby $(FORMAL_HARNESS) $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_LANE_RTL)))
-	$(call formal_run,lane_buffer)
+	$(call formal_run,lane_buffer,control)
+	$(call formal_run,lane_buffer,data)
 
 formal-interleave-buffer: tests/formal/interleave_buffer.sby $(FORMAL_HARNESS) \
     $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_INTERLEAVE_RTL)))
