@@ -5,9 +5,11 @@
 # with its own index still unfinished and the read side out of flush in the
 # next cycle. The interleave buffer's passes only if the DP side's copy of the
 # write count never runs more than the buffer's 64 entries ahead of its read
-# count outside a flush. FORMAL_RTL selects the RTL: the frozen rtl/ by
-# default, or the patched copy of a release, with FORMAL_DEFINES for the
-# harness's wiring of that copy. The handshake model holds the two flush
+# count outside a flush. Its facts task proves which generations of the two
+# sides' counts a side can hold when it is open, and its counts task takes
+# those facts as assumptions for the counts. FORMAL_RTL selects the RTL: the
+# frozen rtl/ by default, or the patched copy of a release, with
+# FORMAL_DEFINES for the harness's wiring of that copy. The handshake model holds the two flush
 # modules alone, with both clocks free to stop and both resets free, and runs
 # on the patched copy of release 1.1, since release 1.0 has no phase levels.
 FORMAL_RTL ?= rtl
@@ -37,7 +39,8 @@ formal-lane-buffer: tests/formal/lane_buffer.sby $(FORMAL_HARNESS) $(addprefix $
 
 formal-interleave-buffer: tests/formal/interleave_buffer.sby $(FORMAL_HARNESS) \
     $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_INTERLEAVE_RTL)))
-	$(call formal_run,interleave_buffer)
+	$(call formal_run,interleave_buffer,facts)
+	$(call formal_run,interleave_buffer,counts)
 
 formal-handshake: eco-src tests/formal/flush_handshake.sby $(FORMAL_HARNESS)
 	$(call formal_run,flush_handshake,data,$(ECO_SRC)/rtl)

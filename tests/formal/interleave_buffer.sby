@@ -1,15 +1,22 @@
+[tasks]
+facts
+counts
+
 [options]
 mode prove
 multiclock on
 
 [engines]
-abc pdr
+abc orpos; pdr
 
 [script]
 read_slang sync_bits.sv bypass_cells.sv reset_bypass.sv reset_sync.sv clock_control_reset_flag.sv flush_leader.sv flush_follower.sv dp_tx_write.sv dp_tx_read.sv interleave_buffer_formal.sv --top interleave_buffer_formal
 proc
+techmap -map +/dff2ff.v w:step_clk %co:+[CLK] t:$dff %i
 memory_map
 setundef -init -zero
+facts: chformal -assert -remove
+facts: chformal -assume -assume2assert
 
 [files]
 rtl/sync_bits.sv
