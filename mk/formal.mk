@@ -5,13 +5,15 @@
 # with its own index still unfinished and the read side out of flush in the
 # next cycle. The interleave buffer's passes only if the DP side's copy of the
 # write count never runs more than the buffer's 64 entries ahead of its read
-# count outside a flush. Its facts task proves which generations of the two
-# sides' counts a side can hold when it is open, and its counts task takes
-# those facts as assumptions for the counts. FORMAL_RTL selects the RTL: the
+# count outside a flush. Each is split in two tasks run in turn. The first
+# proves facts of the flush order alone (the lane buffer's control task, the
+# interleave buffer's facts task), and the second assumes them while it proves
+# the counts' invariants and the property. FORMAL_RTL selects the RTL: the
 # frozen rtl/ by default, or the patched copy of a release, with
-# FORMAL_DEFINES for the harness's wiring of that copy. The handshake model holds the two flush
-# modules alone, with both clocks free to stop and both resets free, and runs
-# on the patched copy of release 1.1, since release 1.0 has no phase levels.
+# FORMAL_DEFINES for the harness's wiring of that copy. The handshake model
+# holds the two flush modules alone, with both clocks free to stop and both
+# resets free, and runs on the patched copy of release 1.1, since release 1.0
+# has no phase levels.
 FORMAL_RTL ?= rtl
 FORMAL_DEFINES ?=
 FORMAL_DIR ?= $(BUILD)/formal
@@ -34,8 +36,6 @@ define formal_run
 	exit $$status
 endef
 
-# The lane buffer's control task proves the bookkeeping facts of the flush
-# handshake, which its data task then assumes.
 formal-lane-buffer: tests/formal/lane_buffer.sby $(FORMAL_HARNESS) $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_LANE_RTL)))
 	$(call formal_run,lane_buffer,control)
 	$(call formal_run,lane_buffer,data)

@@ -4,10 +4,14 @@ counts
 
 [options]
 mode prove
+counts: depth 1
 multiclock on
 
+# pdr decides the facts in a minute but not the 11-bit window bounds, which
+# are inductive in one step once the facts are assumed
 [engines]
-abc orpos; pdr
+facts: abc pdr
+counts: smtbmc yices
 
 [script]
 read_slang sync_bits.sv bypass_cells.sv reset_bypass.sv reset_sync.sv clock_control_reset_flag.sv flush_leader.sv flush_follower.sv dp_tx_write.sv dp_tx_read.sv interleave_buffer_formal.sv --top interleave_buffer_formal
