@@ -27,9 +27,12 @@ FLUSH_RUNS := \
 
 .PHONY: bench-flush bench-flush-sweep check-flush-start check-flush-start-early check-flush-start-held
 
+# Built without optimization: the C++ compile then takes about a minute
+# instead of eleven, and a run takes about 2.4 s instead of 0.5 s.
 $(FLUSH_BENCH): $(FLUSH_DESIGN) $(FLUSH_RTL_FILES) $(BENCH_MODELS) $(wildcard $(FLUSH_TB)/*) $(wildcard rtl/*.sv)
 	@mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps --Mdir $(@D) --top-module $(BENCH_TOP) \
+	verilator --binary --timing -Wno-fatal -j 8 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  --timescale 1ns/1ps --Mdir $(@D) --top-module $(BENCH_TOP) \
 	  +define+FLUSH_PROBE +incdir+$(FLUSH_TB) -f $(FLUSH_RTL_FILES) $(BENCH_MODELS) \
 	  $$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(FLUSH_DESIGN)) \
 	  $(FLUSH_TB)/flush_monitor.sv -o $(BENCH_TOP) > $(@D)/build.log 2>&1 \
