@@ -8,7 +8,8 @@
 # count outside a flush. Each is split in two tasks run in turn. The first
 # proves facts of the flush order alone (the lane buffer's control task, the
 # interleave buffer's facts task), and the second assumes them while it proves
-# the counts' invariants and the property. FORMAL_RTL selects the RTL: the
+# the counts' invariants and the property. The lane buffer's second task runs
+# once for each of its data invariants. FORMAL_RTL selects the RTL: the
 # frozen rtl/ by default, or the patched copy of a release, with
 # FORMAL_DEFINES for the harness's wiring of that copy. The handshake model
 # holds the two flush modules alone, with both clocks free to stop and both
@@ -23,22 +24,36 @@ FORMAL_LANE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag fl
 FORMAL_INTERLEAVE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
     dp_tx_write dp_tx_read
 
-.PHONY: formal-lane-buffer formal-interleave-buffer formal-handshake formal-handshake-late \
+.PHONY: formal-lane-buffer formal-lane-buffer-control formal-interleave-buffer formal-handshake formal-handshake-late \
     $(addprefix formal-handshake-,late_data late_answer late_live)
 
-# $(call formal_run,NAME[,TASK,RTL]): the check's job with the selected RTL, run in its own folder
+# $(call formal_run,NAME[,TASK,RTL,INVARIANT]): the check's job with the selected RTL, run in its own folder
+formal_job = $(1)$(if $(2),_$(2))$(if $(4),_$(4))
 define formal_run
 	@mkdir -p $(FORMAL_DIR)
-	@sed -e 's|^rtl/|$(or $(3),$(FORMAL_RTL))/|' -e 's|^read_slang |read_slang $(FORMAL_DEFINES) |' tests/formal/$(1).sby \
-	    > $(FORMAL_DIR)/$(1).sby
-	@sby -f -d $(FORMAL_DIR)/$(1)$(if $(2),_$(2)) $(FORMAL_DIR)/$(1).sby $(2) > $(FORMAL_DIR)/$(1)$(if $(2),_$(2)).log 2>&1; \
-	status=$$?; grep -E 'summary: (engine|counterexample|  failed|Elapsed clock)|DONE' $(FORMAL_DIR)/$(1)$(if $(2),_$(2)).log; \
+	@sed -e 's|^rtl/|$(or $(3),$(FORMAL_RTL))/|' -e 's|^read_slang |read_slang $(FORMAL_DEFINES) |' \
+	    -e 's|data_TARGET|data_$(4)|g' tests/formal/$(1).sby > $(FORMAL_DIR)/$(call formal_job,$(1),$(2),,$(4)).sby
+	@sby -f -d $(FORMAL_DIR)/$(call formal_job,$(1),$(2),,$(4)) $(FORMAL_DIR)/$(call formal_job,$(1),$(2),,$(4)).sby $(2) \
+	    > $(FORMAL_DIR)/$(call formal_job,$(1),$(2),,$(4)).log 2>&1; \
+	status=$$?; grep -E $(if $(4),'summary: (counterexample|  failed)|DONE','summary: (engine|counterexample|  failed|Elapsed clock)|DONE') \
+	    $(FORMAL_DIR)/$(call formal_job,$(1),$(2),,$(4)).log; \
 	exit $$status
 endef
 
-formal-lane-buffer: tests/formal/lane_buffer.sby $(FORMAL_HARNESS) $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_LANE_RTL)))
+# every data invariant of the lane buffer's harness is a job of its own
+LANE_DATA_INVARIANTS := $(shell sed -n 's/.*\<data_\([a-z0-9_]*\): assert.*/\1/p' tests/formal/lane_buffer_formal.sv)
+LANE_FORMAL_INPUTS := tests/formal/lane_buffer.sby $(FORMAL_HARNESS) \
+    $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_LANE_RTL)))
+
+formal-lane-buffer: formal-lane-buffer-control $(addprefix formal-lane-buffer-data-,$(LANE_DATA_INVARIANTS))
+	@test -n "$(LANE_DATA_INVARIANTS)" || { echo "lane buffer: no data invariants found"; exit 1; }
+	@echo "lane buffer: control task and $(words $(LANE_DATA_INVARIANTS)) data invariants proved"
+
+formal-lane-buffer-control: $(LANE_FORMAL_INPUTS)
 	$(call formal_run,lane_buffer,control)
-	$(call formal_run,lane_buffer,data)
+
+formal-lane-buffer-data-%: $(LANE_FORMAL_INPUTS)
+	$(call formal_run,lane_buffer,data,,$*)
 
 formal-interleave-buffer: tests/formal/interleave_buffer.sby $(FORMAL_HARNESS) \
     $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_INTERLEAVE_RTL)))

@@ -4,10 +4,16 @@ data
 
 [options]
 mode prove
+data: depth 1
 multiclock on
 
+# The data invariants are decided one at a time, since one-step induction
+# did not decide them asserted together. Each data job asserts one of them
+# and assumes every other at the previous solver step only, which with the
+# induction's own hypothesis is the step from all of them to it.
 [engines]
-abc orpos; pdr
+control: abc orpos; pdr
+data: smtbmc yices
 
 [script]
 read_verilog -sv lane_buffer_step_register.sv
@@ -15,9 +21,14 @@ read_slang sync_bits.sv bypass_cells.sv reset_bypass.sv reset_sync.sv clock_cont
 proc
 memory_map
 delete t:lane_ram
-setundef -init -zero
 control: chformal -assert -remove t:$check c:control_* %d
+data: select -assert-count 1 c:data_TARGET
+data: select -set earlier c:data_* c:data_TARGET %d
+data: select -assert-min 1 @earlier
+data: chformal -assert2assume @earlier
+data: chformal -assume -delay 1 @earlier
 data: chformal -assert2assume c:control_*
+setundef -init -zero
 
 [files]
 rtl/sync_bits.sv

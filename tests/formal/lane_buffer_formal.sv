@@ -93,9 +93,10 @@ module lane_buffer_formal (
     end
 
 `ifndef PROPERTY_ONLY
-    // Invariants meant to make the check inductive. Each is asserted, so the
-    // solver proves it with the property rather than taking it as given.
-    // PROPERTY_ONLY leaves them out.
+    // Invariants that make the check inductive. Each data_ invariant is
+    // proved in a task of its own, in one step from any state where all of
+    // them held one solver step earlier, so that together they hold in every
+    // reachable state. PROPERTY_ONLY leaves them out.
     function automatic logic [10:0] to_gray(input logic [10:0] count);
         return count ^ (count >> 1);
     endfunction
@@ -230,128 +231,139 @@ module lane_buffer_formal (
 
     always @* begin
         // local relations of each side
-        assert (write_gray == to_gray(write_count));
-        assert (u_lane_buffer.u_write_sync.stage1 == to_gray(write_stage1));
-        assert (u_lane_buffer.u_write_sync.stage2 == to_gray(write_stage2));
-        assert (u_lane_buffer.u_read.read_gray == to_gray(read_gray_count));
-        assert (u_lane_buffer.u_read_sync.stage1 == to_gray(read_stage1));
-        assert (u_lane_buffer.u_read_sync.stage2 == to_gray(read_stage2));
-        assert (5'(block_left + write_count[4:0]) == 5'd0);
-        assert (read_count == {block, lane == 2'd3 ? entry : 5'd0});
-        assert (11'(read_gray_count + {10'd0, lane_3_in_flight}) == read_count);
-        assert (active == (lane != 2'd0 || entry != 5'd0));
-        assert (!u_lane_buffer.u_read.block_moved || !active);
+        data_write_gray: assert (write_gray == to_gray(write_count));
+        data_write_stage1_gray: assert (u_lane_buffer.u_write_sync.stage1 == to_gray(write_stage1));
+        data_write_stage2_gray: assert (u_lane_buffer.u_write_sync.stage2 == to_gray(write_stage2));
+        data_read_gray: assert (u_lane_buffer.u_read.read_gray == to_gray(read_gray_count));
+        data_read_stage1_gray: assert (u_lane_buffer.u_read_sync.stage1 == to_gray(read_stage1));
+        data_read_stage2_gray: assert (u_lane_buffer.u_read_sync.stage2 == to_gray(read_stage2));
+        data_block_left: assert (5'(block_left + write_count[4:0]) == 5'd0);
+        data_read_count: assert (read_count == {block, lane == 2'd3 ? entry : 5'd0});
+        data_read_gray_count: assert (11'(read_gray_count + {10'd0, lane_3_in_flight}) == read_count);
+        data_active: assert (active == (lane != 2'd0 || entry != 5'd0));
+        data_block_moved_idle: assert (!u_lane_buffer.u_read.block_moved || !active);
         if (!clear)
-            assert (u_lane_buffer.u_read.block_plus_one == 6'(block + 6'd1));
+            data_block_plus_one: assert (u_lane_buffer.u_read.block_plus_one == 6'(block + 6'd1));
         // the first read issues on the third edge after the read side starts
         if (!zeroed && running_edges <= 3'd1)
-            assert (!u_lane_buffer.u_read.ready_current && !u_lane_buffer.u_read.ready_next
+            data_start_ready: assert (!u_lane_buffer.u_read.ready_current && !u_lane_buffer.u_read.ready_next
                 && !u_lane_buffer.u_read.block_moved);
         if (!zeroed && running_edges <= 3'd2)
-            assert (!active && entry == 5'd0 && !u_lane_buffer.u_read.flight_valid);
+            data_start_idle: assert (!active && entry == 5'd0 && !u_lane_buffer.u_read.flight_valid);
         if (!zeroed && running_edges <= 3'd3)
-            assert (read_count == 11'd0 && block == 6'd0 && lane == 2'd0 && entry <= 5'd1 && !lane_3_in_flight
-                && read_gray_count == 11'd0);
+            data_start_counts: assert (read_count == 11'd0 && block == 6'd0 && lane == 2'd0
+                && entry <= 5'd1 && !lane_3_in_flight && read_gray_count == 11'd0);
         if (zeroed) begin
-            assert (!read_stage1_current || read_stage1 == 11'd0);
-            assert (!read_stage2_current || read_stage2 == 11'd0);
-            assert (!far_current || frl_read_count == 11'd0);
+            data_zeroed_read_stage1: assert (!read_stage1_current || read_stage1 == 11'd0);
+            data_zeroed_read_stage2: assert (!read_stage2_current || read_stage2 == 11'd0);
+            data_zeroed_far: assert (!far_current || frl_read_count == 11'd0);
         end
         if (running_edges == 3'd0)
-            assert (read_count == 11'd0 && read_gray_count == 11'd0 && arrivals == 11'd0 && block == 6'd0
-                && (u_lane_buffer.u_read.block_plus_one == 6'd1 || !zeroed) && !active && !u_lane_buffer.u_read.flight_valid
+            data_cleared: assert (read_count == 11'd0 && read_gray_count == 11'd0 && arrivals == 11'd0
+                && block == 6'd0 && (u_lane_buffer.u_read.block_plus_one == 6'd1 || !zeroed) && !active
+                && !u_lane_buffer.u_read.flight_valid
                 && !u_lane_buffer.u_read.block_moved && !u_lane_buffer.u_read.ready_current
                 && !u_lane_buffer.u_read.ready_next);
 
         // a block is read only once it has arrived
         if (arrivals_current) begin
-            assert (ahead(read_count, arrivals) <= 11'd128);
+            data_arrived_window: assert (ahead(read_count, arrivals) <= 11'd128);
         end
         if (arrivals_current && !clear) begin
-            assert (!active || arrived_ahead >= 11'd32);
-            assert (u_lane_buffer.u_read.block_moved || !u_lane_buffer.u_read.ready_current || arrived_ahead >= 11'd32);
-            assert (!u_lane_buffer.u_read.block_moved || !u_lane_buffer.u_read.ready_next || arrived_ahead >= 11'd32);
+            data_arrived_active: assert (!active || arrived_ahead >= 11'd32);
+            data_arrived_ready_current: assert (u_lane_buffer.u_read.block_moved
+                || !u_lane_buffer.u_read.ready_current || arrived_ahead >= 11'd32);
+            data_arrived_ready_next: assert (!u_lane_buffer.u_read.block_moved || !u_lane_buffer.u_read.ready_next
+                || arrived_ahead >= 11'd32);
         end
-        assert (!unfinished_at_end);
+        data_ends_finished: assert (!unfinished_at_end);
 
         // current counts keep their order around the loop: read count copies
         // on the FRL side, read count, arrivals, write count copies on the
         // core side, write count, and at most 128 entries beyond the FRL
         // side's read count
         if (far_current) begin
-            assert (ahead(frl_read_count, read_count) <= ahead(frl_read_count, write_count));
-            assert ({1'b0, ahead(frl_read_count, write_count)} + {7'd0, block_left} <= 12'd128);
-            assert (!u_lane_buffer.lb_room || ahead(frl_read_count, write_count) <= 11'd96);
-            assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, write_count)
+            data_far_read_before_write: assert (ahead(frl_read_count, read_count)
+                <= ahead(frl_read_count, write_count));
+            data_far_write_window: assert ({1'b0, ahead(frl_read_count, write_count)} + {7'd0, block_left} <= 12'd128);
+            data_far_room: assert (!u_lane_buffer.lb_room || ahead(frl_read_count, write_count) <= 11'd96);
+            data_gray_count_window: assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, write_count)
                 && {1'b0, ahead(read_gray_count, write_count)} + {7'd0, block_left} <= 12'd128);
         end
         if (far_current)
-            assert (ahead(frl_read_count, read_gray_count) <= ahead(frl_read_count, read_count)
+            data_far_read_order: assert (ahead(frl_read_count, read_gray_count) <= ahead(frl_read_count, read_count)
                 && ahead(frl_read_count, read_count) <= 11'd128);
         if (read_stage2_current)
-            assert (ahead(read_stage2, read_gray_count) <= ahead(read_stage2, read_count)
+            data_stage2_read_order: assert (ahead(read_stage2, read_gray_count) <= ahead(read_stage2, read_count)
                 && ahead(read_stage2, read_count) <= 11'd128);
         if (read_stage1_current)
-            assert (ahead(read_stage1, read_gray_count) <= ahead(read_stage1, read_count)
+            data_stage1_read_order: assert (ahead(read_stage1, read_gray_count) <= ahead(read_stage1, read_count)
                 && ahead(read_stage1, read_count) <= 11'd128);
         if (far_current && read_stage2_current)
-            assert (ahead(frl_read_count, read_stage2) <= ahead(frl_read_count, read_gray_count));
+            data_far_behind_stage2: assert (ahead(frl_read_count, read_stage2)
+                <= ahead(frl_read_count, read_gray_count));
         if (far_current && read_stage1_current)
-            assert (ahead(frl_read_count, read_stage1) <= ahead(frl_read_count, read_gray_count));
+            data_far_behind_stage1: assert (ahead(frl_read_count, read_stage1)
+                <= ahead(frl_read_count, read_gray_count));
         if (read_stage2_current && read_stage1_current)
-            assert (ahead(read_stage2, read_stage1) <= ahead(read_stage2, read_gray_count));
+            data_stage2_behind_stage1: assert (ahead(read_stage2, read_stage1) <= ahead(read_stage2, read_gray_count));
         if (read_stage2_current && far_current)
-            assert ({1'b0, ahead(read_stage2, write_count)} + {7'd0, block_left} <= 12'd128
+            data_stage2_write_window: assert ({1'b0, ahead(read_stage2, write_count)} + {7'd0, block_left} <= 12'd128
                 && ahead(read_stage2, read_count) <= ahead(read_stage2, write_count));
         if (read_stage1_current && far_current)
-            assert ({1'b0, ahead(read_stage1, write_count)} + {7'd0, block_left} <= 12'd128
+            data_stage1_write_window: assert ({1'b0, ahead(read_stage1, write_count)} + {7'd0, block_left} <= 12'd128
                 && ahead(read_stage1, read_count) <= ahead(read_stage1, write_count));
         if (write_stage1_current) begin
-            assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, write_stage1)
+            data_write_stage1_window: assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, write_stage1)
                 && ahead(read_gray_count, write_stage1) <= 11'd128);
             if (far_current && !boundary_at_write)
-                assert (ahead(read_count, write_stage1) <= ahead(read_count, write_count));
+                data_write_stage1_behind_write: assert (ahead(read_count, write_stage1)
+                    <= ahead(read_count, write_count));
             if (read_stage2_current)
-                assert (ahead(read_stage2, read_count) <= ahead(read_stage2, write_stage1)
+                data_write_stage1_stage2: assert (ahead(read_stage2, read_count) <= ahead(read_stage2, write_stage1)
                     && ahead(read_stage2, write_stage1) <= 11'd128);
             if (read_stage1_current)
-                assert (ahead(read_stage1, read_count) <= ahead(read_stage1, write_stage1)
+                data_write_stage1_stage1: assert (ahead(read_stage1, read_count) <= ahead(read_stage1, write_stage1)
                     && ahead(read_stage1, write_stage1) <= 11'd128);
         end
         if (write_stage2_current) begin
-            assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, write_stage2)
+            data_write_stage2_window: assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, write_stage2)
                 && ahead(read_gray_count, write_stage2) <= 11'd128);
             if (write_stage1_current && !boundary_at_stage1)
-                assert (ahead(read_count, write_stage2) <= ahead(read_count, write_stage1));
+                data_write_stage2_behind_stage1: assert (ahead(read_count, write_stage2)
+                    <= ahead(read_count, write_stage1));
             if (far_current && !boundary_at_write && !boundary_at_stage1)
-                assert (ahead(read_count, write_stage2) <= ahead(read_count, write_count));
+                data_write_stage2_behind_write: assert (ahead(read_count, write_stage2)
+                    <= ahead(read_count, write_count));
             if (read_stage2_current)
-                assert (ahead(read_stage2, read_count) <= ahead(read_stage2, write_stage2)
+                data_write_stage2_stage2: assert (ahead(read_stage2, read_count) <= ahead(read_stage2, write_stage2)
                     && ahead(read_stage2, write_stage2) <= 11'd128);
             if (read_stage1_current)
-                assert (ahead(read_stage1, read_count) <= ahead(read_stage1, write_stage2)
+                data_write_stage2_stage1: assert (ahead(read_stage1, read_count) <= ahead(read_stage1, write_stage2)
                     && ahead(read_stage1, write_stage2) <= 11'd128);
         end
         if (arrivals_current) begin
-            assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, arrivals)
+            data_arrivals_window: assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, arrivals)
                 && ahead(read_gray_count, arrivals) <= 11'd128);
             if (write_stage2_current && !boundary_at_stage2)
-                assert (ahead(read_count, arrivals) <= ahead(read_count, write_stage2));
+                data_arrivals_behind_write_stage2: assert (ahead(read_count, arrivals)
+                    <= ahead(read_count, write_stage2));
             if (write_stage1_current && !boundary_at_stage1 && !boundary_at_stage2)
-                assert (ahead(read_count, arrivals) <= ahead(read_count, write_stage1));
+                data_arrivals_behind_write_stage1: assert (ahead(read_count, arrivals)
+                    <= ahead(read_count, write_stage1));
             if (far_current && !boundary_at_write && !boundary_at_stage1 && !boundary_at_stage2)
-                assert (ahead(read_count, arrivals) <= ahead(read_count, write_count));
+                data_arrivals_behind_write: assert (ahead(read_count, arrivals) <= ahead(read_count, write_count));
             if (read_stage2_current)
-                assert (ahead(read_stage2, read_count) <= ahead(read_stage2, arrivals)
+                data_arrivals_stage2: assert (ahead(read_stage2, read_count) <= ahead(read_stage2, arrivals)
                     && ahead(read_stage2, arrivals) <= 11'd128);
             if (read_stage1_current)
-                assert (ahead(read_stage1, read_count) <= ahead(read_stage1, arrivals)
+                data_arrivals_stage1: assert (ahead(read_stage1, read_count) <= ahead(read_stage1, arrivals)
                     && ahead(read_stage1, arrivals) <= 11'd128);
         end
 
         // while the read side runs, every count it can see is current or
         // overtaken by a flush that reaches the leader first
-        // (proved by the control task of make formal-lane-buffer, assumed by its data task)
+        // (proved by the control task of make formal-lane-buffer, assumed by its data tasks)
         if (!clear) begin
             control_arrivals: assert (arrivals_current);
             control_write_stage2: assert (write_stage2_current && !boundary_at_stage2 || flush_at_stage2);
