@@ -1,6 +1,8 @@
 # the steps of continuous integration; each runs to its end, and the summary counts them
-CI_STEPS := signoff-function signoff-function-1.1 bench-flush-1.1 check-flush-start-1.1 check-flush-start-held-1.1 formal-handshake formal-handshake-late model-test ci-flow \
-    equivalence signoff-early
+CI_STEPS := signoff-function signoff-function-1.1 bench-flush-1.1 check-flush-start-1.1 check-flush-start-held-1.1 \
+    formal-handshake formal-handshake-late formal-lane-buffer-1.1 model-test ci-flow equivalence signoff-early
+# steps made of independent proofs, run side by side
+CI_PARALLEL_STEPS := formal-handshake formal-handshake-late formal-lane-buffer-1.1
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff/ci_function
 
 .PHONY: ci signoff-function signoff-function-1.1 bench-flush-1.1 check-flush-start-1.1 check-flush-start-held-1.1
@@ -9,7 +11,8 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  case " $(CI_PARALLEL_STEPS) " in *" $$step "*) jobs="-j $(THREADS)";; *) jobs="";; esac; \
+	  if $(MAKE) --no-print-directory $$jobs $$step; then \
 	    passed=$$((passed + 1)); echo "ci step $$step: PASS in $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    failed=$$((failed + 1)); echo "ci step $$step: FAIL in $$(( $$(date +%s) - start )) s"; \

@@ -24,8 +24,8 @@ FORMAL_LANE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag fl
 FORMAL_INTERLEAVE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
     dp_tx_write dp_tx_read
 
-.PHONY: formal-lane-buffer formal-lane-buffer-control formal-interleave-buffer formal-handshake formal-handshake-late \
-    $(addprefix formal-handshake-,late_data late_answer late_live)
+.PHONY: formal-lane-buffer formal-lane-buffer-control formal-lane-buffer-1.1 formal-interleave-buffer formal-handshake \
+    formal-handshake-late $(addprefix formal-handshake-,data answer live cover late_data late_answer late_live)
 
 # $(call formal_run,NAME[,TASK,RTL,INVARIANT]): the check's job with the selected RTL, run in its own folder
 formal_job = $(1)$(if $(2),_$(2))$(if $(4),_$(4))
@@ -55,16 +55,22 @@ formal-lane-buffer-control: $(LANE_FORMAL_INPUTS)
 formal-lane-buffer-data-%: $(LANE_FORMAL_INPUTS)
 	$(call formal_run,lane_buffer,data,,$*)
 
+# the lane buffer's check on the patched copy of release 1.1
+formal-lane-buffer-1.1: eco-src
+	$(MAKE) --no-print-directory FORMAL_RTL=$(ECO_SRC)/rtl FORMAL_DEFINES=-DFLUSH_PHASE formal-lane-buffer
+
 formal-interleave-buffer: tests/formal/interleave_buffer.sby $(FORMAL_HARNESS) \
     $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_INTERLEAVE_RTL)))
 	$(call formal_run,interleave_buffer,facts)
 	$(call formal_run,interleave_buffer,counts)
 
-formal-handshake: eco-src tests/formal/flush_handshake.sby $(FORMAL_HARNESS)
-	$(call formal_run,flush_handshake,data,$(ECO_SRC)/rtl)
-	$(call formal_run,flush_handshake,answer,$(ECO_SRC)/rtl)
-	$(call formal_run,flush_handshake,live,$(ECO_SRC)/rtl)
-	$(call formal_run,flush_handshake,cover,$(ECO_SRC)/rtl)
+FORMAL_HANDSHAKE_TASKS := data answer live cover
+
+formal-handshake: $(addprefix formal-handshake-,$(FORMAL_HANDSHAKE_TASKS))
+
+$(addprefix formal-handshake-,$(FORMAL_HANDSHAKE_TASKS)): formal-handshake-%: eco-src tests/formal/flush_handshake.sby \
+    $(FORMAL_HARNESS)
+	$(call formal_run,flush_handshake,$*,$(ECO_SRC)/rtl)
 
 # The same model with synchronizer bits and reset releases that may resolve
 # a cycle late; make -k runs all three tasks to their end.
