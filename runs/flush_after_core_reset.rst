@@ -1,13 +1,13 @@
 Crossing flush after core reset pulses in rate B
 ================================================
 
-The formal counterexample of ``runs/lane_buffer_mutant.rst`` (two core reset
-pulses during a flush, a stale ``flush_ack`` in the leader's synchronizer)
-used free clocks, with clk_core stopped for about 600 ns while
-``core_rst_n`` was high. This run asks whether the block's own clocking can
-produce the same kind of failure. The bench drives only ports: clk_core keeps
-running, and in rate B gate B stops the core root at each pulse as the block
-does it. The FRL or DP PHY clock is stopped in some variants, as
+The formal counterexample of the run record "Surviving control mutant of the
+lane buffer" (two core reset pulses during a flush, a stale ``flush_ack`` in
+the leader's synchronizer) used free clocks, with clk_core stopped for about
+600 ns while ``core_rst_n`` was high. This run asks whether the block's own
+clocking can produce the same kind of failure. The bench drives only ports:
+clk_core keeps running, and in rate B gate B stops the core root at each pulse
+as the block does it. The FRL or DP PHY clock is stopped in some variants, as
 ``test_stopped_clock`` does, but never while that domain's own reset is low.
 The RTL is release 1.0, unchanged. Bench commits ``453ba2d`` and ``03ca725``.
 

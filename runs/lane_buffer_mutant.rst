@@ -98,3 +98,19 @@ In the draw of sign-off run 10 (commit ``1fd2b89``) the same term is mutant
 109. That run catches 30 of 30 mutants and 18 of 20 in control, the other
 control survivor being mutant 99, which never sets the DP leader's request
 phase (run record "Release 1.1 runs").
+
+Proof on release 1.1
+--------------------
+
+The check's property is the condition under which the mutant differs: a
+block that ends with its own index unfinished while the read side is out of
+flush. On the patched copy of release 1.1, ``make formal-lane-buffer`` now
+proves that this state is unreachable, for any resets and clock stops of the
+lane buffer with its reset synchronizers, with the FRL side writing whole
+blocks only when ``lb_room`` shows space (run record "Release 1.1 runs",
+Formal checks of the two buffers). Under those conditions the term held at 1
+never changes a read, so on release 1.1 mutant 109 is equivalent to the
+design in function mode, as long as the FRL side keeps to that write rule,
+which the check assumes of ``frl_rx`` and does not prove. It stays listed as
+a survivor for that reason. On release 1.0 the same check fails, and the
+mutant there is not equivalent (above).

@@ -73,4 +73,4 @@ Only ``signoff run --only slack,electrical`` (both passed) and
 ``--only crossings`` were run on this layout. The project checks passed on
 it, but ``check-insertion`` read 419.5 ps for clk_core_mux in func_B at SS,
 0.5 ps under the limit, which the clock tree work that followed addresses
-(``runs/clock_trees.rst``).
+(run record "Clock trees: the generation cells and the SRAM clock pins").

@@ -79,4 +79,4 @@ lacked that wrapper. The commit after the release adds it with a model of its
 two cells. There the check ran in 156 s and returned FAIL with a
 counterexample of 352 steps, as on ``8528c50`` (368 steps), so the mutant
 remains not equivalent and the flush fault that it shows remains open
-(``runs/lane_buffer_mutant.rst``).
+(run record "Surviving control mutant of the lane buffer").

@@ -234,11 +234,11 @@ Formal checks of the two buffers
 --------------------------------
 
 Plain pdr had no answer on either buffer's check after 90 minutes or more.
-Each check now carries invariants of its own, in two tasks that ``make``
-runs in turn. The first proves facts of the flush order alone. The second
-assumes those facts, which the first has proved for every reachable state,
-and proves the counts' invariants together with the unchanged property. Both
-clocks stay free to stop, and every register starts at 0.
+Each check now carries invariants of its own. A first task proves facts of
+the flush order alone. The rest assume those facts, which the first task has
+proved for every reachable state, and prove the counts' invariants together
+with the unchanged property. Both clocks stay free to stop, and every
+register starts at 0.
 
 The interleave buffer's harness numbers the generations of each side's
 counts, that is the runs between two clearings, and follows the generation of
@@ -253,8 +253,16 @@ The lane buffer's harness keeps binary copies of every Gray count in
 flight and marks which were taken since the read side was last cleared. Its
 control task says that while the read side runs, every count that it can see
 is of the present epoch or is overtaken by a flush on its way to the core
-side. Its data task holds the counts in order around the loop, within 128
-entries, and a block is read only after it has arrived.
+side. Its 51 data invariants hold the counts in order around the loop, within
+128 entries, and a block is read only after it has arrived. Asserted
+together they were not decided: pdr had no answer after 57 minutes, and
+one-step induction (smtbmc with yices or z3) none after 70. Each data
+invariant is now a job of its own, a one-step induction that asserts it and
+the property and assumes every other data invariant at the previous solver
+step only (a delayed assumption). Every job thus starts from the same
+hypothesis, that all 51 held one step before, so that together the jobs show
+the conjunction to be inductive, and the property holds in every reachable
+state. Each job takes one or two seconds.
 
 .. list-table::
    :header-rows: 1
@@ -264,48 +272,54 @@ entries, and a block is read only after it has arrived.
      - Lane buffer
    * - First task, 1.1 copy (pdr)
      - facts proved in 40 s
-     - control proved in 18 s
-   * - Second task, 1.1 copy
-     - counts and property proved by one-step induction (smtbmc, yices)
-       in 16 min 22 s
-     - data task undecided: pdr had no answer after 57 min, and one-step
-       induction (smtbmc, yices and z3) none after 70 min
+     - control proved in 23 s
+   * - Invariants and property, 1.1 copy (smtbmc, yices)
+     - counts and property proved by one-step induction in 16 min 22 s
+     - 51 data jobs proved, each by one-step induction; ``make -j 12
+       formal-lane-buffer`` took 25 s in all
    * - First task, 1.0 RTL
      - fails at step 29 in 3 s
      - fails at step 24 in 4 s (``control_write_stage2``)
+   * - Data jobs, 1.0 RTL
+     - not run
+     - all 51 pass; they assume the control facts, which fail there
    * - The property alone, 1.0 RTL (bmc)
      - no failure to depth 120 (yices)
      - fails at step 352 (abc bmc3, depth 420, 338 s)
    * - First task, 1.1 copy whose core side accepts an acknowledge of any
        phase
      - fails at step 58 in 17 s
-     - fails at step 54 in 10 s
-   * - First task, 1.1 copy whose far side acknowledges without waiting
-       for the phase
-     - passes (run on a working copy)
-     - passes (run on a working copy)
+     - fails at step 54 in 10 s, and at step 31 with the labelled harness
+   * - 1.1 copy whose far side acknowledges without waiting for the phase
+     - facts pass, counts task no answer after 39 min
+     - the whole check passes, control and 51 data jobs
+   * - Lane harness with a false invariant added (``read_count`` never 64)
+     - not run
+     - its job fails the induction step
+   * - Lane harness without the write count's Gray relation
+     - not run
+     - ``data_write_stage1_gray`` fails the induction step
 
-So the first tasks tell release 1.0 and a core side that ignores the phase
-from release 1.1, but a far side that acknowledges without waiting for the
-phase passes them. On that copy the interleave buffer's counts task had no
-answer after 39 minutes, and the lane buffer's was not run. On the
-interleave buffer of release 1.0 the property alone was not seen to fail
+Every run in the table with a fault or a changed harness was made on a
+working copy. So the checks tell release 1.0 and a core side that ignores
+the phase from release 1.1, and each lane job depends on the invariants that
+it assumes. A far side that acknowledges without waiting for the phase passes
+every check that decided on it: the lane buffer's whole check, the
+interleave buffer's facts, and the handshake model's data and answer proofs
+with ideal and with late bits. The proofs rest on the core side's comparison
+of the returned phase, and none of them checks the far side's own wait. On
+the interleave buffer of release 1.0 the property alone was not seen to fail
 within 120 steps, and the fault of that release shows there only through the
-facts. Checking each lane invariant group with the others assumed (not a
-proof) passed within minutes, and no induction counterexample of the lane
-buffer's data task is left, so its solvers, not a known missing invariant,
-are what stands in the way. ``make formal-interleave-buffer`` took 17 min 4 s
-on the 1.1 copy, in a working copy of ``f684bc9``.
+facts. ``make formal-interleave-buffer`` took 17 min 4 s on the 1.1 copy, in
+a working copy of ``f684bc9``, and runs outside CI. CI runs ``make
+formal-lane-buffer`` on the 1.1 copy.
 
 What failed or was not run
 --------------------------
 
-* The lane buffer's formal check did not decide (above), which is not a
-  pass. Its data task is the part left open. Before its invariants, it and the interleave buffer's
-  check ran 90 minutes each on the run 9 copy, two hours on the run 8 copy
-  and one to two hours on the 1.0 RTL without an answer.
-* The first tasks of both checks pass a far side that acknowledges without
-  waiting for the phase. On that copy the interleave buffer's counts task had no answer after 39 minutes, so whether the check catches it is not known.
+* No formal check fails on a far side that acknowledges without waiting
+  for the phase (above). On that copy the interleave buffer's counts task
+  had no answer after 39 minutes.
 * ``make check-flush-start-early`` fails (F13, above). It runs outside CI.
 * With the FRL and DP clocks started after the core reset (xprop_tb with
   LATE_PHY, run by hand on the routed netlist), 292 samples of
