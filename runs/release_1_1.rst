@@ -29,7 +29,20 @@ a fresh clone of ``fef69ef`` (the reset hold of F14 in the documents, a make
 fix for the four-state start checks and the layout picture), gave the same
 again in 51 min 41 s, with ``make views`` and ``make check-views`` passing at
 1.77 ps. Both runs shared the cores with proof jobs, which explains their
-times. Run 10 differs from run 9
+times. Sign-off run 13, from a fresh clone of ``57df580`` (the lane buffer's
+check split into one job an invariant, and the documents), gave the same
+again in 36 min 59 s, its first 16 minutes beside the formal checks below
+(the 1.0 rebuild 432 s). It is the release run of 1.1.
+
+.. code-block:: text
+
+   rebuild: PASS 280eeba 6_final.def sha256 9874d9145622bfae... in 432 s at 8 threads
+   eco: 180 cells added, 24 removed, 0 resized, 6 moved
+   eco: 259 nets rerouted, 0 router violations left
+   SIGNOFF PASS cyllene_pcon_1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   port timing: models within 1.77 ps of the flat netlist (limit 2.0 ps), largest at hrdata[10], scan_shift SS, output, latest
+
+Run 10 differs from run 9
 (commit ``ed17f4a``) in two ways. The request phase is set only while the
 core side sees the follower held in reset, which closes finding F9 of the
 design review (run record "Flush handshake redesign"). The ECO stage also
@@ -310,9 +323,12 @@ with ideal and with late bits. The proofs rest on the core side's comparison
 of the returned phase, and none of them checks the far side's own wait. On
 the interleave buffer of release 1.0 the property alone was not seen to fail
 within 120 steps, and the fault of that release shows there only through the
-facts. ``make formal-interleave-buffer`` took 17 min 4 s on the 1.1 copy, in
-a working copy of ``f684bc9``, and runs outside CI. CI runs ``make
-formal-lane-buffer`` on the 1.1 copy.
+facts. On a fresh clone of ``57df580``, ``make -j 4 formal-lane-buffer-1.1``
+proved the lane buffer's check in 26 s and ``make formal-interleave-buffer``
+the interleave buffer's in 15 min 13 s on the 1.1 copy; on the 1.0 RTL the
+lane buffer's control task failed at step 24 and the interleave buffer's
+facts at step 29. The interleave buffer's check runs outside CI, which runs
+``make formal-lane-buffer-1.1``.
 
 What failed or was not run
 --------------------------

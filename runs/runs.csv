@@ -17,3 +17,4 @@ release_1_1_run9,2026-12-23,ed17f4a,sign-off,sign-off,174.1,0.0,230.2,0.0,337.0,
 release_1_1_run10,2026-12-23,1fd2b89,sign-off,sign-off,174.1,0.0,229.8,0.0,337.4,0.0,9.5,0,0,57420,
 release_1_1_run11,2026-12-23,dc6c7d1,sign-off,sign-off,174.1,0.0,229.8,0.0,337.4,0.0,9.5,0,0,57420,
 release_1_1_run12,2026-12-23,fef69ef,sign-off,sign-off,174.1,0.0,229.8,0.0,337.4,0.0,9.5,0,0,57420,
+release_1_1_run13,2026-12-23,57df580,sign-off,sign-off,174.1,0.0,229.8,0.0,337.4,0.0,9.5,0,0,57420,
