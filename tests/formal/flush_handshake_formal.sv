@@ -137,10 +137,19 @@ module flush_handshake_formal (
     far_open_run <= far_flushing ? 3'd0 : (far_open_run == 3'd7 ? 3'd7 : far_open_run + 3'd1);
   end
 
+  logic ack_q = 1'b0;
+  logic ack_phase_q = 1'b0;
+  always_ff @(posedge gclk) begin
+    ack_q <= ack;
+    ack_phase_q <= ack_phase;
+  end
+
   // the liveness run leaves these to the proofs, which hold them for every step
 `ifndef LIVENESS
   always @(posedge gclk) begin
     if (!starting) begin
+      // the far side changes ack and ack_phase at different edges
+      assert (ack == ack_q || ack_phase == ack_phase_q);
       // the core side leaves flush only after the far side was in flush during it
       assert (!(core_clear_q && !core_clear) || far_flushed_since || (far_edge && far_clear_q) || far_moved < 3'd3);
       // the far side enters flush while the core side runs only with need raised
