@@ -103,6 +103,16 @@ data proof fails on a leader that completes without an acknowledge
 (step 66), and, with the resume check, on one that leaves step 4 without
 waiting for the acknowledge to fall.
 
+The data and answer proofs also assert the far side's rule that
+``flush_ack`` and ``flush_ack_phase`` never change at one edge. Before that
+assertion no proof failed on a follower that raises ``flush_ack`` without
+waiting for its phase to match the request's. With it, the data and answer
+proofs fail on that follower at steps 57 and 58, and at 98 and 54 with late
+bits (a working copy of the 1.1 copy with that change). On the 1.1 copy
+``make -k -j 7 formal-handshake formal-handshake-late`` passed every task in
+112 s at commit ``1a26ced`` (data 24 s, answer 56 s, late data 35 s, late
+answer 110 s).
+
 With each synchronizer bit and each reset release free to resolve one cycle
 late (``make formal-handshake-late``, with at least two clk_core edges
 between far edges outside a core reset), the data and answer runs of the

@@ -305,7 +305,8 @@ state. Each job takes one or two seconds.
      - fails at step 54 in 10 s, and at step 31 with the labelled harness
    * - 1.1 copy whose far side acknowledges without waiting for the phase
      - facts pass, counts task no answer after 39 min
-     - the whole check passes, control and 51 data jobs
+     - the whole check passes, control and 51 data jobs; the handshake
+       model's data and answer proofs fail (steps 57 and 58)
    * - Lane harness with a false invariant added (``read_count`` never 64)
      - not run
      - its job fails the induction step
@@ -316,11 +317,13 @@ state. Each job takes one or two seconds.
 Every run in the table with a fault or a changed harness was made on a
 working copy. So the checks tell release 1.0 and a core side that ignores
 the phase from release 1.1, and each lane job depends on the invariants that
-it assumes. A far side that acknowledges without waiting for the phase passes
-every check that decided on it: the lane buffer's whole check, the
-interleave buffer's facts, and the handshake model's data and answer proofs
-with ideal and with late bits. The proofs rest on the core side's comparison
-of the returned phase, and none of them checks the far side's own wait. On
+it assumes. A far side that acknowledges without waiting for the phase passes the lane
+buffer's whole check and the interleave buffer's facts, because both rest on
+the core side's comparison of the returned phase. The handshake model
+passed on it too, until its data and answer proofs were given the far side's
+rule that ``flush_ack`` and ``flush_ack_phase`` never change at one edge
+(run record "Flush handshake redesign"). They now fail on it, with ideal and
+with late bits, and pass on the 1.1 copy. On
 the interleave buffer of release 1.0 the property alone was not seen to fail
 within 120 steps, and the fault of that release shows there only through the
 facts. On a fresh clone of ``57df580``, ``make -j 4 formal-lane-buffer-1.1``
@@ -333,9 +336,10 @@ facts at step 29. The interleave buffer's check runs outside CI, which runs
 What failed or was not run
 --------------------------
 
-* No formal check fails on a far side that acknowledges without waiting
-  for the phase (above). On that copy the interleave buffer's counts task
-  had no answer after 39 minutes.
+* The buffers' checks pass a far side that acknowledges without waiting
+  for the phase, and only the handshake model's proofs fail on it (above).
+  On that copy the interleave buffer's counts task had no answer after 39
+  minutes.
 * ``make check-flush-start-early`` fails (F13, above). It runs outside CI.
 * With the FRL and DP clocks started after the core reset (xprop_tb with
   LATE_PHY, run by hand on the routed netlist), 292 samples of
