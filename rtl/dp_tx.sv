@@ -18,6 +18,9 @@ module dp_tx (
 
   logic        flush_req;
   logic        flush_ack;
+  logic        flush_req_phase;
+  logic        flush_ack_phase;
+  logic        flush_resetting;
   logic        flush_need;
   logic [10:0] write_count_gray;
   logic [10:0] read_count_gray;
@@ -48,8 +51,11 @@ module dp_tx (
     .rst_n              (core_rst_n),
     .neighbour_in_reset (core_sees_dp_reset),
     .ack_async          (flush_ack),
+    .ack_phase_async    (flush_ack_phase),
     .need_async         (flush_need),
+    .resetting_async    (flush_resetting),
     .req                (flush_req),
+    .req_phase          (flush_req_phase),
     .flushing           (ib_flush),
     .ib_wr_valid        (ib_wr_valid),
     .ib_wr_tag          (ib_wr_tag),
@@ -68,8 +74,11 @@ module dp_tx (
     .rst_n              (dp_rst_n),
     .neighbour_in_reset (dp_sees_core_reset),
     .req_async          (flush_req),
+    .req_phase_async    (flush_req_phase),
     .ack                (flush_ack),
+    .ack_phase          (flush_ack_phase),
     .need               (flush_need),
+    .resetting          (flush_resetting),
     .write_count_async  (write_count_gray),
     .read_count_gray    (read_count_gray),
     .departure_gray     (departure_gray),

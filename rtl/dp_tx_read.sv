@@ -4,8 +4,11 @@ module dp_tx_read (
   input  logic        neighbour_in_reset,
 
   input  logic        req_async,
+  input  logic        req_phase_async,
   output logic        ack,
+  output logic        ack_phase,
   output logic        need,
+  output logic        resetting,
 
   input  logic [10:0] write_count_async,
   output logic [10:0] read_count_gray,
@@ -93,8 +96,11 @@ module dp_tx_read (
     .rst_n              (rst_n),
     .neighbour_in_reset (neighbour_in_reset),
     .req_async          (req_async),
+    .req_phase_async    (req_phase_async),
     .ack                (ack),
+    .ack_phase          (ack_phase),
     .need               (need),
+    .resetting          (resetting),
     .flushing           (flushing)
   );
 

@@ -4,8 +4,11 @@ module dp_tx_write (
   input  logic        neighbour_in_reset,
 
   input  logic        ack_async,
+  input  logic        ack_phase_async,
   input  logic        need_async,
+  input  logic        resetting_async,
   output logic        req,
+  output logic        req_phase,
   output logic        flushing,
 
   input  logic        ib_wr_valid,
@@ -47,8 +50,11 @@ module dp_tx_write (
     .rst_n              (rst_n),
     .neighbour_in_reset (neighbour_in_reset),
     .ack_async          (ack_async),
+    .ack_phase_async    (ack_phase_async),
     .need_async         (need_async),
+    .resetting_async    (resetting_async),
     .req                (req),
+    .req_phase          (req_phase),
     .flushing           (flushing)
   );
 

@@ -21,6 +21,9 @@ module lane_buffer (
 
     logic        flush_req;
     logic        flush_ack;
+    logic        flush_req_phase;
+    logic        flush_ack_phase;
+    logic        flush_resetting;
     logic        flush_need;
     logic        frl_flushing;
 
@@ -41,8 +44,11 @@ module lane_buffer (
         .rst_n              (frl_rst_n),
         .neighbour_in_reset (frl_sees_core_reset),
         .req_async          (flush_req),
+        .req_phase_async    (flush_req_phase),
         .ack                (flush_ack),
+        .ack_phase          (flush_ack_phase),
         .need               (flush_need),
+        .resetting          (flush_resetting),
         .flushing           (frl_flushing)
     );
 
@@ -72,8 +78,11 @@ module lane_buffer (
         .rst_n              (core_rst_n),
         .neighbour_in_reset (core_sees_frl_reset),
         .ack_async          (flush_ack),
+        .ack_phase_async    (flush_ack_phase),
         .need_async         (flush_need),
+        .resetting_async    (flush_resetting),
         .req                (flush_req),
+        .req_phase          (flush_req_phase),
         .flushing           (lb_flush)
     );
 
