@@ -18,3 +18,6 @@ release_1_1_run10,2026-12-23,1fd2b89,sign-off,sign-off,174.1,0.0,229.8,0.0,337.4
 release_1_1_run11,2026-12-23,dc6c7d1,sign-off,sign-off,174.1,0.0,229.8,0.0,337.4,0.0,9.5,0,0,57420,
 release_1_1_run12,2026-12-23,fef69ef,sign-off,sign-off,174.1,0.0,229.8,0.0,337.4,0.0,9.5,0,0,57420,
 release_1_1_run13,2026-12-23,57df580,sign-off,sign-off,174.1,0.0,229.8,0.0,337.4,0.0,9.5,0,0,57420,
+power_1_1_func_A,2026-12-23,57df580,power func_A SS 93.54 mW,sign-off run 13,,,,,,,,,,57420,
+power_1_1_func_B,2026-12-23,57df580,power func_B SS 75.70 mW,sign-off power rate B,,,,,,,,,,57420,
+power_1_1_scan_shift,2026-12-23,57df580,power scan_shift SS 12.19 mW,project measurement,,,,,,,,,,57420,
