@@ -1,19 +1,11 @@
 # The crossing flush checks look inside the design, so they are built into a
 # bench of their own (FLUSH_PROBE) beside the one of design.json, whose runs
-# stay on the ports. FLUSH_RELEASE=1.1 builds it on the patched copy of the
-# RTL and bench (run record "Crossing flush after core reset pulses in rate B").
-FLUSH_RELEASE ?= 1.0
-ifeq ($(FLUSH_RELEASE),1.1)
-FLUSH_SRC := $(BUILD)/eco/src
-FLUSH_DESIGN := $(FLUSH_SRC)/design.json
-FLUSH_RTL_FILES := $(FLUSH_SRC)/files.f
-FLUSH_TB := $(FLUSH_SRC)/tb
-else
+# stay on the ports (run record "Crossing flush after core reset pulses in
+# rate B").
 FLUSH_DESIGN := design.json
 FLUSH_RTL_FILES := rtl/files.f
 FLUSH_TB := tb
-endif
-FLUSH_DIR := $(BUILD)/bench_flush_$(FLUSH_RELEASE)
+FLUSH_DIR := $(BUILD)/bench_flush
 FLUSH_BENCH := $(FLUSH_DIR)/$(BENCH_TOP)
 FLUSH_SWEEP_SEEDS ?= 150
 FLUSH_SWEEP_FIRST ?= 1
@@ -51,14 +43,14 @@ bench-flush: $(FLUSH_BENCH)
 	    failed=$$((failed + 1)); echo "FAIL $$name: $$(grep -m1 'check failed' $$log)"; \
 	  fi; \
 	done; \
-	echo "release $(FLUSH_RELEASE): $$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 bench-flush-sweep: $(FLUSH_BENCH)
 	python3 scripts/bench_flush_sweep.py --bench $(FLUSH_BENCH) --out $(FLUSH_DIR)/sweep \
 	  --period $(BENCH_PERIOD_NS) --seeds $(FLUSH_SWEEP_SEEDS) --first $(FLUSH_SWEEP_FIRST) --jobs $(FLUSH_SWEEP_JOBS)
 
-# four-state start with the FRL and DP clocks late, on the RTL of FLUSH_RELEASE
+# four-state start with the FRL and DP clocks late
 check-flush-start: $(FLUSH_RTL_FILES) $(BUILD)/sim/kit_cells.v
 	$(call run_bench,flush_start,flush_start_tb,tests/flush_start_tb.sv tests/xprop_tb.sv \
 	    $$(sed '/^\s*$$/d' $(FLUSH_RTL_FILES)) $(KIT_CELLS) $(CHECK_MACRO_MODELS),$(FLUSH_DIR)/flush_start)
@@ -69,8 +61,8 @@ check-flush-start-held: $(FLUSH_RTL_FILES) $(BUILD)/sim/kit_cells.v
 	$(call run_bench,flush_start_held,flush_start_held_tb,tests/flush_start_held_tb.sv tests/xprop_tb.sv \
 	    $$(sed '/^\s*$$/d' $(FLUSH_RTL_FILES)) $(KIT_CELLS) $(CHECK_MACRO_MODELS),$(FLUSH_DIR)/flush_start_held)
 
-# The same start judged before any reset of one domain alone. Release 1.1
-# fails it, since its FRL and DP resets end before their clocks start (design
+# The same start judged before any reset of one domain alone. The RTL fails
+# it, since its FRL and DP resets end before their clocks start (design
 # review, F13), and it runs outside CI.
 check-flush-start-early: $(FLUSH_RTL_FILES) $(BUILD)/sim/kit_cells.v
 	$(call run_bench,flush_start_early,flush_start_early_tb,tests/flush_start_early_tb.sv tests/xprop_tb.sv \

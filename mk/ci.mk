@@ -1,11 +1,11 @@
 # the steps of continuous integration; each runs to its end, and the summary counts them
-CI_STEPS := signoff-function signoff-function-1.1 bench-flush-1.1 check-flush-start-1.1 check-flush-start-held-1.1 \
-    formal-handshake formal-handshake-late formal-lane-buffer-1.1 model-test ci-flow equivalence signoff-early
+CI_STEPS := signoff-function bench-flush check-flush-start check-flush-start-held formal-handshake \
+    formal-handshake-late formal-lane-buffer model-test ci-flow equivalence signoff-early
 # steps made of independent proofs, run side by side
-CI_PARALLEL_STEPS := formal-handshake formal-handshake-late formal-lane-buffer-1.1
+CI_PARALLEL_STEPS := formal-handshake formal-handshake-late formal-lane-buffer
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff/ci_function
 
-.PHONY: ci signoff-function signoff-function-1.1 bench-flush-1.1 check-flush-start-1.1 check-flush-start-held-1.1
+.PHONY: ci signoff-function
 
 ci:
 	@passed=0; failed=0; \
@@ -24,19 +24,3 @@ ci:
 # lock, design, bench, coverage and mutants, in a folder of their own
 signoff-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)
-
-# the same for release 1.1, on the patched copy of the RTL and bench
-signoff-function-1.1: eco-src
-	signoff run signoff/$(TOP)_1_1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)_1_1
-
-# the crossing flush checks of the probe build on release 1.1; on 1.0 two listed variants fail
-bench-flush-1.1: eco-src
-	$(MAKE) --no-print-directory FLUSH_RELEASE=1.1 bench-flush
-
-# the four-state start with late FRL and DP clocks on release 1.1
-check-flush-start-1.1: eco-src
-	$(MAKE) --no-print-directory FLUSH_RELEASE=1.1 check-flush-start
-
-# the same start with the shortest FRL and DP resets that the integration notes allow
-check-flush-start-held-1.1: eco-src
-	$(MAKE) --no-print-directory FLUSH_RELEASE=1.1 check-flush-start-held

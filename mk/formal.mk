@@ -9,34 +9,33 @@
 # proves facts of the flush order alone (the lane buffer's control task, the
 # interleave buffer's facts task), and the second assumes them while it proves
 # the counts' invariants and the property. The lane buffer's second task runs
-# once for each of its data invariants. FORMAL_RTL selects the RTL: the
-# frozen rtl/ by default, or the patched copy of a release, with
-# FORMAL_DEFINES for the harness's wiring of that copy. The handshake model
-# holds the two flush modules alone, with both clocks free to stop and both
-# resets free, and runs on the patched copy of release 1.1, since release 1.0
-# has no phase levels.
+# once for each of its data invariants. The handshake model holds the two
+# flush modules alone, with both clocks free to stop and both resets free.
+# FLUSH_PHASE wires the harnesses to the phase levels of the flush handshake,
+# and another RTL folder without them needs FORMAL_DEFINES empty.
 FORMAL_RTL ?= rtl
-FORMAL_DEFINES ?=
+FORMAL_DEFINES ?= -DFLUSH_PHASE
 FORMAL_DIR ?= $(BUILD)/formal
 FORMAL_HARNESS := $(wildcard tests/formal/*.sv)
 FORMAL_LANE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
     lane_buffer_write lane_buffer_read lane_buffer
+FORMAL_HANDSHAKE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower
 FORMAL_INTERLEAVE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
     dp_tx_write dp_tx_read
 
-.PHONY: formal-lane-buffer formal-lane-buffer-control formal-lane-buffer-1.1 formal-interleave-buffer formal-handshake \
+.PHONY: formal-lane-buffer formal-lane-buffer-control formal-interleave-buffer formal-handshake \
     formal-handshake-late $(addprefix formal-handshake-,data answer live cover late_data late_answer late_live)
 
-# $(call formal_run,NAME[,TASK,RTL,INVARIANT]): the check's job with the selected RTL, run in its own folder
-formal_job = $(1)$(if $(2),_$(2))$(if $(4),_$(4))
+# $(call formal_run,NAME[,TASK,INVARIANT]): the check's job with the selected RTL, run in its own folder
+formal_job = $(1)$(if $(2),_$(2))$(if $(3),_$(3))
 define formal_run
 	@mkdir -p $(FORMAL_DIR)
-	@sed -e 's|^rtl/|$(or $(3),$(FORMAL_RTL))/|' -e 's|^read_slang |read_slang $(FORMAL_DEFINES) |' \
-	    -e 's|data_TARGET|data_$(4)|g' tests/formal/$(1).sby > $(FORMAL_DIR)/$(call formal_job,$(1),$(2),,$(4)).sby
-	@sby -f -d $(FORMAL_DIR)/$(call formal_job,$(1),$(2),,$(4)) $(FORMAL_DIR)/$(call formal_job,$(1),$(2),,$(4)).sby $(2) \
-	    > $(FORMAL_DIR)/$(call formal_job,$(1),$(2),,$(4)).log 2>&1; \
-	status=$$?; grep -E $(if $(4),'summary: (counterexample|  failed)|DONE','summary: (engine|counterexample|  failed|Elapsed clock)|DONE') \
-	    $(FORMAL_DIR)/$(call formal_job,$(1),$(2),,$(4)).log; \
+	@sed -e 's|^rtl/|$(FORMAL_RTL)/|' -e 's|^read_slang |read_slang $(FORMAL_DEFINES) |' \
+	    -e 's|data_TARGET|data_$(3)|g' tests/formal/$(1).sby > $(FORMAL_DIR)/$(call formal_job,$(1),$(2),$(3)).sby
+	@sby -f -d $(FORMAL_DIR)/$(call formal_job,$(1),$(2),$(3)) $(FORMAL_DIR)/$(call formal_job,$(1),$(2),$(3)).sby $(2) \
+	    > $(FORMAL_DIR)/$(call formal_job,$(1),$(2),$(3)).log 2>&1; \
+	status=$$?; grep -E $(if $(3),'summary: (counterexample|  failed)|DONE','summary: (engine|counterexample|  failed|Elapsed clock)|DONE') \
+	    $(FORMAL_DIR)/$(call formal_job,$(1),$(2),$(3)).log; \
 	exit $$status
 endef
 
@@ -53,11 +52,7 @@ formal-lane-buffer-control: $(LANE_FORMAL_INPUTS)
 	$(call formal_run,lane_buffer,control)
 
 formal-lane-buffer-data-%: $(LANE_FORMAL_INPUTS)
-	$(call formal_run,lane_buffer,data,,$*)
-
-# the lane buffer's check on the patched copy of release 1.1
-formal-lane-buffer-1.1: eco-src
-	$(MAKE) --no-print-directory FORMAL_RTL=$(ECO_SRC)/rtl FORMAL_DEFINES=-DFLUSH_PHASE formal-lane-buffer
+	$(call formal_run,lane_buffer,data,$*)
 
 formal-interleave-buffer: tests/formal/interleave_buffer.sby $(FORMAL_HARNESS) \
     $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_INTERLEAVE_RTL)))
@@ -68,9 +63,9 @@ FORMAL_HANDSHAKE_TASKS := data answer live cover
 
 formal-handshake: $(addprefix formal-handshake-,$(FORMAL_HANDSHAKE_TASKS))
 
-$(addprefix formal-handshake-,$(FORMAL_HANDSHAKE_TASKS)): formal-handshake-%: eco-src tests/formal/flush_handshake.sby \
-    $(FORMAL_HARNESS)
-	$(call formal_run,flush_handshake,$*,$(ECO_SRC)/rtl)
+$(addprefix formal-handshake-,$(FORMAL_HANDSHAKE_TASKS)): formal-handshake-%: tests/formal/flush_handshake.sby \
+    $(FORMAL_HARNESS) $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_HANDSHAKE_RTL)))
+	$(call formal_run,flush_handshake,$*)
 
 # The same model with synchronizer bits and reset releases that may resolve
 # a cycle late; make -k runs all three tasks to their end.
@@ -78,6 +73,6 @@ FORMAL_LATE_TASKS := late_data late_answer late_live
 
 formal-handshake-late: $(addprefix formal-handshake-,$(FORMAL_LATE_TASKS))
 
-$(addprefix formal-handshake-,$(FORMAL_LATE_TASKS)): formal-handshake-%: eco-src tests/formal/flush_handshake_late.sby \
-    $(FORMAL_HARNESS)
-	$(call formal_run,flush_handshake_late,$*,$(ECO_SRC)/rtl)
+$(addprefix formal-handshake-,$(FORMAL_LATE_TASKS)): formal-handshake-%: tests/formal/flush_handshake_late.sby \
+    $(FORMAL_HARNESS) $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(filter-out sync_bits reset_sync,$(FORMAL_HANDSHAKE_RTL))))
+	$(call formal_run,flush_handshake_late,$*)
