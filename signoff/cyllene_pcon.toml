@@ -55,8 +55,8 @@ reason = "Gray counts of the lane buffer, the interleave buffer and the departur
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_buffer.u_leader.req", "u_lane_buffer.u_follower.ack", "u_lane_buffer.u_follower.need", "u_dp_tx.u_write.u_flush_leader.req", "u_dp_tx.u_read.u_flush_follower.ack", "u_dp_tx.u_read.u_flush_follower.need"]
-reason = "flush_req, flush_ack and flush_need are levels from registers of their own, each held until the answer from the other side has crossed back"
+from = ["u_lane_buffer.u_leader.req", "u_lane_buffer.u_follower.ack", "u_lane_buffer.u_follower.need", "u_dp_tx.u_write.u_flush_leader.req", "u_dp_tx.u_read.u_flush_follower.ack", "u_dp_tx.u_read.u_flush_follower.need", "u_lane_buffer.u_leader.req_phase", "u_lane_buffer.u_follower.ack_phase", "u_dp_tx.u_write.u_flush_leader.req_phase", "u_dp_tx.u_read.u_flush_follower.ack_phase", "u_lane_buffer.u_follower.resetting", "u_dp_tx.u_read.u_flush_follower.resetting"]
+reason = "flush_req, flush_ack, flush_need and flush_resetting are levels from registers of their own, each held until the answer from the other side has crossed back. The phase levels flush_req_phase and flush_ack_phase are registers too: req_phase changes only on an echo of the current phase or when a request is raised after a completion, and ack_phase changes only while flush_ack is low, so each holds while the other side samples it, and the receiving side compares it only together with the level it belongs to"
 
 [[crossing]]
 scheme = "synchroniser"
