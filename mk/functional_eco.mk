@@ -15,7 +15,8 @@ RELEASE_THREADS := 8
 release-1-0: $(RELEASE_STAMP)
 
 $(RELEASE_STAMP): runs/release_1_0.sha256 scripts/rebuild_release.sh
-	bash scripts/rebuild_release.sh $(RELEASE_COMMIT) runs/release_1_0.sha256 $(RELEASE_DIR) $(RELEASE_THREADS)
+	bash scripts/rebuild_release.sh $(RELEASE_COMMIT) runs/release_1_0.sha256 $(RELEASE_DIR) \
+	    layout/6_final.odb layout/6_final.def $(RELEASE_THREADS)
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
