@@ -33,11 +33,9 @@ $(FINAL_GDS): $(LAYOUT_DIR)/6_final.odb scripts/merge_gds.py
 # constraints of every mode, timing models of every mode at SS and FF, each
 # read back, the pin order, and the models' port timing against the flat
 # netlist's.
-ifeq ($(ECO_DELEGATE),)
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_lvs.v \
     $(VIEWS_DIR)/$(TOP).spef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_READBACKS) $(VIEWS_DIR)/$(TOP)_pins.csv \
     $(VIEWS_DIR)/port_timing.rst
-endif
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	mkdir -p $(@D)
@@ -69,24 +67,17 @@ $(VIEWS_DIR)/port_timing.rst $(VIEWS_DIR)/clock_latency.rst $(VIEWS_DIR)/power.r
 
 # the models against the flat netlist, held to the comparison's limit
 .PHONY: check-views
-ifeq ($(ECO_DELEGATE),)
 check-views: $(VIEWS_DIR)/port_timing.rst
 	python3 scripts/view_report.py $(PORT_TIMINGS) --latency $(CLOCK_LATENCIES) --power $(VIEW_POWERS) \
 	    --port-table $(VIEWS_WORK)/port_timing_check.rst --latency-table $(VIEWS_WORK)/clock_latency_check.rst \
 	    --power-table $(VIEWS_WORK)/power_check.rst --enforce-limit
-endif
 
-# release 1.1's picture stands beside release 1.0's
-ROUTED_IMAGE := doc/images/routed$(if $(filter 1.1,$(RELEASE)),_1_1).png
-
-ifeq ($(ECO_DELEGATE),)
 routed-image: $(LAYOUT_DIR)/6_final.odb scripts/routed_image.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(FINAL_DEF) \
-	    IMAGE_FILE=$(CURDIR)/$(ROUTED_IMAGE) IMAGE_RESOLUTION=0.4 \
+	    IMAGE_FILE=$(CURDIR)/doc/images/routed.png IMAGE_RESOLUTION=0.4 \
 	    openroad -exit scripts/routed_image.tcl > $(LAYOUT_DIR)/routed_image.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/routed_image.log; exit 1; }
-endif
 
 # The project checks judge the routed trees on extracted wires, and every
 # stage is held as sign-off saw it, so that a change made meanwhile starts no
@@ -98,12 +89,6 @@ FINAL_CHECK_ARGS := $(addprefix -o ,$(FINAL_STAGES)) CHECKS_DIR=$(FINAL_CHECKS_D
     RATE_SWITCH_NETLIST=$(FINAL_CHECKS_DIR)/6_final.v SCAN_NETLIST=$(FINAL_CHECKS_DIR)/6_final.v \
     CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef VT_DEF=$(FINAL_DEF)
 
-# The ECO's layout has no stitched placement of its own, so its floorplan and
-# scan check reads the final DEF, on which the utilization target is only noted.
-ifeq ($(LAYOUT_DIR),$(ECO_LAYOUT))
-FINAL_CHECK_ARGS += CHECK_DEF=$(FINAL_DEF) CHECK_FLOORPLAN_ARGS=--routed
-endif
-
 # One whole sign-off run at a time: it takes 20 to 40 minutes and up to 36 GB.
 # With RECORD=1 it writes its main figures to runs/signoff.csv, and otherwise
 # compares them with that file. The project's checks run even when sign-off
@@ -112,9 +97,8 @@ endif
 # remade.
 SIGNOFF_RECORD := $(if $(RECORD),--record)
 
-.PHONY: project-checks signoff-1.0
+.PHONY: project-checks
 
-ifeq ($(ECO_DELEGATE),)
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
@@ -130,13 +114,6 @@ project-checks:
 	    $(MAKE) --no-print-directory $(FINAL_CHECK_ARGS) $$check || { echo "project check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
-else
-views signoff project-checks check-views routed-image: $(ECO_LAYOUT)/6_final.gds
-	$(MAKE) --no-print-directory $(ECO_MAKE_ARGS) $@
-endif
-
-signoff-1.0:
-	$(MAKE) --no-print-directory RELEASE=1.0 signoff
 
 # enable, divider and pulse-width slacks of the clock generation cells, from sign-off's tables
 CLOCK_GENERATION_REPORT := $(CHECKS_DIR)/clock_generation.tsv
