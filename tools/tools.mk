@@ -140,4 +140,3 @@ include tools/backend.mk
 include tools/checks.mk
 include tools/rateswitch.mk
 include tools/bench.mk
-include tools/eco.mk
