@@ -7,10 +7,22 @@ RELEASE_1_0_COMMIT := 280eeba
 RELEASE_1_0_DIR := $(BUILD)/release_1_0
 RELEASE_1_0_STAMP := $(RELEASE_1_0_DIR)/6_final.sha256
 
-.PHONY: release-1-0
+# release 1.1 is the functional ECO of its commit, which rebuilds release 1.0 inside its own tree
+RELEASE_1_1_COMMIT := 57df580
+RELEASE_1_1_DIR := $(BUILD)/release_1_1
+RELEASE_1_1_STAMP := $(RELEASE_1_1_DIR)/6_final.sha256
+RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/eco/layout/6_final.def
+
+.PHONY: release-1-0 release-1-1
 
 release-1-0: $(RELEASE_1_0_STAMP)
+
+release-1-1: $(RELEASE_1_1_STAMP)
 
 $(RELEASE_1_0_STAMP): runs/release_1_0.sha256 scripts/rebuild_release.sh
 	bash scripts/rebuild_release.sh $(RELEASE_1_0_COMMIT) $< $(RELEASE_1_0_DIR) \
 	    layout/6_final.odb layout/6_final.def $(RELEASE_THREADS)
+
+$(RELEASE_1_1_STAMP): runs/release_1_1.sha256 scripts/rebuild_release.sh
+	bash scripts/rebuild_release.sh $(RELEASE_1_1_COMMIT) $< $(RELEASE_1_1_DIR) \
+	    eco/layout/6_final.odb eco/layout/6_final.def $(RELEASE_THREADS)
