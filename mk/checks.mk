@@ -121,6 +121,13 @@ check-selftest:
 	$(call expect_failure,xprop_unreset,$(MAKE) --no-print-directory check-xprop \
 	    XPROP_NETLIST=$(SELFTEST_CASES)/xprop_unreset.v CHECKS_DIR=$(SELFTEST_DIR)/xprop_unreset,\
 	    FAIL xprop: .*register port)
+	python3 scripts/check_macros.py $(SELFTEST_CASES)/macros_good.def $(SELFTEST_CASES)/macros_release.def \
+	    $(MACRO_CHECK_ARGS)
+	$(call expect_failure,macros_moved,python3 scripts/check_macros.py $(SELFTEST_CASES)/macros_moved.def \
+	    $(SELFTEST_CASES)/macros_release.def $(MACRO_CHECK_ARGS),FAIL macros: u_chunk_fifo.*u_bank1.*at .100.117)
+	$(call expect_failure,macros_flipped,python3 scripts/check_macros.py $(SELFTEST_CASES)/macros_flipped.def \
+	    $(SELFTEST_CASES)/macros_release.def $(MACRO_CHECK_ARGS),\
+	    FAIL macros: u_lane_buffer.*2.*fakeregfile_128x64 at .* N. release .* FN)
 	@mkdir -p $(SELFTEST_DIR)
 	$(call view_ports,good)
 	$(call expect_failure,ports_driver_3ps,$(call view_ports,driver_3ps),\

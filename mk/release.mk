@@ -26,3 +26,15 @@ $(RELEASE_1_0_STAMP): runs/release_1_0.sha256 scripts/rebuild_release.sh
 $(RELEASE_1_1_STAMP): runs/release_1_1.sha256 scripts/rebuild_release.sh
 	bash scripts/rebuild_release.sh $(RELEASE_1_1_COMMIT) $< $(RELEASE_1_1_DIR) \
 	    eco/layout/6_final.odb eco/layout/6_final.def $(RELEASE_THREADS)
+
+# The top keeps release 1.1's macro placement, which the frozen check of
+# sign-off does not compare, since its placement item also holds every cell.
+MACRO_CHECK_DEF ?= $(LAYOUT_DIR)/6_final.def
+MACRO_CHECK_ARGS = $(foreach macro,$(MACROS),--macro $(macro))
+
+PROJECT_CHECKS += check-macros
+
+.PHONY: check-macros
+
+check-macros: | $(RELEASE_1_1_STAMP)
+	python3 scripts/check_macros.py $(MACRO_CHECK_DEF) $(RELEASE_1_1_DEF) $(MACRO_CHECK_ARGS)
