@@ -94,12 +94,13 @@ FINAL_CHECK_ARGS := $(addprefix -o ,$(FINAL_STAGES)) CHECKS_DIR=$(FINAL_CHECKS_D
 # compares them with that file. The project's checks run even when sign-off
 # fails, and either failure fails the target. Their folders are emptied first,
 # since the stages are held old and nothing derived from them would be
-# remade.
+# remade. Release 1.1 is rebuilt first, because the frozen check and the
+# macro check compare the layout with its DEF.
 SIGNOFF_RECORD := $(if $(RECORD),--record)
 
 .PHONY: project-checks
 
-signoff: $(FINAL_GDS)
+signoff: release-1-1 $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \

@@ -144,6 +144,12 @@ sdc = ["constraints/func_B.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
+# hand-off of the top, from make release-1-1
+[frozen]
+start = "build/release_1_1/build/eco/layout/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is rebuilt from synthesis, so its cells, placement and clock trees differ from release 1.1, but the level above is built on the hand-off views of 1.1 and must see the same outline and the same ports, pin shapes and pin order on every edge. The macros' places are compared by the project's macro check"
+
 [files]
 synth = "build/synth/cyllene_pcon.v"
 def = "build/layout/6_final.def"
