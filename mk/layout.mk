@@ -98,11 +98,16 @@ FINAL_CHECK_ARGS := $(addprefix -o ,$(FINAL_STAGES)) CHECKS_DIR=$(FINAL_CHECKS_D
 # macro check compare the layout with its DEF.
 SIGNOFF_RECORD := $(if $(RECORD),--record)
 
+# make -n still runs a recipe line that calls $(MAKE), so under -n the
+# sign-off command and the removal of the check folders are only printed. A
+# dry run of signoff RECORD=1 once rewrote runs/signoff.csv.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 .PHONY: project-checks
 
 signoff: release-1-1 $(FINAL_GDS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	$(if $(DRY_RUN),echo )signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	$(MAKE) --no-print-directory clock-generation-report || status=1; \
 	exit $$status
@@ -110,7 +115,7 @@ signoff: release-1-1 $(FINAL_GDS)
 # every project check on the final layout, each run to its end
 project-checks:
 	@status=0; \
-	rm -rf $(FINAL_CHECKS_DIR) $(RATE_SWITCH_DIR); \
+	$(if $(DRY_RUN),echo )rm -rf $(FINAL_CHECKS_DIR) $(RATE_SWITCH_DIR); \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $(FINAL_CHECK_ARGS) $$check || { echo "project check $$check: FAIL"; status=1; }; \
 	done; \
