@@ -8,12 +8,14 @@ import sys
 from pathlib import Path
 
 MODES = ("func_A", "func_B")
+GATED_MODES = ("func_A", "func_B", "scan_shift")
 CORNERS = ("SS", "FF")
 GATES = {
     "gate_a": "u_clock_control/u_gate_a/u_icg/ENA",
     "gate_b": "u_clock_control/u_gate_b/u_icg/ENA",
-    "delay_line_gate": "u_rs_decoder/u_delay_line/u_clock_gate/u_icg/ENA",
 }
+# every other gate's enable is a functional gate's, judged together
+GATE_ENABLE = "/u_icg/ENA"
 DIVIDER_D = "u_clock_control/u_divider/D"
 DIVIDER_CLK = "u_clock_control/u_divider/CLK"
 CORE_CLOCKS = ("clk_core", "clk_core_div2", "clk_core_mux")
@@ -85,7 +87,39 @@ def main():
                     row.append(picoseconds(min(values)))
             rows.append(row)
 
+    # the functional gates in every mode, as the worst over all of them; a
+    # gate that one table lacks is a failure
+    gated = [["mode", "corner", "gates", "worst_setup", "worst_setup_pin", "worst_hold", "worst_hold_pin"]]
+    tables = {}
+    for mode in GATED_MODES:
+        for corner in CORNERS:
+            path = arguments.signoff_out / "timing" / mode / corner / "sta.tsv"
+            if not path.exists():
+                missing.append(f"no table {path}")
+                continue
+            tables[(mode, corner)] = read_table(path)[0]
+    pins = sorted({pin for slacks in tables.values() for (_, pin) in slacks
+                   if pin.endswith(GATE_ENABLE) and pin not in GATES.values()})
+    if not pins:
+        missing.append("no functional clock gate enable in any table")
+    for (mode, corner), slacks in tables.items():
+        row = [mode, corner, str(len(pins))]
+        for check in ("setup", "hold"):
+            timed = [(slacks[(check, pin)], pin) for pin in pins if (check, pin) in slacks]
+            for pin in pins:
+                if (check, pin) not in slacks:
+                    missing.append(f"{mode} {corner}: no {check} slack at {pin}")
+            if timed:
+                value, pin = min(timed)
+                row += [picoseconds(value), pin]
+            else:
+                row += ["-", "-"]
+        gated.append(row)
+
     for row in rows:
+        print("\t".join(row))
+    print()
+    for row in gated:
         print("\t".join(row))
     for message in missing:
         print(f"FAIL clock generation report: {message}", file=sys.stderr)
