@@ -94,6 +94,7 @@ puts "clock tree: [llength $sinks] clock generation pins behind one buffer on $c
 # as those on the divider output, get one, since sign-off wants a built tree
 # for every clock. Only their clock pins move, so gate B keeps its edge.
 set treeless [dict create]
+set sram_nets [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {!([$master isSequential] && ![string match ICG* [$master getName]]) && ![$master isBlock]} {
@@ -115,12 +116,18 @@ foreach inst [$block getInsts] {
         }
         if {![string match BUF* $driver_master]} {
             dict lappend treeless [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[$master isBlock]} {
+                dict set sram_nets [$net getName] 1
+            }
         }
     }
 }
+# An SRAM clock pin behind its gate gets the root buffer, since the gate alone
+# drives the pin's 25 fF too slowly.
 set count 0
 dict for {net_name pins} $treeless {
-    insert_buffer -load_pins [get_pins $pins] -buffer_cell [lindex $clock_buffers 0] \
+    set buffer_cell [expr {[dict exists $sram_nets $net_name] ? $clock_root_buffer : [lindex $clock_buffers 0]}]
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell $buffer_cell \
         -buffer_name clkbuf_local_$count -net_name clknet_local_$count
     puts "clock tree: [llength $pins] clock pins on $net_name behind a buffer"
     incr count
