@@ -180,31 +180,19 @@ foreach name $interleave_buffers {
 puts [format "macro row ends %.2f um from the east core edge" [expr {$core_ux - $x}]]
 
 # pins
-set core_mid_y [expr {($core_ly + $core_uy) / 2.0}]
-set west_top [expr {$core_uy - [macro_height $block [lindex $lane_buffers 0]] - $macro_halo_y}]
-set east_top [expr {$core_uy - [macro_height $block [lindex $interleave_buffers 0]] - $macro_halo_y}]
-# the bypass pins stay beside the band, so that the bus runs in it
-set bypass_top [expr {$core_ly + $south_band_height + $bypass_pin_margin}]
-set regions [dict create \
-    west_upper [format "left:%.3f-%.3f" $core_mid_y $west_top] \
-    west_lower [format "left:%.3f-%.3f" $core_ly $bypass_top] \
-    east_upper [format "right:%.3f-%.3f" $core_mid_y $east_top] \
-    east_lower [format "right:%.3f-%.3f" $core_ly $bypass_top] \
-    north_gap [format "top:%.3f-%.3f" $ahb_gap_lx $ahb_gap_ux]]
-foreach {part shares} $south_parts {
-    lassign $shares low high
-    dict set regions $part [format "bottom:%.3f-%.3f" \
-        [expr {$core_lx + $low * $core_width}] [expr {$core_lx + $high * $core_width}]]
-}
-foreach {group patterns} $pin_groups {
-    set ports [get_ports $patterns]
-    if {[llength $ports] == 0} {
-        error "pin group $group matches no port"
-    }
-    set_io_pin_constraint -pin_names $ports -region [dict get $regions $group]
-}
+# The hand-off's pins are frozen at release 1.1, whose pin placer put each
+# group in its region of the settings, so every later netlist keeps them.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2.0
+source $handoff_pins
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced]} {
+    error "[llength $unplaced] ports have no pin in $handoff_pins, such as [lindex $unplaced 0]"
+}
 
 # taps, with rows cut around the macros by the halo
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -28,11 +28,9 @@ set tap_distance 25
 # bypass band along the south edge
 set south_band_height 15.0
 set south_band_density 30
-set bypass_pin_margin 5.0
 
-# pins, by edge and part of the edge
-set pin_hor_layer M4
-set pin_ver_layer M5
+# pins, frozen at the hand-off of release 1.1, by edge and part of the edge
+set handoff_pins flow/handoff_pins.tcl
 set pin_groups {
     west_upper   {frl_rx_valid frl_rx_data*}
     west_lower   {byp_in*}
