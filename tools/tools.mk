@@ -34,7 +34,7 @@ $(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RTL_FILES) $(RTL_SOURCES) $(SYNTH_SDC) 
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl flow/pdn.tcl flow/handoff_pins.tcl $(FLOW_COMMON)
 	mkdir -p $(LAYOUT_DIR)
 	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/1_floorplan.log flow/floorplan.tcl > /dev/null \
 	    || { tail -20 $(LAYOUT_DIR)/1_floorplan.log; exit 1; }
