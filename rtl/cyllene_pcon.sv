@@ -253,6 +253,7 @@ module cyllene_pcon #(
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
     .flush               (ib_flush),
+    .test_enable         (scan_en),
     .alloc_first         (alloc_first),
     .alloc_count         (alloc_count),
     .stuff_count         (stuff_count),

@@ -2,6 +2,7 @@ module mtp_packer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         flush,
+  input  logic         test_enable,
   input  logic [5:0]   alloc_first,
   input  logic [5:0]   alloc_count,
   input  logic [5:0]   stuff_count,
@@ -200,12 +201,20 @@ module mtp_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && (plan_type == SLOT_HEADER)) begin
-      header_sequence <= sequence_number;
-      header_chunks <= chunk_slots;
-      header_stuffing <= stuffing_slots;
-    end
+  // header fields
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk_in      (clk),
+    .enable      (advance && (plan_type == SLOT_HEADER)),
+    .test_enable (test_enable),
+    .clk_out     (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_sequence <= sequence_number;
+    header_chunks <= chunk_slots;
+    header_stuffing <= stuffing_slots;
   end
 
   // the incremented count is formed over two cycles beside the count, which
@@ -250,7 +259,16 @@ module mtp_packer (
   assign slot_stuff = slot_onehot[SLOT_STUFF];
   assign consume_chunk = consume && slot_chunk;
 
-  always_ff @(posedge clk) begin
+  logic plan_queue_clk;
+
+  clock_gate u_plan_queue_gate (
+    .clk_in      (clk),
+    .enable      (advance || consume),
+    .test_enable (test_enable),
+    .clk_out     (plan_queue_clk)
+  );
+
+  always_ff @(posedge plan_queue_clk) begin
     for (int i = 0; i < PLAN_DEPTH; i++) begin
       if (advance && (plan_position == 4'(i))) begin
         plan_queue[i] <= plan_onehot;
@@ -301,10 +319,22 @@ module mtp_packer (
   assign prefetch_pop = consume_chunk;
   assign chunk_data = prefetch_empty ? cf_rd_data : prefetch[prefetch_read];
 
-  always_ff @(posedge clk) begin
-    if (prefetch_push) begin
-      prefetch[prefetch_write] <= cf_rd_data;
+  for (genvar i = 0; i < READ_CREDITS; i++) begin : g_prefetch
+    logic         entry_clk;
+    logic [127:0] entry;
+
+    clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (prefetch_push && (prefetch_write == 3'(i))),
+      .test_enable (test_enable),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= cf_rd_data;
     end
+
+    assign prefetch[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -349,15 +379,38 @@ module mtp_packer (
   assign slot_ready = !slot_chunk || !prefetch_empty || returned;
   assign consume = !flush && (plan_count != 4'd0) && slot_ready && (odd || !step_full || ib_wr_ready);
 
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      for (int n = 0; n < 4; n++) begin
-        if (odd) begin
-          ib_wr_data[64*n+32 +: 32] <= slot_data[32*n +: 32];
-        end else begin
-          ib_wr_data[64*n +: 32] <= slot_data[32*n +: 32];
-        end
-      end
+  // entry halves, the even slot in the low dword of each lane
+  logic         even_entry_clk;
+  logic         odd_entry_clk;
+  logic [127:0] even_entry;
+  logic [127:0] odd_entry;
+
+  clock_gate u_even_entry_gate (
+    .clk_in      (clk),
+    .enable      (consume && !odd),
+    .test_enable (test_enable),
+    .clk_out     (even_entry_clk)
+  );
+
+  clock_gate u_odd_entry_gate (
+    .clk_in      (clk),
+    .enable      (consume && odd),
+    .test_enable (test_enable),
+    .clk_out     (odd_entry_clk)
+  );
+
+  always_ff @(posedge even_entry_clk) begin
+    even_entry <= slot_data;
+  end
+
+  always_ff @(posedge odd_entry_clk) begin
+    odd_entry <= slot_data;
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      ib_wr_data[64*n +: 32] = even_entry[32*n +: 32];
+      ib_wr_data[64*n+32 +: 32] = odd_entry[32*n +: 32];
     end
   end
 
