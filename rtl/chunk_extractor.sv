@@ -2,6 +2,7 @@ module chunk_extractor (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,
+  input  logic        test_enable,
   input  logic        dec_valid,
   input  logic [63:0] dec_data,
   input  logic [1:0]  dec_lane,
@@ -120,10 +121,18 @@ module chunk_extractor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      residue <= residue_next;
-    end
+  // stage 1 clock, also taken by the residue
+  logic stage_1_clk;
+
+  clock_gate u_stage_1_gate (
+    .clk_in      (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .clk_out     (stage_1_clk)
+  );
+
+  always_ff @(posedge stage_1_clk) begin
+    residue <= residue_next;
   end
 
   // stage 1: aligned dwords
@@ -143,15 +152,13 @@ module chunk_extractor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      s1_dword0 <= stream[31:0];
-      s1_dword1 <= stream[63:32];
-      s1_two <= total_count[3];
-      s1_kill <= dec_first && kill;
-      s1_candidate <= dec_first && candidate;
-      s1_side <= side_bytes;
-    end
+  always_ff @(posedge stage_1_clk) begin
+    s1_dword0 <= stream[31:0];
+    s1_dword1 <= stream[63:32];
+    s1_two <= total_count[3];
+    s1_kill <= dec_first && kill;
+    s1_candidate <= dec_first && candidate;
+    s1_side <= side_bytes;
   end
 
   // stage 2: header decode of both dwords
@@ -208,27 +215,34 @@ module chunk_extractor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_dword0 <= s1_dword0;
-      s2_dword1 <= s1_dword1;
-      s2_two <= s1_two;
-      s2_kill <= s1_kill;
-      s2_candidate <= s1_candidate;
-      s2_side <= s1_side;
-      s2_header0_valid <= header0_valid;
-      s2_header0_chunk <= header0_chunk;
-      s2_header0_length <= header0_length;
-      s2_header0_zero <= header0_zero;
-      s2_header0_one <= header0_length == 10'd1;
-      s2_header0_two <= header0_length == 10'd2;
-      s2_header0_less_one <= header0_length - 10'd1;
-      s2_header1_valid <= header1_valid;
-      s2_header1_chunk <= header1_chunk;
-      s2_header1_length <= header1_length;
-      s2_header1_zero <= header1_zero;
-      s2_header1_one <= header1_length == 10'd1;
-    end
+  logic stage_2_clk;
+
+  clock_gate u_stage_2_gate (
+    .clk_in      (clk),
+    .enable      (s1_valid),
+    .test_enable (test_enable),
+    .clk_out     (stage_2_clk)
+  );
+
+  always_ff @(posedge stage_2_clk) begin
+    s2_dword0 <= s1_dword0;
+    s2_dword1 <= s1_dword1;
+    s2_two <= s1_two;
+    s2_kill <= s1_kill;
+    s2_candidate <= s1_candidate;
+    s2_side <= s1_side;
+    s2_header0_valid <= header0_valid;
+    s2_header0_chunk <= header0_chunk;
+    s2_header0_length <= header0_length;
+    s2_header0_zero <= header0_zero;
+    s2_header0_one <= header0_length == 10'd1;
+    s2_header0_two <= header0_length == 10'd2;
+    s2_header0_less_one <= header0_length - 10'd1;
+    s2_header1_valid <= header1_valid;
+    s2_header1_chunk <= header1_chunk;
+    s2_header1_length <= header1_length;
+    s2_header1_zero <= header1_zero;
+    s2_header1_one <= header1_length == 10'd1;
   end
 
   // stage 3: packet parse
@@ -361,7 +375,18 @@ module chunk_extractor (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage 3 clock, shared with the pending half word of stage 4
+  logic       stage_3_clk;
+  logic [1:0] assembled;
+
+  clock_gate u_stage_3_gate (
+    .clk_in      (clk),
+    .enable      (s2_valid || (s3_valid && assembled[0])),
+    .test_enable (test_enable),
+    .clk_out     (stage_3_clk)
+  );
+
+  always_ff @(posedge stage_3_clk) begin
     if (s2_valid) begin
       s3_count <= chunk_dwords;
       s3_chunk_first <= chunk0 ? s2_dword0 : s2_dword1;
@@ -374,7 +399,6 @@ module chunk_extractor (
 
   // stage 4: word assembly
   logic [31:0] pending;
-  logic [1:0]  assembled;
   logic        push;
   logic [63:0] push_word;
   logic [4:0]  discard_now;
@@ -390,7 +414,7 @@ module chunk_extractor (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_3_clk) begin
     if (s3_valid && assembled[0]) begin
       if (assembled[1]) begin
         pending <= s3_chunk_second;
@@ -425,10 +449,22 @@ module chunk_extractor (
   assign cf_wr_data = queue[queue_read];
   assign pop = cf_wr_valid && cf_wr_ready;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_write] <= push_word;
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic        entry_clk;
+    logic [63:0] entry;
+
+    clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (push && (queue_write == 3'(i))),
+      .test_enable (test_enable),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_word;
     end
+
+    assign queue[i] = entry;
   end
 
   always_ff @(posedge clk) begin

@@ -203,6 +203,7 @@ module cyllene_pcon #(
   chunk_extractor u_chunk_extractor (
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
+    .test_enable         (scan_en),
     .flush               (lb_flush),
     .dec_valid           (dec_valid),
     .dec_data            (dec_data),
