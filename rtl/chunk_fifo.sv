@@ -1,6 +1,7 @@
 module chunk_fifo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         cf_wr_valid,
   input  logic [63:0]  cf_wr_data,
   output logic         cf_wr_ready,
@@ -31,10 +32,22 @@ module chunk_fifo (
   assign head = stage[stage_read];
   assign second = stage[stage_read + 2'd1];
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      stage[stage_write] <= cf_wr_data;
+  for (genvar i = 0; i < STAGE_DEPTH; i++) begin : g_stage
+    logic        entry_clk;
+    logic [63:0] entry;
+
+    clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (accept && (stage_write == 2'(i))),
+      .test_enable (test_enable),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= cf_wr_data;
     end
+
+    assign stage[i] = entry;
   end
 
   // word w lies in bank w mod 4 at row w div 4
@@ -161,46 +174,60 @@ module chunk_fifo (
     end
   end
 
-  // loaded every cycle to keep the store strobes off the data enables
-  always_ff @(posedge clk) begin
+  // the data registers load with every store and hold otherwise, which the
+  // banks never see because they write only under bank_we
+  logic write_data_clk;
+
+  clock_gate u_write_data_gate (
+    .clk_in      (clk),
+    .enable      (store_head),
+    .test_enable (test_enable),
+    .clk_out     (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
     even_wdata <= head_bank[0] ? second : head;
     odd_wdata <= head_bank[0] ? head : second;
   end
 
   chunk_ram u_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata (even_wdata),
-    .rdata (bank_rdata[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (bank_ce[0]),
+    .we          (bank_we[0]),
+    .addr        (bank_addr[0]),
+    .wdata       (even_wdata),
+    .rdata       (bank_rdata[0])
   );
 
   chunk_ram u_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata (odd_wdata),
-    .rdata (bank_rdata[1])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (bank_ce[1]),
+    .we          (bank_we[1]),
+    .addr        (bank_addr[1]),
+    .wdata       (odd_wdata),
+    .rdata       (bank_rdata[1])
   );
 
   chunk_ram u_bank2 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[2]),
-    .wdata (even_wdata),
-    .rdata (bank_rdata[2])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (bank_ce[2]),
+    .we          (bank_we[2]),
+    .addr        (bank_addr[2]),
+    .wdata       (even_wdata),
+    .rdata       (bank_rdata[2])
   );
 
   chunk_ram u_bank3 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[3]),
-    .wdata (odd_wdata),
-    .rdata (bank_rdata[3])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (bank_ce[3]),
+    .we          (bank_we[3]),
+    .addr        (bank_addr[3]),
+    .wdata       (odd_wdata),
+    .rdata       (bank_rdata[3])
   );
 
   // read data registered after the macros, three cycles after cf_rd_slot
@@ -226,10 +253,17 @@ module chunk_fifo (
     read_done_pair <= read_issued_pair;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      cf_rd_data <= read_done_pair ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
-    end
+  logic read_data_clk;
+
+  clock_gate u_read_data_gate (
+    .clk_in      (clk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .clk_out     (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    cf_rd_data <= read_done_pair ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
   end
 
   // the assertion waits until rst_n has been low at an edge, because rst_n itself

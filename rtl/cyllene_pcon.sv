@@ -221,6 +221,7 @@ module cyllene_pcon #(
   chunk_fifo u_chunk_fifo (
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
+    .test_enable         (scan_en),
     .cf_wr_valid         (cf_wr_valid),
     .cf_wr_data          (cf_wr_data),
     .cf_wr_ready         (cf_wr_ready),
