@@ -278,6 +278,7 @@ module cyllene_pcon #(
     .dp_rst_n            (dp_rst_n),
     .core_sees_dp_reset  (core_sees_dp_reset),
     .dp_sees_core_reset  (dp_sees_core_reset),
+    .test_enable         (scan_en),
     .ib_wr_valid         (ib_wr_valid),
     .ib_wr_data          (ib_wr_data),
     .ib_wr_tag           (ib_wr_tag),

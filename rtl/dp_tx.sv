@@ -5,6 +5,7 @@ module dp_tx (
   input  logic         dp_rst_n,
   input  logic         core_sees_dp_reset,
   input  logic         dp_sees_core_reset,
+  input  logic         test_enable,
 
   input  logic         ib_wr_valid,
   input  logic [255:0] ib_wr_data,
@@ -30,6 +31,8 @@ module dp_tx (
   logic [5:0]  ram_waddr;
   logic        ram_ren;
   logic [5:0]  ram_raddr;
+  logic        entry_load;
+  logic        entry_clk;
 
   logic        scramble_start;
   logic [3:0]  scramble_header;
@@ -85,6 +88,7 @@ module dp_tx (
     .tags               (tags),
     .ram_ren            (ram_ren),
     .ram_raddr          (ram_raddr),
+    .entry_load         (entry_load),
     .scramble_start     (scramble_start),
     .scramble_header    (scramble_header),
     .append             (append),
@@ -101,23 +105,33 @@ module dp_tx (
     .parity_low         (parity_low)
   );
 
+  // entry registers of all lanes, loaded as the read data arrives
+  clock_gate u_entry_gate (
+    .clk_in      (dp_clk),
+    .enable      (entry_load),
+    .test_enable (test_enable),
+    .clk_out     (entry_clk)
+  );
+
   for (genvar n = 0; n < 4; n++) begin : g_lane
     logic [63:0] entry_data;
 
     interleave_ram u_ram (
-      .wclk  (core_clk),
-      .wen   (ram_wen),
-      .waddr (ram_waddr),
-      .wdata (ib_wr_data[64 * n +: 64]),
-      .rclk  (dp_clk),
-      .ren   (ram_ren),
-      .raddr (ram_raddr),
-      .rdata (entry_data)
+      .test_enable (test_enable),
+      .wclk        (core_clk),
+      .wen         (ram_wen),
+      .waddr       (ram_waddr),
+      .wdata       (ib_wr_data[64 * n +: 64]),
+      .rclk        (dp_clk),
+      .ren         (ram_ren),
+      .raddr       (ram_raddr),
+      .rdata       (entry_data)
     );
 
     dp_tx_lane u_lane (
       .clk             (dp_clk),
       .rst_n           (dp_rst_n),
+      .entry_clk       (entry_clk),
       .entry_data      (entry_data),
       .scramble_start  (scramble_start),
       .scramble_header (scramble_header),

@@ -2,6 +2,7 @@ module dp_tx_lane (
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        entry_clk,
   input  logic [63:0] entry_data,
 
   input  logic        scramble_start,
@@ -36,7 +37,7 @@ module dp_tx_lane (
   logic [3:0][9:0] parity_even;
   logic [3:0][9:0] parity_odd;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     entry_q <= entry_data;
   end
 

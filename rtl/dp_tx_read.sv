@@ -17,6 +17,7 @@ module dp_tx_read (
 
   output logic        ram_ren,
   output logic [5:0]  ram_raddr,
+  output logic        entry_load,
 
   output logic        scramble_start,
   output logic [3:0]  scramble_header,
@@ -216,6 +217,7 @@ module dp_tx_read (
     position_q[2] <= position_q[1];
   end
 
+  assign entry_load = append_q[1];
   assign scramble_start = control_q[2].start;
   assign scramble_header = control_q[2].header;
   assign append = append_q[2];
