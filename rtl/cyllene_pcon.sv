@@ -203,6 +203,7 @@ module cyllene_pcon #(
   chunk_extractor u_chunk_extractor (
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
+    .test_enable         (scan_en),
     .flush               (lb_flush),
     .dec_valid           (dec_valid),
     .dec_data            (dec_data),
@@ -220,6 +221,7 @@ module cyllene_pcon #(
   chunk_fifo u_chunk_fifo (
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
+    .test_enable         (scan_en),
     .cf_wr_valid         (cf_wr_valid),
     .cf_wr_data          (cf_wr_data),
     .cf_wr_ready         (cf_wr_ready),
@@ -253,6 +255,7 @@ module cyllene_pcon #(
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
     .flush               (ib_flush),
+    .test_enable         (scan_en),
     .alloc_first         (alloc_first),
     .alloc_count         (alloc_count),
     .stuff_count         (stuff_count),
@@ -275,6 +278,7 @@ module cyllene_pcon #(
     .dp_rst_n            (dp_rst_n),
     .core_sees_dp_reset  (core_sees_dp_reset),
     .dp_sees_core_reset  (dp_sees_core_reset),
+    .test_enable         (scan_en),
     .ib_wr_valid         (ib_wr_valid),
     .ib_wr_data          (ib_wr_data),
     .ib_wr_tag           (ib_wr_tag),
