@@ -41,7 +41,7 @@ bind rs_decoder_forney load_share_probe #(.NAME("decoder inverse"), .WIDTH(96)) 
 );
 
 bind rs_decoder_delay_line load_share_line_probe #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_load_share (
-  .clk (clk), .advance (advance), .clear (clear), .in_valid (in_valid), .valid (valid), .data (data)
+  .clk (clk), .advance (advance), .in_valid (in_valid), .pointer (pointer), .data (data)
 );
 
 bind rs_decoder_output load_share_probe #(.NAME("decoder output held"), .WIDTH(39)) u_load_share_held (

@@ -134,27 +134,22 @@ module load_share_array_probe #(
 
 endmodule
 
-// decoder delay line, one gate a stage, opened by the valid bit entering it
+// decoder delay line, one gate a row, opened by the pointer on a valid advance
 module load_share_line_probe #(
   parameter int WIDTH = 64,
   parameter int DEPTH = 71
 ) (
   input logic             clk,
   input logic             advance,
-  input logic             clear,
   input logic             in_valid,
-  input logic [DEPTH-1:0] valid,
-  input logic [WIDTH-1:0] data [DEPTH]
+  input logic [DEPTH-1:0] pointer,
+  input logic [DEPTH-1:0][WIDTH-1:0] data
 );
 
-  logic [DEPTH-1:0] entering;
-
-  assign entering = {valid[DEPTH-2:0], in_valid};
-
-  load_share_array_probe #(.NAME("decoder delay line data"), .ENTRIES(DEPTH), .WIDTH(WIDTH)) u_probe (
+  load_share_probe #(.NAME("decoder delay line data"), .GATES(DEPTH), .WIDTH(WIDTH)) u_probe (
     .clk    (clk),
-    .enable (entering & {DEPTH{advance}}),
-    .care   (entering & {DEPTH{!clear}}),
+    .enable (pointer & {DEPTH{advance && in_valid}}),
+    .care   ({DEPTH{1'b1}}),
     .state  (data)
   );
 
