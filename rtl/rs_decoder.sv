@@ -170,6 +170,7 @@ module rs_decoder
   rs_decoder_forney u_forney (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .test_enable          (test_enable),
     .flush                (flush),
     .start                (solved),
     .locator              (locator[1:0]),

@@ -3,6 +3,7 @@ module rs_decoder_forney
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
   input  logic       flush,
   input  logic       start,
   input  gf_t [1:0]  locator,
@@ -35,7 +36,12 @@ module rs_decoder_forney
   // with t = 2, lambda'(x) = lambda1 and omega(x) = S0 lambda0 + (S1 lambda0 +
   // S0 lambda1) x, so the error at position X is q (S0 X + S1) + S0 with
   // q = lambda0 / lambda1. The one inverse of a block is lambda1's.
+  localparam int INVERSE_DEPTH = 6;
+
   logic [9:1] step;
+  logic       context_clk;
+  logic       inverse_enable;
+  logic       inverse_clk;
   gf_t        lambda_0;
   gf_t        lambda_1;
   gf_t        syndrome_0;
@@ -59,9 +65,16 @@ module rs_decoder_forney
       step <= {step[8:1], start};
   end
 
+  clock_gate u_context_gate (
+    .clk_in      (clk),
+    .enable      (step[1] || step[8] || step[9]),
+    .test_enable (test_enable),
+    .clk_out     (context_clk)
+  );
+
   // block context. The solver holds its result until its next block, at
   // least GROUPS cycles on.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge context_clk) begin
     if (step[1]) begin
       lambda_0 <= locator[0];
       lambda_1 <= locator[1];
@@ -73,16 +86,49 @@ module rs_decoder_forney
     end
   end
 
+  // the inverter has no load condition of its own. Its clock runs from the
+  // cycle after lambda1 loads for exactly its depth, so that every stage is
+  // refilled before step 8 even when a flush cut the previous window short.
+  assign inverse_enable = |step[INVERSE_DEPTH+1:2];
+
+  clock_gate u_inverse_gate (
+    .clk_in      (clk),
+    .enable      (inverse_enable),
+    .test_enable (test_enable),
+    .clk_out     (inverse_clk)
+  );
+
   rs_decoder_inverse u_inverse (
-    .clk     (clk),
+    .clk     (inverse_clk),
     .value   (lambda_1),
     .inverse (lambda_1_inverse)
   );
 
+  // the inverter's clock must have run at every one of the edges before step
+  // 8. The assertion waits until rst_n has been low at an edge, because rst_n
+  // itself starts at a random value. No logic reads the history or the flag.
+  logic                     reset_seen;
+  logic [INVERSE_DEPTH-1:0] inverse_history;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    inverse_history <= {inverse_history[INVERSE_DEPTH-2:0], inverse_enable};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && !flush && step[8])
+      assert (&inverse_history);
+  end
+
   // the inverse is ready 6 cycles after lambda1. These registers must hold
   // until the search of the block is done, after the next block's start, so
   // they load on their own step.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge context_clk) begin
     if (step[8])
       quotient <= gf_mul(lambda_0, lambda_1_inverse);
     if (step[9]) begin

@@ -33,7 +33,7 @@ bind rs_decoder_forney load_share_probe #(.NAME("decoder forney"), .WIDTH(66)) u
 );
 
 bind rs_decoder_forney load_share_probe #(.NAME("decoder inverse"), .WIDTH(96)) u_load_share_inverse (
-  .clk (clk), .enable (|step[7:2]), .care (1'b1),
+  .clk (clk), .enable (inverse_enable), .care (1'b1),
   .state ({u_inverse.value_1, u_inverse.power_2, u_inverse.power_3, u_inverse.power_2_delayed,
            u_inverse.power_12, u_inverse.power_3_delayed, u_inverse.power_2_delayed_twice,
            u_inverse.power_14, u_inverse.power_15, u_inverse.power_240, u_inverse.power_14_delayed,
