@@ -139,6 +139,7 @@ module rs_decoder
   rs_decoder_ribm u_ribm (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .flush           (flush),
     .load            (syndrome_load),
     .syndrome        (syndrome),

@@ -3,6 +3,7 @@ module rs_decoder_ribm
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             flush,
   input  logic             load,
   input  gf_t [3:0]        syndrome,
@@ -25,6 +26,7 @@ module rs_decoder_ribm
   logic [1:0]        iteration;
   logic              busy;
   logic              swap;
+  logic              solver_clk;
 
   assign delta_shifted = {8'h00, delta[6:1]};
   assign swap = (delta[0] != 8'h00) && (k >= 4'sd0);
@@ -35,7 +37,14 @@ module rs_decoder_ribm
       delta_next[i] = gf_mul(gamma, delta_shifted[i]) ^ gf_mul(delta[0], theta[i]);
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_solver_gate (
+    .clk_in      (clk),
+    .enable      (load || busy),
+    .test_enable (test_enable),
+    .clk_out     (solver_clk)
+  );
+
+  always_ff @(posedge solver_clk) begin
     if (load) begin
       delta <= {8'h01, 8'h00, 8'h00, syndrome};
       theta <= {8'h01, 8'h00, 8'h00, syndrome};
@@ -43,7 +52,7 @@ module rs_decoder_ribm
       k <= 4'sd0;
       first_syndromes <= syndrome[1:0];
       lane <= syndrome_lane;
-    end else if (busy) begin
+    end else begin
       delta <= delta_next;
       if (swap) begin
         theta <= delta_shifted;
