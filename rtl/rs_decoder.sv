@@ -247,6 +247,7 @@ module rs_decoder
   rs_decoder_output #(.P(P)) u_output (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_enable         (test_enable),
     .flush               (flush),
     .advance             (advance),
     .output_ready        (output_ready),

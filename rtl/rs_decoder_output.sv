@@ -3,6 +3,7 @@ module rs_decoder_output #(
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_enable,
   input  logic           flush,
   input  logic           advance,
   output logic           output_ready,
@@ -78,20 +79,26 @@ module rs_decoder_output #(
   logic       held_b_fix;
   logic       held_uncorrectable;
   logic [1:0] held_lane;
+  logic       held_clk;
 
-  always_ff @(posedge clk) begin
-    if (result_pop) begin
-      held_a_group <= head_a_group;
-      held_a_lane <= head_a_lane;
-      held_a_value <= head_a_value;
-      held_a_fix <= head_a_fix;
-      held_b_group <= head_b_group;
-      held_b_lane <= head_b_lane;
-      held_b_value <= head_b_value;
-      held_b_fix <= head_b_fix;
-      held_uncorrectable <= head_uncorrectable;
-      held_lane <= head_lane;
-    end
+  clock_gate u_held_gate (
+    .clk_in      (clk),
+    .enable      (result_pop),
+    .test_enable (test_enable),
+    .clk_out     (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_a_group <= head_a_group;
+    held_a_lane <= head_a_lane;
+    held_a_value <= head_a_value;
+    held_a_fix <= head_a_fix;
+    held_b_group <= head_b_group;
+    held_b_lane <= head_b_lane;
+    held_b_value <= head_b_value;
+    held_b_fix <= head_b_fix;
+    held_uncorrectable <= head_uncorrectable;
+    held_lane <= head_lane;
   end
 
   logic       hit_a;
@@ -114,6 +121,7 @@ module rs_decoder_output #(
   logic           corrected_last;
   logic [1:0]     corrected_lane;
   logic           corrected_flag;
+  logic           corrected_clk;
 
   always_ff @(posedge clk) begin
     if (clear)
@@ -122,16 +130,21 @@ module rs_decoder_output #(
       corrected_valid <= line_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      for (int lane = 0; lane < P; lane++)
-        corrected_data[8*lane +: 8] <= line_data[8*lane +: 8]
-          ^ ((hit_a && lane_a == 3'(lane)) ? value_a : 8'h00)
-          ^ ((hit_b && lane_b == 3'(lane)) ? value_b : 8'h00);
-      corrected_last <= (group == 6'(GROUPS - 1));
-      corrected_lane <= block_start ? head_lane : held_lane;
-      corrected_flag <= block_start ? head_uncorrectable : held_uncorrectable;
-    end
+  clock_gate u_corrected_gate (
+    .clk_in      (clk),
+    .enable      (move),
+    .test_enable (test_enable),
+    .clk_out     (corrected_clk)
+  );
+
+  always_ff @(posedge corrected_clk) begin
+    for (int lane = 0; lane < P; lane++)
+      corrected_data[8*lane +: 8] <= line_data[8*lane +: 8]
+        ^ ((hit_a && lane_a == 3'(lane)) ? value_a : 8'h00)
+        ^ ((hit_b && lane_b == 3'(lane)) ? value_b : 8'h00);
+    corrected_last <= (group == 6'(GROUPS - 1));
+    corrected_lane <= block_start ? head_lane : held_lane;
+    corrected_flag <= block_start ? head_uncorrectable : held_uncorrectable;
   end
 
   // block counts. A count steps at most once a block, so its next value is
@@ -190,6 +203,7 @@ module rs_decoder_output #(
     logic [8*CAPACITY-1:0] combined;
     logic [8*CAPACITY-1:0] inserted;
     logic [CAPACITY-1:0]   insert_mask;
+    logic                  packing_clk;
 
     assign take = corrected_last ? 4'(LAST_SYMBOLS) : 4'(P);
     assign complete = (packed_count + take >= 4'd8);
@@ -210,20 +224,31 @@ module rs_decoder_output #(
         packed_count <= packed_count + take - (complete ? 4'd8 : 4'd0);
     end
 
-    always_ff @(posedge clk) begin
-      if (advance && corrected_valid)
-        packed_data <= complete ? combined >> 64 : combined;
+    clock_gate u_packing_gate (
+      .clk_in      (clk),
+      .enable      (advance && corrected_valid),
+      .test_enable (test_enable),
+      .clk_out     (packing_clk)
+    );
+
+    always_ff @(posedge packing_clk) begin
+      packed_data <= complete ? combined >> 64 : combined;
     end
 
   end
 
   // two-entry output buffer, whose count alone gives output_ready, so that
   // dec_ready goes no further than the buffer
-  logic [68:0] buffer [2];
+  logic [1:0][68:0] buffer;
+  logic [68:0]      buffer_head;
+  logic [68:0]      buffer_tail;
   logic [68:0] incoming;
   logic [1:0]  buffer_count;
   logic        entry_first;
   logic        pull;
+  logic        offered;
+  logic [1:0]  buffer_enable;
+  logic [1:0]  buffer_clk;
 
   // the last group of a block always completes the block's last entry
   assign incoming = {push_data, corrected_lane, corrected_flag, entry_first, corrected_last};
@@ -243,13 +268,34 @@ module rs_decoder_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pull)
-      buffer[0] <= (buffer_count == 2'd2) ? buffer[1] : incoming;
-    else if (push && buffer_count == 2'd0)
-      buffer[0] <= incoming;
-    if (push && (buffer_count == 2'd2 || (buffer_count == 2'd1 && !pull)))
-      buffer[1] <= incoming;
+  // the entry gates open on any advance with a corrected group rather than
+  // on push, whose packing sum is too deep for an enable, so the entries keep
+  // their own conditions
+  assign offered = advance && corrected_valid;
+  assign buffer_enable[0] = pull || (offered && buffer_count == 2'd0);
+  assign buffer_enable[1] = offered && buffer_count == 2'd1 && !pull;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
+    clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (buffer_enable[entry]),
+      .test_enable (test_enable),
+      .clk_out     (buffer_clk[entry])
+    );
   end
+
+  always_ff @(posedge buffer_clk[0]) begin
+    if (pull)
+      buffer_head <= (buffer_count == 2'd2) ? buffer[1] : incoming;
+    else if (push && buffer_count == 2'd0)
+      buffer_head <= incoming;
+  end
+
+  always_ff @(posedge buffer_clk[1]) begin
+    if (push && (buffer_count == 2'd2 || (buffer_count == 2'd1 && !pull)))
+      buffer_tail <= incoming;
+  end
+
+  assign buffer = {buffer_tail, buffer_head};
 
 endmodule

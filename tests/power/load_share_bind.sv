@@ -59,10 +59,9 @@ bind rs_decoder_output load_share_probe #(.NAME("decoder output packing"), .WIDT
   .clk (clk), .enable (advance && corrected_valid), .care (1'b1), .state (g_gearbox.packed_data)
 );
 
-bind rs_decoder_output load_share_array_probe #(.NAME("decoder output buffer"), .ENTRIES(2), .WIDTH(69)) u_load_share_buffer (
+bind rs_decoder_output load_share_probe #(.NAME("decoder output buffer"), .GATES(2), .WIDTH(69)) u_load_share_buffer (
   .clk (clk),
-  .enable ({push && (buffer_count == 2'd2 || (buffer_count == 2'd1 && !pull)),
-            pull || (push && buffer_count == 2'd0)}),
+  .enable (buffer_enable),
   .care (2'b11),
   .state (buffer)
 );
