@@ -3,6 +3,7 @@ module lane_buffer (
     input  logic         frl_rst_n,
     input  logic         core_clk,
     input  logic         core_rst_n,
+    input  logic         test_enable,
     input  logic         frl_sees_core_reset,
     input  logic         core_sees_frl_reset,
     input  logic         lb_wr_valid,
@@ -95,6 +96,7 @@ module lane_buffer (
     lane_buffer_read u_read (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
+        .test_enable     (test_enable),
         .flushing        (lb_flush),
         .write_gray_sync (write_gray_sync),
         .read_gray       (read_gray),
@@ -113,14 +115,15 @@ module lane_buffer (
     // one SRAM per lane, all written at one address
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         lane_ram u_ram (
-            .wclk  (frl_clk),
-            .wen   (ram_write),
-            .waddr (write_address),
-            .wdata (lb_wr_data[64*lane+:64]),
-            .rclk  (core_clk),
-            .ren   (ram_read[lane]),
-            .raddr (read_address),
-            .rdata (ram_data[64*lane+:64])
+            .test_enable (test_enable),
+            .wclk        (frl_clk),
+            .wen         (ram_write),
+            .waddr       (write_address),
+            .wdata       (lb_wr_data[64*lane+:64]),
+            .rclk        (core_clk),
+            .ren         (ram_read[lane]),
+            .raddr       (read_address),
+            .rdata       (ram_data[64*lane+:64])
         );
     end
 

@@ -1,6 +1,7 @@
 module lane_buffer_read (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        flushing,
     input  logic [10:0] write_gray_sync,
     output logic [10:0] read_gray,
@@ -38,12 +39,13 @@ module lane_buffer_read (
     logic        flight_first;
     logic        flight_last;
 
-    logic [67:0] fifo [FIFO_DEPTH];
+    logic [FIFO_DEPTH-1:0][67:0] fifo;
     logic [1:0]  fifo_write_pointer;
     logic [1:0]  fifo_read_pointer;
     logic [2:0]  fifo_count;
     logic        fifo_push;
     logic        fifo_pop;
+    logic [3:0]  fifo_clk;
 
     function automatic logic [10:0] gray_to_binary(input logic [10:0] gray);
         for (int bit_index = 0; bit_index < 11; bit_index++) begin
@@ -142,10 +144,21 @@ module lane_buffer_read (
     assign fifo_push = flight_valid;
     assign fifo_pop = lb_valid && lb_ready;
 
-    always_ff @(posedge clk) begin
-        if (fifo_push) begin
-            fifo[fifo_write_pointer] <= {flight_last, flight_first, flight_lane, ram_data[64*flight_lane+:64]};
+    for (genvar index = 0; index < FIFO_DEPTH; index++) begin : g_fifo
+        logic [67:0] stored;
+
+        clock_gate u_gate (
+            .clk_in      (clk),
+            .enable      (fifo_push && fifo_write_pointer == 2'(index)),
+            .test_enable (test_enable),
+            .clk_out     (fifo_clk[index])
+        );
+
+        always_ff @(posedge fifo_clk[index]) begin
+            stored <= {flight_last, flight_first, flight_lane, ram_data[64*flight_lane+:64]};
         end
+
+        assign fifo[index] = stored;
     end
 
     always_ff @(posedge clk) begin

@@ -1,5 +1,6 @@
 (* blackbox *)
 module lane_ram (
+    input  logic        test_enable,
     input  logic        wclk,
     input  logic        wen,
     input  logic [6:0]  waddr,

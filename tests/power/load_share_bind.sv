@@ -160,7 +160,7 @@ bind frl_rx_deskew load_share_probe #(.NAME("rx deskew output"), .WIDTH(145)) u_
   .clk (clk), .enable (strobe), .care (1'b1), .state ({out_start, out_word})
 );
 
-bind lane_buffer_read load_share_array_probe #(.NAME("lane buffer read fifo"), .ENTRIES(4), .WIDTH(68)) u_load_share (
+bind lane_buffer_read load_share_probe #(.NAME("lane buffer read fifo"), .GATES(4), .WIDTH(68)) u_load_share (
   .clk (clk), .enable (4'(fifo_push) << fifo_write_pointer), .care (4'b1111), .state (fifo)
 );
 
