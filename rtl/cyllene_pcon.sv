@@ -143,6 +143,7 @@ module cyllene_pcon #(
   frl_rx u_frl_rx (
     .clk                 (frl_clk),
     .rst_n               (frl_rst_n),
+    .test_enable         (scan_en),
     .frl_sees_core_reset (frl_sees_core_reset),
     .frl_rx_valid        (frl_rx_valid),
     .frl_rx_data         (frl_rx_data),

@@ -1,6 +1,7 @@
 module frl_rx (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_enable,
     input  logic         frl_sees_core_reset,
     input  logic         frl_rx_valid,
     input  logic [143:0] frl_rx_data,
@@ -72,6 +73,7 @@ module frl_rx (
     frl_rx_deskew u_deskew (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_enable  (test_enable),
         .strobe       (lane_valid),
         .lane_aligned (lane_aligned),
         .lane_start   (lane_start),

@@ -1,6 +1,7 @@
 module frl_rx_deskew (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_enable,
     input  logic         strobe,
     input  logic [3:0]   lane_aligned,
     input  logic [3:0]   lane_start,
@@ -13,7 +14,7 @@ module frl_rx_deskew (
 
     localparam int MAX_SKEW = 8;
 
-    logic [37:0] history [4][MAX_SKEW];
+    logic [3:0][MAX_SKEW-1:0][37:0] history;
     logic [3:0]  delay [4];
     logic [3:0]  since [4];
     logic [3:0]  started;
@@ -27,18 +28,36 @@ module frl_rx_deskew (
     logic [3:0]  since_next [4];
     logic        window_over;
     logic        taps_agree;
+    logic [4*MAX_SKEW-1:0] history_clk;
 
     // word history per lane, newest first; the output stays locked until a
-    // word that lost alignment reaches its tap
-    always_ff @(posedge clk) begin
-        if (strobe) begin
-            for (int lane = 0; lane < 4; lane++) begin
-                history[lane][0] <= {lane_aligned[lane], lane_start[lane], lane_word[36*lane+:36]};
-                for (int depth = 1; depth < MAX_SKEW; depth++) begin
-                    history[lane][depth] <= history[lane][depth-1];
-                end
+    // word that lost alignment reaches its tap. While locked, a lane's depths
+    // at or beyond its delay are never read, so their clocks stop; every depth
+    // reloads while unlocked, before a new delay can be measured.
+    for (genvar index = 0; index < 4 * MAX_SKEW; index++) begin : g_history
+        localparam int LANE = index / MAX_SKEW;
+        localparam int DEPTH = index % MAX_SKEW;
+
+        logic [37:0] word;
+
+        clock_gate u_gate (
+            .clk_in      (clk),
+            .enable      (strobe && (!locked || 4'(DEPTH) < delay[LANE])),
+            .test_enable (test_enable),
+            .clk_out     (history_clk[index])
+        );
+
+        if (DEPTH == 0) begin : g_first
+            always_ff @(posedge history_clk[index]) begin
+                word <= {lane_aligned[LANE], lane_start[LANE], lane_word[36*LANE+:36]};
+            end
+        end else begin : g_next
+            always_ff @(posedge history_clk[index]) begin
+                word <= history[LANE][DEPTH-1];
             end
         end
+
+        assign history[LANE][DEPTH] = word;
     end
 
     // taps at the measured delays; in the word that completes the

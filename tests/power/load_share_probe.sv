@@ -164,16 +164,14 @@ module load_share_deskew_probe #(
   input logic        strobe,
   input logic        locked,
   input logic [3:0]  delay [4],
-  input logic [37:0] history [4][DEPTH]
+  input logic [3:0][DEPTH-1:0][37:0] history
 );
 
-  logic [4*DEPTH-1:0]    used;
-  logic [4*DEPTH*38-1:0] packed_history;
+  logic [4*DEPTH-1:0] used;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     for (genvar depth = 0; depth < DEPTH; depth++) begin : g_depth
       assign used[lane*DEPTH + depth] = !locked || (4'(depth) < delay[lane]);
-      assign packed_history[(lane*DEPTH + depth)*38 +: 38] = history[lane][depth];
     end
   end
 
@@ -181,7 +179,7 @@ module load_share_deskew_probe #(
     .clk    (clk),
     .enable (used & {4*DEPTH{strobe}}),
     .care   (used),
-    .state  (packed_history)
+    .state  (history)
   );
 
 endmodule
