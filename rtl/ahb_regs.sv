@@ -1,6 +1,7 @@
 module ahb_regs (
   input  logic        h_clk,
   input  logic        h_rst_n,
+  input  logic        test_enable,
   input  logic        hresetn,
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -202,7 +203,16 @@ module ahb_regs (
   );
 
   // register file
-  always_ff @(posedge h_clk) begin
+  logic settings_clk;
+
+  clock_gate u_settings_gate (
+    .clk_in      (h_clk),
+    .enable      (write_enable || !h_rst_n),
+    .test_enable (test_enable),
+    .clk_out     (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (!h_rst_n) begin
       rate       <= 1'b0;
       first_reg  <= 6'd1;
@@ -234,23 +244,25 @@ module ahb_regs (
 
   // counter copies
   ahb_regs_snapshot #(.WIDTH(32)) u_frl_snapshot (
-    .src_clk    (frl_clk),
-    .src_rst_n  (frl_rst_n),
-    .src_data   (drop_count),
-    .dst_clk    (h_clk),
-    .dst_rst_n  (h_rst_n),
-    .dst_data   (frl_copy),
-    .dst_update (frl_update)
+    .src_clk     (frl_clk),
+    .src_rst_n   (frl_rst_n),
+    .src_data    (drop_count),
+    .dst_clk     (h_clk),
+    .dst_rst_n   (h_rst_n),
+    .test_enable (test_enable),
+    .dst_data    (frl_copy),
+    .dst_update  (frl_update)
   );
 
   ahb_regs_snapshot #(.WIDTH(112)) u_core_snapshot (
-    .src_clk    (core_clk),
-    .src_rst_n  (core_rst_n),
-    .src_data   ({fullness, underflow_count, uncorrectable_count, corrected_count}),
-    .dst_clk    (h_clk),
-    .dst_rst_n  (h_rst_n),
-    .dst_data   (core_copy),
-    .dst_update (core_update)
+    .src_clk     (core_clk),
+    .src_rst_n   (core_rst_n),
+    .src_data    ({fullness, underflow_count, uncorrectable_count, corrected_count}),
+    .dst_clk     (h_clk),
+    .dst_rst_n   (h_rst_n),
+    .test_enable (test_enable),
+    .dst_data    (core_copy),
+    .dst_update  (core_update)
   );
 
   assign event_set[EVENT_DROP]          = frl_update && (frl_copy != drop_reg) && (frl_copy != '0);
@@ -258,7 +270,16 @@ module ahb_regs (
   assign event_set[EVENT_UNCORRECTABLE] = core_update && (core_copy[63:32] != uncorrectable_reg) && (core_copy[63:32] != '0);
   assign event_set[EVENT_UNDERFLOW]     = core_update && (core_copy[95:64] != underflow_reg) && (core_copy[95:64] != '0);
 
-  always_ff @(posedge h_clk) begin
+  logic counters_clk;
+
+  clock_gate u_counters_gate (
+    .clk_in      (h_clk),
+    .enable      (frl_update || core_update || !h_rst_n),
+    .test_enable (test_enable),
+    .clk_out     (counters_clk)
+  );
+
+  always_ff @(posedge counters_clk) begin
     if (!h_rst_n) begin
       drop_reg          <= '0;
       corrected_reg     <= '0;

@@ -6,6 +6,7 @@ module ahb_regs_snapshot #(
   input  logic [WIDTH-1:0] src_data,
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  input  logic             test_enable,
   output logic [WIDTH-1:0] dst_data,
   output logic             dst_update
 );
@@ -17,6 +18,7 @@ module ahb_regs_snapshot #(
   logic             dst_req_seen;
   logic             src_take;
   logic             dst_take;
+  logic             data_clk;
 
   // source side: a new value is held each time the last one is acknowledged
   sync_bits #(.WIDTH(1)) u_ack_sync (
@@ -53,14 +55,27 @@ module ahb_regs_snapshot #(
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin
       dst_toggle <= 1'b0;
-      dst_data   <= '0;
       dst_update <= 1'b0;
     end else begin
       dst_update <= dst_take;
       if (dst_take) begin
         dst_toggle <= dst_req_seen;
-        dst_data   <= src_held;
       end
+    end
+  end
+
+  clock_gate u_data_gate (
+    .clk_in      (dst_clk),
+    .enable      (dst_take || !dst_rst_n),
+    .test_enable (test_enable),
+    .clk_out     (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (!dst_rst_n) begin
+      dst_data <= '0;
+    end else begin
+      dst_data <= src_held;
     end
   end
 

@@ -295,6 +295,7 @@ module cyllene_pcon #(
   ahb_regs u_ahb_regs (
     .h_clk               (h_clk),
     .h_rst_n             (h_rst_n),
+    .test_enable         (scan_en),
     .hresetn             (hresetn),
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_sync_n),
