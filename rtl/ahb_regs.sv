@@ -219,7 +219,7 @@ module ahb_regs (
       count_reg  <= 6'd0;
       target_reg <= 14'h1000;
       irq_enable <= 4'd0;
-    end else if (write_enable) begin
+    end else begin
       case (data_addr)
         ADDR_CTRL: begin
           rate <= hwdata[0];
