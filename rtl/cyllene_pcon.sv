@@ -143,6 +143,7 @@ module cyllene_pcon #(
   frl_rx u_frl_rx (
     .clk                 (frl_clk),
     .rst_n               (frl_rst_n),
+    .test_enable         (scan_en),
     .frl_sees_core_reset (frl_sees_core_reset),
     .frl_rx_valid        (frl_rx_valid),
     .frl_rx_data         (frl_rx_data),
@@ -160,6 +161,7 @@ module cyllene_pcon #(
     .frl_rst_n           (frl_rst_n),
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_sync_n),
+    .test_enable         (scan_en),
     .frl_sees_core_reset (frl_sees_core_reset),
     .core_sees_frl_reset (core_sees_frl_reset),
     .lb_wr_valid         (lb_wr_valid),
@@ -297,6 +299,7 @@ module cyllene_pcon #(
   ahb_regs u_ahb_regs (
     .h_clk               (h_clk),
     .h_rst_n             (h_rst_n),
+    .test_enable         (scan_en),
     .hresetn             (hresetn),
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_sync_n),

@@ -139,6 +139,7 @@ module rs_decoder
   rs_decoder_ribm u_ribm (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .flush           (flush),
     .load            (syndrome_load),
     .syndrome        (syndrome),
@@ -170,6 +171,7 @@ module rs_decoder
   rs_decoder_forney u_forney (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .test_enable          (test_enable),
     .flush                (flush),
     .start                (solved),
     .locator              (locator[1:0]),
@@ -245,6 +247,7 @@ module rs_decoder
   rs_decoder_output #(.P(P)) u_output (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_enable         (test_enable),
     .flush               (flush),
     .advance             (advance),
     .output_ready        (output_ready),

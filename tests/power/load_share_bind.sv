@@ -33,7 +33,7 @@ bind rs_decoder_forney load_share_probe #(.NAME("decoder forney"), .WIDTH(66)) u
 );
 
 bind rs_decoder_forney load_share_probe #(.NAME("decoder inverse"), .WIDTH(96)) u_load_share_inverse (
-  .clk (clk), .enable (|step[7:2]), .care (1'b1),
+  .clk (clk), .enable (inverse_enable), .care (1'b1),
   .state ({u_inverse.value_1, u_inverse.power_2, u_inverse.power_3, u_inverse.power_2_delayed,
            u_inverse.power_12, u_inverse.power_3_delayed, u_inverse.power_2_delayed_twice,
            u_inverse.power_14, u_inverse.power_15, u_inverse.power_240, u_inverse.power_14_delayed,
@@ -41,7 +41,7 @@ bind rs_decoder_forney load_share_probe #(.NAME("decoder inverse"), .WIDTH(96)) 
 );
 
 bind rs_decoder_delay_line load_share_line_probe #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_load_share (
-  .clk (clk), .advance (advance), .clear (clear), .in_valid (in_valid), .valid (valid), .data (data)
+  .clk (clk), .advance (advance), .in_valid (in_valid), .pointer (pointer), .data (data)
 );
 
 bind rs_decoder_output load_share_probe #(.NAME("decoder output held"), .WIDTH(39)) u_load_share_held (
@@ -59,10 +59,9 @@ bind rs_decoder_output load_share_probe #(.NAME("decoder output packing"), .WIDT
   .clk (clk), .enable (advance && corrected_valid), .care (1'b1), .state (g_gearbox.packed_data)
 );
 
-bind rs_decoder_output load_share_array_probe #(.NAME("decoder output buffer"), .ENTRIES(2), .WIDTH(69)) u_load_share_buffer (
+bind rs_decoder_output load_share_probe #(.NAME("decoder output buffer"), .GATES(2), .WIDTH(69)) u_load_share_buffer (
   .clk (clk),
-  .enable ({push && (buffer_count == 2'd2 || (buffer_count == 2'd1 && !pull)),
-            pull || (push && buffer_count == 2'd0)}),
+  .enable (buffer_enable),
   .care (2'b11),
   .state (buffer)
 );
@@ -161,7 +160,7 @@ bind frl_rx_deskew load_share_probe #(.NAME("rx deskew output"), .WIDTH(145)) u_
   .clk (clk), .enable (strobe), .care (1'b1), .state ({out_start, out_word})
 );
 
-bind lane_buffer_read load_share_array_probe #(.NAME("lane buffer read fifo"), .ENTRIES(4), .WIDTH(68)) u_load_share (
+bind lane_buffer_read load_share_probe #(.NAME("lane buffer read fifo"), .GATES(4), .WIDTH(68)) u_load_share (
   .clk (clk), .enable (4'(fifo_push) << fifo_write_pointer), .care (4'b1111), .state (fifo)
 );
 
