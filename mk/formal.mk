@@ -18,7 +18,7 @@ FORMAL_DEFINES ?= -DFLUSH_PHASE
 FORMAL_DIR ?= $(BUILD)/formal
 FORMAL_HARNESS := $(wildcard tests/formal/*.sv)
 FORMAL_LANE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
-    lane_buffer_write lane_buffer_read lane_buffer
+    lane_buffer_write lane_buffer_read lane_buffer clock_gate
 FORMAL_HANDSHAKE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower
 FORMAL_INTERLEAVE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
     dp_tx_write dp_tx_read

@@ -17,7 +17,7 @@ data: smtbmc yices
 
 [script]
 read_verilog -sv lane_buffer_step_register.sv
-read_slang sync_bits.sv bypass_cells.sv reset_bypass.sv reset_sync.sv clock_control_reset_flag.sv flush_leader.sv flush_follower.sv lane_ram_box.sv lane_buffer_write.sv lane_buffer_read.sv lane_buffer.sv lane_buffer_formal.sv --top lane_buffer_formal
+read_slang sync_bits.sv bypass_cells.sv clock_gate_cell.sv clock_gate.sv reset_bypass.sv reset_sync.sv clock_control_reset_flag.sv flush_leader.sv flush_follower.sv lane_ram_box.sv lane_buffer_write.sv lane_buffer_read.sv lane_buffer.sv lane_buffer_formal.sv --top lane_buffer_formal
 proc
 memory_map
 delete t:lane_ram
@@ -33,6 +33,8 @@ setundef -init -zero
 [files]
 rtl/sync_bits.sv
 tests/formal/bypass_cells.sv
+tests/formal/clock_gate_cell.sv
+rtl/clock_gate.sv
 rtl/reset_bypass.sv
 rtl/reset_sync.sv
 rtl/clock_control_reset_flag.sv

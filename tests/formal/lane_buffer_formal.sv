@@ -46,6 +46,7 @@ module lane_buffer_formal (
         .frl_rst_n           (frl_rst_n),
         .core_clk            (core_clk),
         .core_rst_n          (core_rst_sync_n),
+        .test_enable         (1'b0),
         .frl_sees_core_reset (frl_sees_core_reset),
         .core_sees_frl_reset (core_sees_frl_reset),
         .lb_wr_valid         (lb_wr_valid),
