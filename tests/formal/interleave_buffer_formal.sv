@@ -98,6 +98,7 @@ module interleave_buffer_formal (
         .tags               (tags),
         .ram_ren            (),
         .ram_raddr          (),
+        .entry_load         (),
         .scramble_start     (),
         .scramble_header    (),
         .append             (),
