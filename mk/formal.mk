@@ -11,6 +11,8 @@
 # the counts' invariants and the property. The lane buffer's second task runs
 # once for each of its data invariants. The handshake model holds the two
 # flush modules alone, with both clocks free to stop and both resets free.
+# Gated clocks pass through a harness model of the kit's clock gate cell,
+# with test_enable held low.
 # FLUSH_PHASE wires the harnesses to the phase levels of the flush handshake,
 # and another RTL folder without them needs FORMAL_DEFINES empty.
 FORMAL_RTL ?= rtl
