@@ -11,6 +11,8 @@
 # the counts' invariants and the property. The lane buffer's second task runs
 # once for each of its data invariants. The handshake model holds the two
 # flush modules alone, with both clocks free to stop and both resets free.
+# Gated clocks pass through a harness model of the kit's clock gate cell,
+# with test_enable held low.
 # FLUSH_PHASE wires the harnesses to the phase levels of the flush handshake,
 # and another RTL folder without them needs FORMAL_DEFINES empty.
 FORMAL_RTL ?= rtl
@@ -18,7 +20,7 @@ FORMAL_DEFINES ?= -DFLUSH_PHASE
 FORMAL_DIR ?= $(BUILD)/formal
 FORMAL_HARNESS := $(wildcard tests/formal/*.sv)
 FORMAL_LANE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
-    lane_buffer_write lane_buffer_read lane_buffer
+    lane_buffer_write lane_buffer_read lane_buffer clock_gate
 FORMAL_HANDSHAKE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower
 FORMAL_INTERLEAVE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
     dp_tx_write dp_tx_read
