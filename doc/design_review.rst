@@ -342,3 +342,93 @@ review's findings. F13 was found after F9 was fixed, and F14 after F13.
      - ``make check-flush-start-held`` in rate A, which passes with ten and
        with eight root cycles and fails with seven or six (run by hand on
        copies of the bench). No check runs the start in rate B
+
+Clock gating, release 2.0
+-------------------------
+
+The clock-gating plan of release 2.0 (specification, Clock gating) was
+reviewed before the RTL changed, against the requirements and the
+specification alone, with the power baseline of release 1.1 and the
+register groups, enables and flop counts that the plan listed. The cases were
+worked by hand from the RTL and the release 1.1 run records. The first form
+of the plan gated the delay line stage by stage and estimated its saving from
+the flip-flops' clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan's own figures could not reach the 20% saving in func_B. The
+       delay line holds 3.93 of the 8.81 mW of flip-flop power, and stage by
+       stage gating saves only the 31% of cycles in which a stage holds no
+       valid word. The per-flop figure of 0.4 to 0.6 uW holds for clk_core
+       only, and the slow-clock flops save about half of it. The upper bound
+       came to 2.2 to 3.2 mW against the 3.09 mW needed.
+     - high
+     - The delay line's data becomes a circular buffer of rows written in
+       turn, each behind its own gate, read through a row multiplexer at the
+       write pointer, so that one row of 82 takes a clock edge a cycle. The
+       load share of every group was measured before the gates were chosen.
+     - ``make load-share``; the func_B power run of release 2.0 (run record
+       "Power recovery of release 2.0")
+   * - G2
+     - The tree builder was assumed to balance gated leaves against the
+       others. In 1.1 it balanced a clock cell's input like a register's and
+       put ten buffers ahead of the divider. A gate fed at the leaf level
+       (about 350 ps in func_B) with its own subtree behind it would put its
+       leaves at 390 to 430 ps, over the 420 ps limit, or raise skew over
+       80 ps.
+     - medium
+     - The tree builder balances branches behind gates against the rest of
+       the tree, and feeds each gate at the leaf level, which put clk_core at
+       409.7 ps in func_B at the tree stage in LVT buffers. The trees are
+       built in SLVT buffers, which gives 372.6 ps.
+     - the tree stage's insertion report; ``make check-insertion``, ``make
+       check-skew``
+   * - G3
+     - An ICGx2 driving an SRAM clock pin (25.3 fF) alone is slower than the
+       BUFx6f that in 1.0 made the SRAMs the latest sinks, and moving the
+       SRAM clocks from early to level with their neighbours takes about
+       40 ps from each SRAM read path, which rests on a typical-only model.
+     - medium
+     - The clock tree stage gives each SRAM clock pin behind its gate a
+       root buffer (BUFx12f). SRAM read paths are reported apart and marked
+       estimates.
+     - sign-off ``slack`` and ``clocks``; ``make check-skew``
+   * - G4
+     - The Forney inverter pipeline was called exact, but in 1.1 its stages
+       go on changing for three cycles after a flush, with the planned enable
+       low.
+     - low
+     - The group is treated as qualified: its stages are don't-care outside
+       the window, and an assertion ties the window to the inverter's depth.
+     - the RTL assertion (seen to fail with a window one cycle short)
+   * - G5
+     - The core counter snapshot's source enable rests on a synchronizer
+       without reset, so a gate latch could hold an unknown value at a
+       four-state start.
+     - low
+     - That group is not gated.
+     - ``make check-xprop``
+   * - G6
+     - In scan_shift, scan_en is held at 1 by case analysis, so no gate's
+       functional enable is timed there, and capture is not a timed mode.
+     - low
+     - None in the design. The functional modes time every gate's enable;
+       the gates' test enable is the scan_en port itself, timed in no mode,
+       as in release 1.1.
+     - ``make clock-generation-report`` (func_A and func_B); open for the
+       test enable
+   * - G7
+     - The decoder input gearbox's enable, ``produce || accept``, runs
+       through about ten logic levels into a gate clocked ahead of its
+       leaves.
+     - low
+     - A shallower enable, or the group stays ungated.
+     - sign-off ``slack`` (gating setup at the gate)

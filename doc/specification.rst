@@ -524,6 +524,114 @@ B's latch before the divided clock rises, which can shorten that pulse. Only
 core registers take it, and they are reset at the first root edges after the
 release.
 
+Clock gating
+~~~~~~~~~~~~
+
+Register groups that load in few cycles, and the SRAM clocks, are clocked
+through functional clock gates, each an instance of the ``clock_gate``
+wrapper (``ICGx2_ASAP7_75t_L``: a latch on ``ENA | SE`` that is transparent
+while the clock is low, ANDed with the clock). A gate's enable is its group's
+load condition, taken from registers through a few logic levels, with any
+synchronous reset or flush clear of the group included, so that a reset also
+reaches the group through its gate. The registers behind a gate load on every
+edge of the gated clock. The test enable of every functional gate is
+``scan_en``, so every gate is open in shift and the chains shift through
+gated flip-flops, while in capture the functional enables act. The rate gates
+A and B keep their test enable low, since test mode bypasses them at the
+core root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Group
+     - Flops
+     - Gates
+     - Enable
+   * - ``rs_decoder_delay_line``
+     - data, a circular buffer of 82 rows of 56 bits read at the write
+       pointer; the valid bits stay a shift register behind the line's own gate
+       (``advance || clear``)
+     - 4,592
+     - 82, one a row
+     - ``advance && in_valid && pointer[row]``, from a one-hot row pointer
+   * - ``rs_decoder_ribm``
+     - solver
+     - 142
+     - 1
+     - ``load || busy``
+   * - ``rs_decoder_forney``
+     - context; inverter pipeline
+     - 66; 96
+     - 2
+     - ``step[1] || step[8] || step[9]``; ``|step[7:2]``
+   * - ``rs_decoder_output``
+     - held result; corrected word; packing; two buffer entries
+     - 39; 60; 112; 138
+     - 5
+     - ``result_pop``; ``move``; ``advance && corrected_valid``; from ``pull``
+       and the entry count
+   * - ``lane_buffer_read``
+     - read queue entries
+     - 272
+     - 4
+     - ``fifo_push && fifo_write_pointer == i``
+   * - ``frl_rx_deskew``
+     - history, a gate for each lane and depth
+     - 1,216
+     - 32
+     - ``strobe && (!locked || depth < delay[lane])``
+   * - ``ahb_regs``
+     - settings; counters
+     - 31; 128
+     - 2
+     - ``write_enable || !h_rst_n``; ``frl_update || core_update || !h_rst_n``
+   * - ``ahb_regs_snapshot``
+     - destination data, in both snapshots
+     - 144
+     - 2
+     - ``dst_take || !dst_rst_n``
+   * - ``mtp_packer``
+     - prefetch entries; entry halves; header; plan queue
+     - 640; 256; 20; 32
+     - 9
+     - ``prefetch_push && prefetch_write == i``; ``consume && odd`` and
+       ``consume && !odd``; ``advance && plan_type == SLOT_HEADER``;
+       ``advance || consume``
+   * - ``chunk_extractor``
+     - queue entries; stages 1 to 3
+     - 384; 307
+     - 9
+     - ``push && queue_write == i``; ``accept``, ``s1_valid``, ``s2_valid ||
+       (s3_valid && assembled[0])``
+   * - ``chunk_fifo``
+     - staging entries; read data; write data
+     - 256; 128; 128
+     - 6
+     - ``accept && stage_write == i``; ``read_done``; ``store_head``
+   * - ``dp_tx``
+     - lane entry registers
+     - 256
+     - 1
+     - ``entry_load`` (``append_q[1]`` of the read side)
+   * - SRAM wrappers
+     - clock pins of the 12 SRAMs
+     - 
+     - 20
+     - chunk RAMs ``ce``; lane and interleave register files ``wen`` on the
+       write clock and ``ren`` on the read clock
+
+In the delay line, the deskew history, the Forney inverter pipeline and the
+chunk FIFO's write data, a register whose content no valid bit marks keeps its
+old value where release 1.1 loaded a don't-care value, so the gates cut those
+loads too. Nothing at the ports changes. Left ungated are the groups that load
+in nearly every cycle (syndromes, Chien search, DP encoders, scramblers, lane
+outputs and bit buffers, deskew output, FRL align words), the bypass pipe,
+which has no valid bit and keeps its two pix_clk cycles of latency, the
+decoder input gearbox, whose enable would be too deep for a gate, the core
+counter snapshot's source, whose enable rests on a synchronizer without
+reset, and groups of fewer than about 16 flops.
+
 Modes
 ~~~~~
 
@@ -691,5 +799,5 @@ Design for test
 Sixteen scan chains are stitched by location after placement, between
 ``scan_in[i]`` and ``scan_out[i]``, with ``scan_en`` as shift enable. In the
 RTL ``scan_out`` is tied low and the scan inputs are unread. The clock gates'
-test enable is ``scan_en``. The divider, the hand-over registers and the
+test enable is ``scan_en`` (Clock gating). The divider, the hand-over registers and the
 reset synchronizers' flip-flops stay off the chains.
