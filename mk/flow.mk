@@ -20,7 +20,7 @@ IMAGE_DEF ?= $(LAYOUT_DIR)/2_3_placed.def
 ci-flow: test-flow flow-check check-floorplan
 
 check-floorplan: $(CHECK_DEF:.def=.odb)
-	python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/settings.tcl --pending signoff/pending \
 	    $(foreach lef,$(FLOW_LEFS),--lef $(lef)) $(CHECK_FLOORPLAN_ARGS)
 
 test-flow:

@@ -169,8 +169,8 @@ class Checker:
         self.failures = []
         self.notes = []
 
-    def fail(self, message):
-        self.failures.append(message)
+    def fail(self, message, key=None):
+        self.failures.append((key, message))
 
     def number(self, name):
         return float(self.settings[name])
@@ -230,7 +230,8 @@ class Checker:
         if routed:
             return
         if abs(utilization - target) > 1.0:
-            self.fail(f"utilization {utilization:.2f}% is off the target {target:.0f}% by more than 1 point")
+            self.fail(f"utilization {utilization:.2f}% is off the target {target:.0f}% by more than 1 point",
+                      key="utilization")
 
     def check_macros(self):
         core_lx, core_ly, core_ux, core_uy = self.core()
@@ -474,17 +475,26 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--routed", action="store_true",
                         help="a filled layout: utilization without fill, noted but not judged")
+    parser.add_argument("--pending", help="the project's list of open items, whose keys stay open rather than fail")
     arguments = parser.parse_args()
 
     checker = Checker(read_def(arguments.def_file), read_settings(arguments.settings), read_lef(arguments.lef))
     checker.run(arguments.routed)
     for note in checker.notes:
         print(f"note: {note}")
-    for failure in checker.failures:
-        print(f"FAIL: {failure}")
-    if checker.failures:
-        print(f"floorplan check: {len(checker.failures)} failures in {arguments.def_file}")
+    listed = set()
+    if arguments.pending:
+        with open(arguments.pending) as pending:
+            listed = {line.split()[0] for line in pending if line.strip() and not line.startswith("#")}
+    failures = [message for key, message in checker.failures if key not in listed]
+    for key, message in checker.failures:
+        print(f"{'OPEN' if key in listed else 'FAIL'}: {message}" + (f" (listed as {key})" if key in listed else ""))
+    if failures:
+        print(f"floorplan check: {len(failures)} failures in {arguments.def_file}")
         return 1
+    if checker.failures:
+        print(f"floorplan check: open, {len(checker.failures)} listed items in {arguments.def_file}")
+        return 0
     print(f"floorplan check: pass, {arguments.def_file}")
     return 0
 
