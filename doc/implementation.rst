@@ -98,7 +98,11 @@ Pins
    * - south, east part
      - ``dp_tx_clk``, ``dp_tx_rst_n``
 
-Horizontal pins are on M4 and vertical pins on M5.
+Horizontal pins are on M4 and vertical pins on M5. The pins are frozen at
+the hand-off of release 1.1: the floorplan places each from the pin list that
+the views wrote from release 1.1's routed database (``flow/handoff_pins.tcl``),
+so that a new netlist cannot move them, and the floorplan check holds that
+list to the edges above.
 
 Bypass band
 ~~~~~~~~~~~
@@ -161,13 +165,24 @@ pins. The clock generation cells (divider, both gates and the hand-over
 registers) are clocked from one buffer on the clk_core port, ahead of any
 tree. The other trees start at their roots after the scan mux.
 
-The SRAM clock pins are sinks of the tree builder like the registers. Each
-gets a buffer of its own beside the pin and is balanced with the registers
-of its domain, where it comes out up to 50 ps early. The divider is placed
-as an SLVT DFFHQNx2, because its clock to output lies in every latency of
-rate B and the LVT flip-flops take over 70 ps at its load.
+The functional clock gates (specification, Clock gating) are sinks of the
+tree like the registers, and the tree builder balances the branch behind each
+gate against the rest of its tree. It feeds each gate at the leaf level and
+gives the gate a subtree of its own, so the gated registers are the latest
+sinks, one gate and up to two buffers behind the last leaf buffer. In LVT
+buffers that put clk_core at 409.7 ps in func_B at the tree stage, so the
+trees are built from SLVT buffers (BUFx4 to BUFx12f), about 2,800 cells,
+which gives 372.6 ps at the tree stage and 362.3 ps routed. The divider is
+placed as an SLVT DFFHQNx2, because its clock to output lies in every latency
+of rate B and the LVT flip-flops take over 70 ps at its load.
 
-.. list-table:: Insertion delay of clk_core at SS, latest sink
+Each SRAM clock pin sits behind the gate in its wrapper and gets a BUFx12f of
+its own after the tree is built, since the gate alone drives the pin's 25 fF
+too slowly. The tree builder balances the gate as if it drove the pin alone,
+and the SRAMs come out 53 ps before the latest gated register, within the
+80 ps skew limit.
+
+.. list-table:: Insertion delay of clk_core at SS, latest sink, release 2.0
    :header-rows: 1
 
    * - Part
@@ -176,25 +191,33 @@ rate B and the LVT flip-flops take over 70 ps at its load.
      - Rate B
    * - port, port buffer, clock gate, OR and root mux
      - 100 ps
-     - 110.2 ps
-     - 114.6 ps
+     - 103.8 ps
+     - 108.0 ps
    * - divider clock to output (rate B only)
      - 60 ps
      - 
-     - 64.2 ps
-   * - tree to the latest register or SRAM clock pin
-     - 260 ps
-     - 197.1 ps
-     - 197.1 ps
+     - 64.0 ps
+   * - tree to the functional gate (four buffers)
+     - 240 ps for the three lines
+     - 109.4 ps
+     - 109.4 ps
+   * - functional gate
+     - 
+     - 27.5 ps
+     - 27.5 ps
+   * - subtree behind the gate (two buffers)
+     - 
+     - 53.5 ps
+     - 53.4 ps
    * - total
-     - 420 ps
-     - 307.3 ps
-     - 375.9 ps
+     - 400 ps (limit 420 ps)
+     - 294.2 ps
+     - 362.3 ps
 
 The measured figures are those of ``make check-insertion`` on the extracted
-routed layout of commit ``f0f6181`` (run record on the clock trees, section
-"Insertion margin of clk_core"). The port and its buffer take 50 ps of the
-first line, and the tree after the root mux has six buffer stages.
+routed layout of release 2.0; the latest sink in both rates is a row of the
+decoder's delay line. Release 1.1 had 307.3 ps and 375.9 ps, with six buffer
+stages after the root mux and no functional gate on the latest path.
 
 The other clocks have 350 ps, all of it for their scan mux and tree. Skew is
 limited to 80 ps per domain and mode.
@@ -225,9 +248,9 @@ A clk_core cycle at SS leaves about 650 ps for logic and wire:
      - about 650
 
 The SRAM outputs (218 ps clock to output in a typical-only view, derated 10%)
-are registered at once. LVT is the flavour of registers and clock buffers.
-SLVT is placed by design only for the clock divider, and otherwise by timing
-repair, for at most 28% of the cells. Timing is
+are registered at once. LVT is the flavour of registers and logic. SLVT is
+placed by design for the clock divider and the clock tree buffers, and
+otherwise by timing repair, for at most 28% of the cells. Timing is
 repaired with all three modes loaded at SS and FF together, because hold
 buffers on the shared clk_core tree serve every mode.
 
