@@ -13,6 +13,7 @@ source flow/timing_report.tcl
 source flow/hold_report.tcl
 source flow/hooks.tcl
 source flow/sram_keepout.tcl
+source flow/port_buffers.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set block [ord::get_db_block]
@@ -52,8 +53,10 @@ add_sram_pin_keepouts $block $sram_pin_keepout
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin
+move_port_buffers $block $port_buffer_reach 6_final
 detailed_placement
 check_placement
+check_port_buffers $block $port_buffer_reach 6_final
 set after [cell_state $block]
 
 # changed cells, and the nets whose pins they moved

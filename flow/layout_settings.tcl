@@ -22,6 +22,9 @@ set insertion_limit_other 350.0
 # timing repair after the trees
 set hold_margin 10.0
 
+# an input's only buffer stands within this distance of its pin, um
+set port_buffer_reach 20.0
+
 # routing
 set routing_adjustment 0.25
 set sram_pin_keepout 0.06

@@ -18,6 +18,7 @@ source flow/timing_report.tcl
 source flow/hold_report.tcl
 source flow/hooks.tcl
 source flow/sram_keepout.tcl
+source flow/port_buffers.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set block [ord::get_db_block]
@@ -76,10 +77,12 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     repair_timing -hold -hold_margin $hold_margin
     global_route -start_incremental
+    move_port_buffers $block $port_buffer_reach 4_global_route
     detailed_placement
     global_route -end_incremental -congestion_report_file $layout_dir/4_congestion_timing.rpt
     global_connect
     check_placement
+    check_port_buffers $block $port_buffer_reach 4_global_route
 
     # antennas; the kit states no antenna rules and has no diode cell
     set antennas [check_antennas -report_file $layout_dir/4_antennas.rpt]
