@@ -13,11 +13,11 @@ $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/2_3_placed.odb flow/cts.tcl $(BACKEND_COM
 	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/3_cts.log flow/cts.tcl > /dev/null \
 	    || { tail -20 $(LAYOUT_DIR)/3_cts.log; exit 1; }
 
-$(LAYOUT_DIR)/4_global_route.odb: $(LAYOUT_DIR)/3_cts.odb flow/route.tcl $(BACKEND_COMMON)
+$(LAYOUT_DIR)/4_global_route.odb: $(LAYOUT_DIR)/3_cts.odb flow/route.tcl flow/port_buffers.tcl $(BACKEND_COMMON)
 	ROUTE_STEP=global $(LAYPNR_RUN) -log $(LAYOUT_DIR)/4_global_route.log flow/route.tcl > /dev/null \
 	    || { grep -E '^FAIL|Error' $(LAYOUT_DIR)/4_global_route.log; exit 1; }
 
-$(LAYOUT_DIR)/5_routed.odb: $(LAYOUT_DIR)/4_global_route.odb flow/route.tcl $(BACKEND_COMMON)
+$(LAYOUT_DIR)/5_routed.odb: $(LAYOUT_DIR)/4_global_route.odb flow/route.tcl flow/port_buffers.tcl $(BACKEND_COMMON)
 	ROUTE_STEP=detailed $(LAYPNR_RUN) -log $(LAYOUT_DIR)/5_routed.log flow/route.tcl > /dev/null \
 	    || { tail -20 $(LAYOUT_DIR)/5_routed.log; exit 1; }
 
@@ -26,7 +26,7 @@ $(LAYOUT_DIR)/6_1_fill.odb: $(LAYOUT_DIR)/5_routed.odb flow/finish.tcl $(BACKEND
 	    || { tail -20 $(LAYOUT_DIR)/6_1_fill.log; exit 1; }
 
 # post-route repair on extracted wires, with its changes routed and filled
-$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_1_fill.odb flow/eco.tcl $(BACKEND_COMMON)
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_1_fill.odb flow/eco.tcl flow/port_buffers.tcl $(BACKEND_COMMON)
 	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/6_final.log flow/eco.tcl > /dev/null \
 	    || { tail -20 $(LAYOUT_DIR)/6_final.log; exit 1; }
 	grep '^eco:' $(LAYOUT_DIR)/6_final.log
