@@ -8,7 +8,7 @@ POWER_LAYOUT ?= $(BUILD)/layout
 POWER_B_OUT := $(BUILD)/signoff/power_b
 POWER_A_OUT ?= $(BUILD)/signoff/$(TOP)
 
-.PHONY: power-b power-scan power-breakdown
+.PHONY: power-b power-scan power-breakdown gated-share
 
 power-b:
 	signoff run signoff/$(TOP)_power_b.toml -j $(POWER_THREADS) -D design=$(POWER_DESIGN) \
@@ -54,3 +54,7 @@ power-breakdown:
 	$(call power_breakdown,$(POWER_A_OUT),func_A,signoff/$(TOP).limits.toml)
 	$(call power_breakdown,$(POWER_B_OUT),func_B,signoff/$(TOP)_power_b.toml)
 	$(if $(wildcard $(POWER_SCAN_DIR)/report.json),$(call power_breakdown,$(POWER_SCAN_DIR),scan_shift))
+
+# flip-flops and SRAM clock pins behind a functional clock gate, by unit, from the synthesized netlist
+gated-share: $(POWER_SYNTH)/$(TOP).v scripts/gated_share.py
+	python3 scripts/gated_share.py $<
