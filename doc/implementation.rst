@@ -104,6 +104,15 @@ the views wrote from release 1.1's routed database (``flow/handoff_pins.tcl``),
 so that a new netlist cannot move them, and the floorplan check holds that
 list to the edges above.
 
+A data input whose only load is one buffer has that buffer within 20 um of
+its pin. Timing repair places its buffers next to their loads, and on the
+bypass inputs its hold buffers stood up to 104 um from the pins; a timing
+model holds such a port wire as one capacitance at the pin, and then asks
+several ps more input setup than flat timing. After the repair at global
+route and after the post-route repair, each such buffer moves to its pin
+before the legalizer runs (``flow/port_buffers.tcl``), and the stage fails
+if one stays further away.
+
 Bypass band
 ~~~~~~~~~~~
 

@@ -184,3 +184,31 @@ Not checked
 * The layout of run 4, whose views met the limit at 1.11 ps, was not
   examined.
 * The sign-off run and the layout stages were not rerun.
+
+Release 2.0
+-----------
+
+Release 2.0 was rebuilt from synthesis, and its timing repair again left the
+only load of many data inputs far from the pin. The views of ``a3cd088``
+failed ``make check-views`` at 9.72 ps (``byp_in[52]``, func_B, SS, input
+setup). On that commit's clock tree database, 162 single-load data inputs had
+their first cell 45 to 104 um from the pin, most of them hold buffers of the
+bypass inputs, which hold repair adds next to the first register stage.
+
+Fix: the flow itself now moves each such buffer (a buffer or hold delay cell)
+to its pin after the timing repair at global route and after the post-route
+repair, before the legalizer runs, and fails the stage if one stays more
+than 20 um away (``flow/port_buffers.tcl``; implementation plan, Pins). The
+stage's check was run on the clock tree database before the move, where it
+failed on all 162 ports, and after the move and legalization, where the
+first cells lay at most 16.7 um from their pins.
+
+Main build of ``d4c9c16`` (layout stages, then ``make views`` and ``make
+check-views``): the global route stage moved 162 buffers, the post-route
+repair none, and the first cells lie at most 16.4 um from their pins. The
+models come within 1.44 ps of flat timing (``hrdata[0]``, scan_shift, SS,
+output, latest), and ``make check-views`` passes. ``byp_in[52]`` in func_B at
+SS now differs by -0.03 ps in setup (242.78 ps in the model, 242.81 ps flat).
+The two notes on ``core_rst_n`` in scan_shift, which is captured by a clock
+made inside the block and so has no counterpart in the model, are printed as
+before and not judged.
