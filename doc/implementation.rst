@@ -180,8 +180,8 @@ gate against the rest of its tree. It feeds each gate at the leaf level and
 gives the gate a subtree of its own, so the gated registers are the latest
 sinks, one gate and up to two buffers behind the last leaf buffer. In LVT
 buffers that put clk_core at 409.7 ps in func_B at the tree stage, so the
-trees are built from SLVT buffers (BUFx4 to BUFx12f), about 2,800 cells,
-which gives 372.6 ps at the tree stage and 362.3 ps routed. The divider is
+trees are built from SLVT buffers (BUFx4 to BUFx12f), about 1,160 cells,
+which gives 372.6 ps at the tree stage and 363.0 ps routed. The divider is
 placed as an SLVT DFFHQNx2, because its clock to output lies in every latency
 of rate B and the LVT flip-flops take over 70 ps at its load.
 
@@ -200,32 +200,34 @@ and the SRAMs come out 53 ps before the latest gated register, within the
      - Rate B
    * - port, port buffer, clock gate, OR and root mux
      - 100 ps
-     - 103.8 ps
-     - 108.0 ps
+     - 103.9 ps
+     - 108.2 ps
    * - divider clock to output (rate B only)
      - 60 ps
      - 
-     - 64.0 ps
+     - 64.5 ps
    * - tree to the functional gate (four buffers)
      - 240 ps for the three lines
-     - 109.4 ps
-     - 109.4 ps
+     - 109.5 ps
+     - 109.5 ps
    * - functional gate
      - 
      - 27.5 ps
      - 27.5 ps
    * - subtree behind the gate (two buffers)
      - 
-     - 53.5 ps
-     - 53.4 ps
+     - 53.3 ps
+     - 53.3 ps
    * - total
      - 400 ps (limit 420 ps)
      - 294.2 ps
-     - 362.3 ps
+     - 363.0 ps
 
 The measured figures are those of ``make check-insertion`` on the extracted
-routed layout of release 2.0; the latest sink in both rates is a row of the
-decoder's delay line. Release 1.1 had 307.3 ps and 375.9 ps, with six buffer
+routed layout of release 2.0 (its release run); the latest sink in both
+rates is a row of the decoder's delay line. The trees of releases 1.0 and
+1.1 had 307.3 ps and 375.9 ps when they were chosen (run record "Clock
+trees: the generation cells and the SRAM clock pins"), with six buffer
 stages after the root mux and no functional gate on the latest path.
 
 The other clocks have 350 ps, all of it for their scan mux and tree. Skew is

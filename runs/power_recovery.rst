@@ -27,11 +27,16 @@ Decisions
 Results
 -------
 
-Sign-off run of release 2.0: a fresh clone of ``a3cd088`` with an empty build
-folder, ``make signoff RECORD=1``: SIGNOFF PASS, 29 checks; every project
-check passes but utilization, which is listed (52.81% against 54% within one
-point). func_B and scan_shift were measured on the main build of the same
-commit, whose final DEF is byte for byte the release run's.
+Release run of release 2.0: a fresh clone of ``d4c9c16`` with an empty build
+folder, ``make signoff RECORD=1``, 1,471 s: release 1.1 rebuilt to its
+checksum, SIGNOFF PASS with 29 checks, and every project check passing but
+utilization, which is listed (52.81% against 54% within one point). In the
+same clone ``make power-b``, ``make power-scan`` and ``make power-breakdown``
+measured func_B and scan_shift on that routed database. The first release
+run, of ``a3cd088``, gave the same figures to within 0.1 mW and 0.2 ps; its
+layout differs only in the input buffers that the flow now moves next to
+their pins (run record "Timing models against flat timing at byp_in[99]",
+Release 2.0).
 
 .. list-table:: Power at SS (mW)
    :header-rows: 1
@@ -54,11 +59,11 @@ commit, whose final DEF is byte for byte the release run's.
      - 71.99
    * - func_A, workload run
      - 2.0
-     - 58.63
-     - 12.60
+     - 58.73
+     - 12.70
      - 2.83
      - 5.77
-     - 4.00
+     - 4.10
      - 46.03
    * - func_B, rate_b run 4 to 51 us
      - 1.1
@@ -70,11 +75,11 @@ commit, whose final DEF is byte for byte the release run's.
      - 60.29
    * - func_B, rate_b run 4 to 51 us
      - 2.0
-     - 53.40
-     - 9.16
+     - 53.50
+     - 9.26
      - 2.04
      - 4.08
-     - 3.04
+     - 3.14
      - 44.24
    * - scan_shift, project measurement
      - 1.1
@@ -86,18 +91,58 @@ commit, whose final DEF is byte for byte the release run's.
      - 6.93 (no allowance)
    * - scan_shift, project measurement
      - 2.0
-     - 12.77
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 12.78
+     - 5.84
+     - 1.21
+     - 2.86
+     - 1.77
+     - 6.93 (no allowance)
 
-Standard-cell power in func_B fell by 40.6% (target 20%), and in func_A by
-41.5%. Leakage rose from 2.24 to 2.57 mW, with the SLVT tree. The SRAM
-figures are estimates: the Liberty views charge each clock edge, so gating
-their clocks lowers the model's power further than a real SRAM would show.
-The scan_shift breakdown of release 2.0 was not made.
+Each class holds its cells' leakage. Standard-cell power in func_B fell by
+39.9% (target 20%), and in func_A by 41.1%. Leakage rose from 2.24 to
+2.57 mW, with the SLVT tree. scan_shift rose by 0.58 mW in the standard
+cells: in shift every gate is open, so the 176 gates add their own clock
+power to that of the flip-flops behind them, and the SLVT tree leaks more.
+The SRAM figures are estimates: the Liberty views charge each clock edge, so
+gating their clocks lowers the model's power further than a real SRAM would
+show. 99.29% of the pins were annotated in the scan_shift measurement.
+
+``make gated-share`` on the synthesized netlist: 176 functional gates; 9,463
+of 14,100 flip-flops (67.1%) and all 20 SRAM clock pins behind one.
+
+.. list-table:: Flip-flops behind a functional gate
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Gated
+   * - u_rs_decoder
+     - 5,977
+     - 5,409 (90.5%)
+   * - u_frl_rx
+     - 2,195
+     - 1,088 (49.6%)
+   * - u_dp_tx
+     - 1,893
+     - 256 (13.5%)
+   * - u_mtp_packer
+     - 1,195
+     - 940 (78.7%)
+   * - u_chunk_extractor
+     - 728
+     - 691 (94.9%)
+   * - u_chunk_fifo
+     - 611
+     - 512 (83.8%)
+   * - u_ahb_regs
+     - 551
+     - 303 (55.0%)
+   * - u_lane_buffer
+     - 439
+     - 264 (60.1%)
+   * - u_bypass_pipe, u_fill_control, u_clock_control
+     - 511
+     - none
 
 .. list-table:: Timing and trees
    :header-rows: 1
@@ -107,22 +152,46 @@ The scan_shift breakdown of release 2.0 was not made.
      - 2.0
    * - setup, worst, SS (func_A)
      - +174.1 ps
-     - +216.7 ps
+     - +216.9 ps
    * - hold, worst, FF
      - +9.5 ps
-     - +10.3 ps
+     - +10.5 ps
+   * - functional gates' enable, worst setup (SS) and hold (FF)
+     - one gate (delay line)
+     - +305.2 ps and +75.3 ps, 176 gates in every mode
    * - clk_core insertion, func_B, SS
      - 378.3 ps
-     - 362.3 ps
+     - 363.0 ps
+   * - clk_core insertion, func_A, SS
+     - 310.5 ps
+     - 294.2 ps
    * - skew, worst
      - 43.4 ps
-     - 52.9 ps
+     - 52.7 ps
    * - SLVT cells
      - 141 of 57,420
-     - 1,449 of 54,660
+     - 1,449 of 54,655
    * - placed cells
      - 57,420
-     - 54,660
+     - 54,655
+
+SRAM clocks
+-----------
+
+The SRAM clock pins are still clocked early: at SS in func_A they see the
+clock at 241.5 ps against 294.2 ps at the latest register, and at FF at
+145.2 ps against 182.8 ps, which sets the 52.7 ps skew of clk_core_mux. The
+tree builder balances each SRAM gate's clock input as a leaf, as if the gate
+drove the pin alone, and the buffer behind the gate comes on top. They were
+left early, for this reason. Timed in a place-and-route session on the
+routed database of ``d4c9c16`` with its parasitics (both corners loaded,
+not sign-off), hold into the SRAM inputs at FF is +13.5 ps at worst, and 854
+of the 928 SRAM input endpoints lie within 40 ps of a hold miss. Clocked
+with their neighbours, about 38 ps later at FF, nearly all of them would
+fail hold and need delay buffers at the SRAM pin edges, where about five an
+input fit, on the address and data nets that toggle most. Setup out of the
+SRAMs is +458 ps at SS and gains nothing from it. A tighter skew bound at
+the tree stage was not tried.
 
 Not run or not met
 ------------------
@@ -130,9 +199,15 @@ Not run or not met
 * Utilization at the stitched placement is 52.81%, outside 54% within one
   point, because the gates replaced about 2,000 hold multiplexers while the
   outline stays release 1.1's; it is listed in ``signoff/pending``.
-* The SRAMs are still clocked early (53 ps before the latest gated register):
-  the tree builder balances their gates as if they drove the pin alone. A
-  tighter skew bound at the tree stage was not tried.
-* ``make views`` and ``make check-views`` were not run on release 2.0.
-* Continuous integration was not run on the final commits.
+* The gates' test enable is the scan_en port, held by case analysis in
+  every mode, so it is timed in none (design review, G6). Capture is not a
+  timed mode.
+* Buffer entry 1 of the decoder output never opens its gate in any bench
+  run, so that gate's enable is exercised only at 0.
 * Mutants 98 and 108 (99 and 109 in earlier draws) survive as before.
+* The scan_shift figures rest on the project's own simulation and timer, not
+  on sign-off, which runs no scan workload.
+
+``make views`` and ``make check-views`` pass on the main build of
+``d4c9c16``, whose final DEF is the release run's: the models lie within
+1.44 ps of flat timing.
