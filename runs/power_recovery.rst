@@ -208,6 +208,8 @@ Not run or not met
 * The scan_shift figures rest on the project's own simulation and timer, not
   on sign-off, which runs no scan workload.
 
-``make views`` and ``make check-views`` pass on the main build of
-``d4c9c16``, whose final DEF is the release run's: the models lie within
-1.44 ps of flat timing.
+``make views`` and ``make check-views`` pass in the release run's clone, and
+on the main build of ``d4c9c16``, whose final DEF is the release run's: the
+models lie within 1.44 ps of flat timing. Continuous integration passed 11
+of 11 steps in 9 min 6 s on a fresh clone of ``c78baf5``, which holds the
+same design files.
