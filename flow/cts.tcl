@@ -148,6 +148,103 @@ foreach mode $modes {
     set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement
+
+# The tree builder takes each SRAM gate as a leaf and puts the buffer for the
+# pin behind it, so the SRAM clock pins came out 36 to 53 ps before the
+# registers around them. Delay buffers go ahead of that buffer, a round at a
+# time, until each pin lies within the tolerance of the median arrival of
+# its clock's registers in its own unit, in func_A at SS.
+proc late_rising_arrivals {scene pin} {
+    set arrivals {}
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    foreach line [split $text \n] {
+        if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f} $line -> clock early late] && $late ne "---"} {
+            dict set arrivals $clock $late
+        }
+    }
+    return $arrivals
+}
+proc driving_cell {iterm} {
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            return [$candidate getInst]
+        }
+    }
+    return ""
+}
+
+set_mode func_A
+set sram_chain_heads {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $sram_clock_pins || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set head [driving_cell $iterm]
+        if {$head eq "" || ![string match BUF* [[$head getMaster] getName]]} {
+            error "SRAM clocks: [$inst getName]/[[$iterm getMTerm] getName] has no buffer behind its gate"
+        }
+        dict set sram_chain_heads "[$inst getName]/[[$iterm getMTerm] getName]" $head
+    }
+}
+
+# median arrival of each clock's registers in each unit
+set unit_medians {}
+set sram_targets {}
+dict for {name head} $sram_chain_heads {
+    set arrivals [late_rising_arrivals func_A_SS [get_pins $name]]
+    if {[dict size $arrivals] != 1} {
+        error "SRAM clocks: $name has [dict size $arrivals] rising clocks in func_A"
+    }
+    set clock [lindex [dict keys $arrivals] 0]
+    regsub {\\?/.*} $name "" unit
+    if {![dict exists $unit_medians $clock,$unit]} {
+        set values {}
+        foreach register [all_registers -rise_clock [get_clocks $clock] -clock_pins -edge_triggered] {
+            if {[string match $unit/* [get_full_name $register]]} {
+                lappend values [dict get [late_rising_arrivals func_A_SS $register] $clock]
+            }
+        }
+        if {[llength $values] == 0} {
+            error "SRAM clocks: no register of $clock in $unit"
+        }
+        set values [lsort -real $values]
+        dict set unit_medians $clock,$unit [lindex $values [expr {[llength $values] / 2}]]
+    }
+    dict set sram_targets $name [list $clock [dict get $unit_medians $clock,$unit]]
+}
+
+set delay_buffers 0
+set pending [dict keys $sram_chain_heads]
+for {set round 0} {[llength $pending]} {incr round} {
+    set early {}
+    foreach name $pending {
+        lassign [dict get $sram_targets $name] clock median
+        set arrival [dict get [late_rising_arrivals func_A_SS [get_pins $name]] $clock]
+        if {$median - $arrival > $sram_clock_tolerance && $round < $sram_clock_rounds} {
+            lappend early $name
+        } else {
+            puts [format "SRAM clocks: %s %s %.1f ps, median of its unit's registers %.1f ps" \
+                $name $clock $arrival $median]
+        }
+    }
+    foreach name $early {
+        set head [dict get $sram_chain_heads $name]
+        insert_buffer -load_pins [get_pins [$head getName]/A] -buffer_cell $sram_clock_delay_cell \
+            -buffer_name clkbuf_sram_delay_$delay_buffers -net_name clknet_sram_delay_$delay_buffers
+        dict set sram_chain_heads $name [driving_cell [$head findITerm A]]
+        incr delay_buffers
+    }
+    set pending $early
+    estimate_parasitics -placement
+}
+puts "SRAM clocks: $delay_buffers delay buffers ahead of [dict size $sram_targets] SRAM clock pins"
+detailed_placement
+estimate_parasitics -placement
+
 hook clock_tree_repair
 report_stage_timing 3_cts_before_repair
 

@@ -4,6 +4,12 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_skew_limit 80.0
 set sram_clock_pins {clk rclk wclk}
+
+# SRAM clock pins end within this of their unit's registers, ps
+set sram_clock_delay_cell BUFx4_ASAP7_75t_SL
+set sram_clock_tolerance 10.0
+set sram_clock_rounds 4
+
 set clock_generation_port clk_core
 set clock_divider u_clock_control/u_divider
 set clock_divider_master DFFHQNx2_ASAP7_75t_SL
