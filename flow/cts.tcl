@@ -152,7 +152,7 @@ estimate_parasitics -placement
 # The tree builder takes each SRAM gate as a leaf and puts the buffer for the
 # pin behind it, so the SRAM clock pins came out 36 to 53 ps before the
 # registers around them. Delay buffers go ahead of that buffer, a round at a
-# time, until each pin lies within the tolerance of the median arrival of
+# time, until no pin is more than the tolerance before the median arrival of
 # its clock's registers in its own unit, in func_A at SS.
 proc late_rising_arrivals {scene pin} {
     set arrivals {}
