@@ -398,8 +398,10 @@ the flip-flops' clock pins.
        40 ps from each SRAM read path, which rests on a typical-only model.
      - medium
      - The clock tree stage gives each SRAM clock pin behind its gate a
-       root buffer (BUFx12f). SRAM read paths are reported apart and marked
-       estimates.
+       root buffer (BUFx12f), and BUFx4 delay buffers ahead of it bring the
+       pin to no more than 10 ps before the median arrival of its unit's
+       registers. SRAM
+       read paths are reported apart and marked estimates.
      - sign-off ``slack`` and ``clocks``; ``make check-skew``
    * - G4
      - The Forney inverter pipeline was called exact, but in 1.1 its stages

@@ -180,16 +180,25 @@ gate against the rest of its tree. It feeds each gate at the leaf level and
 gives the gate a subtree of its own, so the gated registers are the latest
 sinks, one gate and up to two buffers behind the last leaf buffer. In LVT
 buffers that put clk_core at 409.7 ps in func_B at the tree stage, so the
-trees are built from SLVT buffers (BUFx4 to BUFx12f), about 1,160 cells,
-which gives 372.6 ps at the tree stage and 363.0 ps routed. The divider is
+trees are built from SLVT buffers (BUFx4 to BUFx12f), about 1,190 cells,
+which gives 372.6 ps at the tree stage before the SRAM delay buffers and
+378.1 ps routed, where an SRAM behind them is the latest sink. The divider is
 placed as an SLVT DFFHQNx2, because its clock to output lies in every latency
 of rate B and the LVT flip-flops take over 70 ps at its load.
 
 Each SRAM clock pin sits behind the gate in its wrapper and gets a BUFx12f of
-its own after the tree is built, since the gate alone drives the pin's 25 fF
-too slowly. The tree builder balances the gate as if it drove the pin alone,
-and the SRAMs come out 53 ps before the latest gated register, within the
-80 ps skew limit.
+its own, since the gate alone drives the pin's 25 fF too slowly. The tree
+builder balances the gate as if it drove the pin alone, which left the SRAM
+clock pins 36 to 53 ps before the registers of their own unit. After the
+tree, BUFx4 delay buffers therefore go ahead of that BUFx12f, a round at a
+time, until no SRAM clock pin is more than 10 ps before the median arrival
+of its clock's registers in its unit, in func_A at SS; a pin can end up to
+one buffer's delay after it. Routed, the SRAM clock
+pins then arrive at 280 to 310 ps against a median of 288.5 ps for
+clk_core_mux, and within 6 ps of the medians of frl_rx_clk and dp_tx_clk.
+Hold into the SRAM inputs then needs about 2,000 more hold buffers, and the
+worst SRAM read path at SS goes from 458 to 420 ps of setup slack in the
+flow's own timing.
 
 .. list-table:: Insertion delay of clk_core at SS, latest sink, release 2.0
    :header-rows: 1
@@ -200,32 +209,37 @@ and the SRAMs come out 53 ps before the latest gated register, within the
      - Rate B
    * - port, port buffer, clock gate, OR and root mux
      - 100 ps
-     - 103.9 ps
+     - 104.0 ps
      - 108.2 ps
    * - divider clock to output (rate B only)
      - 60 ps
      - 
-     - 64.5 ps
+     - 63.8 ps
    * - tree to the functional gate (four buffers)
      - 240 ps for the three lines
-     - 109.5 ps
-     - 109.5 ps
+     - 115.0 ps
+     - 115.0 ps
    * - functional gate
      - 
-     - 27.5 ps
-     - 27.5 ps
-   * - subtree behind the gate (two buffers)
+     - 17.8 ps
+     - 17.7 ps
+   * - two SRAM delay buffers
      - 
-     - 53.3 ps
-     - 53.3 ps
+     - 45.6 ps
+     - 45.7 ps
+   * - SRAM pin buffer and wire
+     - 
+     - 27.7 ps
+     - 27.7 ps
    * - total
      - 400 ps (limit 420 ps)
-     - 294.2 ps
-     - 363.0 ps
+     - 310.1 ps
+     - 378.1 ps
 
 The measured figures are those of ``make check-insertion`` on the extracted
-routed layout of release 2.0 (its release run); the latest sink in both
-rates is a row of the decoder's delay line. The trees of releases 1.0 and
+routed layout of release 2.0 (its release run). The latest sink in both
+rates is the clock pin of the chunk FIFO's bank 2 SRAM, and the latest
+register lies 7 ps earlier. The trees of releases 1.0 and
 1.1 had 307.3 ps and 375.9 ps when they were chosen (run record "Clock
 trees: the generation cells and the SRAM clock pins"), with six buffer
 stages after the root mux and no functional gate on the latest path.

@@ -27,16 +27,17 @@ Decisions
 Results
 -------
 
-Release run of release 2.0: a fresh clone of ``d4c9c16`` with an empty build
-folder, ``make signoff RECORD=1``, 1,471 s: release 1.1 rebuilt to its
+Release run of release 2.0: a fresh clone of ``4e4bfc9`` with an empty build
+folder, ``make signoff RECORD=1``, 1,913 s: release 1.1 rebuilt to its
 checksum, SIGNOFF PASS with 29 checks, and every project check passing but
 utilization, which is listed (52.81% against 54% within one point). In the
-same clone ``make power-b``, ``make power-scan`` and ``make power-breakdown``
-measured func_B and scan_shift on that routed database. The first release
-run, of ``a3cd088``, gave the same figures to within 0.1 mW and 0.2 ps; its
-layout differs only in the input buffers that the flow now moves next to
-their pins (run record "Timing models against flat timing at byp_in[99]",
-Release 2.0).
+same clone ``make power-b``, ``make power-scan``, ``make power-breakdown``,
+``make views`` and ``make check-views`` measured that routed database. Two
+earlier release runs, of ``a3cd088`` and ``d4c9c16``, also passed sign-off;
+the first failed ``make check-views`` (run record "Timing models against
+flat timing at byp_in[99]", Release 2.0), and in both the SRAMs were
+clocked early (see SRAM clocks below). Their power was within 0.1 mW of this
+run's.
 
 .. list-table:: Power at SS (mW)
    :header-rows: 1
@@ -59,11 +60,11 @@ Release 2.0).
      - 71.99
    * - func_A, workload run
      - 2.0
-     - 58.73
-     - 12.70
-     - 2.83
-     - 5.77
-     - 4.10
+     - 58.74
+     - 12.71
+     - 2.68
+     - 5.78
+     - 4.26
      - 46.03
    * - func_B, rate_b run 4 to 51 us
      - 1.1
@@ -75,11 +76,11 @@ Release 2.0).
      - 60.29
    * - func_B, rate_b run 4 to 51 us
      - 2.0
-     - 53.50
-     - 9.26
-     - 2.04
+     - 53.52
+     - 9.28
+     - 1.92
      - 4.08
-     - 3.14
+     - 3.28
      - 44.24
    * - scan_shift, project measurement
      - 1.1
@@ -91,16 +92,16 @@ Release 2.0).
      - 6.93 (no allowance)
    * - scan_shift, project measurement
      - 2.0
-     - 12.78
-     - 5.84
-     - 1.21
+     - 12.79
+     - 5.85
+     - 1.11
      - 2.86
-     - 1.77
+     - 1.88
      - 6.93 (no allowance)
 
 Each class holds its cells' leakage. Standard-cell power in func_B fell by
-39.9% (target 20%), and in func_A by 41.1%. Leakage rose from 2.24 to
-2.57 mW, with the SLVT tree. scan_shift rose by 0.58 mW in the standard
+39.8% (target 20%), and in func_A by 41.0%. Leakage rose from 2.24 to
+2.54 mW, with the SLVT tree. scan_shift rose by 0.59 mW in the standard
 cells: in shift every gate is open, so the 176 gates add their own clock
 power to that of the flip-flops behind them, and the SLVT tree leaks more.
 The SRAM figures are estimates: the Liberty views charge each clock edge, so
@@ -152,46 +153,71 @@ of 14,100 flip-flops (67.1%) and all 20 SRAM clock pins behind one.
      - 2.0
    * - setup, worst, SS (func_A)
      - +174.1 ps
-     - +216.9 ps
+     - +227.3 ps
    * - hold, worst, FF
      - +9.5 ps
-     - +10.5 ps
+     - +10.2 ps
    * - functional gates' enable, worst setup (SS) and hold (FF)
      - one gate (delay line)
-     - +305.2 ps and +75.3 ps, 176 gates in every mode
+     - +308.2 ps and +67.5 ps, 176 gates in every mode
    * - clk_core insertion, func_B, SS
      - 378.3 ps
-     - 363.0 ps
+     - 378.1 ps (an SRAM behind two delay buffers)
    * - clk_core insertion, func_A, SS
      - 310.5 ps
-     - 294.2 ps
+     - 310.1 ps
    * - skew, worst
      - 43.4 ps
-     - 52.7 ps
+     - 43.9 ps
    * - SLVT cells
      - 141 of 57,420
-     - 1,449 of 54,655
+     - 1,438 of 56,641
    * - placed cells
      - 57,420
-     - 54,655
+     - 56,641
 
 SRAM clocks
 -----------
 
-The SRAM clock pins are still clocked early: at SS in func_A they see the
-clock at 241.5 ps against 294.2 ps at the latest register, and at FF at
-145.2 ps against 182.8 ps, which sets the 52.7 ps skew of clk_core_mux. The
-tree builder balances each SRAM gate's clock input as a leaf, as if the gate
-drove the pin alone, and the buffer behind the gate comes on top. They were
-left early, for this reason. Timed in a place-and-route session on the
-routed database of ``d4c9c16`` with its parasitics (both corners loaded,
-not sign-off), hold into the SRAM inputs at FF is +13.5 ps at worst, and 854
-of the 928 SRAM input endpoints lie within 40 ps of a hold miss. Clocked
-with their neighbours, about 38 ps later at FF, nearly all of them would
-fail hold and need delay buffers at the SRAM pin edges, where about five an
-input fit, on the address and data nets that toggle most. Setup out of the
-SRAMs is +458 ps at SS and gains nothing from it. A tighter skew bound at
-the tree stage was not tried.
+In the first two release runs of 2.0 the SRAM clock pins were clocked early:
+the tree builder balances each SRAM gate's clock input as a leaf, as if the
+gate drove the pin alone, and the buffer behind the gate comes on top.
+Measured on the routed layout of ``d4c9c16`` in func_A at SS (project clock
+latency script, every sink):
+
+.. list-table:: SRAM clock pins against the registers of the same clock, func_A, SS (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SRAM pins, ``d4c9c16``
+     - SRAM pins, ``4e4bfc9``
+   * - clk_core_mux
+     - 264 to 294, median 284.5
+     - 241.5 to 272.2
+     - 280.2 to 310.1 (registers 266 to 303, median 288.5)
+   * - frl_rx_clk
+     - 212 to 233, median 226.3
+     - 190.6 to 192.2
+     - 240.5 to 242.6 (median 237.6)
+   * - dp_tx_clk
+     - 207 to 216, median 211.9
+     - 168.3 to 170.8
+     - 209.0 to 211.4 (median 214.8)
+
+A first trial put two BUFx4 delay buffers ahead of every SRAM pin's buffer.
+It moved the SRAMs 40 to 50 ps later, so that some clk_core_mux SRAMs became
+the latest sinks (320.5 ps), took about 2,000 more hold buffers into the
+SRAM inputs, and left the func_B standard-cell power at 9.31 mW (9.26 mW
+without). The clock tree stage now inserts the buffers a round at a time,
+only where a pin is more than 10 ps before the median arrival of its clock's
+registers in its own unit, which took 37 buffers for the 20 pins. Skew falls
+from 52.7 to 43.9 ps in clk_core_mux, from 42.1 to 20.4 ps in frl_rx_clk and
+from 47.2 to 10.0 ps in dp_tx_clk. Timed in a place-and-route session with
+both corners loaded (not sign-off), the worst setup out of an SRAM at SS went
+from 458 to 420 ps, and hold into the SRAM inputs at FF from +13.5 to
++15.0 ps after repair. The release run of ``4e4bfc9`` has this layout: its
+final DEF equals that of the main build measured here.
 
 Not run or not met
 ------------------
@@ -208,8 +234,5 @@ Not run or not met
 * The scan_shift figures rest on the project's own simulation and timer, not
   on sign-off, which runs no scan workload.
 
-``make views`` and ``make check-views`` pass in the release run's clone, and
-on the main build of ``d4c9c16``, whose final DEF is the release run's: the
-models lie within 1.44 ps of flat timing. Continuous integration passed 11
-of 11 steps in 9 min 6 s on a fresh clone of ``c78baf5``, which holds the
-same design files.
+``make views`` and ``make check-views`` pass in the release run's clone: the
+models lie within 1.45 ps of flat timing.

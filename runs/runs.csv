@@ -22,7 +22,12 @@ power_1_1_func_A,2026-12-23,57df580,power func_A SS 93.54 mW,sign-off run 13,,,,
 power_1_1_func_B,2026-12-23,57df580,power func_B SS 75.70 mW,sign-off power rate B,,,,,,,,,,57420,
 power_1_1_scan_shift,2026-12-23,57df580,power scan_shift SS 12.19 mW,project measurement,,,,,,,,,,57420,
 release_2_0_first,2026-12-23,a3cd088,sign-off,sign-off,216.7,0.0,,,,,10.3,0,0,54660,
-release_2_0,2026-12-24,d4c9c16,sign-off,sign-off,216.9,0.0,238.2,0.0,433.5,0.0,10.5,0,0,54655,
-power_2_0_func_A,2026-12-24,d4c9c16,power func_A SS 58.73 mW,release run of 2.0,,,,,,,,,,54655,
-power_2_0_func_B,2026-12-24,d4c9c16,power func_B SS 53.50 mW,sign-off power rate B,,,,,,,,,,54655,
-power_2_0_scan_shift,2026-12-24,d4c9c16,power scan_shift SS 12.78 mW,project measurement,,,,,,,,,,54655,
+release_2_0_second,2026-12-24,d4c9c16,sign-off,sign-off,216.9,0.0,238.2,0.0,433.5,0.0,10.5,0,0,54655,
+power_2_0_second_func_A,2026-12-24,d4c9c16,power func_A SS 58.73 mW,second release run of 2.0,,,,,,,,,,54655,
+power_2_0_second_func_B,2026-12-24,d4c9c16,power func_B SS 53.50 mW,sign-off power rate B,,,,,,,,,,54655,
+power_2_0_second_scan_shift,2026-12-24,d4c9c16,power scan_shift SS 12.78 mW,project measurement,,,,,,,,,,54655,
+release_2_0,2026-12-24,4e4bfc9,sign-off,sign-off,227.3,0.0,239.2,0.0,394.1,0.0,10.2,0,0,56641,
+power_2_0_func_A,2026-12-24,4e4bfc9,power func_A SS 58.74 mW,release run of 2.0,,,,,,,,,,56641,
+power_2_0_func_B,2026-12-24,4e4bfc9,power func_B SS 53.52 mW,sign-off power rate B,,,,,,,,,,56641,
+power_2_0_scan_shift,2026-12-24,4e4bfc9,power scan_shift SS 12.79 mW,project measurement,,,,,,,,,,56641,
+sram_clock_trial,2026-12-24,7036ab3,final with two delay buffers ahead of every SRAM clock pin (trial; power func_B SS 53.55 mW),routed layout,220.1,0.0,235.8,0.0,396.2,0.0,10.2,,0,56621,
