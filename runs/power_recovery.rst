@@ -236,3 +236,6 @@ Not run or not met
 
 ``make views`` and ``make check-views`` pass in the release run's clone: the
 models lie within 1.45 ps of flat timing.
+Continuous integration passed 11 of 11 steps in 10 min 24 s on a fresh clone
+of ``c07a721``, whose design files are those of ``4e4bfc9`` but for a
+comment in the clock tree script.

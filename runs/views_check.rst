@@ -212,3 +212,8 @@ SS now differs by -0.03 ps in setup (242.78 ps in the model, 242.81 ps flat).
 The two notes on ``core_rst_n`` in scan_shift, which is captured by a clock
 made inside the block and so has no counterpart in the model, are printed as
 before and not judged.
+
+The release run of ``4e4bfc9``, whose clock tree stage also delays the SRAM
+clock pins, gave the same result in its own clone: the models within
+1.45 ps of flat timing (``hrdata[0]``, scan_shift, SS, output), and ``make
+check-views`` passes.
