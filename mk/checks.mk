@@ -128,6 +128,7 @@ check-selftest:
 	$(call expect_failure,macros_flipped,python3 scripts/check_macros.py $(SELFTEST_CASES)/macros_flipped.def \
 	    $(SELFTEST_CASES)/macros_release.def $(MACRO_CHECK_ARGS),\
 	    FAIL macros: u_lane_buffer.*2.*fakeregfile_128x64 at .* N. release .* FN)
+	$(MAKE) --no-print-directory bench-decoder-output-selftest
 	python3 scripts/gated_share.py $(SELFTEST_CASES)/gated_share_good.v
 	$(call expect_failure,gated_share_no_gclk,python3 scripts/gated_share.py \
 	    $(SELFTEST_CASES)/gated_share_no_gclk.v,FAIL gated share: clock gate u_rs_decoder/u_gate/u_icg lacks)
