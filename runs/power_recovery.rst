@@ -228,8 +228,11 @@ Not run or not met
 * The gates' test enable is the scan_en port, held by case analysis in
   every mode, so it is timed in none (design review, G6). Capture is not a
   timed mode.
-* Buffer entry 1 of the decoder output never opens its gate in any bench
-  run, so that gate's enable is exercised only at 0.
+* The full-chip bench never stalls the decoder's consumer, so buffer entry 1
+  of the decoder output never loads there. ``make bench-decoder-output``
+  runs the output stage alone with the consumer stalled in 40% of cycles:
+  160 blocks, 5,031 words checked, entry 1 loaded 1,695 times; with that
+  entry's enable tied low it fails on the first word that needs the entry.
 * Mutants 98 and 108 (99 and 109 in earlier draws) survive as before.
 * The scan_shift figures rest on the project's own simulation and timer, not
   on sign-off, which runs no scan workload.
