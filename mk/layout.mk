@@ -5,7 +5,8 @@ FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-PROJECT_CHECKS := check-floorplan $(if $(wildcard mk/checks.mk),check-skew check-insertion check-vt check-scan check-xprop)
+PROJECT_CHECKS := check-floorplan $(if $(wildcard mk/checks.mk),check-skew check-insertion check-vt check-scan check-xprop \
+    check-scan-enable)
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
