@@ -422,11 +422,13 @@ the flip-flops' clock pins.
      - In scan_shift, scan_en is held at 1 by case analysis, so no gate's
        functional enable is timed there, and capture is not a timed mode.
      - low
-     - None in the design. The functional modes time every gate's enable;
-       the gates' test enable is the scan_en port itself, timed in no mode,
-       as in release 1.1.
-     - ``make clock-generation-report`` (func_A and func_B); open for the
-       test enable
+     - None in the design. The functional modes time every gate's enable.
+       The gates' test enable is the scan_en port itself, which no mode
+       times, so a project check times scan_shift's constraints with
+       scan_en free, against scan_clk, to every gate's test enable and every
+       scan flip-flop's enable.
+     - ``make clock-generation-report`` (func_A and func_B); ``make
+       check-scan-enable``
    * - G7
      - The decoder input gearbox's enable, ``produce || accept``, runs
        through about ten logic levels into a gate clocked ahead of its

@@ -226,8 +226,13 @@ Not run or not met
   point, because the gates replaced about 2,000 hold multiplexers while the
   outline stays release 1.1's; it is listed in ``signoff/pending``.
 * The gates' test enable is the scan_en port, held by case analysis in
-  every mode, so it is timed in none (design review, G6). Capture is not a
-  timed mode.
+  every mode, so sign-off times it in none (design review, G6). ``make
+  check-scan-enable`` times scan_shift's constraints with scan_en free, on
+  the main build of ``4e4bfc9``, whose DEF is the release run's: the 176
+  gates' test enables have +3,908.8 ps of setup (SS) and +110.3 ps of hold
+  (FF), the 14,047 scan flip-flops +4,008.7 ps and +39.2 ps. With scan_en
+  arriving 9.9 ns after the tester's clock the check fails, at -1,991.2 ps
+  on a gate. It was added after the release run, which did not run it.
 * The full-chip bench never stalls the decoder's consumer, so buffer entry 1
   of the decoder output never loads there. ``make bench-decoder-output``
   runs the output stage alone with the consumer stalled in 40% of cycles:
