@@ -98,8 +98,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set tap_estimate [expr {($rows * $taps_per_row + $macro_rows * 26) * $tap_area}]
 }
 
-# The outline is frozen with the RTL. The estimate above still runs, so a
-# netlist that has drifted from the frozen one is reported.
+# The outline is frozen in the settings with the release. The estimate above
+# still runs, so a netlist that has drifted from the frozen one is reported.
 if {$rows != $frozen_rows} {
     puts "the netlist alone would give $rows rows; the frozen outline has $frozen_rows"
 }
@@ -180,10 +180,134 @@ foreach name $interleave_buffers {
 puts [format "macro row ends %.2f um from the east core edge" [expr {$core_ux - $x}]]
 
 # pins
-# The hand-off's pins are frozen at release 1.1, whose pin placer put each
-# group in its region of the settings, so every later netlist keeps them.
+# The hand-off's pins are those of release 1.1, whose pin placer put each group
+# in its part of its edge. Release 2.0's outline is smaller, so each pin keeps
+# its edge, layer, size and place in the order along its edge: west pins stay
+# where they were, east and north pins go out to the new edges, places along
+# the south edge scale with the core width and those along the north edge with
+# the AHB gap between the lane buffers and the chunk banks. Each pin then takes
+# the nearest track at least pin_pitch from its neighbour and inside its part.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source $handoff_pins
+
+proc pin_part {name} {
+    foreach {part patterns} $::pin_groups {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $part
+            }
+        }
+    }
+    error "pin $name is in no group of the settings"
+}
+
+# first track and pitch of a layer's grid across an edge, in um
+proc track_grid {block layer_name axis} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    set coordinates [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set dbu [$block getDbUnitsPerMicron]
+    return [list [expr {double([lindex $coordinates 0]) / $dbu}] \
+        [expr {double([lindex $coordinates 1] - [lindex $coordinates 0]) / $dbu}]]
+}
+
+lassign $handoff_die handoff_die_x handoff_die_y
+lassign $handoff_ahb_gap handoff_gap_lx handoff_gap_ux
+set handoff_core_width [expr {$handoff_die_x - 2 * $core_margin_x}]
+set gap_lx [tcl::mathfunc::max {*}[lmap name $lane_buffers {
+    expr {[[[$block findInst $name] getBBox] xMax] / double($dbu)}}]]
+set gap_ux [tcl::mathfunc::min {*}[lmap name $chunk_banks {
+    expr {[[[$block findInst $name] getBBox] xMin] / double($dbu)}}]]
+set middle [expr {($core_ly + $core_uy) / 2.0}]
+set part_bounds [dict create \
+    west_upper [list $middle $core_uy] west_lower [list $core_ly $middle] \
+    east_upper [list $middle $core_uy] east_lower [list $core_ly $middle] \
+    north_gap [list $gap_lx $gap_ux]]
+foreach {part shares} $south_parts {
+    lassign $shares low high
+    dict set part_bounds $part [list [expr {$core_lx + $low * $core_width}] [expr {$core_lx + $high * $core_width}]]
+}
+
+# release 1.1's pins by edge: name, layer, size, place along the edge and the new place wanted
+set channel [open $handoff_pins]
+set lines [split [read $channel] "\n"]
+close $channel
+set edges [dict create west {} east {} south {} north {}]
+foreach line $lines {
+    if {![string match place_pin* $line]} {
+        continue
+    }
+    if {![regexp {^place_pin -pin_name \{?([^ {}]+)\}? -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} \
+            $line -> name layer x y width height]} {
+        error "$handoff_pins: line not understood: $line"
+    }
+    if {$x < 1.0} {
+        dict lappend edges west [list $name $layer $width $height $y $y]
+    } elseif {$x > $handoff_die_x - 1.0} {
+        dict lappend edges east [list $name $layer $width $height $y $y]
+    } elseif {$y < 1.0} {
+        set wanted [expr {$core_lx + ($x - $core_margin_x) * $core_width / $handoff_core_width}]
+        dict lappend edges south [list $name $layer $width $height $x $wanted]
+    } elseif {$y > $handoff_die_y - 1.0} {
+        set wanted [expr {$gap_lx + ($x - $handoff_gap_lx) * ($gap_ux - $gap_lx) / ($handoff_gap_ux - $handoff_gap_lx)}]
+        dict lappend edges north [list $name $layer $width $height $x $wanted]
+    } else {
+        error "$handoff_pins: $name at ($x, $y) is on no edge of release 1.1's die"
+    }
+}
+
+# Places go to tracks in the old order: up to each pin's lower bound and its
+# neighbour's place and pitch, then down to its upper bound, then are checked.
+dict for {edge pins} $edges {
+    set axis [expr {$edge in {west east} ? "y" : "x"}]
+    set pins [lsort -real -index 4 $pins]
+    set count [llength $pins]
+    set places {}
+    set lows {}
+    set highs {}
+    foreach pin $pins {
+        lassign $pin name layer width height old wanted
+        lassign [track_grid $block $layer $axis] first pitch
+        set step [expr {int(round($pin_pitch / $pitch))}]
+        lassign [dict get $part_bounds [pin_part $name]] low high
+        lappend lows [expr {int(ceil(($low - $first) / $pitch - 1e-6))}]
+        lappend highs [expr {int(floor(($high - $first) / $pitch + 1e-6))}]
+        lappend places [expr {int(round(($wanted - $first) / $pitch))}]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        set place [expr {max([lindex $places $i], [lindex $lows $i])}]
+        if {$i > 0} {
+            set place [expr {max($place, [lindex $places [expr {$i - 1}]] + $step)}]
+        }
+        lset places $i $place
+    }
+    for {set i [expr {$count - 1}]} {$i >= 0} {incr i -1} {
+        set place [expr {min([lindex $places $i], [lindex $highs $i])}]
+        if {$i < $count - 1} {
+            set place [expr {min($place, [lindex $places [expr {$i + 1}]] - $step)}]
+        }
+        lset places $i $place
+    }
+    set moved 0.0
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $pins $i] name layer width height old wanted
+        lassign [track_grid $block $layer $axis] first pitch
+        set place [lindex $places $i]
+        if {$place < [lindex $lows $i] || $place > [lindex $highs $i] \
+                || ($i > 0 && $place < [lindex $places [expr {$i - 1}]] + $step)} {
+            error "no track for pin $name on the $edge edge in its part, in release 1.1's order"
+        }
+        set along [expr {$first + $place * $pitch}]
+        set moved [expr {max($moved, abs($along - $old))}]
+        switch $edge {
+            west {set location [list [expr {$width / 2.0}] $along]}
+            east {set location [list [expr {$die_ux - $width / 2.0}] $along]}
+            south {set location [list $along [expr {$height / 2.0}]]}
+            north {set location [list $along [expr {$die_uy - $height / 2.0}]]}
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height]
+    }
+    puts [format "pins: %d on the %s edge in release 1.1's order, moved along it by %.3f um at most" \
+        $count $edge $moved]
+}
 set unplaced {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {

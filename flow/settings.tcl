@@ -5,8 +5,12 @@ set core_aspect 2.0
 set core_margin_y 1.08
 set core_margin_x 2.16
 
-# outline at RTL freeze: 416 rows of 4,160 sites, 224.64 x 112.32 um
-set frozen_rows 416
+# Outline of release 2.0: 411 rows of 4,110 sites, core 221.94 x 110.97 um,
+# the size that the rule of the floorplan gives its netlist at 54%. Release
+# 1.1 had 416 rows of 4,160 sites (224.64 x 112.32 um); the clock gates of 2.0
+# took the place of about 2,000 hold multiplexers, and at that outline its
+# placement came to 52.81%, outside the target.
+set frozen_rows 411
 set row_height 0.270
 set site_width 0.054
 
@@ -29,8 +33,13 @@ set tap_distance 25
 set south_band_height 15.0
 set south_band_density 30
 
-# pins, frozen at the hand-off of release 1.1, by edge and part of the edge
+# pins, by edge and part of the edge, in the order of release 1.1's hand-off,
+# whose pins are in handoff_pins on its outline (die and AHB gap, um)
 set handoff_pins flow/handoff_pins.tcl
+set handoff_die {228.960 114.480}
+set handoff_ahb_gap {56.918 70.131}
+# least distance between neighbouring pins of an edge, as the pin placer left them
+set pin_pitch 0.096
 set pin_groups {
     west_upper   {frl_rx_valid frl_rx_data*}
     west_lower   {byp_in*}
