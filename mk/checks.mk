@@ -128,6 +128,12 @@ check-selftest:
 	$(call expect_failure,macros_flipped,python3 scripts/check_macros.py $(SELFTEST_CASES)/macros_flipped.def \
 	    $(SELFTEST_CASES)/macros_release.def $(MACRO_CHECK_ARGS),\
 	    FAIL macros: u_lane_buffer.*2.*fakeregfile_128x64 at .* N. release .* FN)
+	python3 scripts/check_macros.py $(SELFTEST_CASES)/macros_narrow.def $(SELFTEST_CASES)/macros_release.def \
+	    $(MACRO_CHECK_ARGS)
+	$(call expect_failure,macros_narrow_far,python3 scripts/check_macros.py $(SELFTEST_CASES)/macros_narrow_far.def \
+	    $(SELFTEST_CASES)/macros_release.def $(MACRO_CHECK_ARGS),FAIL macros: u_dp_tx.*3.*at .214.1)
+	$(call expect_failure,macros_narrow_low,python3 scripts/check_macros.py $(SELFTEST_CASES)/macros_narrow_low.def \
+	    $(SELFTEST_CASES)/macros_release.def $(MACRO_CHECK_ARGS),FAIL macros: u_dp_tx.*3.*at .214.382. 83.994)
 	$(MAKE) --no-print-directory bench-decoder-output-selftest
 	python3 scripts/gated_share.py $(SELFTEST_CASES)/gated_share_good.v
 	$(call expect_failure,gated_share_no_gclk,python3 scripts/gated_share.py \

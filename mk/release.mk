@@ -27,10 +27,14 @@ $(RELEASE_1_1_STAMP): runs/release_1_1.sha256 scripts/rebuild_release.sh
 	bash scripts/rebuild_release.sh $(RELEASE_1_1_COMMIT) $< $(RELEASE_1_1_DIR) \
 	    eco/layout/6_final.odb eco/layout/6_final.def $(RELEASE_THREADS)
 
-# The top keeps release 1.1's macro placement, which the frozen check of
-# sign-off does not compare, since its placement item also holds every cell.
+# The top keeps release 1.1's macros, names, orientations and order, each at
+# its distance from the north edge and moved west by no more than the outline
+# narrowed. The frozen check of sign-off does not compare them, since its
+# placement item also holds every cell.
 MACRO_CHECK_DEF ?= $(LAYOUT_DIR)/6_final.def
-MACRO_CHECK_ARGS = $(foreach macro,$(MACROS),--macro $(macro))
+# The macros' pins go onto the M4 tracks, 0.048 um apart, so on a die of
+# another height a macro's distance from the north edge may change by less.
+MACRO_CHECK_ARGS = $(foreach macro,$(MACROS),--macro $(macro)) --track-pitch 0.048
 
 PROJECT_CHECKS += check-macros
 
