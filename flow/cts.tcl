@@ -8,6 +8,7 @@ source flow/modes.tcl
 source flow/timing_report.tcl
 source flow/hold_report.tcl
 source flow/hooks.tcl
+source flow/port_buffers.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -133,9 +134,17 @@ dict for {net_name pins} $treeless {
     incr count
 }
 
+# Each clock input's only load, the root buffer of its tree, goes next to its
+# pin, for the reason that data inputs' buffers do (flow/port_buffers.tcl):
+# with the scan_clk root 60 um from its pin, the scan_shift model put every
+# hrdata output 2.0 to 2.15 ps later than the flat netlist. The tree's own
+# wires then start at the buffer, and every sink of the clock moves alike.
+move_port_buffers $block $port_buffer_reach 3_cts CLOCK
+
 set_dont_touch [get_cells $clock_divider]
 global_connect
 detailed_placement
+check_port_buffers $block $port_buffer_reach 3_cts CLOCK
 
 # constraints again, with the divided clock at the divider and port delays against the trees
 set ::building_clock_tree 0

@@ -1,20 +1,22 @@
-# A data input whose only load is a buffer far from its pin has a long port
+# An input whose only load is a buffer far from its pin has a long port
 # wire. A timing model holds that wire as one lumped capacitance on the port,
 # and then asks several ps more input setup than the flat netlist (release
 # 2.0's first views: 9.72 ps at byp_in[52], against the hand-off limit of
 # 2 ps). Timing repair puts new buffers where their loads are, so each such
 # buffer is moved next to its pin after every repair; the legalizer that
-# follows finds it a site there.
+# follows finds it a site there. A clock input whose only load is its tree's
+# root buffer is held the same way, from the clock tree stage on.
 
-# Moves every far port buffer (a buffer or hold delay cell) to its pin and returns the moved cells.
-proc move_port_buffers {block reach_um stage} {
+# Moves every far port buffer (a buffer or hold delay cell) of an input net of
+# the given kinds to its pin and returns the moved cells.
+proc move_port_buffers {block reach_um stage {sig_types {SIGNAL CLOCK}}} {
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {$reach_um * $dbu}]
     set core [$block getCoreArea]
     set moved {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni $sig_types} {
             continue
         }
         set loads [$net getITerms]
@@ -53,13 +55,13 @@ proc port_pin_centre {bterm} {
 }
 
 # Fails when a port buffer still lies beyond the reach after legalization.
-proc check_port_buffers {block reach_um stage} {
+proc check_port_buffers {block reach_um stage {sig_types {SIGNAL CLOCK}}} {
     set dbu [$block getDbUnitsPerMicron]
     set far 0
     set worst 0.0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni $sig_types
                 || [llength [$net getITerms]] != 1} {
             continue
         }
