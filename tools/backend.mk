@@ -9,7 +9,7 @@ route: $(LAYOUT_DIR)/5_routed.odb
 fill: $(LAYOUT_DIR)/6_1_fill.odb
 final: $(LAYOUT_DIR)/6_final.odb
 
-$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/2_3_placed.odb flow/cts.tcl $(BACKEND_COMMON)
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/2_3_placed.odb flow/cts.tcl flow/port_buffers.tcl $(BACKEND_COMMON)
 	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/3_cts.log flow/cts.tcl > /dev/null \
 	    || { tail -20 $(LAYOUT_DIR)/3_cts.log; exit 1; }
 
