@@ -27,17 +27,18 @@ Decisions
 Results
 -------
 
-Release run of release 2.0: a fresh clone of ``4e4bfc9`` with an empty build
-folder, ``make signoff RECORD=1``, 1,913 s: release 1.1 rebuilt to its
-checksum, SIGNOFF PASS with 29 checks, and every project check passing but
-utilization, which is listed (52.81% against 54% within one point). In the
-same clone ``make power-b``, ``make power-scan``, ``make power-breakdown``,
-``make views`` and ``make check-views`` measured that routed database. Two
-earlier release runs, of ``a3cd088`` and ``d4c9c16``, also passed sign-off;
-the first failed ``make check-views`` (run record "Timing models against
-flat timing at byp_in[99]", Release 2.0), and in both the SRAMs were
-clocked early (see SRAM clocks below). Their power was within 0.1 mW of this
-run's.
+Release run of release 2.0: a fresh clone of ``05dd620`` with an empty build
+folder, ``make signoff RECORD=1``, 1,732 s: release 1.1 rebuilt to its
+checksum, SIGNOFF PASS with 29 checks, and every project check passing. In
+the same clone ``make power-b``, ``make power-scan``, ``make
+power-breakdown``, ``make views`` and ``make check-views`` measured that
+routed database. Four earlier release runs also passed sign-off: those of
+``a3cd088`` and ``d4c9c16`` clocked the SRAMs early (see SRAM clocks below),
+and the first of them failed ``make check-views``; that of ``4e4bfc9`` kept
+release 1.1's outline and left utilization at 52.81% (see Outline below);
+that of ``e5a1cbb``, the first in the new outline, failed ``make
+check-views`` at 2.15 ps (run record "Timing models against flat timing at
+byp_in[99]", Clock roots). Their power was within 0.1 mW of this run's.
 
 .. list-table:: Power at SS (mW)
    :header-rows: 1
@@ -60,11 +61,11 @@ run's.
      - 71.99
    * - func_A, workload run
      - 2.0
-     - 58.74
-     - 12.71
-     - 2.68
-     - 5.78
-     - 4.26
+     - 58.69
+     - 12.66
+     - 2.60
+     - 5.79
+     - 4.27
      - 46.03
    * - func_B, rate_b run 4 to 51 us
      - 1.1
@@ -76,11 +77,11 @@ run's.
      - 60.29
    * - func_B, rate_b run 4 to 51 us
      - 2.0
-     - 53.52
-     - 9.28
-     - 1.92
-     - 4.08
-     - 3.28
+     - 53.50
+     - 9.26
+     - 1.88
+     - 4.09
+     - 3.30
      - 44.24
    * - scan_shift, project measurement
      - 1.1
@@ -92,21 +93,21 @@ run's.
      - 6.93 (no allowance)
    * - scan_shift, project measurement
      - 2.0
-     - 12.79
-     - 5.85
-     - 1.11
+     - 12.80
+     - 5.86
+     - 1.14
      - 2.86
-     - 1.88
+     - 1.86
      - 6.93 (no allowance)
 
 Each class holds its cells' leakage. Standard-cell power in func_B fell by
-39.8% (target 20%), and in func_A by 41.0%. Leakage rose from 2.24 to
-2.54 mW, with the SLVT tree. scan_shift rose by 0.59 mW in the standard
+39.9% (target 20%), and in func_A by 41.3%. Leakage rose from 2.24 to
+2.57 mW, with the SLVT tree. scan_shift rose by 0.60 mW in the standard
 cells: in shift every gate is open, so the 176 gates add their own clock
 power to that of the flip-flops behind them, and the SLVT tree leaks more.
 The SRAM figures are estimates: the Liberty views charge each clock edge, so
 gating their clocks lowers the model's power further than a real SRAM would
-show. 99.29% of the pins were annotated in the scan_shift measurement.
+show. 99.30% of the pins were annotated in the scan_shift measurement.
 
 ``make gated-share`` on the synthesized netlist: 176 functional gates; 9,463
 of 14,100 flip-flops (67.1%) and all 20 SRAM clock pins behind one.
@@ -153,28 +154,28 @@ of 14,100 flip-flops (67.1%) and all 20 SRAM clock pins behind one.
      - 2.0
    * - setup, worst, SS (func_A)
      - +174.1 ps
-     - +227.3 ps
+     - +226.8 ps
    * - hold, worst, FF
      - +9.5 ps
-     - +10.2 ps
+     - +9.2 ps
    * - functional gates' enable, worst setup (SS) and hold (FF)
      - one gate (delay line)
-     - +308.2 ps and +67.5 ps, 176 gates in every mode
+     - +304.8 ps and +79.4 ps, 176 gates in every mode
    * - clk_core insertion, func_B, SS
      - 378.3 ps
-     - 378.1 ps (an SRAM behind two delay buffers)
+     - 361.8 ps (latest sink: chunk FIFO bank 3's SRAM)
    * - clk_core insertion, func_A, SS
      - 310.5 ps
-     - 310.1 ps
+     - 293.9 ps
    * - skew, worst
      - 43.4 ps
-     - 43.9 ps
+     - 24.0 ps (clk_core_mux, func_B, SS)
    * - SLVT cells
      - 141 of 57,420
-     - 1,438 of 56,641
+     - 1,297 of 56,643
    * - placed cells
      - 57,420
-     - 56,641
+     - 56,643
 
 SRAM clocks
 -----------
@@ -219,20 +220,56 @@ from 458 to 420 ps, and hold into the SRAM inputs at FF from +13.5 to
 +15.0 ps after repair. The release run of ``4e4bfc9`` has this layout: its
 final DEF equals that of the main build measured here.
 
+In the release run of ``05dd620``, with the smaller outline and the clock
+roots at their pins, the step took 35 buffers for the 20 pins. Measured the
+same way on its routed layout, func_A at SS: clk_core_mux registers 269.9 to
+292.3 ps (median 283.5), SRAM pins 271.2 to 293.9 ps; frl_rx_clk registers
+209.0 to 222.9 ps (median 220.1), SRAM pins 216.5 to 230.2 ps; dp_tx_clk
+registers 201.5 to 208.2 ps (median 205.6), SRAM pins 200.0 to 200.9 ps.
+Skew is 24.0, 21.3 and 8.3 ps.
+
+Outline
+-------
+
+The gates took the place of about 2,000 hold multiplexers: synthesized
+standard-cell area fell from 12,139 um2 on release 1.1's RTL to 11,864 um2.
+The release run of ``4e4bfc9`` kept release 1.1's outline (416 rows of 4,160
+sites), as the hand-off asked, and its stitched placement came to 52.81%,
+outside the specification's 54% within one point; the floorplan's own
+estimate gave that netlist 411 rows. Meeting the target in that outline
+would have needed logic added to reach a size, which the requirements
+exclude, so the outline of release 2.0 is the one that the floorplan's rule
+gives its netlist: 411 rows of 4,110 sites, core 221.94 x 110.97 um, die
+226.26 x 113.13 um (25,596.8 um2 against 26,211.3 um2), still 2:1. The
+stitched placement is at 54.16% in the release run of ``05dd620``.
+
+What the level above sees change: the outline; the east and north pins,
+which stand on the new edges; the places of the south pins (scaled with the
+core width, 1.872 um at most) and of the north pins (scaled with the AHB gap,
+1.008 um at most); and the macros, which keep their row, order, orientations
+and distance from the north edge (within 0.006 um, the M4 track snap) and
+moved west by 0 to 2.700 um. Ports, pin edges, layers, sizes and the order
+along every edge are release 1.1's: sign-off's frozen check held ports and
+pin order against release 1.1's DEF, and ``make check-macros`` held the
+macros to the rule above (implementation plan, Floorplan and Pins).
+
 Not run or not met
 ------------------
 
-* Utilization at the stitched placement is 52.81%, outside 54% within one
-  point, because the gates replaced about 2,000 hold multiplexers while the
-  outline stays release 1.1's; it is listed in ``signoff/pending``.
+* The hand-off of the top changed its outline, pin places and macro places
+  (see Outline above), which the job allowed only with a written reason;
+  the reason is the utilization target, and a top built on release 1.1's
+  views must take release 2.0's.
 * The gates' test enable is the scan_en port, held by case analysis in
   every mode, so sign-off times it in none (design review, G6). ``make
   check-scan-enable`` times scan_shift's constraints with scan_en free, on
-  the main build of ``4e4bfc9``, whose DEF is the release run's: the 176
-  gates' test enables have +3,908.8 ps of setup (SS) and +110.3 ps of hold
-  (FF), the 14,047 scan flip-flops +4,008.7 ps and +39.2 ps. With scan_en
-  arriving 9.9 ns after the tester's clock the check fails, at -1,991.2 ps
-  on a gate. It was added after the release run, which did not run it.
+  the routed database of each run; it first ran on the main build of
+  ``4e4bfc9`` (gates +3,908.8 ps of setup at SS, +110.3 ps of hold at FF;
+  the 14,047 scan flip-flops +4,008.7 ps and +39.2 ps), and with scan_en
+  arriving 9.9 ns after the tester's clock it fails, at -1,991.2 ps on a
+  gate. The release run of ``05dd620`` ran it among the project checks, and
+  it passed: gates +3,922.7 ps of setup (SS) and +116.4 ps of hold (FF), the
+  scan flip-flops +3,995.8 ps and +14.7 ps.
 * The full-chip bench never stalls the decoder's consumer, so buffer entry 1
   of the decoder output never loads there. ``make bench-decoder-output``
   runs the output stage alone with the consumer stalled in 40% of cycles:
@@ -243,7 +280,7 @@ Not run or not met
   on sign-off, which runs no scan workload.
 
 ``make views`` and ``make check-views`` pass in the release run's clone: the
-models lie within 1.45 ps of flat timing.
+models lie within 1.49 ps of flat timing.
 Continuous integration passed 11 of 11 steps in 10 min 24 s on a fresh clone
 of ``c07a721``, whose design files are those of ``4e4bfc9`` but for a
 comment in the clock tree script.

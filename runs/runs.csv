@@ -26,8 +26,14 @@ release_2_0_second,2026-12-24,d4c9c16,sign-off,sign-off,216.9,0.0,238.2,0.0,433.
 power_2_0_second_func_A,2026-12-24,d4c9c16,power func_A SS 58.73 mW,second release run of 2.0,,,,,,,,,,54655,
 power_2_0_second_func_B,2026-12-24,d4c9c16,power func_B SS 53.50 mW,sign-off power rate B,,,,,,,,,,54655,
 power_2_0_second_scan_shift,2026-12-24,d4c9c16,power scan_shift SS 12.78 mW,project measurement,,,,,,,,,,54655,
-release_2_0,2026-12-24,4e4bfc9,sign-off,sign-off,227.3,0.0,239.2,0.0,394.1,0.0,10.2,0,0,56641,
-power_2_0_func_A,2026-12-24,4e4bfc9,power func_A SS 58.74 mW,release run of 2.0,,,,,,,,,,56641,
-power_2_0_func_B,2026-12-24,4e4bfc9,power func_B SS 53.52 mW,sign-off power rate B,,,,,,,,,,56641,
-power_2_0_scan_shift,2026-12-24,4e4bfc9,power scan_shift SS 12.79 mW,project measurement,,,,,,,,,,56641,
+release_2_0_third,2026-12-24,4e4bfc9,sign-off,sign-off,227.3,0.0,239.2,0.0,394.1,0.0,10.2,0,0,56641,
+power_2_0_third_func_A,2026-12-24,4e4bfc9,power func_A SS 58.74 mW,third release run of 2.0,,,,,,,,,,56641,
+power_2_0_third_func_B,2026-12-24,4e4bfc9,power func_B SS 53.52 mW,sign-off power rate B,,,,,,,,,,56641,
+power_2_0_third_scan_shift,2026-12-24,4e4bfc9,power scan_shift SS 12.79 mW,project measurement,,,,,,,,,,56641,
 sram_clock_trial,2026-12-24,7036ab3,final with two delay buffers ahead of every SRAM clock pin (trial; power func_B SS 53.55 mW),routed layout,220.1,0.0,235.8,0.0,396.2,0.0,10.2,,0,56621,
+release_2_0_fourth,2026-12-24,e5a1cbb,sign-off (outline of 2.0; check-views failed at 2.15 ps),sign-off,226.1,0.0,241.3,0.0,517.1,0.0,10.3,0,0,56647,
+clock_root_trial,2026-12-24,ab78c73,final with clock roots at their pins (trial; views within 1.49 ps),routed layout,217.3,0.0,236.9,0.0,628.1,0.0,10.2,,0,56643,
+release_2_0,2026-12-24,05dd620,sign-off,sign-off,226.8,0.0,239.7,0.0,629.8,0.0,9.2,0,0,56643,
+power_2_0_func_A,2026-12-24,05dd620,power func_A SS 58.69 mW,release run of 2.0,,,,,,,,,,56643,
+power_2_0_func_B,2026-12-24,05dd620,power func_B SS 53.50 mW,sign-off power rate B,,,,,,,,,,56643,
+power_2_0_scan_shift,2026-12-24,05dd620,power scan_shift SS 12.80 mW,project measurement,,,,,,,,,,56643,

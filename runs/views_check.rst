@@ -217,3 +217,35 @@ The release run of ``4e4bfc9``, whose clock tree stage also delays the SRAM
 clock pins, gave the same result in its own clone: the models within
 1.45 ps of flat timing (``hrdata[0]``, scan_shift, SS, output), and ``make
 check-views`` passes.
+
+Clock roots, outline of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of ``e5a1cbb``, the first with the smaller outline of release
+2.0 (implementation plan, Floorplan), passed sign-off and every project check,
+and in its clone ``make views`` built every view, but ``make check-views``
+failed: the scan_shift model at SS put eight ``hrdata`` outputs 2.01 to
+2.15 ps later than the flat netlist (``hrdata[0]``: 849.37 ps in the model,
+847.22 ps flat, latest arrival).
+
+The difference sits at the clock port. The tree builder had put the root
+buffer of scan_clk (``clkbuf_0_scan_clk``) 60.6 um from its pin, and the root
+of clk_core 59.6 um from its pin, so the port nets carried 7.1 and 7.5 fF of
+wire (scan_clk: 4.2 fF in the release run of ``4e4bfc9``). On ``hrdata[0]``
+the SDC's driving cell takes 17.50 ps into scan_clk's distributed wire in the
+flat netlist, and 19.42 ps into the model's 9.46 fF lumped at the pin, the
+same effect as on ``byp_in[99]`` above.
+
+Fix (``ab78c73``): the clock tree stage moves the only load of each clock
+input, its root buffer, next to the pin and fails if one stays beyond 20 um,
+and the later stages hold clock inputs as they hold data inputs. On a trial
+build with the same floorplan and placement (layout stages from the clock
+trees on, then ``make views`` and ``make check-views``) two roots moved, by
+59.6 and 60.6 um, and the models came within 1.49 ps of flat timing
+(``hrdata[0]``, scan_shift, SS, output, latest); ``make check-views`` passes.
+The rest of ``hrdata[0]``'s difference was not traced.
+
+The release run of ``05dd620`` (the same floorplan, with the roots at their
+pins) gave the trial's result in its own clone: the models within 1.49 ps of
+flat timing (``hrdata[0]``, scan_shift, SS, output, latest), and ``make
+check-views`` passes.
