@@ -53,6 +53,26 @@ sites.
    * - utilization at the stitched global placement
      - 53.6%
 
+Release 2.0's 176 clock gates took the place of about 2,000 hold
+multiplexers (synthesized standard-cell area 11,864 um2 against 12,139 um2 on
+release 1.1's RTL), and in this outline its stitched placement came to 52.81%,
+outside 54% within one point. The same rule gives release 2.0's netlist 411
+rows, and its outline is fixed there. The macros keep their row, order and
+orientations; the pin channels narrow from 6.61 to 6.40 um and the AHB gap
+from 13.21 to 12.80 um.
+
+.. list-table:: Outline of release 2.0
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - core, 411 rows of 4,110 sites
+     - 221.94 x 110.97 um, 24,629 um2
+   * - die, with 1.08 um and 2.16 um margins
+     - 226.26 x 113.13 um, 25,597 um2
+   * - utilization at the stitched global placement
+     - 54.16%
+
 Macro row
 ~~~~~~~~~
 
@@ -98,11 +118,18 @@ Pins
    * - south, east part
      - ``dp_tx_clk``, ``dp_tx_rst_n``
 
-Horizontal pins are on M4 and vertical pins on M5. The pins are frozen at
-the hand-off of release 1.1: the floorplan places each from the pin list that
+Horizontal pins are on M4 and vertical pins on M5. The pins keep the order
+of release 1.1's hand-off: the floorplan places each from the pin list that
 the views wrote from release 1.1's routed database (``flow/handoff_pins.tcl``),
-so that a new netlist cannot move them, and the floorplan check holds that
-list to the edges above.
+on the same edge, layer and size and in the same order along the edge. On the
+smaller outline of release 2.0 the west pins keep their places, the east and
+north pins stand on the new edges at their old heights and in the AHB gap,
+the places along the south edge scale with the core width and those along
+the north edge with the AHB gap, and each pin takes the nearest track in
+order, at least 0.096 um from its neighbour and inside its part of the edge:
+south pins moved by 1.872 um at most, north pins by 1.008 um. The floorplan
+check holds the pins to the edges above, and sign-off's frozen check holds
+the edge and order of every pin to release 1.1's.
 
 A data input whose only load is one buffer has that buffer within 20 um of
 its pin. Timing repair places its buffers next to their loads, and on the
@@ -111,7 +138,12 @@ model holds such a port wire as one capacitance at the pin, and then asks
 several ps more input setup than flat timing. After the repair at global
 route and after the post-route repair, each such buffer moves to its pin
 before the legalizer runs (``flow/port_buffers.tcl``), and the stage fails
-if one stays further away.
+if one stays further away. Clock inputs are held the same way from the clock
+tree stage on: the tree builder had put the root buffers of scan_clk and
+clk_core about 60 um from their pins, and with that wire lumped at the pin
+the scan_shift model put the ``hrdata`` outputs up to 2.15 ps later than
+flat timing. The clock tree stage now moves each clock input's only load,
+its root buffer, next to the pin; every sink of that clock moves alike.
 
 Bypass band
 ~~~~~~~~~~~
