@@ -281,6 +281,8 @@ Not run or not met
 
 ``make views`` and ``make check-views`` pass in the release run's clone: the
 models lie within 1.49 ps of flat timing.
-Continuous integration passed 11 of 11 steps in 10 min 24 s on a fresh clone
-of ``c07a721``, whose design files are those of ``4e4bfc9`` but for a
-comment in the clock tree script.
+Continuous integration passed 12 of 12 steps in 9 min 11 s on a fresh clone
+of ``5d06ba6``, whose design files are those of ``05dd620``, with an empty
+home folder and only the system's search path; a first attempt stopped after
+2 s because pip would not install pytest into the system's Python, and
+``.ci/run`` now installs it from the distribution's packages.
