@@ -1,5 +1,5 @@
 # the steps of continuous integration; each runs to its end, and the summary counts them
-CI_STEPS := signoff-function bench-flush bench-decoder-output check-flush-start check-flush-start-held \
+CI_STEPS := check-selftest signoff-function bench-flush bench-decoder-output check-flush-start check-flush-start-held \
     formal-handshake formal-handshake-late formal-lane-buffer model-test ci-flow equivalence signoff-early
 # steps made of independent proofs, run side by side
 CI_PARALLEL_STEPS := formal-handshake formal-handshake-late formal-lane-buffer

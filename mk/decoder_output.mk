@@ -5,7 +5,9 @@ DECODER_OUTPUT_RTL := rtl/clock_gate.sv rtl/rs_decoder_output.sv
 
 .PHONY: bench-decoder-output bench-decoder-output-selftest
 
-bench-decoder-output: tests/decoder_output_tb.sv $(DECODER_OUTPUT_RTL) $(KIT_CELLS)
+# The cell models are named by path, since mk/sim.mk, which names them
+# KIT_CELLS, is read after this file.
+bench-decoder-output: tests/decoder_output_tb.sv $(DECODER_OUTPUT_RTL) $(BUILD)/sim/kit_cells.v
 	$(call run_bench,decoder_output,decoder_output_tb,tests/decoder_output_tb.sv $(DECODER_OUTPUT_RTL) \
 	    $(KIT_CELLS),$(DECODER_OUTPUT_DIR))
 
@@ -13,7 +15,7 @@ bench-decoder-output: tests/decoder_output_tb.sv $(DECODER_OUTPUT_RTL) $(KIT_CEL
 # and name entry 1.
 DECODER_OUTPUT_SELFTEST := $(DECODER_OUTPUT_DIR)/selftest
 
-bench-decoder-output-selftest: rtl/rs_decoder_output.sv $(KIT_CELLS)
+bench-decoder-output-selftest: rtl/rs_decoder_output.sv $(BUILD)/sim/kit_cells.v
 	@mkdir -p $(DECODER_OUTPUT_SELFTEST)
 	sed -E "s/^(\s*assign buffer_enable\[1\] =).*/\1 1'b0;/" $< > $(DECODER_OUTPUT_SELFTEST)/rs_decoder_output.sv
 	grep -q "assign buffer_enable\[1\] = 1'b0;" $(DECODER_OUTPUT_SELFTEST)/rs_decoder_output.sv
