@@ -281,8 +281,11 @@ Not run or not met
 
 ``make views`` and ``make check-views`` pass in the release run's clone: the
 models lie within 1.49 ps of flat timing.
-Continuous integration passed 12 of 12 steps in 9 min 11 s on a fresh clone
-of ``5d06ba6``, whose design files are those of ``05dd620``, with an empty
-home folder and only the system's search path; a first attempt stopped after
+Continuous integration passed 13 of 13 steps in 9 min 51 s on a fresh clone
+of ``767a565``, whose design files are those of ``05dd620``, with an empty
+home folder and only the system's search path. A first attempt stopped after
 2 s because pip would not install pytest into the system's Python, and
-``.ci/run`` now installs it from the distribution's packages.
+``.ci/run`` now installs it from the distribution's packages. ``make
+check-selftest`` failed in the release run's clone, because the decoder
+output bench did not build the cell models it reads; it now does, and the
+self-tests run as CI's first step.
