@@ -436,3 +436,110 @@ the flip-flops' clock pins.
      - low
      - A shallower enable, or the group stays ungated.
      - sign-off ``slack`` (gating setup at the gate)
+
+Spare cells and metal-only ECO, release 2.1
+--------------------------------------------
+
+The plan for spare cells, the revision field and the metal-only ECO stage
+(run record "Spare cells and the metal-only ECO stage of release 2.1", Plan)
+was reviewed by one reviewer before the flow changed, against the
+requirements and the plan alone, with release 2.0's stitched placement and
+final layout, the kit's LEF and Liberty, and the sign-off command's
+descriptions of its checks. The cases were worked in the static timer, the
+layout tool and synthesis on small netlists, and by script on the DEFs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare registers clocked by a tie cell are unclocked register pins
+       (168 at 56 clusters) in every mode, which the timer's setup check
+       reports, and which the project's clock tree checks count as register
+       clock pins that reach no clock.
+     - high
+     - Each spare register takes the clock net of the nearest ungated
+       register at insertion, before the trees are built, so the trees
+       balance it and sign-off times it. Its data input stays tied.
+     - sign-off ``timing``; ``make check-skew``, ``make check-insertion``
+   * - S2
+     - Spare scan flops outside the chains fail the chain check (112 flops on
+       no chain), and their tied scan enables are not timed from scan_en.
+     - high
+     - The spares are inserted after global placement and before stitching,
+       so the scan flops join the chains of their clock roots with scan_en
+       on their enables. The checks keep no exception for spares.
+     - ``make check-scan``, ``make check-scan-enable``, ``make
+       check-floorplan``
+   * - S3
+     - A revision strap can not be flipped by an upper layer alone, since the
+       tie cells' outputs are on M1 and a reroute changes V1 and M2 at each
+       end. In release 2.0's layout the unused tie cell of each strap stood
+       about 25 um from the gate that reads the bit, so a flip would have
+       rerouted a long wire over M2 to M4 with their vias.
+     - high
+     - Both tie cells of each strap stand beside the gate that reads the bit,
+       fixed, and marked do-not-touch with their nets, so that a flip is a
+       short reroute. The aim of one or two layers is then met by V1 and M2
+       at best; a flip in upper layers alone would need via stacks to an
+       upper layer drawn as special wiring, which the plan does not add.
+     - trial ``metal_revision`` (layers changed, in its report)
+   * - S4
+     - Remapping each changed register's whole cone needs far more spares
+       than the change: an added term in the DP flush leader's phase setting
+       gives cones of 30 gates (about 41 on the spare kinds), while the three
+       clusters within reach hold 39 gates. A register whose enable or reset
+       changes is also renamed by synthesis and would take a spare register.
+     - high
+     - The stage evaluates every net of the new cones and of the start
+       layout's cones of the same registers over their boundary (every
+       pattern up to 16 boundary nets) and reuses each start net that
+       computes a needed value or its complement, so only the difference is
+       mapped. Registers are matched by their RTL name without the synthesis
+       suffix.
+     - trial ``flush_start`` (cells mapped and reused, in its report)
+   * - S5
+     - The reach was Euclidean and the site script read only the components
+       without a SOURCE attribute (41,837 of 43,441), so at most 21.6 um
+       Euclidean and 29.1 um Manhattan stood between a logic cell and a
+       spare kind. Port buffers moved to their pins after placement are not
+       in the placement that the sites come from.
+     - medium
+     - Reach is the Manhattan distance from every logic cell and every signal
+       pin to the nearest spare of each kind, 18 um at planning and 20 um on
+       the final layout. Every component is read.
+     - ``make check-spares``
+   * - S6
+     - Finding F13 has no fix in the RTL of the kind that the second trial
+       asks for, and the plan named no other change, test or sign-off
+       entries.
+     - medium
+     - The second trial's change, its own failing test and its sign-off
+       configuration are named in the run record before the stage runs.
+     - trial ``flush_start``
+   * - S7
+     - Three spare kinds (``AOI21xp5``, ``OAI21xp5``, ``XOR2xp5``) are barred
+       by the frozen synthesis settings and the design uses none of them.
+     - medium
+     - The mix takes ``AOI21x1``, ``OAI21x1`` and ``XOR2x1``, the sizes that
+       the design uses. A cluster is 8.96 um of row.
+     - ``make check-spares`` (mix)
+   * - S8
+     - The floorplan check read the placement before the spare stage, so the
+       utilization with spares was never judged.
+     - low
+     - With the spares inserted before stitching, the floorplan check and the
+       early sign-off run read them.
+     - ``make check-floorplan``
+   * - S9
+     - Connecting a pin of a do-not-touch instance, or taking a pin off a
+       do-not-touch net, is refused by the layout database.
+     - low
+     - The ECO stage releases the mark on each spare and tie net that it
+       rewires, and sets it again.
+     - both trials
