@@ -17,6 +17,7 @@
     "rtl/clock_control_reset_flag.sv",
     "rtl/clock_control.sv",
     "rtl/ahb_regs_snapshot.sv",
+    "rtl/revision_strap.sv",
     "rtl/ahb_regs_apply.sv",
     "rtl/ahb_regs.sv",
     "rtl/frl_rx_align.sv",

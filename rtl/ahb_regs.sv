@@ -48,8 +48,13 @@ module ahb_regs (
   localparam logic [9:0] ADDR_UNCORRECTABLE = 10'h00A;
   localparam logic [9:0] ADDR_UNDERFLOW     = 10'h00B;
   localparam logic [9:0] ADDR_FULLNESS      = 10'h00C;
+  localparam logic [9:0] ADDR_REVISION      = 10'h00F;
 
   localparam logic [31:0] BLOCK_ID = 32'h50434F4E;
+
+  // base-layer release 2.1, and the metal revision on top of it
+  localparam logic [7:0] BASE_RELEASE   = 8'h21;
+  localparam logic [3:0] METAL_REVISION = 4'd0;
 
   localparam int EVENT_DROP          = 0;
   localparam int EVENT_UNCORRECTABLE = 1;
@@ -317,6 +322,17 @@ module ahb_regs (
     .q   ({lanes_aligned_seen, lane_locked_seen})
   );
 
+  // metal revision straps
+  logic [3:0] metal_revision;
+
+  for (genvar strap_index = 0; strap_index < 4; strap_index++) begin : g_revision
+    revision_strap #(
+      .VALUE (METAL_REVISION[strap_index])
+    ) u_strap (
+      .strap (metal_revision[strap_index])
+    );
+  end
+
   // read data
   always_comb begin
     read_data = 32'd0;
@@ -362,6 +378,10 @@ module ahb_regs (
       end
       ADDR_FULLNESS: begin
         read_data[15:0] = core_copy[111:96];
+      end
+      ADDR_REVISION: begin
+        read_data[3:0]  = metal_revision;
+        read_data[15:8] = BASE_RELEASE;
       end
       default: begin
       end
