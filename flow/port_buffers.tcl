@@ -7,7 +7,7 @@
 # follows finds it a site there. A clock input whose only load is its tree's
 # root buffer is held the same way, from the clock tree stage on.
 
-# Moves every far port buffer (a buffer or hold delay cell) of an input net of
+# Moves every far port buffer (a buffer, inverter or hold delay cell) of an input net of
 # the given kinds to its pin and returns the moved cells.
 proc move_port_buffers {block reach_um stage {sig_types {SIGNAL CLOCK}}} {
     set dbu [$block getDbUnitsPerMicron]
@@ -31,8 +31,8 @@ proc move_port_buffers {block reach_um stage {sig_types {SIGNAL CLOCK}}} {
         if {$distance <= $reach} {
             continue
         }
-        if {![regexp {^(BUF|HB)} [$master getName]]} {
-            # only a buffer may move without changing the logic's placement
+        if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
+            # only a buffer or a repair inverter may move without changing the logic's placement
             puts [format "port buffers: %s: %s (%s) lies %.1f um from the pin and is not a buffer" \
                 $stage [$bterm getName] [$cell getName] [expr {double($distance) / $dbu}]]
             continue

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/libraries.tcl
-read_db $::env(LAYOUT_DIR)/2_1_global.odb
+read_db $::env(LAYOUT_DIR)/2_1_spares.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]

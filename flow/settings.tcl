@@ -73,3 +73,24 @@ set lockup_master DLLx1_ASAP7_75t_L
 set scan_excluded {u_clock_control/*}
 # first stages of the synchronizer wrappers, named u_*_sync
 set scan_no_chain_end {*_sync/stage1[[$]*}
+
+# spare cells: one cluster for every 900 logic cells, more where a cell or
+# signal pin is over 18 um (Manhattan) from a cluster, and each cluster
+# holding this mix
+set spare_cells_per_cluster 900
+set spare_reach 18.0
+set spare_mix {
+    INVx1_ASAP7_75t_L       {inv_0 inv_1 inv_2}
+    NAND2x1_ASAP7_75t_L     {nand2}
+    NOR2x1_ASAP7_75t_L      {nor2}
+    AND2x2_ASAP7_75t_L      {and2}
+    OR2x2_ASAP7_75t_L       {or2}
+    AO21x1_ASAP7_75t_L      {ao21}
+    AOI21x1_ASAP7_75t_L     {aoi21}
+    OAI21x1_ASAP7_75t_L     {oai21}
+    AO22x1_ASAP7_75t_L      {ao22}
+    XOR2x1_ASAP7_75t_L      {xor2}
+    BUFx2_ASAP7_75t_L       {buf}
+    SDFHx1_ASAP7_75t_L      {register_0 register_1}
+    DFFASRHQNx1_ASAP7_75t_L {register_reset}
+}

@@ -25,7 +25,8 @@ XPROP_NETLIST ?= $(SCAN_NETLIST)
 SELFTEST_CASES := tests/cases/checks
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 
-.PHONY: checks check-skew check-insertion check-vt check-scan check-xprop check-selftest
+.PHONY: checks check-skew check-insertion check-vt check-scan check-xprop check-selftest check-spares \
+    check-revision check-revision-rtl
 
 checks: check-skew check-insertion check-vt check-scan check-xprop
 
@@ -83,6 +84,28 @@ check-xprop: $(CHECKS_DIR)/xprop/cell_models.v
 	$(call run_bench,xprop,xprop_tb,tests/xprop_tb.sv $(XPROP_NETLIST) \
 	    $(CHECKS_DIR)/xprop/cell_models.v $(CHECK_MACRO_MODELS),$(CHECKS_DIR)/xprop)
 
+# spare cells of the final layout: the mix of every cluster, its tie-offs and its reach
+SPARES_DEF ?= $(BUILD)/layout/6_final.def
+
+check-spares:
+	python3 scripts/check_spares.py $(SPARES_DEF) --settings flow/settings.tcl
+
+# The revision register read through the port, on the routed netlist and on
+# the RTL. A metal revision changes the expected value.
+REVISION_EXPECTED ?= 00002100
+REVISION_NETLIST ?= $(FINAL_NETLIST)
+
+$(CHECKS_DIR)/revision/cell_models.v: $(REVISION_NETLIST) scripts/cell_models.py scripts/verilog_netlist.py
+	$(write_cell_models)
+
+check-revision: $(CHECKS_DIR)/revision/cell_models.v
+	$(call run_bench,revision,revision_tb,tests/revision_tb.sv $(REVISION_NETLIST) \
+	    $(CHECKS_DIR)/revision/cell_models.v $(CHECK_MACRO_MODELS) +revision=$(REVISION_EXPECTED),$(CHECKS_DIR)/revision)
+
+check-revision-rtl: $(BUILD)/sim/kit_cells.v
+	$(call run_bench,revision,revision_tb,tests/revision_tb.sv $$(sed '/^\s*$$/d' rtl/files.f) \
+	    $(BUILD)/sim/kit_cells.v $(CHECK_MACRO_MODELS) +revision=$(REVISION_EXPECTED),$(CHECKS_DIR)/revision_rtl)
+
 # $(call expect_failure,CASE,COMMAND,MESSAGE): the check must fail, and say why
 define expect_failure
 	@mkdir -p $(SELFTEST_DIR)
@@ -134,6 +157,15 @@ check-selftest:
 	    $(SELFTEST_CASES)/macros_release.def $(MACRO_CHECK_ARGS),FAIL macros: u_dp_tx.*3.*at .214.1)
 	$(call expect_failure,macros_narrow_low,python3 scripts/check_macros.py $(SELFTEST_CASES)/macros_narrow_low.def \
 	    $(SELFTEST_CASES)/macros_release.def $(MACRO_CHECK_ARGS),FAIL macros: u_dp_tx.*3.*at .214.382. 83.994)
+	python3 scripts/check_spares.py $(SELFTEST_CASES)/spares_good.def --settings flow/settings.tcl
+	$(call expect_failure,spares_far,python3 scripts/check_spares.py $(SELFTEST_CASES)/spares_far.def \
+	    --settings flow/settings.tcl,FAIL spares: a logic cell at .55.00. 10.80. is)
+	$(call expect_failure,spares_untied,python3 scripts/check_spares.py $(SELFTEST_CASES)/spares_untied.def \
+	    --settings flow/settings.tcl,FAIL spares: spare_c00_nand2/B is on _net_)
+	$(MAKE) --no-print-directory check-revision-rtl
+	$(call expect_failure,revision_metal_1,$(MAKE) --no-print-directory check-revision-rtl \
+	    REVISION_EXPECTED=00002101 CHECKS_DIR=$(SELFTEST_DIR)/revision_metal_1,\
+	    FAIL revision: REVISION reads 00002100)
 	$(MAKE) --no-print-directory bench-decoder-output-selftest
 	python3 scripts/gated_share.py $(SELFTEST_CASES)/gated_share_good.v
 	$(call expect_failure,gated_share_no_gclk,python3 scripts/gated_share.py \

@@ -23,6 +23,11 @@ check-floorplan: $(CHECK_DEF:.def=.odb)
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/settings.tcl --pending signoff/pending \
 	    $(foreach lef,$(FLOW_LEFS),--lef $(lef)) $(CHECK_FLOORPLAN_ARGS)
 
+# spare cell clusters, from the global placement
+$(LAYOUT_DIR)/spare_sites.tsv: $(LAYOUT_DIR)/2_1_global.odb scripts/spare_sites.py flow/settings.tcl
+	python3 scripts/spare_sites.py $(LAYOUT_DIR)/2_1_global.def --settings flow/settings.tcl --out $@.tmp
+	mv $@.tmp $@
+
 test-flow:
 	python3 -m pytest -q tests/flow
 
