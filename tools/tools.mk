@@ -45,7 +45,13 @@ $(LAYOUT_DIR)/2_1_global.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/global_place.tc
 	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/2_1_global.log flow/global_place.tcl > /dev/null \
 	    || { tail -20 $(LAYOUT_DIR)/2_1_global.log; exit 1; }
 
-$(LAYOUT_DIR)/2_2_stitched.odb: $(LAYOUT_DIR)/2_1_global.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/2_1_spares.odb: $(LAYOUT_DIR)/2_1_global.odb $(LAYOUT_DIR)/spare_sites.tsv flow/spare_cells.tcl \
+    $(FLOW_COMMON)
+	SPARE_SITES=$(LAYOUT_DIR)/spare_sites.tsv $(LAYPNR_RUN) -log $(LAYOUT_DIR)/2_1_spares.log flow/spare_cells.tcl \
+	    > /dev/null || { tail -20 $(LAYOUT_DIR)/2_1_spares.log; exit 1; }
+	grep '^spare cells' $(LAYOUT_DIR)/2_1_spares.log
+
+$(LAYOUT_DIR)/2_2_stitched.odb: $(LAYOUT_DIR)/2_1_spares.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(LAYPNR_RUN) -log $(LAYOUT_DIR)/2_2_stitched.log flow/scan_stitch.tcl > /dev/null \
 	    || { tail -20 $(LAYOUT_DIR)/2_2_stitched.log; exit 1; }
 
@@ -137,6 +143,7 @@ equivalence: $(LAYOUT_DIR)/2_2_stitched.v $(SYNTH_DIR)/$(TOP).v
 	cd $(realpath $(BUILD))/eqcheck/test_mode && $(EQCHECK) --config job.yaml
 
 include tools/backend.mk
+include tools/eco.mk
 include tools/checks.mk
 include tools/rateswitch.mk
 include tools/bench.mk
