@@ -5,8 +5,8 @@ FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-PROJECT_CHECKS := check-floorplan $(if $(wildcard mk/checks.mk),check-skew check-insertion check-vt check-scan check-xprop \
-    check-scan-enable)
+PROJECT_CHECKS := check-floorplan $(if $(wildcard mk/checks.mk),check-skew check-insertion \
+    check-vt check-scan check-xprop check-scan-enable check-spares check-revision)
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
@@ -106,7 +106,7 @@ DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 .PHONY: project-checks
 
-signoff: release-1-1 $(FINAL_GDS)
+signoff: release-2-0 $(FINAL_GDS)
 	@status=0; \
 	$(if $(DRY_RUN),echo )signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \

@@ -144,11 +144,11 @@ sdc = ["constraints/func_B.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
-# hand-off of the top, from make release-1-1
+# hand-off of the top, from make release-2-0
 [frozen]
-start = "build/release_1_1/build/eco/layout/6_final.def"
-keep = ["ports", "pin_order"]
-reason = "release 2.0 is rebuilt from synthesis, so its cells, placement and clock trees differ from release 1.1. The level above keeps the ports of 1.1 and their order on every edge. The outline is smaller than 1.1's: the clock gates of 2.0 took the place of about 2,000 hold multiplexers, which left the placement at 52.81% in 1.1's outline against the specification's 54%, so the outline is resized by the floorplan's rule to 54%, and the pins and macros keep their edges, order and orientations. The macros are compared by the project's macro check"
+start = "build/release_2_0/build/layout/6_final.def"
+keep = ["ports", "pin_order", "pins", "outline"]
+reason = "release 2.1 is release 2.0 with spare cells and a read-only revision field, rebuilt from synthesis, so its cells, placement and clock trees differ from 2.0's; the level above keeps 2.0's ports, pin shapes and order, and outline. The macros are compared by the project's macro check"
 
 [files]
 synth = "build/synth/cyllene_pcon.v"
