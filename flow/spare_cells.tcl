@@ -130,7 +130,7 @@ foreach site $sites {
     foreach {tie master pin} [list low_logic $tie_low_master L low_registers $tie_low_master L \
                                   high $tie_high_master H] {
         set inst [odb::dbInst_create $block [spare_master $master] ${prefix}_tie_$tie]
-        set net [new_net ${prefix}_tie_$tie]
+        set net [new_net ${prefix}_tie_${tie}_net]
         [$inst findITerm $pin] connect $net
         dict set ties $tie $net
         lappend cells $inst

@@ -86,7 +86,7 @@ proc source_net {words} {
             return $net
         }
         tie {
-            set name [expr {$first eq "high" ? "spare_c${second}_tie_high" : "spare_c${second}_tie_low_logic"}]
+            set name [expr {$first eq "high" ? "spare_c${second}_tie_high_net" : "spare_c${second}_tie_low_logic_net"}]
             set net [$block findNet $name]
             if {$net eq "NULL"} {
                 error "eco: no tie net $name"

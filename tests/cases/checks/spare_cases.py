@@ -36,20 +36,20 @@ def write(name, far=False, untied=False):
                                                           ("high", "TIEHIx1_ASAP7_75t_L")])]
     logic = [(5000, 5000), (20000, 20000), (30000, 12000)] + ([(55000, 10800)] if far else [])
     components += [f"    - _{index}_ NAND2xp5_ASAP7_75t_L + PLACED ( {x} {y} ) N ;" for index, (x, y) in enumerate(logic)]
-    nets = {"spare_c00_tie_low_logic": ["( spare_c00_tie_low_logic L )"],
-            "spare_c00_tie_low_registers": ["( spare_c00_tie_low_registers L )"],
-            "spare_c00_tie_high": ["( spare_c00_tie_high H )"], "_net_": ["( _0_ Y )"],
+    nets = {"spare_c00_tie_low_logic_net": ["( spare_c00_tie_low_logic L )"],
+            "spare_c00_tie_low_registers_net": ["( spare_c00_tie_low_registers L )"],
+            "spare_c00_tie_high_net": ["( spare_c00_tie_high H )"], "_net_": ["( _0_ Y )"],
             "scan_en": [], "clock": [], "chain": []}
     for cell, master in cells:
         for pin in pins(master):
             if master.startswith("DFFASRHQN") and pin in ("SETN", "RESETN"):
-                net = "spare_c00_tie_high"
+                net = "spare_c00_tie_high_net"
             elif pin in ("CLK", "SE", "SI"):
                 net = {"CLK": "clock", "SE": "scan_en", "SI": "chain"}[pin]
             elif master.startswith(("SDFH", "DFFASRHQN")):
-                net = "spare_c00_tie_low_registers"
+                net = "spare_c00_tie_low_registers_net"
             else:
-                net = "spare_c00_tie_low_logic"
+                net = "spare_c00_tie_low_logic_net"
             if untied and cell == "nand2" and pin == "B":
                 net = "_net_"
             nets[net].append(f"( spare_c00_{cell} {pin} )")

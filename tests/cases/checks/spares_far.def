@@ -31,9 +31,9 @@ COMPONENTS 23 ;
     - _3_ NAND2xp5_ASAP7_75t_L + PLACED ( 55000 10800 ) N ;
 END COMPONENTS
 NETS 7 ;
-    - spare_c00_tie_low_logic ( spare_c00_tie_low_logic L ) ( spare_c00_inv_0 A ) ( spare_c00_inv_1 A ) ( spare_c00_inv_2 A ) ( spare_c00_nand2 A ) ( spare_c00_nand2 B ) ( spare_c00_nor2 A ) ( spare_c00_nor2 B ) ( spare_c00_and2 A ) ( spare_c00_and2 B ) ( spare_c00_or2 A ) ( spare_c00_or2 B ) ( spare_c00_ao21 A1 ) ( spare_c00_ao21 A2 ) ( spare_c00_ao21 B ) ( spare_c00_aoi21 A1 ) ( spare_c00_aoi21 A2 ) ( spare_c00_aoi21 B ) ( spare_c00_oai21 A1 ) ( spare_c00_oai21 A2 ) ( spare_c00_oai21 B ) ( spare_c00_ao22 A1 ) ( spare_c00_ao22 A2 ) ( spare_c00_ao22 B1 ) ( spare_c00_ao22 B2 ) ( spare_c00_xor2 A ) ( spare_c00_xor2 B ) ( spare_c00_buf A ) + USE SIGNAL ;
-    - spare_c00_tie_low_registers ( spare_c00_tie_low_registers L ) ( spare_c00_register_0 D ) ( spare_c00_register_1 D ) ( spare_c00_register_reset D ) + USE SIGNAL ;
-    - spare_c00_tie_high ( spare_c00_tie_high H ) ( spare_c00_register_reset SETN ) ( spare_c00_register_reset RESETN ) + USE SIGNAL ;
+    - spare_c00_tie_low_logic_net ( spare_c00_tie_low_logic L ) ( spare_c00_inv_0 A ) ( spare_c00_inv_1 A ) ( spare_c00_inv_2 A ) ( spare_c00_nand2 A ) ( spare_c00_nand2 B ) ( spare_c00_nor2 A ) ( spare_c00_nor2 B ) ( spare_c00_and2 A ) ( spare_c00_and2 B ) ( spare_c00_or2 A ) ( spare_c00_or2 B ) ( spare_c00_ao21 A1 ) ( spare_c00_ao21 A2 ) ( spare_c00_ao21 B ) ( spare_c00_aoi21 A1 ) ( spare_c00_aoi21 A2 ) ( spare_c00_aoi21 B ) ( spare_c00_oai21 A1 ) ( spare_c00_oai21 A2 ) ( spare_c00_oai21 B ) ( spare_c00_ao22 A1 ) ( spare_c00_ao22 A2 ) ( spare_c00_ao22 B1 ) ( spare_c00_ao22 B2 ) ( spare_c00_xor2 A ) ( spare_c00_xor2 B ) ( spare_c00_buf A ) + USE SIGNAL ;
+    - spare_c00_tie_low_registers_net ( spare_c00_tie_low_registers L ) ( spare_c00_register_0 D ) ( spare_c00_register_1 D ) ( spare_c00_register_reset D ) + USE SIGNAL ;
+    - spare_c00_tie_high_net ( spare_c00_tie_high H ) ( spare_c00_register_reset SETN ) ( spare_c00_register_reset RESETN ) + USE SIGNAL ;
     - _net_ ( _0_ Y ) + USE SIGNAL ;
     - scan_en ( spare_c00_register_0 SE ) ( spare_c00_register_1 SE ) + USE SIGNAL ;
     - clock ( spare_c00_register_0 CLK ) ( spare_c00_register_1 CLK ) ( spare_c00_register_reset CLK ) + USE SIGNAL ;
