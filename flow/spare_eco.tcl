@@ -121,6 +121,34 @@ proc reconnect {iterm net} {
     return $old
 }
 
+# Whether a load pin is one of the given pins, or a buffer or inverter whose
+# loads all are, such as a hold buffer on a scan chain link.
+proc feeds_only {iterm pins {depth 0}} {
+    if {[[$iterm getMTerm] getName] in $pins} {
+        return 1
+    }
+    set inst [$iterm getInst]
+    if {$depth > 4 || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set loads 0
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                if {![feeds_only $load $pins [expr {$depth + 1}]]} {
+                    return 0
+                }
+                incr loads
+            }
+        }
+        return [expr {$loads > 0}]
+    }
+    return 0
+}
+
 # connections of the patch
 set touched [dict create]
 set channel [open $::env(ECO_PATCH)]
@@ -144,6 +172,7 @@ foreach line [split [read $channel] \n] {
         }
         move_loads {
             lassign $words - from_inst from_pin to_inst to_pin
+            set kept_pins [lrange $words 5 end]
             set from [[find_iterm $from_inst $from_pin] getNet]
             if {$from eq "NULL"} {
                 error "eco: $from_inst/$from_pin drives no net"
@@ -151,7 +180,7 @@ foreach line [split [read $channel] \n] {
             set to [pin_net $to_inst $to_pin]
             set loads 0
             foreach iterm [$from getITerms] {
-                if {[$iterm isInputSignal]} {
+                if {[$iterm isInputSignal] && ![feeds_only $iterm $kept_pins]} {
                     reconnect $iterm $to
                     incr loads
                 }

@@ -3,7 +3,7 @@
 # $(BUILD)/eco/TRIAL/layout. The synthesis, mapping and layout commands stand
 # in tools/eco.mk.
 
-ECO_TRIALS := metal_revision
+ECO_TRIALS := metal_revision flush_start
 ECO_REACH := 24
 ECO_START_DEF := $(BUILD)/layout/6_final.def
 ECO_START_ODB := $(BUILD)/layout/6_final.odb
@@ -73,6 +73,7 @@ check-eco-metal_revision: $(BUILD)/eco/metal_revision/layout/6_final.v $(FINAL_N
 
 .SECONDARY: $(foreach trial,$(ECO_TRIALS),$(BUILD)/eco/$(trial)/src/rtl/files.f $(BUILD)/eco/$(trial)/synth/$(TOP).v \
     $(BUILD)/eco/$(trial)/cone.v $(BUILD)/eco/$(trial)/mapped.v $(BUILD)/eco/$(trial)/patch.txt \
+    $(BUILD)/eco/$(trial)/plan.json $(BUILD)/eco/$(trial)/kinds.txt $(BUILD)/eco/$(trial)/spares_used.tsv \
     $(BUILD)/eco/$(trial)/layout/6_final.odb)
 
 # Sign-off configurations of the trials, made from the main one. Each names
@@ -81,10 +82,14 @@ ECO_LAYERS_metal_revision := M1,V1,M2,V2,M3
 ECO_BENCH_metal_revision := --bench 'revision_tb:tests/revision_tb.sv:+revision=00002101'
 ECO_REASON_metal_revision := metal revision 1 of release 2.1, a change of the wiring of one revision strap alone
 
+ECO_LAYERS_flush_start := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
+ECO_BENCH_flush_start :=
+ECO_REASON_flush_start := the resetting flag of each flush follower set by its reset at once, on spare registers with asynchronous set, in the metal of release 2.1
+
 .PHONY: trial-configs
 
 trial-configs: $(foreach trial,$(ECO_TRIALS),signoff/$(TOP)_$(trial).toml)
 
-signoff/$(TOP)_%.toml: signoff/$(TOP).toml scripts/trial_config.py mk/eco.mk
+signoff/$(TOP)_%.toml: signoff/$(TOP).toml scripts/trial_config.py mk/eco.mk $(wildcard eco/*/signoff.toml)
 	python3 scripts/trial_config.py $< --trial $* --start $(ECO_START_DEF) --layers $(ECO_LAYERS_$*) \
-	    --reason '$(ECO_REASON_$*)' $(ECO_BENCH_$*) -o $@
+	    --reason '$(ECO_REASON_$*)' $(ECO_BENCH_$*) $(if $(wildcard eco/$*/signoff.toml),--extra eco/$*/signoff.toml) -o $@

@@ -370,13 +370,22 @@ def cones(args):
     for instance, (master, _) in netlist.instances.items():
         if SEQUENTIAL.match(master) and cone.start_name(instance) not in components and instance not in new:
             fail(f"register {instance} is new but not listed")
-    for instance in changed:
+
+    # A register that gains or loses an asynchronous set or reset needs
+    # another cell: a spare of the new kind takes its place, and the old
+    # cell's loads move to the spare, but for its scan chain successor.
+    replaces = {}
+    for instance in list(changed):
         if instance in new:
             continue
-        start_master = components[cone.start_name(instance)][0]
+        start_name = cone.start_name(instance)
+        start_master = components[start_name][0]
         master = netlist.instances[instance][0]
         if ("ASR" in start_master) != ("ASR" in master):
-            fail(f"register {instance} changes from {start_master} to {master}, which needs another cell")
+            replaces[instance] = start_name
+            cone.renamed.pop(instance, None)
+            new.append(instance)
+            cone.new_registers.add(instance)
 
     # the nets that the cones drive: D inputs, and set and reset of new registers
     endpoints = []
@@ -483,7 +492,7 @@ def cones(args):
         if not siblings:
             fail(f"new register {instance} shares its clock with no register of the start layout")
         new_registers[instance] = {"master": master, "inputs": register_inputs[instance],
-                                   "clock_siblings": siblings}
+                                   "clock_siblings": siblings, "replaces": replaces.get(instance)}
 
     # straps: the tie cell that now drives the strap's loads
     members = defaultdict(int)
@@ -536,7 +545,8 @@ def cones(args):
                        and not SEQUENTIAL.match(master)))
     with open(args.kinds, "w") as handle:
         handle.write("\n".join(kinds) + "\n")
-    print(f"eco cones: {len(changed)} registers ({len(new)} new, {len(cone.renamed)} renamed by synthesis), "
+    print(f"eco cones: {len(changed)} registers ({len(new)} new, {len(replaces)} of them in place of a register "
+          f"of another kind, {len(cone.renamed)} renamed by synthesis), "
           f"{len(cone.cells)} cells in the new cones, {len(names)} of them left after reusing {len(reused)} "
           f"start nets ({'every pattern' if exhaustive else '4,096 random patterns'} of {len(variables)} "
           f"boundary nets), {len(strap_moves)} straps moved")
@@ -580,23 +590,11 @@ def assign(args):
             if tied:
                 free[master].append((name, match.group(1), x, y))
 
-    # places of the cone's boundary and endpoints
-    places = []
-    for reference in plan["inputs"].values():
-        if reference[0] == "pin":
-            places.append(components[reference[1]][1:])
-    for drive in plan["drives"]:
-        if not drive["new"]:
-            places.append(components[drive["register"]][1:])
-    for data in plan["new_registers"].values():
-        places.extend(components[sibling][1:] for sibling in data["clock_siblings"][:1])
-    if not places and plan["drives"]:
-        fail("the cone has no boundary cell in the layout to measure its reach from")
-
     lines = []
     used = []
 
-    def take(master, role):
+    # the nearest free spare of a kind to the places of its cone, within reach of one of them
+    def take(master, role, places):
         if not places:
             fail(f"no place to measure the reach of {role} from")
         cx = sum(x for x, _ in places) / len(places)
@@ -611,84 +609,123 @@ def assign(args):
                 return spare
         fail(f"no free spare {master} within {args.reach:g} um of the cone for {role}")
 
-    def source(reference, cluster):
-        kind = reference[0]
-        if kind == "pin":
-            return f"pin {reference[1]} {reference[2]}"
-        if kind == "port":
-            return f"port {reference[1]}"
-        if kind == "new_register":
-            return f"pin {spare_of[reference[1]]} QN"
-        if kind == "net":
-            return f"net {reference[1]}"
-        fail(f"unknown boundary {reference}")
+    # the mapped cone, with buffers read as wires
+    driven = {}
+    assigns = dict(mapped.assigns) if mapped else {}
+    if mapped:
+        for instance, (master, pins) in mapped.instances.items():
+            for pin, net in pins.items():
+                if pin in outputs.get(master, ()):
+                    driven[net[0]] = (instance, pin)
 
-    # new registers first, so that the cones can name their outputs
+    def resolve(net):
+        while True:
+            if net in assigns:
+                net = assigns[net]
+            elif net in driven and mapped.instances[driven[net][0]][0].startswith("BUF"):
+                net = mapped.instances[driven[net][0]][1]["A"][0]
+            else:
+                return net
+
+    def cone_gates(net, gates, places):
+        net = resolve(net)
+        if net in plan["inputs"]:
+            reference = plan["inputs"][net]
+            if reference[0] == "pin":
+                places.append(components[reference[1]][1:])
+            return
+        if net not in driven:
+            return
+        instance = driven[net][0]
+        master, pins = mapped.instances[instance]
+        if master.startswith("TIE") or instance in gates:
+            return
+        gates.append(instance)
+        for pin, nets in pins.items():
+            if pin not in outputs.get(master, ()):
+                cone_gates(nets[0], gates, places)
+
     spare_of = {}
+    gate_spare = {}
+
+    def source(net, cluster):
+        net = resolve(net)
+        constant = CONSTANT.match(net)
+        if constant:
+            value = constant.group(1) or constant.group(2)
+            return f"tie {'high' if value == '1' else 'low'} {cluster}"
+        if net in plan["inputs"]:
+            reference = plan["inputs"][net]
+            if reference[0] == "pin":
+                return f"pin {reference[1]} {reference[2]}"
+            if reference[0] == "port":
+                return f"port {reference[1]}"
+            if reference[0] == "new_register":
+                return f"pin {spare_of[reference[1]]} QN"
+            if reference[0] == "net":
+                return f"net {reference[1]}"
+            fail(f"unknown boundary {reference}")
+        if net not in driven:
+            fail(f"mapped net {net} has no driver")
+        master = mapped.instances[driven[net][0]][0]
+        if master.startswith("TIEHI"):
+            return f"tie high {cluster}"
+        if master.startswith("TIELO"):
+            return f"tie low {cluster}"
+        return f"new eco_{net.strip('_').replace('[', '_').replace(']', '')}"
+
+    # new registers at the cell they replace, or at their cone
     for instance, data in sorted(plan["new_registers"].items()):
         master = "DFFASRHQNx1_ASAP7_75t_L" if data["master"].startswith("DFFASRHQN") else "SDFHx1_ASAP7_75t_L"
         if data["master"].startswith(("DFFL", "DHL", "DLL", "ICG")):
             fail(f"new register {instance} is a {data['master']}, which no spare register replaces")
-        spare = take(master, f"register {instance}")
+        places = []
+        if data.get("replaces"):
+            places.append(components[data["replaces"]][1:])
+        else:
+            output = next((drive["output"] for drive in plan["drives"] if drive["register"] == instance), None)
+            if output and mapped:
+                cone_gates(output, [], places)
+        spare = take(master, f"register {instance}", places)
         spare_of[instance] = spare[0]
         sibling = min(data["clock_siblings"], key=lambda name: (abs(components[name][1] - spare[2])
                                                                 + abs(components[name][2] - spare[3]), name))
         lines.append(f"connect {spare[0]} CLK pin {sibling} CLK")
+        if data.get("replaces"):
+            lines.append(f"move_loads {data['replaces']} QN {spare[0]} QN SI")
 
-    # gates of the mapped cone
-    nets = {}
-    if mapped:
-        driven = {}
-        for instance, (master, pins) in sorted(mapped.instances.items()):
-            for pin, net in pins.items():
-                if pin in outputs.get(master, ()):
-                    driven[net[0]] = (instance, pin)
-        gate_spare = {}
-        for instance, (master, pins) in sorted(mapped.instances.items()):
-            if master.startswith("TIE"):
-                continue
-            gate_spare[instance] = take(master, f"gate {instance}")
+    # each endpoint's gates on spares near the endpoint and the cone's boundary cells
+    endpoints = []
+    for drive in plan["drives"]:
+        register = spare_of.get(drive["register"], drive["register"])
+        endpoints.append((register, "D", drive["output"]))
+    for instance, data in sorted(plan["new_registers"].items()):
+        for pin, output in sorted(data["inputs"].items()):
+            endpoints.append((spare_of[instance], pin, output))
+    for register, pin, output in endpoints:
+        gates = []
+        places = [components[register][1:]]
+        if mapped:
+            cone_gates(output, gates, places)
+        for instance in gates:
+            if instance not in gate_spare:
+                gate_spare[instance] = take(mapped.instances[instance][0], f"gate {instance} for {register}/{pin}",
+                                            places)
+        cluster = SPARE.match(register).group(1) if SPARE.match(register) else None
+        connection = source(output, cluster) if mapped else None
+        current = pin_nets.get(register, {}).get(pin)
+        if connection and not (connection.startswith("tie ") and current and current.startswith("spare_c")
+                               and ("high" in connection) == ("high" in current)):
+            lines.append(f"connect {register} {pin} {connection}")
 
-        def net_source(net, cluster):
-            while net in dict(mapped.assigns):
-                net = dict(mapped.assigns)[net]
-            constant = CONSTANT.match(net)
-            if constant:
-                value = constant.group(1) or constant.group(2)
-                return f"tie {'high' if value == '1' else 'low'} {cluster}"
-            if net in plan["inputs"]:
-                return source(plan["inputs"][net], cluster)
-            if net not in driven:
-                fail(f"mapped net {net} has no driver")
-            instance, pin = driven[net]
-            master = mapped.instances[instance][0]
-            if master.startswith("TIEHI"):
-                return f"tie high {cluster}"
-            if master.startswith("TIELO"):
-                return f"tie low {cluster}"
-            return f"new eco_{net.strip('_').replace('[', '_').replace(']', '')}"
-
-        for instance, spare in sorted(gate_spare.items()):
-            master, pins = mapped.instances[instance]
-            for pin, net in sorted(pins.items()):
-                if pin in outputs.get(master, ()):
-                    lines.append(f"connect {spare[0]} {pin} {net_source(net[0], spare[1])}")
-            for pin, net in sorted(pins.items()):
-                if pin not in outputs.get(master, ()):
-                    lines.append(f"connect {spare[0]} {pin} {net_source(net[0], spare[1])}")
-
-        for drive in plan["drives"]:
-            register = spare_of.get(drive["register"], drive["register"])
-            cluster = SPARE.match(register).group(1) if SPARE.match(register) else None
-            lines.append(f"connect {register} D {net_source(mapped.ports and drive['output'], cluster)}")
-        for instance, data in sorted(plan["new_registers"].items()):
-            for pin, output in sorted(data["inputs"].items()):
-                lines.append(f"connect {spare_of[instance]} {pin} {net_source(output, SPARE.match(spare_of[instance]).group(1))}")
+    for instance, spare in sorted(gate_spare.items()):
+        master, pins = mapped.instances[instance]
+        for pin, net in sorted(pins.items(), key=lambda item: item[0] not in outputs.get(master, ())):
+            lines.append(f"connect {spare[0]} {pin} {source(net[0], spare[1])}")
 
     for move in plan["straps"]:
         lines.append(f"move_loads {move['from'][0]} {move['from'][1]} {move['to'][0]} {move['to'][1]}")
 
-    # output nets of the mapped cone that drive endpoints are named by the ports
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(args.report, "w") as handle:

@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--reason", required=True)
     parser.add_argument("--bench", action="append", default=[],
                         help="an extra bench as TOP:FILE[,FILE]:PLUSARG[ PLUSARG]")
+    parser.add_argument("--extra", help="entries of the trial's own, such as crossings of the spares it uses")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -55,6 +56,8 @@ def main():
         file_list = ", ".join(f'"{name}"' for name in files.split(","))
         plus_list = ", ".join(f'"{word}"' for word in plusargs.split())
         out += ["[[extra_bench]]", f'top = "{top}"', f"files = [{file_list}]", f"plusargs = [{plus_list}]", ""]
+    if args.extra:
+        out += [open(args.extra).read().rstrip(), ""]
     out += ["# a metal-only change on the routed database of the release",
             "[frozen]",
             f'start = "{args.start}"',
