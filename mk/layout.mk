@@ -20,7 +20,7 @@ CLOCK_LATENCIES := $(foreach scene,$(VIEW_SCENES),$(VIEWS_WORK)/$(scene)_latency
 VIEW_POWERS := $(foreach scene,$(VIEW_SCENES),$(VIEWS_WORK)/$(scene)_power.tsv)
 .SECONDARY: $(foreach mode,$(MODES),$(VIEWS_WORK)/$(mode)_written.sdc $(VIEWS_WORK)/$(mode)_model.sdc)
 
-.PHONY: gds routed-image signoff views
+.PHONY: gds routed-image spare-image signoff views
 
 gds: $(FINAL_GDS)
 
@@ -72,6 +72,12 @@ check-views: $(VIEWS_DIR)/port_timing.rst
 	python3 scripts/view_report.py $(PORT_TIMINGS) --latency $(CLOCK_LATENCIES) --power $(VIEW_POWERS) \
 	    --port-table $(VIEWS_WORK)/port_timing_check.rst --latency-table $(VIEWS_WORK)/clock_latency_check.rst \
 	    --power-table $(VIEWS_WORK)/power_check.rst --enforce-limit
+
+# the final placement with the spare clusters and the revision straps marked
+spare-image: $(LAYOUT_DIR)/6_final.odb scripts/spare_image.py
+	mkdir -p doc/images
+	python3 scripts/spare_image.py $(FINAL_DEF) $(foreach lef,$(filter-out %tech_1x_201209.lef,$(FLOW_LEFS)),--lef $(lef)) \
+	    -o doc/images/spares.png
 
 routed-image: $(LAYOUT_DIR)/6_final.odb scripts/routed_image.tcl
 	mkdir -p doc/images

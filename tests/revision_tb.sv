@@ -87,6 +87,7 @@ module revision_tb;
     end
     $display("PASS revision: REVISION reads %h, base layers %h, metal revision %0d", revision, revision[15:8],
              revision[3:0]);
+    $display("BENCH PASS");
     $finish;
   end
 endmodule
