@@ -76,14 +76,16 @@ check-eco-metal_revision: $(BUILD)/eco/metal_revision/layout/6_final.v $(FINAL_N
     $(BUILD)/eco/$(trial)/plan.json $(BUILD)/eco/$(trial)/kinds.txt $(BUILD)/eco/$(trial)/spares_used.tsv \
     $(BUILD)/eco/$(trial)/layout/6_final.odb)
 
-# Sign-off configurations of the trials, made from the main one. Each names
-# the layers that its change may touch, as its ECO report gives them.
-ECO_LAYERS_metal_revision := M1,V1,M2,V2,M3
+# Sign-off configurations of the trials, made from the main one. Each holds
+# the layers that its ECO report leaves untouched, so the change may touch
+# only the others.
+ECO_LAYERS_metal_revision := V3,M4,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
 ECO_BENCH_metal_revision := --bench 'revision_tb:tests/revision_tb.sv:+revision=00002101'
 ECO_REASON_metal_revision := metal revision 1 of release 2.1, a change of the wiring of one revision strap alone
 
-ECO_LAYERS_flush_start := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
-ECO_BENCH_flush_start :=
+ECO_LAYERS_flush_start := V7,M8,V8,M9
+ECO_BENCH_flush_start := --drop-source u_lane_buffer.u_follower.resetting \
+    --drop-source u_dp_tx.u_read.u_flush_follower.resetting
 ECO_REASON_flush_start := the resetting flag of each flush follower set by its reset at once, on spare registers with asynchronous set, in the metal of release 2.1
 
 .PHONY: trial-configs

@@ -68,7 +68,6 @@ ECO_FLUSH_START_FORMAL := formal-handshake formal-handshake-late formal-lane-buf
 $(addsuffix -patched,$(ECO_FLUSH_START_FORMAL)): %-patched: $(ECO_FLUSH_START_FILES)
 	$(MAKE) --no-print-directory $* FORMAL_RTL=$(ECO_FLUSH_START_SRC)/rtl FORMAL_DIR=$(ECO_FLUSH_START_DIR)/formal
 
-# The interleave buffer's proof (about 17 minutes) and the sweep are left to
-# their own targets.
-eco-flush-start-checks: check-flush-start-early-patched check-flush-start-patched check-flush-start-held-patched \
-    bench-flush-patched formal-handshake-patched formal-handshake-late-patched formal-lane-buffer-patched bench-patched
+# every check above on the copy
+eco-flush-start-checks: $(addsuffix -patched,$(ECO_FLUSH_START_RUNS) $(ECO_FLUSH_START_PROBE_RUNS) \
+    $(ECO_FLUSH_START_FORMAL)) bench-patched

@@ -14,7 +14,10 @@ def main():
     parser.add_argument("main_config")
     parser.add_argument("--trial", required=True)
     parser.add_argument("--start", required=True, help="final DEF of the release that the trial starts from")
-    parser.add_argument("--layers", required=True, help="layers the trial may change, separated by commas")
+    parser.add_argument("--layers", required=True, help="layers whose wires and vias stay as they are, separated "
+                        "by commas; the trial may change the others")
+    parser.add_argument("--drop-source", action="append", default=[],
+                        help="a register that the trial replaces, taken out of the crossings' sources")
     parser.add_argument("--reason", required=True)
     parser.add_argument("--bench", action="append", default=[],
                         help="an extra bench as TOP:FILE[,FILE]:PLUSARG[ PLUSARG]")
@@ -42,6 +45,12 @@ def main():
         if not skipping:
             kept.append(line)
     body = "\n".join(kept).rstrip() + "\n"
+    for name in args.drop_source:
+        quoted = f'"{name}"'
+        if quoted not in body:
+            print(f"FAIL trial config: {name} is no crossing source of {args.main_config}")
+            return 1
+        body = body.replace(f"{quoted}, ", "").replace(f", {quoted}", "").replace(quoted, "")
     if re.search(r"^design = ", body, re.M):
         body = re.sub(r"^design = .*$", f'design = "build/eco/{args.trial}/src/design.json"', body, flags=re.M)
     else:
