@@ -321,8 +321,8 @@ fell from 10 ps at global route to about 6 ps after detailed routing. The
 stage takes the wires off every net of a cell that it added, resized or moved,
 routes those nets again with the SRAM pin edge strips in place, refills the
 rows and writes the final database. Its log gives the counts, or states that
-nothing changed. Later metal-only and functional changes are made in the same
-way on its output.
+nothing changed. Later functional changes are made in the same way on its
+output, and metal-only changes by the ECO stage ("Metal-only ECO").
 
 Design for test
 ---------------
@@ -365,3 +365,140 @@ In test mode each reset synchronizer's output is replaced by its reset port.
 That bypass is an instantiated inverter and AO22 behind the ``reset_bypass``
 wrapper, kept by synthesis like the root clock muxes, so that the port reaches
 the synchronized reset only through the ``test_mode`` term.
+
+Spare cells
+-----------
+
+From release 2.1 the block carries spare cells in the base layers for
+metal-only fixes. The spare stage (``flow/spare_cells.tcl``, database
+``2_1_spares``) runs between global placement and scan stitching. Inserted
+there, the spares are legalized with the logic, the spare scan flip-flops
+are stitched like the others, and the clock trees and timing repair work
+around them. The stage's settings (``spare_mix``, ``spare_cells_per_cluster``
+and ``spare_reach``) are in ``flow/settings.tcl``.
+
+The cluster sites are computed from the global placement by
+``scripts/spare_sites.py``. The logic cells are grouped by k-means into one
+cluster for every 900 logic cells, so that clusters stand denser where the
+logic is denser. Clusters are then added until every logic cell and signal
+pin lies within 18 um (Manhattan) of a site. Release 2.1 has 49 clusters
+from the first rule and 30 from the second. Each cluster is placed as three
+rows of about 2.9 um from its site upwards, narrow enough for the pin
+channels between the macros.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Instances (``spare_cNN_`` prefix)
+     - Inputs
+   * - ``INVx1``
+     - ``inv_0``, ``inv_1``, ``inv_2``
+     - tied low
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AO21x1``,
+       ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x1``, ``BUFx2``
+     - ``nand2``, ``nor2``, ``and2``, ``or2``, ``ao21``, ``aoi21``,
+       ``oai21``, ``ao22``, ``xor2``, ``buf``
+     - tied low
+   * - ``SDFHx1``
+     - ``register_0``, ``register_1``
+     - D tied low, clock and scan enable from the nearest flip-flops, scan
+       input from stitching
+   * - ``DFFASRHQNx1``
+     - ``register_reset``
+     - D tied low, set and reset tied high, clock from the nearest ungated
+       flip-flop
+   * - ``TIELOx1``
+     - ``tie_low_logic``, ``tie_low_registers``
+     - 
+   * - ``TIEHIx1``
+     - ``tie_high``
+     - 
+
+Each tie cell drives a net of its own name with ``_net`` added (such as
+``spare_c07_tie_low_logic_net``). The gate inputs share one tie-low cell and
+the register data inputs the other. Every spare register takes the clock net of the nearest ungated
+scan flip-flop before the trees are built, so the trees balance it and
+sign-off times it. A spare ``SDFHx1`` takes the scan enable net of its
+nearest flip-flop, which lies as deep in the enable's buffer tree. Taken at
+the port, the enable reached a spare near the pin too early for hold at the
+change from shift to capture. The spare ``DFFASRHQNx1`` is on no chain,
+since no ASAP7 scan flip-flop has an asynchronous set or reset.
+
+After legalization the spares are fixed in place. Spare gates, tie cells and
+tie nets are marked do-not-touch, so that repair neither sizes nor buffers
+them. The spare registers are not, because the trees and the chains connect
+them. The two tie cells of each revision strap (specification, "Spare cells
+and metal revision") are placed beside the gate that reads the bit, fixed
+and marked do-not-touch with their nets, so that a metal revision is a short
+reroute.
+
+.. list-table:: Spare cells of release 2.1 (release run of 2.1)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clusters
+     - 79
+   * - spare cells, tie cells included
+     - 1,501, 191.2 um2 (2.0% of 9,654 um2 of standard cells)
+   * - utilization at the stitched global placement
+     - 54.81%, and 54.03% without the spares
+   * - scan chains
+     - 16, with 14,205 flip-flops
+   * - largest distance from a logic cell to the nearest spare of a kind,
+       final layout
+     - 23.3 um (Manhattan)
+
+The utilization stays within one point of 54%, so release 2.1 keeps release
+2.0's outline, pins and macro places. ``make check-spares`` holds the final
+layout to the mix of every cluster, its tie-offs, and a reach of 24 um from
+every logic cell to the nearest spare of each kind. Sign-off's frozen check
+compares the outline, ports and pins with release 2.0's DEF (``make
+release-2-0``), and ``make check-macros`` the macro places.
+
+Metal-only ECO
+--------------
+
+A metal-only ECO is made as a trial on a copy of release 2.1's final
+database. A trial ``TRIAL`` is a folder ``eco/TRIAL/`` with the RTL change as
+a patch (``rtl.patch``) and the changed points (``points.txt``), one
+``register`` or ``strap`` line each with its instance path. A trial may add
+sign-off entries of its own (``signoff.toml``). It is listed in
+``ECO_TRIALS`` of ``mk/eco.mk`` with the layers that it may change, the bench
+that proves it and its reason. ``make eco-TRIAL`` then runs these steps:
+
+#. The patch is applied to a copy of ``rtl/``, which is synthesized with the
+   frozen synthesis script and settings.
+#. The cones of the listed registers and straps are compared over their
+   boundary with the cones of the same registers in the start layout. Every
+   net of both is evaluated (every pattern where a cone has up to 16
+   boundary nets), and each start net that computes a needed value or its
+   complement is reused. Only the rest is mapped, onto the spare kinds alone.
+#. Each mapped gate takes the nearest free spare of its kind within 24 um of
+   its endpoint and cone (``ECO_REACH``). A register that changes kind takes
+   a spare of the new kind, and the old register's loads move to it, apart
+   from its scan chain link. A strap moves its loads to the other tie cell.
+#. The layout stage (``flow/spare_eco.tcl``) rewires the database copy,
+   adds and moves no cell (fill included), and reroutes only the nets it
+   touched.
+#. The GDS is streamed, and ``scripts/eco_report.py`` compares the final DEF
+   with the start DEF.
+
+The stage stops on a router or antenna violation, on a setup or hold miss at
+either corner of any mode, on a changed placement, and on a spare out of
+reach. It maps plain logic only, so a new clock gate, latch or falling-edge
+register stops it too. Its report (``eco_report.txt`` beside the trial's
+layout) lists the spares used by kind and cluster, the nets rerouted, and
+the metal and via layers whose shapes changed, which are the masks of the
+revision. The distance of each spare from its cone is in
+``spares_used.tsv``.
+
+Each trial is signed off with its own configuration,
+``signoff/cyllene_pcon_TRIAL.toml``, which ``make trial-configs`` generates
+from the main one (``scripts/trial_config.py``). Its frozen check keeps the
+base layers, ports, pin order, pins and outline against release 2.1's final
+DEF and allows only the layers that the trial names. ``make
+signoff-eco-TRIAL`` runs it. The trials of release 2.1 and the masks that
+they changed are listed in the integration notes, "Spare cells and
+metal-only ECOs".

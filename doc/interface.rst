@@ -231,6 +231,12 @@ transfers. Addresses are byte offsets in the 4 KB window of ``haddr``.
      - RO
      - 0
      - [15:0] fullness F in bytes (clk_core)
+   * - ``0x03C``
+     - ``REVISION``
+     - RO
+     - ``0x00002100``
+     - [3:0] ``METAL``, metal revision; [15:8] ``BASE``, base-layer
+       release. Release 2.1 reads ``BASE`` = ``0x21`` and ``METAL`` = 0
 
 Every other offset reads zero and ignores writes, with an OKAY response.
 Writes to RO registers are ignored with an OKAY response.

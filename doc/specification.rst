@@ -801,3 +801,21 @@ Sixteen scan chains are stitched by location after placement, between
 RTL ``scan_out`` is tied low and the scan inputs are unread. The clock gates'
 test enable is ``scan_en`` (Clock gating). The divider, the hand-over registers and the
 reset synchronizers' flip-flops stay off the chains.
+
+Spare cells and metal revision
+------------------------------
+
+From release 2.1 the base layers carry clusters of spare gates and spare
+registers, so that a later fix of the logic can be made in the metal and via
+layers alone. Spare gates have their inputs tied low and spare registers
+their data inputs, and no spare drives functional logic, so the spares add
+no function. Spare registers are clocked like the registers around them, and
+the spare scan flip-flops are on the scan chains of their clock roots.
+
+The ``REVISION`` register (interface document, "Registers") identifies the
+layout release. Its ``BASE`` field names the release of the base layers and reads
+``0x21`` for release 2.1. Its ``METAL`` field names the metal revision on
+those base layers and reads 0 for release 2.1. Each ``METAL`` bit is taken
+from one of a pair of tie cells, a tie-high and a tie-low, placed beside the
+gate that reads the bit. A metal revision changes a bit by moving its wire to
+the other tie cell of the pair, so it needs no base-layer change.

@@ -1,20 +1,20 @@
 name,figure,value
 cyllene_pcon,bench_rs_symbols_per_cycle,6.8862
 cyllene_pcon,bench_workload_end_ns,28088
-cyllene_pcon,cell_area_um2,9424.93
+cyllene_pcon,cell_area_um2,9654.13
 cyllene_pcon,core_area_um2,24628.7
 cyllene_pcon,die_area_um2,25596.8
 cyllene_pcon,excepted_endpoints,1218
 cyllene_pcon,exceptions,38
-cyllene_pcon,hold_slack_ns,0.009241
+cyllene_pcon,hold_slack_ns,0.009103
 cyllene_pcon,max_delays_ns,14.6667
 cyllene_pcon,period_ns,0.88889
-cyllene_pcon,power_mw,58.6888
+cyllene_pcon,power_mw,58.8775
 cyllene_pcon,rs_capacity_gbps,61.9758
-cyllene_pcon,setup_slack_ns,0.226801
-cyllene_pcon,synth_cells,41915
-cyllene_pcon,timed_endpoints,88878
-cyllene_pcon,wire_length_um,356582
+cyllene_pcon,setup_slack_ns,0.215482
+cyllene_pcon,synth_cells,42008
+cyllene_pcon,timed_endpoints,89352
+cyllene_pcon,wire_length_um,372723
 cyllene_pcon_1_1,bench_rs_symbols_per_cycle,6.8862
 cyllene_pcon_1_1,bench_workload_end_ns,28088
 cyllene_pcon_1_1,cell_area_um2,9285.23
