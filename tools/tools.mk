@@ -119,6 +119,7 @@ equivalence: $(LAYOUT_DIR)/2_2_stitched.v $(SYNTH_DIR)/$(TOP).v
 	python3 scripts/remove_output_port.py $(SYNTH_DIR)/$(TOP).v $(EQCHECK_DIR)/rtl/in/net.v \
 	    --top $(TOP) --port scan_out
 	python3 scripts/bypass_lockup_latches.py $(LAYOUT_DIR)/2_2_stitched.v $(EQCHECK_DIR)/layout/stitched.v
+	python3 scripts/remove_spares.py $(EQCHECK_DIR)/layout/stitched.v $(EQCHECK_DIR)/layout/stitched.v
 	python3 scripts/remove_output_port.py $(EQCHECK_DIR)/layout/stitched.v $(EQCHECK_DIR)/layout/in/net.v \
 	    --top $(TOP) --port scan_out
 	cp $(EQCHECK_DIR)/rtl/in/net.v $(EQCHECK_DIR)/layout/in/golden.v
