@@ -324,7 +324,10 @@ review's findings. F13 was found after F9 was fixed, and F14 after F13.
        DP reset to be held low with its clock and clk_core running for at
        least one cycle of its own clock plus ten core root cycles (F14). In
        silicon the phase has some value at such a start, but the formal
-       model does not cover a start without the setting.
+       model does not cover a start without the setting. Release 2.1's
+       metal-only ECO trial ``flush_start`` sets each follower's
+       ``resetting`` asynchronously by its reset, which passes the early
+       start; it is a trial on spare cells, not the release's RTL.
      - ``make check-flush-start-early`` fails on the patch (phases unknown
        at the power-up reads) and passes on the previous setting; it runs
        outside CI. ``make check-flush-start-held`` passes with the shortest

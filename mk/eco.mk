@@ -58,7 +58,7 @@ eco-$(1): $(BUILD)/eco/$(1)/layout/6_final.gds $(BUILD)/eco/$(1)/layout/eco_repo
 
 # the trial's own sign-off, with its frozen base layers
 signoff-eco-$(1): eco-$(1)
-	signoff run signoff/$(TOP)_$(1).toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP)_$(1)
+	signoff run signoff/$(TOP)_$(1).toml $$(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP)_$(1)
 endef
 $(foreach trial,$(ECO_TRIALS),$(eval $(call eco_trial_rules,$(trial))))
 
