@@ -37,3 +37,8 @@ release_2_0,2026-12-24,05dd620,sign-off,sign-off,226.8,0.0,239.7,0.0,629.8,0.0,9
 power_2_0_func_A,2026-12-24,05dd620,power func_A SS 58.69 mW,release run of 2.0,,,,,,,,,,56643,
 power_2_0_func_B,2026-12-24,05dd620,power func_B SS 53.50 mW,sign-off power rate B,,,,,,,,,,56643,
 power_2_0_scan_shift,2026-12-24,05dd620,power scan_shift SS 12.80 mW,project measurement,,,,,,,,,,56643,
+release_2_1,2026-12-24,86d8297,sign-off,sign-off,215.5,0.0,233.8,0.0,276.3,0.0,9.1,0,0,59021,9654.1
+power_2_1_scan_shift,2026-12-24,86d8297,power scan_shift SS 12.84 mW,project measurement,,,,,,,,,,59021,
+power_2_1_func_B,2026-12-24,86d8297,power func_B SS 53.62 mW,sign-off power rate B,,,,,,,,,,59021,
+trial_flush_start,2026-12-24,cae34d6,sign-off,sign-off,215.5,0.0,233.8,0.0,276.3,0.0,9.1,0,0,59021,9654.1
+trial_metal_revision,2026-12-24,f7c7280,sign-off,sign-off,215.5,0.0,233.8,0.0,276.3,0.0,9.1,0,0,59021,9654.1

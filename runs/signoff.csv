@@ -31,3 +31,35 @@ cyllene_pcon_1_1,setup_slack_ns,0.174095
 cyllene_pcon_1_1,synth_cells,47917
 cyllene_pcon_1_1,timed_endpoints,87861
 cyllene_pcon_1_1,wire_length_um,326452
+cyllene_pcon_flush_start,bench_rs_symbols_per_cycle,6.8862
+cyllene_pcon_flush_start,bench_workload_end_ns,28088
+cyllene_pcon_flush_start,cell_area_um2,9654.13
+cyllene_pcon_flush_start,core_area_um2,24628.7
+cyllene_pcon_flush_start,die_area_um2,25596.8
+cyllene_pcon_flush_start,excepted_endpoints,1218
+cyllene_pcon_flush_start,exceptions,38
+cyllene_pcon_flush_start,hold_slack_ns,0.009103
+cyllene_pcon_flush_start,max_delays_ns,14.6667
+cyllene_pcon_flush_start,period_ns,0.88889
+cyllene_pcon_flush_start,power_mw,58.8769
+cyllene_pcon_flush_start,rs_capacity_gbps,61.9758
+cyllene_pcon_flush_start,setup_slack_ns,0.215482
+cyllene_pcon_flush_start,synth_cells,42032
+cyllene_pcon_flush_start,timed_endpoints,89364
+cyllene_pcon_flush_start,wire_length_um,372860
+cyllene_pcon_metal_revision,bench_rs_symbols_per_cycle,6.8862
+cyllene_pcon_metal_revision,bench_workload_end_ns,28088
+cyllene_pcon_metal_revision,cell_area_um2,9654.13
+cyllene_pcon_metal_revision,core_area_um2,24628.7
+cyllene_pcon_metal_revision,die_area_um2,25596.8
+cyllene_pcon_metal_revision,excepted_endpoints,1218
+cyllene_pcon_metal_revision,exceptions,38
+cyllene_pcon_metal_revision,hold_slack_ns,0.009103
+cyllene_pcon_metal_revision,max_delays_ns,14.6667
+cyllene_pcon_metal_revision,period_ns,0.88889
+cyllene_pcon_metal_revision,power_mw,58.8775
+cyllene_pcon_metal_revision,rs_capacity_gbps,61.9758
+cyllene_pcon_metal_revision,setup_slack_ns,0.215482
+cyllene_pcon_metal_revision,synth_cells,41996
+cyllene_pcon_metal_revision,timed_endpoints,89352
+cyllene_pcon_metal_revision,wire_length_um,372723

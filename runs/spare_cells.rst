@@ -279,6 +279,12 @@ in green, on the release run's final placement (``make spare-image``).
    * - Power, func_A SS workload, total
      - 58.69 mW
      - 58.88 mW
+   * - Power, func_B SS rate_b run, total and standard cells
+     - 53.50 mW, 9.26 mW
+     - 53.62 mW, 8.38 mW by class (10.92 mW with all leakage)
+   * - Power, scan_shift SS, total and standard cells
+     - 12.80 mW, 5.86 mW
+     - 12.84 mW, 5.91 mW
    * - Views against flat timing
      - 1.49 ps
      - 1.44 ps (``hrdata[14]``, func_B, SS)
@@ -292,6 +298,17 @@ that ``make release-2-0`` rebuilt from ``05dd620`` (in 193 s, to the
 recorded checksum). The lines that read ``REVISION`` are not covered by the
 locked bench, which does not read it; ``make check-revision`` reads it on
 the routed netlist.
+
+The power of func_B was measured by ``make power-b`` and scan_shift by
+``make power-scan`` in the release run's clone. Release 2.1's breakdown puts
+the leakage of standard cells and SRAMs into one row (2.54 mW in func_B), so
+its standard-cell power is given as the classes alone and with all of that
+leakage; either way it stays at least 29.1% below release 1.1's 15.41 mW.
+The spares' own share was not measured. Their leakage is about 0.2 uW a
+cluster at SS, some 16 uW in all, by the Liberty values that the review
+summed, and their 237 registers switch only their clock pins. At the mean
+sequential power of a register in func_A (5.63 mW over 14,340 cells, 0.39
+uW) they would take at most about 0.09 mW; this is an estimate.
 
 Setup in scan_shift fell from +629.8 to +276.3 ps, and the insertion in
 func_B rose by 29.8 ps. The 237 spare registers are sinks of the trees, but
@@ -346,7 +363,42 @@ handshake and buffer checks (``mk/eco_flush_start.mk``). The change moves
 ``resetting``'s loads on both sides of each crossing, so its wires span the
 units and touch every signal layer.
 
-Sign-off of the trials is recorded in the README's release table.
+Each trial was signed off on the main build's copy of the release
+database with its own configuration (``make signoff-eco-TRIAL RECORD=1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Commit
+     - Verdict
+     - Notes
+   * - ``flush_start``
+     - ``cae34d6``
+     - SIGNOFF PASS, 29 checks, 1,136 s
+     - frozen: base layers, ports, pin order, pins, outline and V7 to M9
+       with 0 changes; equiv proves the spares against the patched RTL's
+       synthesis; setup +215.5 ps and hold +9.1 ps as the release; rtl rests
+       the two replaced registers (listed under ``[[retimed]]``) and 87 of
+       44,267 other points on random cycles
+   * - ``metal_revision``
+     - ``f7c7280``
+     - SIGNOFF PASS, 29 checks, 945 s
+     - frozen: base layers, ports, pin order, pins, outline and V3 to M9;
+       its extra bench reads ``0x00002101`` on the RTL and the netlists
+
+The first sign-off of each trial failed, and each failure led to a fix of
+the stage or the configuration, not of the trial:
+
+* The metal revision trial's extra bench printed its own verdict last, where
+  sign-off reads ``BENCH PASS``, so coverage and mutants stopped.
+* Sign-off's frozen ``layers`` are the layers that must stay as they were;
+  the configurations first listed the changed ones.
+* The flush start trial's crossing entry still named the two replaced
+  registers, whose old cells no longer cross, and the rtl check paired the
+  RTL's ``resetting`` with the old cell of that name.
+* A trial's run never wrote its record, since the make rule expanded the
+  record flag too early.
 
 Not run or not met
 ------------------
