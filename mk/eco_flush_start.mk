@@ -1,9 +1,9 @@
-# trial metal fix of the flush start (design review, F13) on a patched copy of rtl/
+# the function checks of the RTL that release 2.1.1 ships, the copy of rtl/
+# that its metal-only ECO patches (mk/eco.mk)
 
-ECO_FLUSH_START_PATCH := eco/flush_start/rtl.patch
 ECO_FLUSH_START_DIR := $(BUILD)/eco_flush_start
-ECO_FLUSH_START_SRC := $(ECO_FLUSH_START_DIR)/src
-ECO_FLUSH_START_FILES := $(ECO_FLUSH_START_SRC)/files.f
+ECO_FLUSH_START_SRC := $(BUILD)/eco/release_2_1_1/src
+ECO_FLUSH_START_FILES := $(ECO_FLUSH_START_SRC)/rtl/files.f
 ECO_FLUSH_START_BENCH_DIR := $(ECO_FLUSH_START_DIR)/bench
 ECO_FLUSH_START_BENCH := $(ECO_FLUSH_START_BENCH_DIR)/$(BENCH_TOP)
 ECO_FLUSH_START_PROBE_DIR := $(ECO_FLUSH_START_DIR)/bench_flush
@@ -12,15 +12,6 @@ ECO_FLUSH_START_PROBE := $(ECO_FLUSH_START_PROBE_DIR)/$(BENCH_TOP)
 .PHONY: eco-flush-start-src eco-flush-start-checks bench-patched
 
 eco-flush-start-src: $(ECO_FLUSH_START_FILES)
-
-# The copy is made afresh each time, since a half-applied patch cannot be
-# applied again.
-$(ECO_FLUSH_START_FILES): $(ECO_FLUSH_START_PATCH) rtl/files.f $(wildcard rtl/*.sv)
-	rm -rf $(ECO_FLUSH_START_SRC)
-	mkdir -p $(ECO_FLUSH_START_SRC)
-	cp -r rtl $(ECO_FLUSH_START_SRC)/
-	patch -p1 -s -d $(ECO_FLUSH_START_SRC) --no-backup-if-mismatch < $(ECO_FLUSH_START_PATCH)
-	sed -E '/^\s*$$/d; s:^:$(ECO_FLUSH_START_SRC)/:' rtl/files.f > $@
 
 # Both benches of the copy are built here at no more than 4 jobs. The makes
 # of the runs below name these folders as their own and hold the benches as
@@ -61,7 +52,7 @@ $(addsuffix -patched,$(ECO_FLUSH_START_PROBE_RUNS)): %-patched: $(ECO_FLUSH_STAR
 	$(MAKE) --no-print-directory $* $(ECO_FLUSH_START_FLUSH_ARGS) -o $<
 
 # the formal checks of mk/formal.mk that hold the flush modules
-ECO_FLUSH_START_FORMAL := formal-handshake formal-handshake-late formal-lane-buffer formal-interleave-buffer
+ECO_FLUSH_START_FORMAL := formal-handshake formal-handshake-late formal-handshake-start formal-lane-buffer formal-interleave-buffer
 
 .PHONY: $(addsuffix -patched,$(ECO_FLUSH_START_FORMAL))
 

@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 PROJECT_CHECKS := check-floorplan $(if $(wildcard mk/checks.mk),check-skew check-insertion \
     check-vt check-scan check-xprop check-scan-enable check-spares check-revision)
+PROJECT_CHECKS += $(EXTRA_PROJECT_CHECKS)
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
@@ -29,6 +30,7 @@ $(FINAL_GDS): $(LAYOUT_DIR)/6_final.odb scripts/merge_gds.py
 	python3 scripts/merge_gds.py $(FINAL_DEF) $@ --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(foreach lef,$(FLOW_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--cells $(gds)) --allow-empty 'fake.*'
 
+ifeq ($(ECO_DELEGATE),)
 # Hand-off views for the level above, all from the routed database: GDS,
 # abstract, netlists with and without fill and taps, parasitics, the
 # constraints of every mode, timing models of every mode at SS and FF, each
@@ -37,6 +39,8 @@ $(FINAL_GDS): $(LAYOUT_DIR)/6_final.odb scripts/merge_gds.py
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_lvs.v \
     $(VIEWS_DIR)/$(TOP).spef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_READBACKS) $(VIEWS_DIR)/$(TOP)_pins.csv \
     $(VIEWS_DIR)/port_timing.rst
+
+endif
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	mkdir -p $(@D)
@@ -66,6 +70,7 @@ $(VIEWS_DIR)/port_timing.rst $(VIEWS_DIR)/clock_latency.rst $(VIEWS_DIR)/power.r
 	    --port-table $(VIEWS_DIR)/port_timing.rst --latency-table $(VIEWS_DIR)/clock_latency.rst \
 	    --power-table $(VIEWS_DIR)/power.rst
 
+ifeq ($(ECO_DELEGATE),)
 # the models against the flat netlist, held to the comparison's limit
 .PHONY: check-views
 check-views: $(VIEWS_DIR)/port_timing.rst
@@ -85,6 +90,7 @@ routed-image: $(LAYOUT_DIR)/6_final.odb scripts/routed_image.tcl
 	    IMAGE_FILE=$(CURDIR)/doc/images/routed.png IMAGE_RESOLUTION=0.4 \
 	    openroad -exit scripts/routed_image.tcl > $(LAYOUT_DIR)/routed_image.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/routed_image.log; exit 1; }
+endif
 
 # The project checks judge the routed trees on extracted wires, and every
 # stage is held as sign-off saw it, so that a change made meanwhile starts no
@@ -101,8 +107,9 @@ FINAL_CHECK_ARGS := $(addprefix -o ,$(FINAL_STAGES)) CHECKS_DIR=$(FINAL_CHECKS_D
 # compares them with that file. The project's checks run even when sign-off
 # fails, and either failure fails the target. Their folders are emptied first,
 # since the stages are held old and nothing derived from them would be
-# remade. Release 1.1 is rebuilt first, because the frozen check and the
-# macro check compare the layout with its DEF.
+# remade. Release 2.0 is rebuilt first for the macro check, and release 2.1's
+# base is held to its release run's DEF, which the frozen check of 2.1.1
+# compares the ECO's layout with.
 SIGNOFF_RECORD := $(if $(RECORD),--record)
 
 # make -n still runs a recipe line that calls $(MAKE), so under -n the
@@ -110,9 +117,10 @@ SIGNOFF_RECORD := $(if $(RECORD),--record)
 # dry run of signoff RECORD=1 once rewrote runs/signoff.csv.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
+ifeq ($(ECO_DELEGATE),)
 .PHONY: project-checks
 
-signoff: release-2-0 $(FINAL_GDS)
+signoff: release-2-0 $(RELEASE_2_1_STAMP) $(FINAL_GDS)
 	@status=0; \
 	$(if $(DRY_RUN),echo )signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
@@ -137,3 +145,7 @@ clock-generation-report:
 	@mkdir -p $(dir $(CLOCK_GENERATION_REPORT))
 	python3 scripts/clock_generation_report.py $(SIGNOFF_OUT) > $(CLOCK_GENERATION_REPORT)
 	column -t $(CLOCK_GENERATION_REPORT)
+else
+$(ECO_DELEGATED): $(ECO_READY)
+	$(MAKE) --no-print-directory $(ECO_MAKE_ARGS) $@
+endif

@@ -1,18 +1,20 @@
 # power of the routed database: func_B by sign-off, scan_shift measured by the project, and the breakdowns
 
-POWER_DIR := $(BUILD)/power
+POWER_DIR ?= $(BUILD)/power
 POWER_THREADS := 4
 POWER_DESIGN ?= design.json
 POWER_SYNTH ?= $(BUILD)/synth
 POWER_LAYOUT ?= $(BUILD)/layout
-POWER_B_OUT := $(BUILD)/signoff/power_b
+POWER_B_OUT ?= $(BUILD)/signoff/power_b
 POWER_A_OUT ?= $(BUILD)/signoff/$(TOP)
 
 .PHONY: power-b power-scan power-breakdown gated-share
 
+ifeq ($(ECO_DELEGATE),)
 power-b:
 	signoff run signoff/$(TOP)_power_b.toml -j $(POWER_THREADS) -D design=$(POWER_DESIGN) \
 	    -D layout=$(POWER_LAYOUT) -D synth=$(POWER_SYNTH) --only power --out $(POWER_B_OUT)
+endif
 
 # scan shift activity: the check-scan bench on the routed netlist, with a dump of the cell pins
 POWER_SCAN_DIR := $(POWER_DIR)/scan
@@ -36,6 +38,7 @@ POWER_SCAN_SCOPE := scan_shift_power_tb/bench/dut
 $(POWER_SCAN_DIR)/scan_shift_escaped.vcd: $(POWER_SCAN_VCD)
 	sed -e '/^\$$scope module/ s/\([][]\)/\\\1/g' $< > $@
 
+ifeq ($(ECO_DELEGATE),)
 power-scan: $(POWER_SCAN_DIR)/scan_shift_escaped.vcd scripts/power_scan.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) SDC_DIR=$(SDC_DIR) POWER_OUT=$(POWER_SCAN_DIR) POWER_DEF=$(POWER_DEF) \
 	    POWER_SPEF=$(POWER_SPEF) POWER_SCOPE=$(POWER_SCAN_SCOPE) POWER_VCD=$< \
@@ -44,16 +47,20 @@ power-scan: $(POWER_SCAN_DIR)/scan_shift_escaped.vcd scripts/power_scan.tcl
 	grep -E '^scan power' $(POWER_SCAN_DIR)/scan_shift.log
 	grep -E '^(annotated|scan_shift at SS)' $(POWER_SCAN_DIR)/power.log
 
+endif
+
 # breakdowns of the func_A sign-off, the func_B run and, once measured, scan_shift
 POWER_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 power_breakdown = python3 scripts/power_breakdown.py $(1) --def $(POWER_DEF) $(foreach lef,$(POWER_LEFS),--lef $(lef)) \
     $(if $(3),--config $(3)) --title $(2)
 
+ifeq ($(ECO_DELEGATE),)
 power-breakdown:
 	$(call power_breakdown,$(POWER_A_OUT),func_A,signoff/$(TOP).limits.toml)
 	$(call power_breakdown,$(POWER_B_OUT),func_B,signoff/$(TOP)_power_b.toml)
 	$(if $(wildcard $(POWER_SCAN_DIR)/report.json),$(call power_breakdown,$(POWER_SCAN_DIR),scan_shift))
+endif
 
 # flip-flops and SRAM clock pins behind a functional clock gate, by unit, from the synthesized netlist
 gated-share: $(POWER_SYNTH)/$(TOP).v scripts/gated_share.py

@@ -1,3 +1,14 @@
+--- a/rtl/ahb_regs.sv
++++ b/rtl/ahb_regs.sv
+@@ -54,7 +54,7 @@
+ 
+   // base-layer release 2.1, and the metal revision on top of it
+   localparam logic [7:0] BASE_RELEASE   = 8'h21;
+-  localparam logic [3:0] METAL_REVISION = 4'd0;
++  localparam logic [3:0] METAL_REVISION = 4'd1;
+ 
+   localparam int EVENT_DROP          = 0;
+   localparam int EVENT_UNCORRECTABLE = 1;
 --- a/rtl/flush_follower.sv
 +++ b/rtl/flush_follower.sv
 @@ -24,14 +24,22 @@

@@ -1,5 +1,5 @@
-# The spare registers that the trial takes in place of each follower's
-# resetting, which the leader on the other side synchronizes as before.
+# The spare registers that take each follower's resetting, which the leader
+# on the other side synchronizes as before.
 [[crossing]]
 scheme = "synchroniser"
 from = ["spare_c57_register_reset", "spare_c28_register_reset"]
@@ -11,4 +11,4 @@ reason = "each flush follower's resetting, now a spare register with an asynchro
 # spares against the patched RTL's synthesis register by register.
 [[retimed]]
 registers = ["u_lane_buffer.u_follower.resetting", "u_dp_tx.u_read.u_flush_follower.resetting"]
-reason = "in this metal-only change each follower's resetting is carried by a spare register with asynchronous set under a spare's name, while the old cell of the RTL's name stays in the base layers without a load, so the rtl check cannot pair them by name; equiv pairs them and proves them against the patched RTL's synthesis"
+reason = "in the metal-only change of release 2.1.1 each follower's resetting is carried by a spare register with asynchronous set under a spare's name, while the old cell of the RTL's name stays in the base layers without a load, so the rtl check cannot pair them by name; equiv pairs them and proves them against the patched RTL's synthesis"
