@@ -26,7 +26,7 @@ SELFTEST_CASES := tests/cases/checks
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 
 .PHONY: checks check-skew check-insertion check-vt check-scan check-xprop check-selftest check-spares \
-    check-revision check-revision-rtl
+    check-revision check-revision-rtl check-flush-start-netlist
 
 checks: check-skew check-insertion check-vt check-scan check-xprop
 
@@ -84,11 +84,14 @@ check-xprop: $(CHECKS_DIR)/xprop/cell_models.v
 	$(call run_bench,xprop,xprop_tb,tests/xprop_tb.sv $(XPROP_NETLIST) \
 	    $(CHECKS_DIR)/xprop/cell_models.v $(CHECK_MACRO_MODELS),$(CHECKS_DIR)/xprop)
 
-# spare cells of the final layout: the mix of every cluster, its tie-offs and its reach
+# spare cells of the final layout: the mix of every cluster, its tie-offs and its reach, with the
+# spares that an ECO used taken out
 SPARES_DEF ?= $(BUILD)/layout/6_final.def
 
+SPARES_USED ?=
+
 check-spares:
-	python3 scripts/check_spares.py $(SPARES_DEF) --settings flow/settings.tcl
+	python3 scripts/check_spares.py $(SPARES_DEF) --settings flow/settings.tcl $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # The revision register read through the port, on the routed netlist and on
 # the RTL. A metal revision changes the expected value.
@@ -105,6 +108,23 @@ check-revision: $(CHECKS_DIR)/revision/cell_models.v
 check-revision-rtl: $(BUILD)/sim/kit_cells.v
 	$(call run_bench,revision,revision_tb,tests/revision_tb.sv $$(sed '/^\s*$$/d' rtl/files.f) \
 	    $(BUILD)/sim/kit_cells.v $(CHECK_MACRO_MODELS) +revision=$(REVISION_EXPECTED),$(CHECKS_DIR)/revision_rtl)
+
+# The flush start check on the routed netlist, with its probes read from the
+# flush registers' cells.
+FLUSH_START_NETLIST ?= $(FINAL_NETLIST)
+FLUSH_START_DIR ?= $(CHECKS_DIR)/flush_start
+
+$(FLUSH_START_DIR)/flush_probe.svh: $(FLUSH_START_NETLIST) scripts/flush_probe.py scripts/verilog_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/flush_probe.py $< -o $@.tmp
+	mv $@.tmp $@
+
+$(FLUSH_START_DIR)/cell_models.v: $(FLUSH_START_NETLIST) scripts/cell_models.py scripts/verilog_netlist.py
+	$(write_cell_models)
+
+check-flush-start-netlist: $(FLUSH_START_DIR)/flush_probe.svh $(FLUSH_START_DIR)/cell_models.v
+	$(call run_bench,flush_start_early,flush_start_early_tb,-D FLUSH_PROBE_NETLIST tests/flush_start_early_tb.sv \
+	    tests/xprop_tb.sv $(FLUSH_START_NETLIST) $(FLUSH_START_DIR)/cell_models.v $(CHECK_MACRO_MODELS),$(FLUSH_START_DIR))
 
 # $(call expect_failure,CASE,COMMAND,MESSAGE): the check must fail, and say why
 define expect_failure
@@ -162,6 +182,12 @@ check-selftest:
 	    --settings flow/settings.tcl,FAIL spares: a logic cell at .55.00. 10.80. is)
 	$(call expect_failure,spares_untied,python3 scripts/check_spares.py $(SELFTEST_CASES)/spares_untied.def \
 	    --settings flow/settings.tcl,FAIL spares: spare_c00_nand2/B is on _net_)
+	$(call expect_failure,spares_used_tied,python3 scripts/check_spares.py $(SELFTEST_CASES)/spares_good.def \
+	    --settings flow/settings.tcl --used $(SELFTEST_CASES)/spares_used_tied.tsv,\
+	    FAIL spares: used spare spare_c00_inv_0 is still on the tie-offs)
+	python3 scripts/eco_report.py $(SELFTEST_CASES)/eco_start.def $(SELFTEST_CASES)/eco_start.def $(ECO_REPORT_CASE_ARGS)
+	$(call expect_failure,eco_moved,python3 scripts/eco_report.py $(SELFTEST_CASES)/eco_start.def \
+	    $(SELFTEST_CASES)/eco_moved.def $(ECO_REPORT_CASE_ARGS),FAIL eco report: cells: 2, 0 added, 0 removed, 1 moved)
 	$(MAKE) --no-print-directory check-revision-rtl
 	$(call expect_failure,revision_metal_1,$(MAKE) --no-print-directory check-revision-rtl \
 	    REVISION_EXPECTED=00002101 CHECKS_DIR=$(SELFTEST_DIR)/revision_metal_1,\
@@ -175,6 +201,9 @@ check-selftest:
 	$(call expect_failure,ports_driver_3ps,$(call view_ports,driver_3ps),\
 	    FAIL port timing: func_B FF byp_in.99. input setup: the model is +3.34 ps off)
 	@echo "PASS check-selftest: every check rejected its bad input"
+
+ECO_REPORT_CASE_ARGS = --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --used $(SELFTEST_CASES)/eco_used_none.tsv \
+    --out $(SELFTEST_DIR)/eco_report.txt
 
 # $(call view_ports,CASE): the port timing check on one case of a flat and a model table
 view_ports = python3 scripts/view_report.py $(SELFTEST_CASES)/ports_$(1)_FF_flat.tsv \

@@ -60,12 +60,24 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--reach", type=float, default=24.0, help="largest Manhattan distance in um from a "
                         "logic cell to a spare of each kind")
+    parser.add_argument("--used", help="spares that an ECO took, as its spares_used.tsv, judged as connected; "
+                        "the reach of the spares left free is reported beside the base layers' reach")
     args = parser.parse_args()
 
     mix = read_mix(args.settings)
     kinds = sorted(set(mix.values()))
     components, connections = read_def(args.def_file)
     failures = []
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            header = handle.readline().split("\t")
+            if header[0] != "spare":
+                print(f"FAIL spares: {args.used} has no spare column")
+                return 1
+            for line in handle:
+                if line.strip():
+                    used.add(line.split("\t")[0])
 
     # clusters and their cells
     clusters = defaultdict(dict)
@@ -101,6 +113,12 @@ def main():
             instance = f"spare_c{cluster}_{name}"
             pins = connections.get(instance, {})
             register = master.startswith(("SDFH", "DFFASRHQN"))
+            if instance in used:
+                if instance not in components:
+                    failures.append(f"used spare {instance} is not in the layout")
+                elif all(net.startswith(tie) for pin, net in pins.items() if pin not in ("CLK", "SE", "SI", "QN")):
+                    failures.append(f"used spare {instance} is still on the tie-offs of its cluster")
+                continue
             for pin, net in sorted(pins.items()):
                 if pin == "QN":
                     pass
@@ -121,29 +139,45 @@ def main():
 
     # reach: each logic cell to the nearest spare of each kind
     spares_by_kind = defaultdict(list)
+    free_by_kind = defaultdict(list)
     for cluster, cells in clusters.items():
         for name, (master, x, y) in cells.items():
             if name in mix:
                 spares_by_kind[master].append((x, y))
+                if f"spare_c{cluster}_{name}" not in used:
+                    free_by_kind[master].append((x, y))
     logic = [(x, y) for name, (master, x, y) in components.items()
              if not SPARE.match(name) and not SKIPPED.match(master)]
+
+    def farthest_from(points):
+        farthest, farthest_cell, beyond = 0.0, None, 0
+        for x, y in logic:
+            distance = min(abs(x - sx) + abs(y - sy) for sx, sy in points)
+            beyond += distance > args.reach
+            if distance > farthest:
+                farthest, farthest_cell = distance, (x, y)
+        return farthest, farthest_cell, beyond
+
+    # the base layers' reach, with the used spares where they stand
     worst = {}
     for kind in kinds:
         points = spares_by_kind.get(kind, [])
         if not points:
             failures.append(f"no spare {kind}")
             continue
-        farthest = 0.0
-        farthest_cell = None
-        for x, y in logic:
-            distance = min(abs(x - sx) + abs(y - sy) for sx, sy in points)
-            if distance > farthest:
-                farthest = distance
-                farthest_cell = (x, y)
+        farthest, farthest_cell, beyond = farthest_from(points)
         worst[kind] = farthest
         if farthest > args.reach:
             failures.append(f"a logic cell at ({farthest_cell[0]:.2f}, {farthest_cell[1]:.2f}) is {farthest:.1f} um "
                             f"from the nearest {kind}, over {args.reach:g} um")
+
+    # what a later ECO still finds, once the used spares are gone
+    free_reach = []
+    used_kinds = {master for cluster, cells in clusters.items() for name, (master, x, y) in cells.items()
+                  if f"spare_c{cluster}_{name}" in used}
+    for kind in sorted(used_kinds):
+        farthest, farthest_cell, beyond = farthest_from(free_by_kind[kind])
+        free_reach.append(f"{kind} {farthest:.1f} um ({beyond} logic cells over {args.reach:g} um)")
 
     for failure in failures[:20]:
         print(f"FAIL spares: {failure}")
@@ -153,8 +187,11 @@ def main():
     total = sum(spare_area_cells.values())
     print(f"spares: {len(clusters)} clusters, {total} cells, {len(logic)} logic cells; farthest logic cell from a "
           f"spare of each kind {max(worst.values()):.1f} um ({max(worst, key=worst.get)})")
-    print(f"PASS spares: every cluster has the mix with its inputs tied and outputs free, and every logic cell "
-          f"has a spare of each of {len(kinds)} kinds within {args.reach:g} um")
+    if used:
+        print(f"spares: {len(used)} used by the ECO and connected; farthest logic cell from a free spare of each "
+              f"used kind: {', '.join(free_reach)}")
+    print(f"PASS spares: every cluster has the mix with its {'free ' if used else ''}inputs tied and outputs free, "
+          f"and every logic cell has a spare of each of {len(kinds)} kinds within {args.reach:g} um")
     return 0
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Spares used, nets rerouted and layers changed by a metal-only ECO, from the
-start and final DEF of the layout."""
+start and final DEF of the layout, which must hold the same cells in the same
+places."""
 import argparse
 import csv
 import re
@@ -72,6 +73,29 @@ def net_shapes(path):
     return shapes
 
 
+def components(path):
+    """Master, place and orientation of every cell, fill and taps included."""
+    cells = {}
+    inside = False
+    text = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not inside:
+                continue
+            text.append(line.strip())
+            if line.rstrip().endswith(";"):
+                words = " ".join(text).split()
+                text = []
+                place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", " ".join(words))
+                cells[words[1]] = (words[2], place.groups() if place else None)
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("start_def")
@@ -86,6 +110,19 @@ def main():
     after = net_shapes(args.final_def)
     if not before or not after:
         print("FAIL eco report: a DEF has no routed nets")
+        return 1
+
+    cells_before = components(args.start_def)
+    cells_after = components(args.final_def)
+    added = sorted(set(cells_after) - set(cells_before))
+    removed = sorted(set(cells_before) - set(cells_after))
+    kept = set(cells_before) & set(cells_after)
+    moved = sorted(name for name in kept if cells_before[name][1] != cells_after[name][1])
+    swapped = sorted(name for name in kept if cells_before[name][0] != cells_after[name][0])
+    cell_line = (f"cells: {len(cells_after)}, {len(added)} added, {len(removed)} removed, {len(moved)} moved, "
+                 f"{len(swapped)} of another master (fill and taps included)")
+    if not cells_before or added or removed or moved or swapped:
+        print(f"FAIL eco report: {cell_line}; first {(added + removed + moved + swapped)[:3]}")
         return 1
 
     changed = sorted(net for net in set(before) | set(after) if before.get(net) != after.get(net))
@@ -112,7 +149,7 @@ def main():
     metal = sorted((layer for layer in layer_shapes if layer not in cut_layers), key=lambda name: int(name[1:]))
     cut = sorted((layer for layer in layer_shapes if layer in cut_layers), key=lambda name: int(name[1:]))
 
-    lines = [f"spares used: {len(used)}"]
+    lines = [cell_line, f"spares used: {len(used)}"]
     lines += [f"  {count} {kind}" for kind, count in sorted(kinds.items())]
     lines.append("clusters used: " + ", ".join(f"c{cluster} ({count})" for cluster, count in sorted(clusters.items())))
     lines.append(f"nets rerouted: {len(changed)}")
