@@ -234,12 +234,36 @@ transfers. Addresses are byte offsets in the 4 KB window of ``haddr``.
    * - ``0x03C``
      - ``REVISION``
      - RO
-     - ``0x00002100``
+     - ``0x00002101``
      - [3:0] ``METAL``, metal revision; [15:8] ``BASE``, base-layer
-       release. Release 2.1 reads ``BASE`` = ``0x21`` and ``METAL`` = 0
+       release. Values by release below
 
 Every other offset reads zero and ignores writes, with an OKAY response.
 Writes to RO registers are ignored with an OKAY response.
+
+``REVISION`` is a constant of the layout. Bits [7:4] and [31:16] read zero.
+``BASE`` changes with a release of the base layers, and ``METAL`` with a
+metal-only revision of the same base layers.
+
+.. list-table:: ``REVISION`` by release
+   :header-rows: 1
+
+   * - Release
+     - ``REVISION``
+     - ``BASE`` [15:8]
+     - ``METAL`` [3:0]
+   * - 2.0 and earlier
+     - ``0x00000000``, no register at this offset
+     - ``0x00``
+     - 0
+   * - 2.1
+     - ``0x00002100``
+     - ``0x21``
+     - 0
+   * - 2.1.1
+     - ``0x00002101``
+     - ``0x21``
+     - 1
 
 The counters are 32 bits wide and wrap. Each lives in its own clock's domain,
 returns to zero at a reset of that domain, and is copied to hclk by a
@@ -320,11 +344,15 @@ request and rose after that phase was set, so no block or pair written before
 a flush is read after it. This holds for any number of resets of either side
 during a flush, with either clock stopped, clk_core included as it is in rate
 B during a core reset (specification, Crossing flush). The request phase is
-set only while the FRL or DP side is held in reset with its clock running, so
-in four-state simulation the first flush after power-up ends once
-``frl_rx_rst_n`` and ``dp_tx_rst_n`` have each been held low that way for at
-least one cycle of their own clock plus ten core root cycles (ten clk_core
-cycles in rate A, twenty in rate B).
+set only while the core side sees the FRL or DP reset port low and that side
+in reset. In release 2.1.1 the FRL or DP reset shows at once, with that
+side's clock running or stopped, so in four-state simulation the first flush
+after power-up ends, once the FRL and DP clocks run, if ``frl_rx_rst_n`` and
+``dp_tx_rst_n`` have each been held low for at least ten core root cycles
+with clk_core running (ten clk_core cycles in rate A, twenty in rate B). In
+release 2.1 the reset shows only at an edge of that side's clock, so that
+clock must also run while the port is low, and the hold is one cycle of that
+clock longer.
 Release 1.0 lacks the phase bit, and the integration notes list what that
 release does after such pulses.
 

@@ -663,8 +663,10 @@ released through a ``reset_sync`` of its own clock: ``core_rst_n``,
 ``frl_rx_rst_n``, ``dp_tx_rst_n`` and ``hresetn``. pix_clk has no reset.
 Registers inside a domain reset synchronously from the synchronizer's output,
 and datapath registers have no reset, so every register but those of the
-synchronizers can be a scan flip-flop. While ``test_mode`` is high each
-synchronized reset is replaced by its port.
+synchronizers can be a scan flip-flop. The exception is each crossing
+follower's ``flush_resetting``, which the synchronizer's output sets
+asynchronously from release 2.1.1 (Crossing flush). While ``test_mode`` is
+high each synchronized reset is replaced by its port.
 
 Each side of a crossing also takes its neighbour's reset port through a
 ``reset_sync`` of its own clock, which is set asynchronously and so catches a
@@ -716,15 +718,16 @@ flag is needed as well as ``flush_resetting``, because a sample of
 ``flush_resetting`` can still be high a few edges after the other side has
 left reset and reloaded ``flush_ack_phase``, and a setting then could make
 that reloaded, older phase look current. The other side's reset port must
-therefore be held low with its own clock and the core root running, for at
-least one cycle of its own clock plus ten core root cycles, at power-up or at
-a later reset of that side, before the phase has a value in four-state
-simulation. The core root runs at half the clk_core rate in rate B, so ten of
-its cycles are ten clk_core cycles in rate A and twenty in rate B. The
-setting takes eight of them in the four-state start. The
-other side changes ``flush_ack_phase`` only while ``flush_ack`` is low, and
-``flush_ack`` only while ``flush_ack_phase`` holds, so the core side never
-samples a mix of the two.
+therefore be held low with the core root running for at least ten core root
+cycles, at power-up or at a later reset of that side, before the phase has a
+value in four-state simulation. The other side's clock need not run
+meanwhile, because its reset sets ``flush_resetting`` at once (see below).
+The core root runs at half the clk_core rate in rate B, so ten of its cycles
+are ten clk_core cycles in rate A and twenty in rate B. The setting takes
+eight of them in the four-state start. The other side changes
+``flush_ack_phase`` only while ``flush_ack`` is low, and ``flush_ack`` only
+while ``flush_ack_phase`` holds, so the core side never samples a mix of the
+two.
 
 The other side asks for a flush by holding a ``flush_need`` level. Its own
 reset and its flag of the core's reset set it, and it is cleared only when
@@ -736,11 +739,26 @@ moves data across while it is in any step of the handshake, so both resume
 from zero. While the FRL side is in flush it drops blocks, and while the DP
 side is in flush it sends idle pairs.
 
-``flush_resetting`` rises at the first edge of the other side's reset, before
-any other level changes, and falls one edge after the first edge out of
-reset, at which ``flush_ack_phase`` is reloaded from the synchronizer. Until
-then ``flush_ack_phase`` holds its value from before the reset, which can be
-older than the request that the core side shows.
+The other side's synchronized reset sets ``flush_resetting`` asynchronously,
+so it is high from the fall of the reset port, before any other level
+changes, whether or not that side's clock runs. At every edge of that side's
+clock in reset, ``flush_need`` is raised with the request phase then seen as
+its phase, and ``flush_ack`` is lowered. At the first edge out of reset
+``flush_ack_phase`` is reloaded from the synchronizer, and
+``flush_resetting`` falls one edge later. Until then ``flush_ack_phase``
+holds its value from before the reset, which can be older than the request
+that the core side shows.
+
+A reset port that rises before its side's clock runs leaves that side in
+reset, because its reset synchronizer releases only at the second edge of
+the clock. ``flush_resetting`` then stays high until the clock has run, so
+the core side sets its phase while it sees the port low and ignores
+``flush_ack_phase`` until the other side has reloaded it. Once the clock
+runs, the other side passes two edges in reset and the handshake completes
+as after any other reset. A start that holds the FRL and DP reset ports low
+for ten core root cycles and releases them before their clocks run therefore
+brings both crossings out of flush with known phases once the clocks run,
+in four-state simulation too (make check-flush-start-early).
 
 No acknowledge completes a request that it does not answer. The other side
 raises ``flush_ack`` only from a request sample that shows the phase it
@@ -755,6 +773,15 @@ same proofs hold with synchronizer bits that may resolve one cycle late
 no phase and accepted the first value after ``flush_req`` rose. After core
 reset pulses during a flush it could complete on an acknowledge raised for
 the request before, or resume while the other side was still in flush.
+
+The asynchronous setting of ``flush_resetting`` is new in release 2.1.1,
+which makes it in the metal layers alone, on a spare register with
+asynchronous set in each crossing. Before it, ``flush_resetting`` rose only at
+the first edge of the other side's clock in reset, so the setting of the
+phase needed that clock to run while the port was low. A start that released
+the FRL or DP reset before its clock ran left that crossing in flush with the
+phases unknown in four-state simulation until the reset was next held with
+its clock running (design review, finding F13).
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -799,8 +826,10 @@ Design for test
 Sixteen scan chains are stitched by location after placement, between
 ``scan_in[i]`` and ``scan_out[i]``, with ``scan_en`` as shift enable. In the
 RTL ``scan_out`` is tied low and the scan inputs are unread. The clock gates'
-test enable is ``scan_en`` (Clock gating). The divider, the hand-over registers and the
-reset synchronizers' flip-flops stay off the chains.
+test enable is ``scan_en`` (Clock gating). The divider, the hand-over
+registers and the reset synchronizers' flip-flops stay off the chains, and
+so do the two ``flush_resetting`` registers of release 2.1.1, which are spare
+registers with asynchronous set.
 
 Spare cells and metal revision
 ------------------------------
@@ -813,9 +842,11 @@ no function. Spare registers are clocked like the registers around them, and
 the spare scan flip-flops are on the scan chains of their clock roots.
 
 The ``REVISION`` register (interface document, "Registers") identifies the
-layout release. Its ``BASE`` field names the release of the base layers and reads
-``0x21`` for release 2.1. Its ``METAL`` field names the metal revision on
-those base layers and reads 0 for release 2.1. Each ``METAL`` bit is taken
-from one of a pair of tie cells, a tie-high and a tie-low, placed beside the
-gate that reads the bit. A metal revision changes a bit by moving its wire to
-the other tie cell of the pair, so it needs no base-layer change.
+layout release. Its ``BASE`` field names the release of the base layers and
+reads ``0x21`` for releases 2.1 and 2.1.1. Its ``METAL`` field names the
+metal revision on those base layers and reads 0 for release 2.1 and 1 for
+release 2.1.1. Each ``METAL`` bit is taken from one of a pair of tie cells, a
+tie-high and a tie-low, placed beside the gate that reads the bit. A metal
+revision changes a bit by moving its wire to the other tie cell of the pair,
+so it needs no base-layer change. Release 2.1.1 moved bit 0 to its tie-high
+cell.
