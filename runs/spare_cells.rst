@@ -311,8 +311,8 @@ sequential power of a register in func_A (5.63 mW over 14,340 cells, 0.39
 uW) they would take at most about 0.09 mW; this is an estimate.
 
 Setup in scan_shift fell from +629.8 to +276.3 ps, and the insertion in
-func_B rose by 29.8 ps. The 237 spare registers are sinks of the trees, but
-neither change was traced to its cause; both stay inside their limits.
+func_B rose by 29.8 ps. Both stay inside their limits, and both are traced
+below ("Figures that moved from release 2.0").
 
 Trials
 ------
@@ -399,6 +399,313 @@ the stage or the configuration, not of the trial:
   RTL's ``resetting`` with the old cell of that name.
 * A trial's run never wrote its record, since the make rule expanded the
   record flag too early.
+
+Figures that moved from release 2.0
+-----------------------------------
+
+Three figures of the table above moved between the release runs and were
+traced on both release builds. No spare cell stands on any of the traced
+paths, though the spares changed the placement that the trees were built on.
+The skew and the insertion come from the clock trees below the core root,
+which grew unevenly in release 2.1. The scan_shift setup slack comes from hold
+padding on the ``core_rst_n`` input, which the hold repair placed where the
+path to the divider's hold synchronizer shares it, and from the later scan
+clock that the port delays are referenced to.
+
+Every figure below was made by ``make release-compare``
+(``mk/release_compare.mk``), which loads each release build's final DEF and extraction, one mode and
+corner a session, as the clock latency check does, and reads the extraction
+ahead of the constraints, as sign-off does::
+
+    make -j2 release-compare BUILD=<own folder> COMPARE_OLD=<2.0 build>/layout \
+        COMPARE_NEW=<2.1 build>/layout \
+        'COMPARE_SINKS=u_rs_decoder/u_delay_line/g_row[68].stored[3]$$_DFF_P_/CLK u_chunk_fifo/u_bank3/u_ram/clk'
+
+It times func_B at SS and scan_shift at SS and FF (280 s with two sessions of
+two threads). It reproduces the clock latency check's figures of both
+releases to the tenth and release 2.0's scan_shift slack. Release 2.1's
+scan_shift slack comes out at +273.9 ps against sign-off's +276.3 ps, since
+the layout's extraction is not sign-off's own. The tree-stage figures came
+from the same target on the placement's estimate (68 s)::
+
+    make release-compare ... COMPARE_DEF=3_cts.def COMPARE_SPEF= COMPARE_RUNS=scan_shift_FF
+
+Scan shift setup
+~~~~~~~~~~~~~~~~
+
+The worst scan_shift path at SS is the same in both releases: ``core_rst_n``
+to ``u_clock_control/u_divider_hold_sync/stage1$_DFF_P_/D``, bounded by the
+5,000 ps maximum delay from ``scan_clk`` to ``clk_core``. The port's 4,000 ps
+input delay is referenced to the register clock pin nearest the mean
+``scan_clk`` arrival, and that reference is kept when clock latency is
+ignored, so the path pays for every picosecond the scan clock tree gains.
+From sign-off's scan_shift SS setup report, release 2.0::
+
+    0.0264    0.0005    0.2538 ^ u_frl_rx/u_pack/first_half[35]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+              4.0000    4.2538 v input external delay
+    0.0150    0.0013    4.2551 v core_rst_n (in)
+    0.0088    0.0227    4.2778 v hold4839/Y (BUFx2_ASAP7_75t_L)
+    0.0129    0.0293    4.3072 v hold4840/Y (BUFx4_ASAP7_75t_L)
+    0.0413    0.0299    4.3371 v input2547/Y (BUFx3_ASAP7_75t_SL)
+    0.0210    0.0221    4.3592 ^ _71460_/Y (INVx1_ASAP7_75t_SL)
+                        0.6298   slack (MET)
+
+and release 2.1, where the 13 hold cells stand among six other buffers::
+
+    0.0317    0.0028    0.2920 ^ u_rs_decoder/u_delay_line/g_row[47].stored[6]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+              4.0000    4.2920 v input external delay
+    0.0150    0.0014    4.2934 v core_rst_n (in)
+    0.0126    0.0309    4.3243 v hold3806/Y (BUFx4_ASAP7_75t_L)
+    ...
+    0.0117    0.0230    4.4822 v hold13522/Y (BUFx2_ASAP7_75t_L)
+    0.0126    0.0184    4.5006 v input2550/Y (BUFx6f_ASAP7_75t_SL)
+    0.0084    0.0190    4.5196 v hold3488/Y (BUFx3_ASAP7_75t_SL)
+    ...
+    0.0214    0.0219    4.7012 v load_slew12115/Y (BUFx6f_ASAP7_75t_SL)
+    0.0159    0.0146    4.7158 ^ _71632_/Y (INVx1_ASAP7_75t_SL)
+                        0.2763   slack (MET)
+
+.. list-table:: ``core_rst_n`` to the divider's hold synchronizer, scan_shift SS, sign-off (ps)
+   :header-rows: 1
+
+   * - Part
+     - 2.0
+     - 2.1
+   * - Reference pin latency
+     - 253.8
+     - 292.0
+   * - Hold cells (count and delay)
+     - 2, 52.0
+     - 13, 289.3
+   * - Other cells and wire
+     - 53.4
+     - 134.6
+   * - Setup time
+     - 10.9
+     - 7.8
+   * - Slack
+     - +629.8
+     - +276.3
+
+The port reaches 16 pins, all in ``u_clock_control``: the RESETN pins and
+bypass multiplexers of the five reset synchronizers it feeds, and the
+divider's hold synchronizer. In release 2.0 two hold cells stand ahead of
+the port buffer, and the others sit on branches toward the synchronizers. In
+release 2.1 seven stand ahead of the port buffer, so every load takes them,
+and six more stand on the branch that also carries the divider's hold
+synchronizer. Ten of the 13 were inserted by the hold repair after the clock
+trees and three by the repair after global routing. They serve the removal
+check of the reset synchronizers against ``scan_clk``, which only scan_shift
+times, since the functional modes exempt the reset ports from hold checks.
+The repair pads every hold and removal check to a margin of 10 ps. At
+the tree stage, the synchronizer of ``u_frl_sees_core`` was clocked 32.8 ps
+after the reference pin at FF, against 15.8 ps for 2.0's tightest case,
+because the scan clock's spread had doubled:
+
+.. list-table:: Removal through ``core_rst_n``, scan_shift FF
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+   * - ``scan_clk`` spread at the tree stage
+     - 19.7 ps
+     - 36.9 ps
+   * - Tightest removal slack at the tree stage
+     - 26.1 ps (``u_core_reset_sync``)
+     - 10.4 ps (``u_frl_sees_core/u_reset_sync``)
+   * - Tightest removal slack through the port's first cell, final layout
+     - 18.8 ps
+     - 47.8 ps
+   * - ``scan_clk`` mean arrival, final layout, SS
+     - 253.2 ps
+     - 292.5 ps
+
+On the routed layout the padding is about 38 ps at FF more than the margin
+asks for, and no later step took a hold cell out. No spare cell
+stands on the net. The spares' scan enable nets carry no timed path, since
+``scan_en`` is held by case analysis in every mode, and the path is no chain
+path (the worst ``scan_clk`` path goes from port to port, +1,037.4 and
++1,141.0 ps).
+
+The fix for the next base-layer release is in the constraints. The
+scan_shift constraints should give the three reset ports the hold exception that the functional
+modes give them, so that the repair has no reason to pad ``core_rst_n``.
+This rests on the tester holding the resets still during shift, which must
+be confirmed with the test program. The tree fix below brings back the
+earlier reference.
+
+Clock core insertion in func_B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latest ``clk_core_mux`` sink of func_B at SS is
+``u_rs_decoder/u_delay_line/g_row[68].stored[3]$_DFF_P_/CLK`` in release
+2.1, at 391.6 ps. In release 2.0 that pin arrived at 352.1 ps, and the
+latest was the clock pin of ``u_chunk_fifo/u_bank3/u_ram`` at 361.8 ps
+(380.4 ps in 2.1). From the clock latency check's path report, release 2.0's
+latest sink::
+
+    30.1  171.5 ^ u_clock_control/u_root_core/u_mux/Y (AO22x2_ASAP7_75t_SL)
+    24.6  359.3 ^ clkbuf_0__15034_/Y (BUFx12f_ASAP7_75t_SL)
+     2.5  361.8 ^ u_chunk_fifo/u_bank3/u_ram/clk (fakeram_256x64)
+
+and release 2.1's::
+
+    25.7  170.5 ^ u_clock_control/u_root_core/u_mux/Y (AO22x2_ASAP7_75t_SL)
+    39.6  298.3 ^ clkbuf_leaf_6__14872_/Y (BUFx12f_ASAP7_75t_SL)
+    26.9  325.2 ^ u_rs_decoder/u_delay_line/g_row[68].u_gate/u_icg/GCLK (ICGx2_ASAP7_75t_L)
+    25.5  350.7 ^ clkbuf_0__14953_/Y (BUFx6f_ASAP7_75t_SL)
+    39.6  390.3 ^ clkbuf_leaf_4__14953_/Y (BUFx4_ASAP7_75t_SL)
+     1.3  391.6 ^ u_rs_decoder/u_delay_line/g_row[68].stored[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+At the core root multiplexer the two releases agree within 1 ps. The
+40.5 ps gained below it lie in the leaf level above the row's clock gate and
+in the gate's own tree, where 2.1 has smaller buffers under more load:
+
+.. list-table:: Clock path of ``g_row[68].stored[3]``, func_B SS (arrival, ps)
+   :header-rows: 1
+
+   * - Stage
+     - 2.0
+     - 2.1
+   * - Divider clock pin
+     - 32.7
+     - 36.6
+   * - Core root multiplexer
+     - 171.5
+     - 170.5
+   * - Third tree level
+     - 253.0 (``BUFx6f``, 2 loads)
+     - 258.7 (``BUFx12f``, 9 loads, 37.7 fF)
+   * - Leaf buffer, feeding the row gates
+     - 277.7 (10 loads, 22.4 fF)
+     - 298.3 (16 loads, 36.6 fF)
+   * - Row gate output
+     - 304.3
+     - 325.2
+   * - Gated root buffer
+     - 325.5 (``BUFx12f``, 4 loads)
+     - 350.7 (``BUFx6f``, 7 loads)
+   * - Gated leaf buffer
+     - 351.2 (``BUFx6f``, 14 loads)
+     - 390.3 (``BUFx4``, 11 loads)
+   * - Register clock pin
+     - 352.1
+     - 391.6
+
+No spare register hangs on this path, since spares take only ungated clock
+nets. The tree stage's log shows where the two builds parted. Its tree
+repair round (the ``clock_tree_repair`` hook, described in Tools, section
+Hooks) is kept only when the estimated worst slack improves. In 2.0 it
+made hold worse and was undone. In 2.1 it bought 1.5 ps of estimated hold
+slack, which the hold repair mends in any case, and it was kept with wider
+trees:
+
+.. list-table:: Tree stage estimates, before and after the repair round (ps)
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+   * - ``clk_core_mux`` skew
+     - 38.3, 44.5 undone
+     - 42.6, 47.3 kept
+   * - ``scan_clk`` skew
+     - 34.1, 53.2 undone
+     - 38.4, 60.9 kept
+   * - ``frl_rx_clk`` skew
+     - 21.2, 24.3 undone
+     - 20.5, 27.4 kept
+   * - Worst hold slack
+     - -104.0, -108.4
+     - -78.6, -77.1
+   * - ``clk_core_mux`` insertion in func_B after the stage
+     - 384.9
+     - 418.6 (target 420.0)
+
+The round works within the 80 ps skew limit of the layout settings, so
+nothing stopped it. The spare cells changed the placement that the trees
+were built on, and so which way the round's judgement fell. That share was
+not measured, since no build without spares was made.
+
+The fix for the next base-layer release is in the tree repair hook: judge
+its rounds by skew rather than by worst slack, or give it a skew limit near
+the built trees' own spread (about 40 ps) in place of the 80 ps limit.
+
+.. list-table:: func_B SS, ``clk_core_mux``
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+   * - Insertion (latest sink)
+     - 361.8 ps
+     - 391.6 ps
+   * - Mean arrival
+     - 351.8 ps
+     - 372.9 ps
+
+Worst clock skew
+~~~~~~~~~~~~~~~~
+
+The worst skew is ``clk_core_mux`` in func_B at SS in both releases. Its
+latest sink is the one traced above, and its earliest is a lockup latch in
+both (``scan_lockup_2`` at 337.8 ps in 2.0, ``scan_lockup_1`` at 357.9 ps in
+2.1). The 9,359 sinks that both releases have moved later by 2.2 to 40.1 ps,
+21.1 ps on the mean, so the spread widened with the uneven growth of the
+trees above. The cause and the fix are those of the insertion. From the
+clock latency check, release 2.0 and release 2.1::
+
+    func_B  SS  clk_core_mux  9360  12  337.8  361.8  scan_lockup_2/CLK  u_chunk_fifo/u_bank3/u_ram/clk
+    func_B  SS  clk_core_mux  9477  12  357.9  391.6  scan_lockup_1/CLK  u_rs_decoder/u_delay_line/g_row[68].stored[3]$_DFF_P_/CLK
+
+The 117 spare registers on ``clk_core_mux`` arrive between 360.3 and
+379.7 ps. Without them the earliest and latest sinks of 2.1 stay the same.
+The other clocks spread likewise:
+
+.. list-table:: Skew, latest minus earliest sink (ps)
+   :header-rows: 1
+
+   * - Clock, mode, corner
+     - 2.0
+     - 2.1
+     - 2.1 without spares
+   * - ``clk_core_mux``, func_B, SS
+     - 24.0
+     - 33.7
+     - 33.7
+   * - ``frl_rx_clk``, func_B, SS
+     - 21.3
+     - 30.2
+     - 30.2
+   * - ``hclk``, func_B, SS
+     - 10.5
+     - 17.7
+     - 17.7
+   * - ``scan_clk``, scan_shift, SS
+     - 16.3
+     - 49.1
+     - 49.1
+
+Sign-off's own skew figure also rose, from 21.7 to 52.4 ps, and was not
+traced to its clock. Release 2.1's base layers stay as they are. Every figure
+above is inside its limit.
+
+The trace did not cover these points:
+
+* No build of 2.1 without spares, or with the tree repair round undone, was
+  made, so the fixes above are not yet measured.
+* The tree-stage figures come from the repaired tree-stage DEF, with the
+  constraints read on it. The reference pin that the flow's own repair saw
+  before the round was not reproduced.
+* The three hold cells added after global routing were not traced to their
+  check.
+* The trunk's removal slack on the final layout (18.8 and 47.8 ps) came from
+  working sessions of the same loading that report through the port's first
+  cell, and the port's fan-out from a walk of both final netlists. The target
+  does not remake either.
+* Sign-off was not run again. Its reports of both release runs were read as
+  they stand.
 
 Not run or not met
 ------------------
