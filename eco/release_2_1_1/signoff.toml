@@ -3,6 +3,7 @@
 [[crossing]]
 scheme = "synchroniser"
 from = ["spare_c57_register_reset", "spare_c28_register_reset"]
+to = ["u_lane_buffer.u_leader.u_handshake_sync.stage1", "u_dp_tx.u_write.u_flush_leader.u_handshake_sync.stage1"]
 reason = "each flush follower's resetting, now a spare register with an asynchronous set from the follower's reset, is a level held until the leader's synchronizer has taken it, as the register that it replaces was"
 
 # The rtl check pairs registers by name, and the old cell of each resetting
