@@ -4,9 +4,11 @@
 # RTL that release 2.1's layers hold.
 CI_STEPS := check-selftest signoff-function bench-flush-patched bench-decoder-output check-flush-start-patched \
     check-flush-start-held-patched check-flush-start-early-patched formal-handshake-patched \
-    formal-handshake-late-patched formal-lane-buffer-patched model-test ci-flow equivalence signoff-early
+    formal-handshake-late-patched formal-handshake-start-patched formal-handshake-start-selftest \
+    formal-lane-buffer-patched model-test ci-flow equivalence signoff-early
 # steps made of independent proofs, run side by side
-CI_PARALLEL_STEPS := formal-handshake-patched formal-handshake-late-patched formal-lane-buffer-patched
+CI_PARALLEL_STEPS := formal-handshake-patched formal-handshake-late-patched formal-handshake-start-patched \
+    formal-lane-buffer-patched
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff/ci_function
 
 .PHONY: ci signoff-function

@@ -26,7 +26,9 @@ FORMAL_INTERLEAVE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_f
     dp_tx_write dp_tx_read
 
 .PHONY: formal-lane-buffer formal-lane-buffer-control formal-interleave-buffer formal-handshake \
-    formal-handshake-late $(addprefix formal-handshake-,data answer live cover late_data late_answer late_live)
+    formal-handshake-late $(addprefix formal-handshake-,data answer live cover late_data late_answer late_live) \
+    formal-handshake-start formal-handshake-start-selftest \
+    $(addprefix formal-handshake-start-,data answer known live cover late_data late_answer late_live)
 
 # $(call formal_run,NAME[,TASK,INVARIANT]): the check's job with the selected RTL, run in its own folder
 formal_job = $(1)$(if $(2),_$(2))$(if $(3),_$(3))
@@ -37,6 +39,8 @@ define formal_run
 	@sby -f -d $(FORMAL_DIR)/$(call formal_job,$(1),$(2),$(3)) $(FORMAL_DIR)/$(call formal_job,$(1),$(2),$(3)).sby $(2) \
 	    > $(FORMAL_DIR)/$(call formal_job,$(1),$(2),$(3)).log 2>&1; \
 	status=$$?; grep -E $(if $(3),'summary: (counterexample|  failed)|DONE','summary: (engine|counterexample|  failed|Elapsed clock)|DONE') \
+	    $(FORMAL_DIR)/$(call formal_job,$(1),$(2),$(3)).log; \
+	test $$status -eq 0 || sed -n 's/.*summary:   failed \(assertion .*\)/FAIL $(call formal_job,$(1),$(2),$(3)): \1/p' \
 	    $(FORMAL_DIR)/$(call formal_job,$(1),$(2),$(3)).log; \
 	exit $$status
 endef
@@ -78,3 +82,26 @@ formal-handshake-late: $(addprefix formal-handshake-,$(FORMAL_LATE_TASKS))
 $(addprefix formal-handshake-,$(FORMAL_LATE_TASKS)): formal-handshake-%: tests/formal/flush_handshake_late.sby \
     $(FORMAL_HARNESS) $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(filter-out sync_bits reset_sync,$(FORMAL_HANDSHAKE_RTL))))
 	$(call formal_run,flush_handshake_late,$*)
+
+# The same model from a start at which the far reset is released before the
+# far clock has run (design review, F13), with the far reset held over ten
+# clk_core edges, with ideal and with late bits. The known task holds a second
+# pair from a power-up state of its own, on the same clocks and resets, and
+# passes only if both pairs show the same phases and flush levels from the
+# far release on.
+FORMAL_START_TASKS := data answer known live cover late_data late_answer late_live
+
+formal-handshake-start: $(addprefix formal-handshake-start-,$(FORMAL_START_TASKS))
+
+$(addprefix formal-handshake-start-,$(FORMAL_START_TASKS)): formal-handshake-start-%: tests/formal/flush_handshake_start.sby \
+    $(FORMAL_HARNESS) $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_HANDSHAKE_RTL)))
+	$(call formal_run,flush_handshake_start,$*)
+
+# Release 2.1's follower raises resetting only at an edge of its own clock, so
+# at this start the power-up state decides the phase. The known task must fail
+# there on the phase.
+formal-handshake-start-selftest:
+	$(call expect_failure,formal_handshake_start_known,$(MAKE) --no-print-directory formal-handshake-start-known \
+	    FORMAL_DIR=$(SELFTEST_DIR)/formal_handshake_start,\
+	    FAIL flush_handshake_start_known: assertion flush_handshake_formal.known_req_phase)
+	@echo "PASS formal-handshake-start-selftest: the start leaves the phase to the power-up state on $(FORMAL_RTL)"

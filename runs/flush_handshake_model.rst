@@ -187,7 +187,8 @@ With the patch every task of both models passes at one thread (run on
 
 What the model leaves out: the data paths themselves (the lane buffer's and
 interleave buffer's own formal checks cover them and did not decide), starts
-other than 20 steps of both sides in reset with both clocks running, and
+other than 20 steps of both sides in reset with both clocks running (but see
+the stopped-clock start below), and
 any clock relation but free or the realistic one above.
 
 RTL runs
@@ -207,3 +208,137 @@ FRL and DP resets of one cycle of their own clock plus ten core root cycles
 after the clocks start, and passes. It fails on a copy whose DP leader never
 sets its phase, and a probe with resets of 3 ns (FRL) and 2 ns (DP) left the
 interleave buffer's phases unknown.
+
+Stopped-clock start
+-------------------
+
+Every task above starts with 20 solver steps of both resets with both clocks
+running, so no proof reached the start of design review finding F13, in which
+the FRL or DP reset is released before its clock has run. ``make
+formal-handshake-start`` runs the same model from such a start
+(``STOPPED_START`` in the harness). Both resets are asserted at the first
+step. The far reset is held over ten clk_core edges, the specification's ten
+core root cycles in rate A, and the far clock makes no edge until that reset
+has been released. It may start at any later step or never. The core clock
+and the core reset are free from the first step, so the core side can also
+release its reset with its clock stopped. After the far release everything is
+free, as in the other tasks, and the checks start there. The data, answer and
+liveness tasks run with ideal and with late bits, with the windows of the
+tasks above (175 and 230).
+
+Two properties are added for the start:
+
+* The core side neither completes a request nor resumes before the far side
+  has made two edges out of its power-up reset (``start_completion`` and
+  ``start_resume``, in the data, answer and known proofs).
+* The phases are known (the ``known`` task). In two states a register without
+  reset still holds some value, so release 2.1's start completes, and its
+  liveness run passes at this start as well. The phase is unknown only in
+  four-state simulation, where ``make check-flush-start-early`` judges it.
+  The formal counterpart is a second pair of the same modules on the same
+  clocks and resets, from a power-up state of its own. From the far release
+  on, both pairs must show the same ``flush_req_phase``, ``flush_req`` and
+  core flush level. Once the far side has made two edges out of its reset,
+  they must also show the same ``flush_ack_phase``, ``flush_ack``,
+  ``flush_need`` and far flush level. PDR proves this without a bound, and
+  a value that only the power-up state decides shows as a disagreement.
+
+Each configuration ran at ``make -k -j 4`` on the working tree of commit
+``a7b23a7`` with this change, on 2026-12-24. "Patch" is release 2.1's RTL
+with the follower's ``resetting`` set by its reset at once (the F13 change of
+release 2.1.1). Times are each job's own, with up to four jobs side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task (``formal-handshake-start-``)
+     - Release 2.1
+     - Patch
+   * - data (abc pdr)
+     - proved, 22 s
+     - proved, 10 s
+   * - answer (abc pdr)
+     - proved, 65 s
+     - proved, 90 s
+   * - known (abc pdr)
+     - fails at step 22 on ``known_req_phase``, 1 s
+     - proved, 123 s
+   * - live (bmc, depth 177)
+     - pass, 8 s
+     - pass, 9 s
+   * - cover (bmc)
+     - all three reached (steps 47, 48 and 65), 45 s
+     - all three reached (steps 55, 56 and 73), 99 s
+   * - late_data (abc pdr)
+     - proved, 45 s
+     - proved, 22 s
+   * - late_answer (abc pdr)
+     - proved, 136 s
+     - proved, 35 s
+   * - late_live (bmc, depth 232)
+     - pass, 12 s
+     - pass, 14 s
+   * - whole target
+     - 160 s
+     - 124 s
+
+The third cover is new, and it shows both sides out of flush after this
+start. On release 2.1 the known proof fails as follows::
+
+  summary:   failed assertion flush_handshake_formal.known_req_phase at flush_handshake_formal.sv:280.7-280.60 step 22
+
+In the trace the core reset is released at step 1, before the first clk_core
+edge at step 2. The far reset is released at step 21, after ten clk_core
+edges, and the far clock never toggles. ``resetting`` is 0 in both pairs
+throughout, the leader sees ``resetting`` low from step 2 on, and the
+setting of the phase never fires in either pair. At step 22
+``flush_req_phase`` is 0 in one pair and 1 in the other, each pair's
+power-up value. ``make formal-handshake-start-selftest`` runs the known task
+on the RTL of ``rtl/`` and passes only if it fails on ``known_req_phase``,
+so it passes on release 2.1's RTL. On the patched copy it fails with
+``FAIL selftest: formal_handshake_start_known passed``.
+
+Three probes were run by hand on the patched copy. The known proof fails
+with the far reset held over seven clk_core edges (step 16) and passes with
+eight (63 s), since the setting takes eight. The liveness run fails with its
+window at step 150 or 160 and passes at 170. A leader that takes the echo
+while ``resetting`` is seen and needs no low sample fails
+``start_completion`` in the data task at step 38.
+
+With this change both existing targets still pass on both copies, every
+one of their seven tasks (``make -k -j 4 formal-handshake
+formal-handshake-late``). The whole run took 114 s on release 2.1 and 56 s on the patch,
+against 81 s on release 2.1 with the harness before the change. ``make
+formal-handshake-start-patched`` and the other two targets also pass on
+release 2.1.1's RTL copy, which carries the metal revision too (164 s).
+
+What this case does not cover:
+
+* A far clock that makes edges during the hold and then stops before the
+  release. With that assumption removed, on a copy of the harness, the
+  patch fails the known proof at step 28 on ``known_far``. The far clock
+  made one edge at step 2, before the leader's phase was set, and stopped
+  until the release. The follower's request synchronizer took each
+  leader's power-up phase at that edge, and at the last edge in reset
+  (step 24) ``need_phase`` was loaded from it, 0 in one pair and 1 in the
+  other. The early edge had also used up a stage of the far side's flag of
+  the core reset, so the flag had fallen before the first edge at which it
+  reloads ``need_phase``. At step 28 ``flush_need`` cleared in one pair and
+  stayed high in the other, and the leader answers a ``flush_need`` with a
+  further renewal, so the two leaders can end with different phases.
+  Release 2.1 fails the same probe on ``known_req_phase`` at step 22. A
+  four-state simulation of the two modules alone, outside the project's
+  benches, shows the same start. With the core reset released at 1 ns, one
+  far edge at 1.5 ns, the far reset released at 12 ns and the far clock
+  (3 ns) running from 20 ns, the patch is still in flush at 300 ns with
+  ``flush_need`` high and ``need_phase`` unknown. Without the early edge it
+  is out of flush with known phases, and release 2.1 fails both starts.
+  The specification's hold, which no longer asks for the far clock to run,
+  does not rule this start out.
+* Rate B, in which the ten cycles of the hold are core root cycles at half
+  the clk_core rate. The model counts clk_core edges.
+* The known proof with late bits, since each pair resolves its own bits and
+  the pairs may then differ without any power-up value deciding.
+* Four-state values themselves. The known proof shows that no power-up
+  value decides the levels, but it does not model how the simulator treats
+  an unknown value in a condition.

@@ -1,31 +1,21 @@
-module flush_handshake_formal (
-  (* gclk *) input logic gclk,
-  input logic core_enable,
-  input logic far_enable,
-  input logic core_port_rst_n,
-  input logic far_port_rst_n
+module flush_handshake_pair (
+  input  logic core_clk,
+  input  logic far_clk,
+  input  logic core_port_rst_n,
+  input  logic far_port_rst_n,
+  output logic core_rst_n,
+  output logic far_rst_n,
+  output logic core_sees_far_reset,
+  output logic far_sees_core_reset,
+  output logic req,
+  output logic req_phase,
+  output logic ack,
+  output logic ack_phase,
+  output logic need,
+  output logic resetting,
+  output logic core_flushing,
+  output logic far_flushing
 );
-
-  // clocks toggle on free enables of the solver's clock
-  logic core_clk = 1'b0;
-  logic far_clk = 1'b0;
-  always_ff @(posedge gclk) begin
-    core_clk <= core_clk ^ core_enable;
-    far_clk <= far_clk ^ far_enable;
-  end
-
-  logic core_rst_n;
-  logic far_rst_n;
-  logic core_sees_far_reset;
-  logic far_sees_core_reset;
-  logic req;
-  logic req_phase;
-  logic ack;
-  logic ack_phase;
-  logic need;
-  logic resetting;
-  logic core_flushing;
-  logic far_flushing;
 
   reset_sync u_core_reset (.clk(core_clk), .arst_n(core_port_rst_n), .test_mode(1'b0), .rst_n(core_rst_n));
   reset_sync u_far_reset (.clk(far_clk), .arst_n(far_port_rst_n), .test_mode(1'b0), .rst_n(far_rst_n));
@@ -60,6 +50,88 @@ module flush_handshake_formal (
     .flushing           (far_flushing)
   );
 
+endmodule
+
+module flush_handshake_formal (
+  (* gclk *) input logic gclk,
+  input logic core_enable,
+  input logic far_enable,
+  input logic core_port_rst_n,
+  input logic far_port_rst_n
+);
+
+  // clocks toggle on free enables of the solver's clock
+  logic core_clk = 1'b0;
+  logic far_clk = 1'b0;
+  always_ff @(posedge gclk) begin
+    core_clk <= core_clk ^ core_enable;
+    far_clk <= far_clk ^ far_enable;
+  end
+
+  logic core_rst_n;
+  logic far_rst_n;
+  logic core_sees_far_reset;
+  logic far_sees_core_reset;
+  logic req;
+  logic req_phase;
+  logic ack;
+  logic ack_phase;
+  logic need;
+  logic resetting;
+  logic core_flushing;
+  logic far_flushing;
+
+  flush_handshake_pair u_pair (
+    .core_clk            (core_clk),
+    .far_clk             (far_clk),
+    .core_port_rst_n     (core_port_rst_n),
+    .far_port_rst_n      (far_port_rst_n),
+    .core_rst_n          (core_rst_n),
+    .far_rst_n           (far_rst_n),
+    .core_sees_far_reset (core_sees_far_reset),
+    .far_sees_core_reset (far_sees_core_reset),
+    .req                 (req),
+    .req_phase           (req_phase),
+    .ack                 (ack),
+    .ack_phase           (ack_phase),
+    .need                (need),
+    .resetting           (resetting),
+    .core_flushing       (core_flushing),
+    .far_flushing        (far_flushing)
+  );
+
+  logic core_clk_q = 1'b0;
+  logic far_clk_q = 1'b0;
+  always_ff @(posedge gclk) begin
+    core_clk_q <= core_clk;
+    far_clk_q <= far_clk;
+  end
+  wire core_edge = core_clk && !core_clk_q;
+  wire far_edge = far_clk && !far_clk_q;
+
+`ifdef STOPPED_START
+`ifndef HOLD_EDGES
+`define HOLD_EDGES 4'd10
+`endif
+  // Both resets are asserted at the first step, and both clocks and the core
+  // reset are free from then on. The far reset is held over HOLD_EDGES
+  // clk_core edges, and the far clock makes no edge until that reset has been
+  // released. The checks start at the release.
+  logic first_step = 1'b1;
+  logic [3:0] hold_edges = 4'd0;
+  logic far_released = 1'b0;
+  always_ff @(posedge gclk) begin
+    first_step <= 1'b0;
+    if (core_edge && hold_edges != `HOLD_EDGES) hold_edges <= hold_edges + 4'd1;
+    if (far_port_rst_n) far_released <= 1'b1;
+  end
+  wire starting = !far_released;
+  always @(*) begin
+    if (first_step) assume (!core_port_rst_n && !far_port_rst_n);
+    if (hold_edges != `HOLD_EDGES) assume (!far_port_rst_n);
+    if (!far_released) assume (!far_enable);
+  end
+`else
   // both sides start in reset with both clocks running
   logic [4:0] start_steps = 5'd0;
   wire starting = start_steps != 5'd20;
@@ -69,14 +141,7 @@ module flush_handshake_formal (
   always @(*) begin
     if (starting) assume (!core_port_rst_n && !far_port_rst_n && core_enable && far_enable);
   end
-
-  logic core_clk_q = 1'b0;
-  logic far_clk_q = 1'b0;
-  always_ff @(posedge gclk) begin
-    core_clk_q <= core_clk;
-    far_clk_q <= far_clk;
-  end
-  wire far_edge = far_clk && !far_clk_q;
+`endif
 
   // Each request carries an epoch, which moves beside req through the far
   // side's synchronizer, into the acknowledge and back. A new request is req
@@ -165,6 +230,64 @@ module flush_handshake_formal (
   end
 `endif
 
+`ifdef STOPPED_START
+  // far edges since the far side left its power-up reset
+  logic [1:0] far_out_edges = 2'd0;
+  always_ff @(posedge far_clk) begin
+    if (far_rst_n && far_out_edges != 2'd2) far_out_edges <= far_out_edges + 2'd1;
+  end
+`ifndef LIVENESS
+  always @(posedge gclk) begin
+    if (!starting) begin
+      // the core side neither completes nor resumes on the far side's power-up levels
+      start_completion: assert (!(req_q && !req) || far_out_edges == 2'd2);
+      start_resume: assert (!(core_clear_q && !core_clear) || far_out_edges == 2'd2);
+    end
+  end
+`endif
+
+`ifdef TWIN
+  // A second pair on the same clocks and resets starts from a power-up state
+  // of its own. Where both pairs agree, no power-up value decides the level.
+  logic twin_req;
+  logic twin_req_phase;
+  logic twin_ack;
+  logic twin_ack_phase;
+  logic twin_need;
+  logic twin_resetting;
+  logic twin_core_flushing;
+  logic twin_far_flushing;
+  flush_handshake_pair u_twin (
+    .core_clk            (core_clk),
+    .far_clk             (far_clk),
+    .core_port_rst_n     (core_port_rst_n),
+    .far_port_rst_n      (far_port_rst_n),
+    .core_rst_n          (),
+    .far_rst_n           (),
+    .core_sees_far_reset (),
+    .far_sees_core_reset (),
+    .req                 (twin_req),
+    .req_phase           (twin_req_phase),
+    .ack                 (twin_ack),
+    .ack_phase           (twin_ack_phase),
+    .need                (twin_need),
+    .resetting           (twin_resetting),
+    .core_flushing       (twin_core_flushing),
+    .far_flushing        (twin_far_flushing)
+  );
+  always @(posedge gclk) begin
+    if (!starting) begin
+      known_req_phase: assert (twin_req_phase == req_phase);
+      known_core: assert (twin_req == req && twin_core_flushing == core_flushing);
+      if (far_out_edges == 2'd2) begin
+        known_ack_phase: assert (twin_ack_phase == ack_phase);
+        known_far: assert (twin_ack == ack && twin_need == need && twin_far_flushing == far_flushing);
+      end
+    end
+  end
+`endif
+`endif
+
 `ifdef REALISTIC
   // clk_core stops only in a core reset; the far clock is at most half as fast and may stop
   logic far_enable_q = 1'b0;
@@ -177,7 +300,6 @@ module flush_handshake_formal (
 `ifdef RATIO
   // at least two clk_core edges between far edges, except in a core reset
   logic [1:0] core_edges = 2'd0;
-  wire core_edge = core_clk && !core_clk_q;
   always_ff @(posedge gclk) begin
     if (far_edge) core_edges <= {1'b0, core_edge};
     else if (core_edge && core_edges != 2'd2) core_edges <= core_edges + 2'd1;
@@ -212,5 +334,11 @@ module flush_handshake_formal (
       cover (started && req_q && !req && !far_rst_n);
     end
   end
+
+`ifdef STOPPED_START
+  always @(posedge gclk) begin
+    if (!starting) cover (!core_clear && !far_flushing);
+  end
+`endif
 
 endmodule
