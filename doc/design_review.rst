@@ -8,7 +8,7 @@ was, and the specification now carries the fix. No requirement was eased.
 
 The last column names the bench run (``+test=NAME``), the project script or
 the sign-off check that covers the finding. A row stays open until that test
-exists and passes; the README lists the open ones.
+exists and passes; the release notes list the open ones.
 
 .. list-table::
    :header-rows: 1
@@ -546,3 +546,183 @@ layout tool and synthesis on small netlists, and by script on the DEFs.
      - The ECO stage releases the mark on each spare and tie net that it
        rewires, and sets it again.
      - both trials
+
+Review of release 2.1, and release 2.1.1
+----------------------------------------
+
+Release 2.1 was read after its release run against the requirements and its
+run record. Five findings (V1 to V5) came from that reading, and each is
+closed by a run, a test or a written cause. Release 2.1.1 then changed the
+flush handshake's reset behaviour in the metal layers (finding F13), and that
+change was reviewed by one reviewer (R1 to R12) on the patched RTL, the ECO's
+mapping and its routed database, with simulations of the follower alone and
+of the start, proofs of the handshake model, and static timing of the new
+set pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Three figures moved from release 2.0 to 2.1 untraced: scan_shift
+       setup from +629.8 to +276.3 ps, the clk_core insertion in func_B from
+       361.8 to 391.6 ps, and the worst skew from 24.0 to 33.7 ps. The
+       scan_shift path is ``core_rst_n`` to the divider's hold synchronizer,
+       which took 13 hold cells (two in 2.0) for the removal check of the
+       reset synchronizers in scan_shift. The insertion and the skew grew
+       below the core root, where the tree repair round was kept in 2.1 for
+       1.5 ps of estimated hold. No spare cell is on these paths.
+     - low
+     - Release 2.1's base stays, since every figure is inside its limit. For
+       the next base layers: scan_shift gives the three reset ports the hold
+       exception that the functional modes have, and the tree repair rounds
+       are judged by skew or bounded near the trees' own spread (about 40 ps).
+     - ``make release-compare`` on the two release builds; run record "Spare
+       cells and the metal-only ECO stage of release 2.1", section "Figures
+       that moved from release 2.0"
+   * - V2
+     - The func_B standard-cell power of 2.1 was a range (8.38 to 10.92 mW)
+       because the breakdown put standard-cell and SRAM leakage in one row,
+       while 2.0's was one number, and the spares' leakage and clock-pin
+       power were estimated.
+     - low
+     - Standard-cell power is measured one way for 2.0, 2.1 and 2.1.1, by
+       instance, with the SRAMs' leakage (1.55 mW) taken out, and the
+       spares' own leakage and clock-pin power are measured on the
+       database. In func_B at SS, 2.0 takes 9.26 mW and 2.1 takes 9.38 mW
+       with its spares (9.26 mW without them, 0.12 mW in the spares).
+     - ``make power-cells``; run record "Release 2.1.1, metal revision 1"
+   * - V3
+     - The handshake model started with both clocks running, so no proof
+       covered F13's start, in which the FRL or DP reset is released before
+       its clock has run. At that start release 2.1 leaves the phase to the
+       power-up state: a second pair from other power-up values shows
+       another ``flush_req_phase`` from the release on (step 22).
+     - low
+     - The model gains a stopped-clock start: both resets at the first step,
+       the far reset held over ten clk_core edges with the far clock stopped
+       until after its release, with ideal and late bits. The core side must
+       neither complete nor resume before two far edges out of reset, and a
+       second pair from its own power-up state must show the same phases and
+       flush levels from the release on. Release 2.1.1's follower passes
+       every task. A far clock that makes an edge during the hold and then
+       stops is not covered, and release 2.1.1 fails there (listed in the
+       release notes).
+     - ``make formal-handshake-start-patched``, and ``make
+       formal-handshake-start-selftest``, which passes only if release 2.1's
+       RTL fails the known task on the phase
+   * - V4
+     - The README ran to about 700 lines, where the requirements ask for a
+       short one, and four of its lines and one make comment named release
+       1.1's frozen check, DEF and patch as current.
+     - low
+     - The README keeps the design, one picture, the target and release
+       tables, the status and the build; the histories and every weakness
+       are in the release notes. The stale lines are corrected.
+     - the README and "Release notes"
+   * - V5
+     - The trials' routed netlists were never simulated, apart from the
+       revision read.
+     - medium
+     - Release 2.1.1's project checks run on its own routed netlist: scan
+       shift, four-state reset, rate switch with and without core resets,
+       the revision read (``0x00002101``) and the flush start, which fails on
+       2.1's routed netlist and passes on 2.1.1's.
+     - ``make signoff`` (project checks of 2.1.1), ``make
+       check-flush-start-netlist``
+   * - R1
+     - The new set is driven by the follower's reset synchronizer through
+       its test-mode bypass, and a fall of ``test_mode`` can give a short
+       pulse that sets ``resetting`` with no other register of that side in
+       reset. A directed run shows ``resetting`` falling at the next edge,
+       with ``flush_ack``, ``flush_need`` and the phase unchanged.
+     - low
+     - None needed: the leader only ignores echoes for a few cycles, and a
+       functional reset follows scan in the integration notes.
+     - directed simulation of the patched follower
+   * - R2
+     - ``resetting`` now rises at the reset's assertion, and the other levels
+       change at the first edge in reset, which can come at once, so with
+       late bits the leader can see them before ``resetting``.
+     - low
+     - None needed: the late-bit proofs pass on the patched RTL and fail a
+       follower whose ``resetting`` falls at the first edge out.
+     - ``make formal-handshake-late-patched``
+   * - R3
+     - Recovery and removal at the spare registers' set pins were new
+       timing arcs on a metal-only change.
+     - low
+     - None needed: func_A removal +104.5 and +71.3 ps at SS, +45.0 and +32.1
+       ps at FF; scan_shift removal from the ports +184.9 and +163.5 ps at SS.
+     - sign-off ``slack``
+   * - R4
+     - ``resetting`` now also changes asynchronously to both clocks at the
+       reset's assertion, a reset-domain crossing into the leader.
+     - low
+     - None needed: one inverter and one buffer to the leader's two-stage
+       synchronizer, bound met by +723 ps.
+     - sign-off ``crossings``
+   * - R5
+     - The integration notes said that scan does not test the two spare
+       registers, though their set comes from the reset ports in test mode
+       and their output reaches a chain flop.
+     - low
+     - The integration notes say how they are reached and that no pattern
+       generator was run on them.
+     - the integration notes, "Test"
+   * - R6
+     - About 56 pin faults around the two registers (0.012% of the
+       netlist's) need a capture with a reset pulse or two captures.
+     - low
+     - None in the layout; pattern generation must allow the reset ports as
+       capture events, or the loss is accepted. No pattern generator was
+       run (listed in the release notes).
+     - not covered
+   * - R7
+     - At the early start the follower's ``need_phase`` is unknown until the
+       fourth FRL edge and takes its value only because ``core_rst_n`` was
+       low before the FRL and DP clocks started.
+     - low
+     - None needed: every power-up of the integration notes holds the core
+       reset first.
+     - ``make check-flush-start-early-patched``, ``make
+       check-flush-start-netlist``
+   * - R8
+     - The spare register with its inverters must equal the patched RTL's
+       ``resetting``, including its polarity in reset.
+     - low
+     - None needed: traced by hand, and proved register by register.
+     - sign-off ``equiv``
+   * - R9
+     - The old ``resetting`` cell stays on its chain, now feeding only its
+       successor's scan input.
+     - low
+     - None needed: chain order and length are those of 2.1.
+     - ``make check-scan``
+   * - R10
+     - The crossing entry of the spare registers named no receiver, so it
+       would allow a crossing from a spare into any domain.
+     - low
+     - The entry names the two leaders' handshake synchronizers as its only
+       receivers.
+     - sign-off ``crossings``
+   * - R11
+     - The specification's "Crossing flush" still gave 2.1's rise of
+       ``resetting`` at the first edge and its hold with the far clock
+       running.
+     - low
+     - The section gives 2.1.1's behaviour, and 2.1's as history.
+     - the specification
+   * - R12
+     - The ECO moves ``spare_c57_register_reset`` from a leaf of another
+       tree to the FRL leaf of the follower, so two leaves change by one
+       sink.
+     - low
+     - None needed: skew and insertion are judged on the ECO's layout.
+     - ``make check-skew``, ``make check-insertion`` on 2.1.1
+

@@ -4,8 +4,8 @@ Cyllene-PCON implementation plan
 ``cyllene_pcon`` is implemented as one flat block in ASAP7 with twelve SRAM
 macros. The flow is synthesis, then placement and routing stages written in
 OpenROAD's Tcl (``flow/``), with a database and a DEF saved after each stage
-under ``build/layout/``. The tools that run each step are listed in
-``tools/README.rst``.
+under ``build/layout/``. The tools that run each step are listed in the
+tools' own notes in ``tools/``.
 
 A flat block was chosen because its 50,000 cells and twelve SRAMs fit the
 tools' memory and run time, and because one clk_core tree has to serve three

@@ -722,6 +722,11 @@ therefore be held low with the core root running for at least ten core root
 cycles, at power-up or at a later reset of that side, before the phase has a
 value in four-state simulation. The other side's clock need not run
 meanwhile, because its reset sets ``flush_resetting`` at once (see below).
+If it runs while the port is low, it must keep running through the hold, as
+in release 2.1. A clock that makes a few edges early in the hold and then
+stops until after the release is not covered: the other side then takes its
+``flush_need`` phase from synchronizer stages that have not yet seen the
+request, and the phases can stay unknown.
 The core root runs at half the clk_core rate in rate B, so ten of its cycles
 are ten clk_core cycles in rate A and twenty in rate B. The setting takes
 eight of them in the four-state start. The other side changes

@@ -61,9 +61,9 @@ check-flush-start-held: $(FLUSH_RTL_FILES) $(BUILD)/sim/kit_cells.v
 	$(call run_bench,flush_start_held,flush_start_held_tb,tests/flush_start_held_tb.sv tests/xprop_tb.sv \
 	    $$(sed '/^\s*$$/d' $(FLUSH_RTL_FILES)) $(KIT_CELLS) $(CHECK_MACRO_MODELS),$(FLUSH_DIR)/flush_start_held)
 
-# The same start judged before any reset of one domain alone. The RTL fails
-# it, since its FRL and DP resets end before their clocks start (design
-# review, F13), and it runs outside CI.
+# The same start judged before any reset of one domain alone. Release 2.1's
+# RTL fails it, since its FRL and DP resets end before their clocks start
+# (design review, F13); CI runs it on the patched copy of 2.1.1.
 check-flush-start-early: $(FLUSH_RTL_FILES) $(BUILD)/sim/kit_cells.v
 	$(call run_bench,flush_start_early,flush_start_early_tb,tests/flush_start_early_tb.sv tests/xprop_tb.sv \
 	    $$(sed '/^\s*$$/d' $(FLUSH_RTL_FILES)) $(KIT_CELLS) $(CHECK_MACRO_MODELS),$(FLUSH_DIR)/flush_start_early)

@@ -42,3 +42,6 @@ power_2_1_scan_shift,2026-12-24,86d8297,power scan_shift SS 12.84 mW,project mea
 power_2_1_func_B,2026-12-24,86d8297,power func_B SS 53.62 mW,sign-off power rate B,,,,,,,,,,59021,
 trial_flush_start,2026-12-24,cae34d6,sign-off,sign-off,215.5,0.0,233.8,0.0,276.3,0.0,9.1,0,0,59021,9654.1
 trial_metal_revision,2026-12-24,f7c7280,sign-off,sign-off,215.5,0.0,233.8,0.0,276.3,0.0,9.1,0,0,59021,9654.1
+release_2_1_1,2026-12-24,d90c896,sign-off,sign-off,215.5,0.0,233.8,0.0,276.3,0.0,9.1,0,0,59021,9654.1
+power_2_1_1_func_B,2026-12-24,d90c896,power func_B SS 53.62 mW,sign-off power rate B,,,,,,,,,,59021,
+power_2_1_1_scan_shift,2026-12-24,d90c896,power scan_shift SS 12.84 mW,project measurement,,,,,,,,,,59021,

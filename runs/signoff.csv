@@ -31,6 +31,22 @@ cyllene_pcon_1_1,setup_slack_ns,0.174095
 cyllene_pcon_1_1,synth_cells,47917
 cyllene_pcon_1_1,timed_endpoints,87861
 cyllene_pcon_1_1,wire_length_um,326452
+cyllene_pcon_2_1_1,bench_rs_symbols_per_cycle,6.8862
+cyllene_pcon_2_1_1,bench_workload_end_ns,28088
+cyllene_pcon_2_1_1,cell_area_um2,9654.13
+cyllene_pcon_2_1_1,core_area_um2,24628.7
+cyllene_pcon_2_1_1,die_area_um2,25596.8
+cyllene_pcon_2_1_1,excepted_endpoints,1218
+cyllene_pcon_2_1_1,exceptions,38
+cyllene_pcon_2_1_1,hold_slack_ns,0.009103
+cyllene_pcon_2_1_1,max_delays_ns,14.6667
+cyllene_pcon_2_1_1,period_ns,0.88889
+cyllene_pcon_2_1_1,power_mw,58.8769
+cyllene_pcon_2_1_1,rs_capacity_gbps,61.9758
+cyllene_pcon_2_1_1,setup_slack_ns,0.215482
+cyllene_pcon_2_1_1,synth_cells,42010
+cyllene_pcon_2_1_1,timed_endpoints,89364
+cyllene_pcon_2_1_1,wire_length_um,372861
 cyllene_pcon_flush_start,bench_rs_symbols_per_cycle,6.8862
 cyllene_pcon_flush_start,bench_workload_end_ns,28088
 cyllene_pcon_flush_start,cell_area_um2,9654.13
