@@ -460,13 +460,15 @@ release-2-0``), and ``make check-macros`` the macro places.
 Metal-only ECO
 --------------
 
-A metal-only ECO is made as a trial on a copy of release 2.1's final
-database. A trial ``TRIAL`` is a folder ``eco/TRIAL/`` with the RTL change as
-a patch (``rtl.patch``) and the changed points (``points.txt``), one
-``register`` or ``strap`` line each with its instance path. A trial may add
-sign-off entries of its own (``signoff.toml``). It is listed in
-``ECO_TRIALS`` of ``mk/eco.mk`` with the layers that it may change, the bench
-that proves it and its reason. ``make eco-TRIAL`` then runs these steps:
+A metal-only ECO is made on a copy of release 2.1's final database, which
+main's files rebuild and ``make release-2-1`` holds to the release run's DEF
+checksum (``runs/release_2_1.sha256``). An ECO ``NAME`` is a folder
+``eco/NAME/`` with the RTL change as a patch (``rtl.patch``) and the changed
+points (``points.txt``), one ``register`` or ``strap`` line each with its
+instance path, and sign-off entries of its own (``signoff.toml``). It is
+listed in ``ECOS`` of ``mk/eco.mk`` with the layers that must stay
+unchanged, the bench that proves it and its reason. Release 2.1.1 is the ECO
+``release_2_1_1``. ``make eco-NAME`` then runs these steps:
 
 #. The patch is applied to a copy of ``rtl/``, which is synthesized with the
    frozen synthesis script and settings.
@@ -488,17 +490,19 @@ that proves it and its reason. ``make eco-TRIAL`` then runs these steps:
 The stage stops on a router or antenna violation, on a setup or hold miss at
 either corner of any mode, on a changed placement, and on a spare out of
 reach. It maps plain logic only, so a new clock gate, latch or falling-edge
-register stops it too. Its report (``eco_report.txt`` beside the trial's
+register stops it too. Its report (``eco_report.txt`` beside the ECO's
 layout) lists the spares used by kind and cluster, the nets rerouted, and
 the metal and via layers whose shapes changed, which are the masks of the
 revision. The distance of each spare from its cone is in
 ``spares_used.tsv``.
 
-Each trial is signed off with its own configuration,
-``signoff/cyllene_pcon_TRIAL.toml``, which ``make trial-configs`` generates
-from the main one (``scripts/trial_config.py``). Its frozen check keeps the
-base layers, ports, pin order, pins and outline against release 2.1's final
-DEF and allows only the layers that the trial names. ``make
-signoff-eco-TRIAL`` runs it. The trials of release 2.1 and the masks that
-they changed are listed in the integration notes, "Spare cells and
+Each ECO is signed off with its own configuration, which ``make
+eco-configs`` generates from the main one (``scripts/eco_config.py``),
+``signoff/cyllene_pcon_2_1_1.toml`` for release 2.1.1. Its frozen check
+keeps the base layers, ports, pin order, pins and outline against release
+2.1's final DEF and names the layers that must not change. ``make signoff``
+judges release 2.1.1 in a make of its own over the ECO's folders, with its
+project checks on the ECO's routed netlist, and ``make signoff RELEASE=2.1``
+judges the base. The trials of release 2.1, retired at release 2.1.1, and the
+masks of each change are listed in the integration notes, "Spare cells and
 metal-only ECOs".
