@@ -85,7 +85,9 @@ The release run is ``make signoff RECORD=1`` on a fresh clone of ``d90c896``
 with an empty build folder, at 8 threads. It rebuilt release 2.0 from
 ``05dd620`` for the macro check (311 s, checksum matched), built release
 2.1's base from main's files and matched its release run's final DEF
-(``c5ab3d12...``, ``runs/release_2_1.sha256``), built the ECO, and ran
+(``c5ab3d12...``, ``runs/release_2_1.sha256``; with one digit of that
+file changed, ``make release-2-1`` stops with ``release 2.1: FAIL final DEF
+sha256``), built the ECO, and ran
 sign-off on ``signoff/cyllene_pcon_2_1_1.toml`` and every project check on
 the ECO's routed database. Continuous integration ran beside it for its first
 13 minutes.
@@ -288,7 +290,8 @@ Continuous integration
 
 ``bash .ci/run`` passed 16 of 16 steps in 13 min 33 s on a fresh clone of
 ``d90c896`` with an empty home folder and only the system's search path,
-while the release run's first 13 minutes ran beside it. CI now checks the
+while the release run's first 13 minutes ran beside it, and in 12 min 6 s
+on a fresh clone of ``5af382c``. CI now checks the
 RTL that 2.1.1 ships: the function sign-off (lock, design, bench, coverage,
 mutants) runs on 2.1.1's configuration, and the flush probe, the three
 four-state starts and the handshake proofs, the stopped-clock start included,
