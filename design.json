@@ -148,7 +148,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/func_A.sdc"
+      "constraints/1125/func_A.sdc"
     ]
   },
   "goal": {

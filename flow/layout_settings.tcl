@@ -3,6 +3,9 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_skew_limit 80.0
+# The tree repair round may not raise a clock's skew beyond the built trees'
+# own spread (45.6 ps worst before repair at 1.35 GHz).
+set clock_repair_skew_limit 50.0
 set sram_clock_pins {clk rclk wclk}
 
 # SRAM clock pins end within this of their unit's registers, ps

@@ -2,7 +2,9 @@
 
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
-SDC_DIR ?= constraints
+# the layout is built and repaired against the 1.35 GHz grade, and the other grade is judged on it
+LAYOUT_GRADE := 1350
+SDC_DIR ?= constraints/$(LAYOUT_GRADE)
 RTL_FILES ?= rtl/files.f
 MODES := func_A func_B scan_shift
 MODE_SDCS := $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
@@ -38,5 +40,5 @@ layout-image: $(LAYOUT_DIR)/2_3_placed.odb scripts/layout_image.tcl
 	    openroad -exit scripts/layout_image.tcl > $(LAYOUT_DIR)/layout_image.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/layout_image.log; exit 1; }
 
-signoff-early: $(LAYOUT_DIR)/2_2_stitched.odb
-	signoff run signoff/$(TOP).toml --early $(LAYOUT_DIR)/2_2_stitched.def
+signoff-early: $(LAYOUT_DIR)/2_2_stitched.odb $(GRADE_CONFIG_1350) $(GRADE_DESIGN_1350)
+	signoff run $(GRADE_CONFIG_1350) --early $(LAYOUT_DIR)/2_2_stitched.def

@@ -3,11 +3,11 @@
 FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+SIGNOFF_CONFIG ?= $(GRADE_CONFIG)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 PROJECT_CHECKS := check-floorplan $(if $(wildcard mk/checks.mk),check-skew check-insertion \
-    check-vt check-scan check-xprop check-scan-enable check-spares check-revision)
-PROJECT_CHECKS += $(EXTRA_PROJECT_CHECKS)
+    check-vt check-scan check-xprop check-scan-enable check-spares check-revision check-flush-start-early \
+    check-flush-start-netlist check-flush-start-base-fails)
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
@@ -30,15 +30,19 @@ $(FINAL_GDS): $(LAYOUT_DIR)/6_final.odb scripts/merge_gds.py
 	python3 scripts/merge_gds.py $(FINAL_DEF) $@ --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(foreach lef,$(FLOW_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--cells $(gds)) --allow-empty 'fake.*'
 
-ifeq ($(ECO_DELEGATE),)
+ifeq ($(RELEASE_TREE),)
 # Hand-off views for the level above, all from the routed database: GDS,
 # abstract, netlists with and without fill and taps, parasitics, the
 # constraints of every mode, timing models of every mode at SS and FF, each
 # read back, the pin order, and the models' port timing against the flat
 # netlist's.
+# The layout's grade makes the other grade's views in a make of its own.
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_lvs.v \
     $(VIEWS_DIR)/$(TOP).spef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_READBACKS) $(VIEWS_DIR)/$(TOP)_pins.csv \
     $(VIEWS_DIR)/port_timing.rst
+ifeq ($(GRADE),$(LAYOUT_GRADE))
+	$(MAKE) --no-print-directory $(call grade_args,1125) $(FINAL_HOLD) views
+endif
 
 endif
 
@@ -70,13 +74,16 @@ $(VIEWS_DIR)/port_timing.rst $(VIEWS_DIR)/clock_latency.rst $(VIEWS_DIR)/power.r
 	    --port-table $(VIEWS_DIR)/port_timing.rst --latency-table $(VIEWS_DIR)/clock_latency.rst \
 	    --power-table $(VIEWS_DIR)/power.rst
 
-ifeq ($(ECO_DELEGATE),)
+ifeq ($(RELEASE_TREE),)
 # the models against the flat netlist, held to the comparison's limit
 .PHONY: check-views
 check-views: $(VIEWS_DIR)/port_timing.rst
 	python3 scripts/view_report.py $(PORT_TIMINGS) --latency $(CLOCK_LATENCIES) --power $(VIEW_POWERS) \
 	    --port-table $(VIEWS_WORK)/port_timing_check.rst --latency-table $(VIEWS_WORK)/clock_latency_check.rst \
 	    --power-table $(VIEWS_WORK)/power_check.rst --enforce-limit
+ifeq ($(GRADE),$(LAYOUT_GRADE))
+	$(MAKE) --no-print-directory $(call grade_args,1125) $(FINAL_HOLD) check-views
+endif
 
 # the final placement with the spare clusters and the revision straps marked
 spare-image: $(LAYOUT_DIR)/6_final.odb scripts/spare_image.py
@@ -102,14 +109,13 @@ FINAL_CHECK_ARGS := $(addprefix -o ,$(FINAL_STAGES)) CHECKS_DIR=$(FINAL_CHECKS_D
     RATE_SWITCH_NETLIST=$(FINAL_CHECKS_DIR)/6_final.v SCAN_NETLIST=$(FINAL_CHECKS_DIR)/6_final.v \
     CLOCK_TREE_DEF=$(FINAL_DEF) CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef VT_DEF=$(FINAL_DEF)
 
-# One whole sign-off run at a time: it takes 20 to 40 minutes and up to 36 GB.
-# With RECORD=1 it writes its main figures to runs/signoff.csv, and otherwise
-# compares them with that file. The project's checks run even when sign-off
-# fails, and either failure fails the target. Their folders are emptied first,
-# since the stages are held old and nothing derived from them would be
-# remade. Release 2.0 is rebuilt first for the macro check, and release 2.1's
-# base is held to its release run's DEF, which the frozen check of 2.1.1
-# compares the ECO's layout with.
+# One whole sign-off run at a time: each grade's run takes 10 to 20 minutes
+# and up to 36 GB. With RECORD=1 each writes its main figures to
+# runs/signoff.csv, and otherwise compares them with that file. The project's
+# checks run even when sign-off fails, and any failure fails the target.
+# Their folders are emptied first, since the stages are held old and nothing
+# derived from them would be remade. Release 2.1 is rebuilt first, since the
+# frozen check of both grades compares the hand-off with its final DEF.
 SIGNOFF_RECORD := $(if $(RECORD),--record)
 
 # make -n still runs a recipe line that calls $(MAKE), so under -n the
@@ -117,23 +123,33 @@ SIGNOFF_RECORD := $(if $(RECORD),--record)
 # dry run of signoff RECORD=1 once rewrote runs/signoff.csv.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
-ifeq ($(ECO_DELEGATE),)
+# every stage held as sign-off saw it, for the other grade's make
+FINAL_HOLD = $(addprefix -o ,$(FINAL_STAGES))
+
+ifeq ($(RELEASE_TREE),)
 .PHONY: project-checks
 
-signoff: release-2-0 $(RELEASE_2_1_STAMP) $(FINAL_GDS)
+signoff: release-2-1 $(FINAL_GDS) $(GRADE_CONFIG_1350) $(GRADE_DESIGN_1350)
 	@status=0; \
-	$(if $(DRY_RUN),echo )signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	for config in $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade))); do \
+	    $(if $(DRY_RUN),echo )signoff run $$config $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$$(basename $$config .toml) \
+	        || status=1; \
+	done; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
-	$(MAKE) --no-print-directory clock-generation-report || status=1; \
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory $(call grade_args,$(grade)) clock-generation-report \
+	    || status=1;) \
 	exit $$status
 
-# every project check on the final layout, each run to its end
+# Every project check on the final layout, each run to its end, and those
+# whose figures follow the clock again at the other grade.
 project-checks:
 	@status=0; \
 	$(if $(DRY_RUN),echo )rm -rf $(FINAL_CHECKS_DIR) $(RATE_SWITCH_DIR); \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $(FINAL_CHECK_ARGS) $$check || { echo "project check $$check: FAIL"; status=1; }; \
 	done; \
+	$(if $(filter $(LAYOUT_GRADE),$(GRADE)),$(MAKE) --no-print-directory $(call grade_args,1125) \
+	    PROJECT_CHECKS='$(GRADE_CHECKS)' project-checks || status=1;) \
 	exit $$status
 
 # enable, divider and pulse-width slacks of the clock generation cells, from sign-off's tables
@@ -145,7 +161,4 @@ clock-generation-report:
 	@mkdir -p $(dir $(CLOCK_GENERATION_REPORT))
 	python3 scripts/clock_generation_report.py $(SIGNOFF_OUT) > $(CLOCK_GENERATION_REPORT)
 	column -t $(CLOCK_GENERATION_REPORT)
-else
-$(ECO_DELEGATED): $(ECO_READY)
-	$(MAKE) --no-print-directory $(ECO_MAKE_ARGS) $@
 endif

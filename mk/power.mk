@@ -2,17 +2,17 @@
 
 POWER_DIR ?= $(BUILD)/power
 POWER_THREADS := 4
-POWER_DESIGN ?= design.json
+POWER_DESIGN ?= $(GRADE_DESIGN)
 POWER_SYNTH ?= $(BUILD)/synth
 POWER_LAYOUT ?= $(BUILD)/layout
-POWER_B_OUT ?= $(BUILD)/signoff/power_b
-POWER_A_OUT ?= $(BUILD)/signoff/$(TOP)
+POWER_B_OUT ?= $(BUILD)/signoff/power_b_$(GRADE)
+POWER_A_OUT ?= $(SIGNOFF_OUT)
 
 .PHONY: power-b power-scan power-breakdown gated-share
 
-ifeq ($(ECO_DELEGATE),)
+ifeq ($(RELEASE_TREE),)
 power-b:
-	signoff run signoff/$(TOP)_power_b.toml -j $(POWER_THREADS) -D design=$(POWER_DESIGN) \
+	signoff run signoff/$(TOP)_power_b.toml -j $(POWER_THREADS) -D design=$(POWER_DESIGN) -D grade=$(GRADE) \
 	    -D layout=$(POWER_LAYOUT) -D synth=$(POWER_SYNTH) --only power --out $(POWER_B_OUT)
 endif
 
@@ -38,7 +38,7 @@ POWER_SCAN_SCOPE := scan_shift_power_tb/bench/dut
 $(POWER_SCAN_DIR)/scan_shift_escaped.vcd: $(POWER_SCAN_VCD)
 	sed -e '/^\$$scope module/ s/\([][]\)/\\\1/g' $< > $@
 
-ifeq ($(ECO_DELEGATE),)
+ifeq ($(RELEASE_TREE),)
 power-scan: $(POWER_SCAN_DIR)/scan_shift_escaped.vcd scripts/power_scan.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) SDC_DIR=$(SDC_DIR) POWER_OUT=$(POWER_SCAN_DIR) POWER_DEF=$(POWER_DEF) \
 	    POWER_SPEF=$(POWER_SPEF) POWER_SCOPE=$(POWER_SCAN_SCOPE) POWER_VCD=$< \
@@ -55,7 +55,7 @@ POWER_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 power_breakdown = python3 scripts/power_breakdown.py $(1) --def $(POWER_DEF) $(foreach lef,$(POWER_LEFS),--lef $(lef)) \
     $(if $(3),--config $(3)) --title $(2)
 
-ifeq ($(ECO_DELEGATE),)
+ifeq ($(RELEASE_TREE),)
 power-breakdown:
 	$(call power_breakdown,$(POWER_A_OUT),func_A,signoff/$(TOP).limits.toml)
 	$(call power_breakdown,$(POWER_B_OUT),func_B,signoff/$(TOP)_power_b.toml)

@@ -4,9 +4,9 @@
 POWER_CELLS_THREADS := 4
 POWER_CELLS_MODE ?= func_B
 POWER_CELLS_LAYOUT ?= $(BUILD)/layout
-power_cells_runs := func_A=$(BUILD)/signoff/$(TOP) func_B=$(BUILD)/signoff/power_b scan_shift=$(BUILD)/power/scan
+power_cells_runs = func_A=$(POWER_A_OUT) func_B=$(POWER_B_OUT) scan_shift=$(POWER_SCAN_DIR)
 POWER_CELLS_RUN ?= $(patsubst $(POWER_CELLS_MODE)=%,%,$(filter $(POWER_CELLS_MODE)=%,$(power_cells_runs)))
-POWER_CELLS_OUT ?= $(BUILD)/power_cells/$(POWER_CELLS_MODE)
+POWER_CELLS_OUT ?= $(BUILD)/power_cells/$(GRADE)/$(POWER_CELLS_MODE)
 # empty: the run's own extraction
 POWER_CELLS_SPEF ?=
 

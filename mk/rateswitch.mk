@@ -2,6 +2,8 @@
 
 RATE_SWITCH_DIR ?= $(BUILD)/rate_switch
 RATE_SWITCH_THREADS := 2
+# the grade's clk_core period in the bench
+RATE_SWITCH_PERIOD ?= $(GRADE_PERIOD_$(GRADE))
 
 # the routed netlist once the back end writes it, else the synthesized one
 RATE_SWITCH_NETLIST ?= $(firstword $(wildcard $(BUILD)/layout/6_final.v) $(BUILD)/synth/$(TOP).v)
@@ -33,7 +35,7 @@ $(RATE_SWITCH_DIR)/cell_models.v: $(RATE_SWITCH_NETLIST) mk/kit_cells.awk
 # $(call rate_switch_run,NAME,PLUSARGS,LOG): a failed run names its first failed check
 define rate_switch_run
 	$(if $(rate_switch_simulate),,$(error no simulator command: tools/rateswitch.mk is not included))
-	@$(call rate_switch_simulate,$(2) $(RATE_SWITCH_BENCH) $(RATE_SWITCH_NETLIST) $(RATE_SWITCH_DIR)/cell_models.v \
+	@$(call rate_switch_simulate,$(2) +core_period_ns=$(RATE_SWITCH_PERIOD) $(RATE_SWITCH_BENCH) $(RATE_SWITCH_NETLIST) $(RATE_SWITCH_DIR)/cell_models.v \
 	    $(wildcard models/*.v),$(3)); status=$$?; \
 	verdict="$$(grep -E '^(PASS|FAIL) $(1):' $(3) | tail -n 1)"; \
 	first="$$(grep -m 1 'check failed: ' $(3) | sed 's/.*check failed: //')"; \

@@ -134,21 +134,21 @@ reason = "test_mode replaces each synchronized reset by its port, and the tester
 
 [[mode]]
 name = "func_A"
-sdc = ["constraints/func_A.sdc"]
+sdc = ["constraints/1125/func_A.sdc"]
 
 [[mode]]
 name = "func_B"
-sdc = ["constraints/func_B.sdc"]
+sdc = ["constraints/1125/func_B.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
+sdc = ["constraints/1125/scan_shift.sdc"]
 
-# hand-off of the top, from make release-2-0
+# hand-off of the top, from make release-2-1
 [frozen]
-start = "build/release_2_0/build/layout/6_final.def"
+start = "build/release_2_1/build/layout/6_final.def"
 keep = ["ports", "pin_order", "pins", "outline"]
-reason = "release 2.1 is release 2.0 with spare cells and a read-only revision field, rebuilt from synthesis, so its cells, placement and clock trees differ from 2.0's; the level above keeps 2.0's ports, pin shapes and order, and outline. The macros are compared by the project's macro check"
+reason = "release 3.0 is new base layers, rebuilt from synthesis at the 1.35 GHz grade, so its cells, placement and clock trees differ from 2.1's; the level above keeps 2.1's ports, pin shapes and order, and outline, so that it takes either grade without a floorplan change. The macros are compared by the project's macro check"
 
 [files]
 synth = "build/synth/cyllene_pcon.v"

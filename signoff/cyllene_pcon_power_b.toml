@@ -4,7 +4,8 @@ kit = "asap7"
 design = "$design"
 
 [vars]
-design = "design.json"
+grade = "1350"
+design = "design_1350.json"
 layout = "build/layout"
 synth = "build/synth"
 
@@ -38,7 +39,7 @@ macro_mw = { fakeregfile_128x64 = 3.0, fakeram_256x64 = 3.0, fakeregfile_64x64 =
 
 [[mode]]
 name = "func_B"
-sdc = ["constraints/func_B.sdc"]
+sdc = ["constraints/$grade/func_B.sdc"]
 
 [files]
 synth = "$synth/cyllene_pcon.v"

@@ -27,7 +27,6 @@ module rate_switch_tb;
   localparam int DRAINED_BYTES = 64;
   localparam int HANDOVER_PERIODS = 16;
   localparam int RESTART_PERIODS = 16;
-  localparam real CORE_PERIOD = 0.88889;
   localparam real FRL_PERIOD_A = 3.0;
   localparam real FRL_PERIOD_B = 5.988;
   localparam real DP_PERIOD_A = 2.0;
@@ -132,11 +131,17 @@ module rate_switch_tb;
     return $rtoi(period * 500.0 + 0.5) / 1000.0;
   endfunction
 
-  realtime core_half = half_of(CORE_PERIOD);
+  // the grade's clk_core period, +core_period_ns=0.74074 at 1.35 GHz
+  real core_period = 0.88889;
+  realtime core_half;
   realtime frl_half = half_of(FRL_PERIOD_A);
   realtime dp_half = half_of(DP_PERIOD_A);
 
-  initial forever #(core_half) clk_core = ~clk_core;
+  initial begin
+    void'($value$plusargs("core_period_ns=%f", core_period));
+    core_half = half_of(core_period);
+    forever #(core_half) clk_core = ~clk_core;
+  end
   initial forever #(frl_half) frl_rx_clk = ~frl_rx_clk;
   initial forever #(dp_half) dp_tx_clk = ~dp_tx_clk;
   initial forever #(half_of(H_PERIOD)) hclk = ~hclk;
@@ -304,11 +309,11 @@ module rate_switch_tb;
     rate_b_selected = rate_b;
     wait_status(STATUS_RATE_B_ACTIVE | STATUS_IN_RESET, rate_b ? STATUS_RATE_B_ACTIVE : '0, 64,
                 $sformatf("switch to rate %s", rate_b ? "B" : "A"));
-    #(20 * CORE_PERIOD * 1ns);
+    #(20 * core_period * 1ns);
     root_half = rate_b ? 2 * core_half : core_half;
     $display("[%0.3f ns] rate %s active after %0.1f ns, core root stopped for %0.3f ns at most",
              $realtime, rate_b ? "B" : "A", $realtime - start, longest_handover);
-    if (longest_handover > HANDOVER_PERIODS * CORE_PERIOD)
+    if (longest_handover > HANDOVER_PERIODS * core_period)
       fail($sformatf("core root stopped for %0.3f ns during the switch, more than %0d clk_core periods",
                      longest_handover, HANDOVER_PERIODS));
     set_link_rate(rate_b);
@@ -348,10 +353,10 @@ module rate_switch_tb;
                 $sformatf("core reset %s", when));
     if (root_stopped)
       fail($sformatf("core reset %s: core root still stopped %0.1f ns after release", when, $realtime - released));
-    else if (root_restart - released > RESTART_PERIODS * CORE_PERIOD)
+    else if (root_restart - released > RESTART_PERIODS * core_period)
       fail($sformatf("core reset %s: core root restarted %0.3f ns after release, more than %0d clk_core periods",
                      when, root_restart - released, RESTART_PERIODS));
-    #(20 * CORE_PERIOD * 1ns);
+    #(20 * core_period * 1ns);
     root_half = rate_b_selected ? 2 * core_half : core_half;
     start = $realtime;
     while (u_dp.restarts == restarts && $realtime - start < RESUME_LIMIT_NS) #100;

@@ -1,0 +1,4 @@
+# rate A: clk_core through gate A, PHYs at 12 Gbps and UHBR20, 1.35 GHz grade
+set grade 1350
+set mode func_A
+source [file join [file dirname [info script]] .. cyllene_pcon.tcl]
