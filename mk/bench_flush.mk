@@ -63,7 +63,13 @@ check-flush-start-held: $(FLUSH_RTL_FILES) $(BUILD)/sim/kit_cells.v
 
 # The same start judged before any reset of one domain alone. Release 2.1's
 # RTL fails it, since its FRL and DP resets end before their clocks start
-# (design review, F13); CI runs it on the patched copy of 2.1.1.
+# (design review, F13).
 check-flush-start-early: $(FLUSH_RTL_FILES) $(BUILD)/sim/kit_cells.v
 	$(call run_bench,flush_start_early,flush_start_early_tb,tests/flush_start_early_tb.sv tests/xprop_tb.sv \
 	    $$(sed '/^\s*$$/d' $(FLUSH_RTL_FILES)) $(KIT_CELLS) $(CHECK_MACRO_MODELS),$(FLUSH_DIR)/flush_start_early)
+
+.PHONY: check-flush-start-early-selftest
+
+check-flush-start-early-selftest: $(RELEASE_2_1_RTL)/rtl/files.f
+	$(call expect_failure,flush_start_early_release_2_1,$(MAKE) --no-print-directory check-flush-start-early \
+	    FLUSH_RTL_FILES=$< FLUSH_DIR=$(SELFTEST_DIR)/flush_start_release_2_1,FAIL flush_start_early: at)

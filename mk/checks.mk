@@ -22,6 +22,9 @@ FINAL_NETLIST := $(CHECKS_DIR)/6_final.v
 SCAN_NETLIST ?= $(if $(wildcard $(BUILD)/layout/6_final.odb),$(FINAL_NETLIST),$(BUILD)/layout/2_2_stitched.v)
 XPROP_NETLIST ?= $(SCAN_NETLIST)
 
+# macros of the scan shift bench, such as SCAN_RESET_PULSE for its bad case
+SCAN_DEFINES ?=
+
 SELFTEST_CASES := tests/cases/checks
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 
@@ -77,7 +80,7 @@ define run_bench
 endef
 
 check-scan: $(CHECKS_DIR)/scan/scan_chains.svh $(CHECKS_DIR)/scan/cell_models.v
-	$(call run_bench,scan_shift,scan_shift_tb,tests/scan_shift_tb.sv $(SCAN_NETLIST) \
+	$(call run_bench,scan_shift,scan_shift_tb,$(foreach name,$(SCAN_DEFINES),-D $(name)) tests/scan_shift_tb.sv $(SCAN_NETLIST) \
 	    $(CHECKS_DIR)/scan/cell_models.v $(CHECK_MACRO_MODELS),$(CHECKS_DIR)/scan)
 
 check-xprop: $(CHECKS_DIR)/xprop/cell_models.v
@@ -95,7 +98,7 @@ check-spares:
 
 # The revision register read through the port, on the routed netlist and on
 # the RTL. A metal revision changes the expected value.
-REVISION_EXPECTED ?= 00002100
+REVISION_EXPECTED ?= 00003000
 REVISION_NETLIST ?= $(FINAL_NETLIST)
 
 $(CHECKS_DIR)/revision/cell_models.v: $(REVISION_NETLIST) scripts/cell_models.py scripts/verilog_netlist.py
@@ -126,6 +129,17 @@ check-flush-start-netlist: $(FLUSH_START_DIR)/flush_probe.svh $(FLUSH_START_DIR)
 	$(call run_bench,flush_start_early,flush_start_early_tb,-D FLUSH_PROBE_NETLIST tests/flush_start_early_tb.sv \
 	    tests/xprop_tb.sv $(FLUSH_START_NETLIST) $(FLUSH_START_DIR)/cell_models.v $(CHECK_MACRO_MODELS),$(FLUSH_START_DIR))
 
+# The same check fails on release 2.1's routed netlist, whose followers lack
+# the change (design review, F13).
+RELEASE_2_1_NETLIST := $(CHECKS_DIR)/release_2_1/6_final.v
+
+.PHONY: check-flush-start-base-fails
+
+check-flush-start-base-fails: $(RELEASE_2_1_NETLIST)
+	$(call expect_failure,flush_start_release_2_1,$(MAKE) --no-print-directory check-flush-start-netlist \
+	    FLUSH_START_NETLIST=$(RELEASE_2_1_NETLIST) FLUSH_START_DIR=$(CHECKS_DIR)/flush_start_release_2_1,\
+	    FAIL flush_start_early: at)
+
 # $(call expect_failure,CASE,COMMAND,MESSAGE): the check must fail, and say why
 define expect_failure
 	@mkdir -p $(SELFTEST_DIR)
@@ -147,6 +161,11 @@ check-selftest:
 	    $(SELFTEST_CASES)/clock_insertion_484ps_SS.tsv,FAIL insertion: clk_core_mux 484.0 ps in func_B)
 	$(call expect_failure,vt_30pct,python3 scripts/check_vt_mix.py $(SELFTEST_CASES)/vt_mix_30pct.def \
 	    $(foreach lef,$(FLOW_LEFS),--lef $(lef)),FAIL vt_mix: 30 SLVT of 100 cells)
+	python3 scripts/cell_kinds.py $(SELFTEST_CASES)/cell_kinds_synth.v $(SELFTEST_CASES)/cell_kinds_good.def \
+	    $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+	$(call expect_failure,cell_kinds_twice,python3 scripts/cell_kinds.py $(SELFTEST_CASES)/cell_kinds_synth.v \
+	    $(SELFTEST_CASES)/cell_kinds_twice.def $(foreach lef,$(FLOW_LEFS),--lef $(lef)),\
+	    FAIL cell kinds: 8 added less 0 not placed is +8. and the counts differ by +9)
 	$(call expect_failure,scan_broken_chain,$(MAKE) --no-print-directory check-scan \
 	    SCAN_NETLIST=$(SELFTEST_CASES)/scan_broken_chain.v CHECKS_DIR=$(SELFTEST_DIR)/scan_broken_chain,\
 	    FAIL scan chains: chain 6)
@@ -161,6 +180,9 @@ check-selftest:
 	$(call expect_failure,scan_lockup_high,$(MAKE) --no-print-directory check-scan \
 	    SCAN_NETLIST=$(SELFTEST_CASES)/scan_lockup_high.v CHECKS_DIR=$(SELFTEST_DIR)/scan_lockup_high,\
 	    FAIL scan_shift: 1 of 16 chains)
+	$(call expect_failure,scan_reset_pulse,$(MAKE) --no-print-directory check-scan \
+	    SCAN_NETLIST=$(SELFTEST_CASES)/scan_lockup.v SCAN_DEFINES=SCAN_RESET_PULSE \
+	    CHECKS_DIR=$(SELFTEST_DIR)/scan_reset_pulse,FAIL scan_shift: core_rst_n changed 2 times in shift)
 	$(call expect_failure,xprop_unreset,$(MAKE) --no-print-directory check-xprop \
 	    XPROP_NETLIST=$(SELFTEST_CASES)/xprop_unreset.v CHECKS_DIR=$(SELFTEST_DIR)/xprop_unreset,\
 	    FAIL xprop: .*register port)
@@ -190,8 +212,8 @@ check-selftest:
 	    $(SELFTEST_CASES)/eco_moved.def $(ECO_REPORT_CASE_ARGS),FAIL eco report: cells: 2, 0 added, 0 removed, 1 moved)
 	$(MAKE) --no-print-directory check-revision-rtl
 	$(call expect_failure,revision_metal_1,$(MAKE) --no-print-directory check-revision-rtl \
-	    REVISION_EXPECTED=00002101 CHECKS_DIR=$(SELFTEST_DIR)/revision_metal_1,\
-	    FAIL revision: REVISION reads 00002100)
+	    REVISION_EXPECTED=00003001 CHECKS_DIR=$(SELFTEST_DIR)/revision_metal_1,\
+	    FAIL revision: REVISION reads 00003000)
 	$(MAKE) --no-print-directory bench-decoder-output-selftest
 	python3 scripts/gated_share.py $(SELFTEST_CASES)/gated_share_good.v
 	$(call expect_failure,gated_share_no_gclk,python3 scripts/gated_share.py \

@@ -1,14 +1,12 @@
 # The steps of continuous integration; each runs to its end, and the summary
-# counts them. The function checks run on the RTL that release 2.1.1 ships,
-# the patched copy, and the flow, equivalence and early sign-off on the base
-# RTL that release 2.1's layers hold.
-CI_STEPS := check-selftest signoff-function bench-flush-patched bench-decoder-output check-flush-start-patched \
-    check-flush-start-held-patched check-flush-start-early-patched formal-handshake-patched \
-    formal-handshake-late-patched formal-handshake-start-patched formal-handshake-start-selftest \
-    formal-lane-buffer-patched model-test ci-flow equivalence signoff-early
+# counts them. Function sign-off and the early sign-off judge the 1.35 GHz
+# grade.
+CI_STEPS := check-selftest signoff-function bench-flush bench-decoder-output check-flush-start \
+    check-flush-start-held check-flush-start-early check-flush-start-early-selftest formal-handshake \
+    formal-handshake-late formal-handshake-start formal-handshake-start-selftest formal-lane-buffer model-test \
+    ci-flow equivalence signoff-early
 # steps made of independent proofs, run side by side
-CI_PARALLEL_STEPS := formal-handshake-patched formal-handshake-late-patched formal-handshake-start-patched \
-    formal-lane-buffer-patched
+CI_PARALLEL_STEPS := formal-handshake formal-handshake-late formal-handshake-start formal-lane-buffer
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff/ci_function
 
 .PHONY: ci signoff-function
@@ -28,5 +26,5 @@ ci:
 	test $$failed -eq 0
 
 # lock, design, bench, coverage and mutants, in a folder of their own
-signoff-function: $(BUILD)/eco/release_2_1_1/src/rtl/files.f $(ECO_CONFIG_release_2_1_1)
-	signoff run $(ECO_CONFIG_release_2_1_1) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)
+signoff-function: $(GRADE_CONFIG_1350) $(GRADE_DESIGN_1350)
+	signoff run $(GRADE_CONFIG_1350) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)

@@ -9,6 +9,10 @@ module scan_shift_tb;
   localparam real ROOT_STEP = SCAN_PERIOD / 2 / ROOT_SLOTS;
 
   logic scan_clk = 0;
+  logic scan_en = 1'b1;
+  logic core_rst_n = 1'b1;
+  logic frl_rx_rst_n = 1'b1;
+  logic dp_tx_rst_n = 1'b1;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
   wire [159:0] dp_tx_data;
@@ -18,14 +22,14 @@ module scan_shift_tb;
 
   // test mode, shift enabled; functional clocks and data held low, resets inactive
   cyllene_pcon dut (
-    .clk_core(1'b0), .core_rst_n(1'b1),
-    .frl_rx_clk(1'b0), .frl_rx_rst_n(1'b1), .frl_rx_valid(1'b0), .frl_rx_data(144'b0),
-    .dp_tx_clk(1'b0), .dp_tx_rst_n(1'b1), .dp_tx_data(dp_tx_data),
+    .clk_core(1'b0), .core_rst_n(core_rst_n),
+    .frl_rx_clk(1'b0), .frl_rx_rst_n(frl_rx_rst_n), .frl_rx_valid(1'b0), .frl_rx_data(144'b0),
+    .dp_tx_clk(1'b0), .dp_tx_rst_n(dp_tx_rst_n), .dp_tx_data(dp_tx_data),
     .pix_clk(1'b0), .byp_in(161'b0), .byp_out(byp_out),
     .hclk(1'b0), .hresetn(1'b1), .hsel(1'b0), .haddr(12'b0), .htrans(2'b0), .hwrite(1'b0),
     .hsize(3'b0), .hwdata(32'b0), .hready(1'b1), .hrdata(hrdata), .hreadyout(hreadyout),
     .hresp(hresp), .irq(irq),
-    .scan_clk(scan_clk), .scan_en(1'b1), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out)
+    .scan_clk(scan_clk), .scan_en(scan_en), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out)
   );
 
   // Each root mux output is driven by its own copy of scan_clk, one step later for each root that
@@ -46,6 +50,36 @@ module scan_shift_tb;
       root_delay[root] = ROOT_STEP * (reverse ? ROOT_SLOTS - 1 - root : root);
     end
   endtask
+
+  // The shift constraints take no hold or removal check from the three reset ports, because the test
+  // program holds them from the last capture through the whole shift. An edge on one of them while
+  // scan_en is high, from a cycle before the first shift edge to half a cycle after the last, fails the run.
+  localparam int RESET_COUNT = 3;
+  localparam string RESET_NAMES [RESET_COUNT] = '{"core_rst_n", "frl_rx_rst_n", "dp_tx_rst_n"};
+  wire [RESET_COUNT-1:0] resets = {dp_tx_rst_n, frl_rx_rst_n, core_rst_n};
+  logic shifting = 0;
+  int reset_edges [RESET_COUNT];
+
+  for (genvar port = 0; port < RESET_COUNT; port++) begin : g_reset_held
+    always @(resets[port]) begin
+      assert (!(scan_en === 1'b1 && shifting)) else begin
+        if (reset_edges[port] < 3) begin
+          $display("%s: went to %b at %.3f ns, in shift", RESET_NAMES[port], resets[port], $realtime);
+        end
+        reset_edges[port]++;
+      end
+    end
+  end
+
+`ifdef SCAN_RESET_PULSE
+  // a core reset pulse in the middle of the first pass, which the hold check must catch
+  initial begin
+    wait (shifting);
+    repeat (CYCLES / 2) @(posedge scan_clk);
+    #(SCAN_PERIOD / 4) core_rst_n = 1'b0;
+    #(SCAN_PERIOD / 8) core_rst_n = 1'b1;
+  end
+`endif
 
   bit sent [CHAIN_COUNT][2 * CYCLES];
   int unsigned state [CHAIN_COUNT];
@@ -68,6 +102,10 @@ module scan_shift_tb;
     end
     order_roots(0);
     `FORCE_ROOTS(root_clock)
+
+    // resets settled a cycle ahead of the first shift edge
+    #(SCAN_PERIOD / 2) shifting = 1;
+    #(SCAN_PERIOD / 2);
 
     // A bit driven before rising edge n leaves the chain before edge n + length.
     for (int cycle = 0; cycle < 2 * CYCLES; cycle++) begin
@@ -93,6 +131,7 @@ module scan_shift_tb;
       #(SCAN_PERIOD / 2) scan_clk = 1;
       #(SCAN_PERIOD / 2) scan_clk = 0;
     end
+    shifting = 0;
 
     failed = 0;
     flops = 0;
@@ -106,9 +145,18 @@ module scan_shift_tb;
     end
     if (failed != 0) begin
       $display("FAIL scan_shift: %0d of %0d chains lost or changed bits", failed, CHAIN_COUNT);
+    end
+    for (int port = 0; port < RESET_COUNT; port++) begin
+      if (reset_edges[port] != 0) begin
+        $display("FAIL scan_shift: %s changed %0d times in shift, where the shift constraints take it as held",
+                 RESET_NAMES[port], reset_edges[port]);
+        failed++;
+      end
+    end
+    if (failed != 0) begin
       $fatal(1, "scan shift failed");
     end else begin
-      $display("PASS scan_shift: %0d chains, %0d flops, %0d latches, %0d roots %.1f ns apart in both orders, %0d shift cycles, every bit arrived after its chain's flop count",
+      $display("PASS scan_shift: %0d chains, %0d flops, %0d latches, %0d roots %.1f ns apart in both orders, %0d shift cycles, every bit arrived after its chain's flop count, resets held",
                CHAIN_COUNT, flops, LATCH_COUNT, ROOT_COUNT, ROOT_STEP, 2 * CYCLES);
     end
     $finish;
