@@ -27,9 +27,9 @@ $(BUILD)/eco/%/layout/6_final.v: $(BUILD)/eco/%/layout/6_final.odb
 	$(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit -log $(@D)/write_netlist.log $(@D)/write_netlist.tcl > /dev/null \
 	    || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
-# release 2.1's routed netlist, on which the checks of the ECO must fail
-$(ECO_BASE_NETLIST): $(ECO_START_ODB)
+# release 2.1's routed netlist, on which the flush start check must fail
+$(RELEASE_2_1_NETLIST): $(RELEASE_2_1_STAMP)
 	mkdir -p $(@D)
-	echo 'read_db $<; write_verilog $@' > $(@D)/write_netlist.tcl
+	echo 'read_db $(RELEASE_2_1_DIR)/build/layout/6_final.odb; write_verilog $@' > $(@D)/write_netlist.tcl
 	$(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit -log $(@D)/write_netlist.log $(@D)/write_netlist.tcl > /dev/null \
 	    || { tail -20 $(@D)/write_netlist.log; exit 1; }
