@@ -237,18 +237,6 @@ global_connect
 # constraints once the lockup latches stand, which they name
 source flow/modes.tcl
 
-# The legalizer and check_placement take a partial blockage that covers taps
-# as hard. Global placement has kept to the band's density by now, so the
-# band goes on as a soft blockage.
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0} {
-        set box [$blockage getBBox]
-        set box_corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        odb::dbBlockage_destroy $blockage
-        [odb::dbBlockage_create $block {*}$box_corners] setSoft
-    }
-}
-
 # legal from here on, so that checks of this stage see real rows
 detailed_placement
 check_placement

@@ -248,6 +248,20 @@ if {$straps == 0} {
 }
 global_connect
 
+# The legalizer and check_placement take a partial blockage that covers taps
+# as hard. Global placement has kept to the band's density by now, so the
+# band goes on as a soft blockage before the spares are legalized: taken as
+# hard, it moved a cluster sited in the band 14 um north, and a cell that the
+# cluster served ended 24.5 um from its spare buffer.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        set box [$blockage getBBox]
+        set box_corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBlockage_destroy $blockage
+        [odb::dbBlockage_create $block {*}$box_corners] setSoft
+    }
+}
+
 # legalized with the rest, then held where they are; repair may not size or
 # buffer the spare gates, tie cells and straps
 detailed_placement
