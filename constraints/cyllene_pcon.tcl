@@ -123,7 +123,9 @@ if {!$functional} {
     set_output_delay {*}$outside -min 0 [all_outputs]
 
     # The test program holds the three resets still from the last capture through the whole shift, so
-    # they start no hold or removal check in shift. The scan shift simulation asserts it.
+    # they start no hold or removal check in shift. The scan shift simulation asserts it. Their setup
+    # is bounded as in the functional modes, by the core period.
+    set_max_delay -ignore_clock_latency $core_period -from $async_resets
     set_false_path -hold -from $async_resets
 
     # Registers of the register port clocked by scan_clk feed CTRL.RATE into the hand-over registers on

@@ -8,12 +8,12 @@ SCAN_ENABLE_EXTRA ?=
 
 .PHONY: check-scan-enable
 
-$(SCAN_ENABLE_DIR)/scan_capture.sdc: $(SDC_DIR)/scan_shift.sdc
+$(SCAN_ENABLE_DIR)/scan_capture.sdc: $(SDC_DIR)/scan_shift.sdc constraints/cyllene_pcon.tcl
 	@mkdir -p $(@D)
-	grep -v '^set_case_analysis 1 \[get_ports scan_en\]$$' $< > $@.tmp
-	test $$(grep -c 'scan_en' $@.tmp) -eq 0 -a $$(grep -c '^set_case_analysis 1 \[get_ports scan_en\]$$' $<) -eq 1 \
-	    || { echo "FAIL scan_enable: scan_shift's constraints do not hold scan_en by one case analysis"; exit 1; }
-	$(if $(SCAN_ENABLE_EXTRA),echo '$(SCAN_ENABLE_EXTRA)' >> $@.tmp)
+	test $$(grep -c 'set_case_analysis .*\[get_ports scan_en\]' constraints/cyllene_pcon.tcl) -eq 1 \
+	    || { echo "FAIL scan_enable: the constraints do not hold scan_en by one case analysis"; exit 1; }
+	{ echo 'source $(abspath $(SDC_DIR))/scan_shift.sdc'; echo 'unset_case_analysis [get_ports scan_en]'; \
+	  $(if $(SCAN_ENABLE_EXTRA),echo '$(SCAN_ENABLE_EXTRA)';) } > $@.tmp
 	mv $@.tmp $@
 
 $(SCAN_ENABLE_DIR)/scan_enable_%.tsv: $(SCAN_ENABLE_DIR)/scan_capture.sdc $(SCAN_ENABLE_DEF) $(SCAN_ENABLE_SPEF) \
