@@ -38,3 +38,13 @@ ifeq ($(filter 3.0 2.1.1 2.1,$(RELEASE)),)
 $(error RELEASE is $(RELEASE); this tree judges 3.0, 2.1.1 and 2.1)
 endif
 RELEASE_TREE := $(filter 2.1.1 2.1,$(RELEASE))
+
+# Power of every mode at each grade: func_B by sign-off's power run, scan_shift
+# by the project's measurement, and every mode by instance, with func_A from
+# each grade's sign-off run.
+.PHONY: power-grades
+
+power-grades:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory $(call grade_args,$(grade)) $(FINAL_HOLD) power-b power-scan && \
+	    $(foreach mode,func_A func_B scan_shift,$(MAKE) --no-print-directory $(call grade_args,$(grade)) $(FINAL_HOLD) \
+	        power-cells POWER_CELLS_MODE=$(mode) &&)) true
