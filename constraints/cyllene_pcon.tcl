@@ -123,10 +123,10 @@ if {!$functional} {
     set_output_delay {*}$outside -min 0 [all_outputs]
 
     # The test program holds the three resets still from the last capture through the whole shift, so
-    # they start no hold or removal check in shift. The scan shift simulation asserts it. Their setup
-    # is bounded by half the scan period with the capturing tree's latency, which the hand-off models
-    # can show: without it the models were 204 ps off the flat netlist at core_rst_n.
-    set_max_delay $core_period -from $async_resets
+    # they start no hold or removal check in shift. The scan shift simulation asserts it. A change
+    # between captures has a scan period to settle, counted with the capturing tree's latency, which
+    # the hand-off models can show: without it the models were 204 ps off the flat netlist.
+    set_max_delay $scan_period -from $async_resets
     set_false_path -hold -from $async_resets
 
     # Registers of the register port clocked by scan_clk feed CTRL.RATE into the hand-over registers on

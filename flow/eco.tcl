@@ -53,6 +53,9 @@ add_sram_pin_keepouts $block $sram_pin_keepout
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin
+# Sign-off once found the input of a hold buffer of this stage at 325.7 ps
+# of slew, against its 320 ps limit.
+repair_design -slew_margin $eco_slew_margin
 move_port_buffers $block $port_buffer_reach 6_final
 detailed_placement
 check_placement

@@ -48,6 +48,7 @@ set route_hold_slack_min -5.0
 # post-route repair, ps
 set eco_setup_margin 0.0
 set eco_hold_margin $hold_margin
+set eco_slew_margin 10
 
 # fill after routing
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
