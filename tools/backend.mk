@@ -47,7 +47,7 @@ $(VIEWS_DIR)/$(TOP)_pins.csv $(VIEWS_DIR)/$(TOP)_pins.tcl &: $(LAYOUT_DIR)/6_fin
 	    || { tail -20 $(VIEWS_WORK)/pin_order.log; exit 1; }
 	grep '^pin order' $(VIEWS_WORK)/pin_order.log
 
-$(VIEWS_WORK)/%_written.sdc: $(SDC_DIR)/%.sdc $(wildcard $(SDC_DIR)/*.tcl) $(LAYOUT_DIR)/6_final.odb \
+$(VIEWS_WORK)/%_written.sdc: $(SDC_DIR)/%.sdc $(SDC_SOURCES) $(LAYOUT_DIR)/6_final.odb \
     flow/view_constraints.tcl flow/libraries.tcl
 	mkdir -p $(VIEWS_WORK)
 	VIEW_MODE=$* VIEW_SDC=$@ $(VIEW_RUN) -log $(VIEWS_WORK)/$*_constraints.log flow/view_constraints.tcl > /dev/null \

@@ -13,7 +13,7 @@ export NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 RTL_SOURCES := $(shell sed -e 's://.*::; s:#.*::' $(RTL_FILES) 2>/dev/null)
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/modes.tcl flow/hooks.tcl flow/timing_report.tcl \
-    $(wildcard tools/hooks/*.tcl) $(MODE_SDCS) $(wildcard $(SDC_DIR)/*.tcl)
+    $(wildcard tools/hooks/*.tcl) $(MODE_SDCS) $(SDC_SOURCES)
 LAYPNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 comma := ,
 empty :=
@@ -23,7 +23,7 @@ space := $(empty) $(empty)
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RTL_FILES) $(RTL_SOURCES) $(SYNTH_SDC) $(wildcard $(SDC_DIR)/*.tcl)
+$(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RTL_FILES) $(RTL_SOURCES) $(SYNTH_SDC) $(SDC_SOURCES)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	MACROS="$(MACROS)" SYNTH_DIR=$(SYNTH_DIR) RTL_FILES=$(RTL_FILES) SYNTH_SDC=$(SYNTH_SDC) \
