@@ -5,6 +5,8 @@ LAYOUT_DIR := $(BUILD)/layout
 # the layout is built and repaired against the 1.35 GHz grade, and the other grade is judged on it
 LAYOUT_GRADE := 1350
 SDC_DIR ?= constraints/$(LAYOUT_GRADE)
+# the one source that every grade's and mode's constraints read
+SDC_SOURCES := $(wildcard constraints/*.tcl)
 RTL_FILES ?= rtl/files.f
 MODES := func_A func_B scan_shift
 MODE_SDCS := $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)

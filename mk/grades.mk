@@ -41,10 +41,13 @@ RELEASE_TREE := $(filter 2.1.1 2.1,$(RELEASE))
 
 # Power of every mode at each grade: func_B by sign-off's power run, scan_shift
 # by the project's measurement, and every mode by instance, with func_A from
-# each grade's sign-off run.
+# each grade's sign-off run. The layout is held as built in these makes, so
+# their folders are emptied first.
 .PHONY: power-grades
 
 power-grades:
+	rm -rf $(foreach grade,$(GRADES),$(BUILD)/power_$(grade) $(BUILD)/checks_$(grade)/scan $(BUILD)/checks_$(grade)/6_final.v \
+	    $(BUILD)/power_cells/$(grade))
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory $(call grade_args,$(grade)) $(FINAL_HOLD) power-b power-scan && \
 	    $(foreach mode,func_A func_B scan_shift,$(MAKE) --no-print-directory $(call grade_args,$(grade)) $(FINAL_HOLD) \
 	        power-cells POWER_CELLS_MODE=$(mode) &&)) true

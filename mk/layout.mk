@@ -36,11 +36,14 @@ ifeq ($(RELEASE_TREE),)
 # constraints of every mode, timing models of every mode at SS and FF, each
 # read back, the pin order, and the models' port timing against the flat
 # netlist's.
-# The layout's grade makes the other grade's views in a make of its own.
+# The layout's grade makes the other grade's views in a make of its own,
+# which holds the layout as built and so would not see it change: those
+# views are made anew each time.
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_lvs.v \
     $(VIEWS_DIR)/$(TOP).spef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_READBACKS) $(VIEWS_DIR)/$(TOP)_pins.csv \
     $(VIEWS_DIR)/port_timing.rst
 ifeq ($(GRADE),$(LAYOUT_GRADE))
+	rm -rf $(BUILD)/views_1125
 	$(MAKE) --no-print-directory $(call grade_args,1125) $(FINAL_HOLD) views
 endif
 
