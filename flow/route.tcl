@@ -6,7 +6,8 @@ set step $::env(ROUTE_STEP)
 if {$step eq "global"} {
     read_db $layout_dir/3_cts.odb
 } else {
-    read_db $layout_dir/4_global_route.odb
+    # a trial may start the detailed route from another stage's database
+    read_db $layout_dir/[expr {[info exists ::env(ROUTE_START)] ? $::env(ROUTE_START) : "4_global_route.odb"}]
 }
 set ::clock_tree_built 1
 source flow/modes.tcl
@@ -122,6 +123,13 @@ if {$step eq "global"} {
     set route_args [list -output_drc $layout_dir/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
     hook detailed_route_options
     detailed_route {*}$route_args
+
+    # The router may redraw the net of the gate that reads a drawn revision
+    # strap, which the strap trial checks.
+    if {[info exists ::env(STRAP_CHECK)]} {
+        source flow/revision_straps.tcl
+        check_revision_straps $block
+    }
 
     # the SRAM pin edge strips served the router alone
     remove_sram_pin_keepouts $block

@@ -63,9 +63,9 @@ $(foreach eco,$(ECOS),$(eval eco-$(eco): $(BUILD)/eco/$(eco)/layout/6_final.gds 
 # holds the layers that the ECO report leaves untouched, so the change may
 # touch only the others.
 ECO_CONFIG_revision_3_0_1 := signoff/$(TOP)_3_0_1.toml
-ECO_LAYERS_revision_3_0_1 := M1,V1,M2,V2,M3,V3,M4,V4,V5,M6,V6,M7,V7,M8,V8,M9
+ECO_LAYERS_revision_3_0_1 := V3,M4,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
 ECO_ARGS_revision_3_0_1 := --bench 'revision_tb:tests/revision_tb.sv:+revision=00003001'
-ECO_REASON_revision_3_0_1 := metal revision 1 of release 3.0, a trial: bit 0 of the metal revision moved to its tie-high cell on M5 alone
+ECO_REASON_revision_3_0_1 := metal revision 1 of release 3.0, a trial: bit 0 of the metal revision moved to its tie-high cell by the router, on the layers that the ECO report names
 
 .PHONY: eco-configs
 
@@ -77,3 +77,12 @@ $(ECO_CONFIG_$(1)): $(GRADE_CONFIG_1350) scripts/eco_config.py mk/eco.mk eco/$(1
 	    --reason '$(ECO_REASON_$(1))' $(ECO_ARGS_$(1)) --extra eco/$(1)/signoff.toml -o $$@
 endef
 $(foreach eco,$(ECOS),$(eval $(call eco_config_rule,$(eco))))
+
+# Sign-off of each ECO, one whole run at a time, in a folder of its own
+define eco_signoff_rule
+.PHONY: signoff-eco-$(1)
+
+signoff-eco-$(1): eco-$(1) $(ECO_CONFIG_$(1)) $(BUILD)/eco/$(1)/synth/$(TOP).v
+	signoff run $(ECO_CONFIG_$(1)) $$(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(basename $(notdir $(ECO_CONFIG_$(1))))
+endef
+$(foreach eco,$(ECOS),$(eval $(call eco_signoff_rule,$(eco))))
