@@ -83,3 +83,21 @@ $(VIEWS_WORK)/%_$(1)_model.tsv: $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/$(TOP)_%_
 	    || { tail -20 $(VIEWS_WORK)/$$*_$(1)_model_ports.log; exit 1; }
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rules,$(corner))))
+
+# Revision straps drawn on a copy of the global route (flow/revision_straps.tcl)
+# and routed in detail, after which every strap must keep its drawn wiring.
+STRAP_TRIAL_DIR := $(BUILD)/strap_trial
+
+.PHONY: strap-trial
+
+strap-trial: $(LAYOUT_DIR)/4_global_route.odb flow/revision_straps.tcl flow/route.tcl
+	rm -rf $(STRAP_TRIAL_DIR)
+	mkdir -p $(STRAP_TRIAL_DIR)
+	cp $< $(STRAP_TRIAL_DIR)/
+	LAYOUT_DIR=$(STRAP_TRIAL_DIR) STRAP_STEP=draw $(LAYPNR_RUN) -log $(STRAP_TRIAL_DIR)/4_straps.log \
+	    flow/revision_straps.tcl > /dev/null || { grep -E '^Error' $(STRAP_TRIAL_DIR)/4_straps.log; exit 1; }
+	grep '^revision strap' $(STRAP_TRIAL_DIR)/4_straps.log
+	LAYOUT_DIR=$(STRAP_TRIAL_DIR) ROUTE_STEP=detailed ROUTE_START=4_straps.odb STRAP_CHECK=1 \
+	    $(LAYPNR_RUN) -log $(STRAP_TRIAL_DIR)/5_routed.log flow/route.tcl > /dev/null \
+	    || { grep -E '^Error' $(STRAP_TRIAL_DIR)/5_routed.log; echo "FAIL strap trial: a strap lost its drawn wiring"; exit 1; }
+	echo "PASS strap trial: every revision strap kept its drawn wiring through the detailed route"
