@@ -15,13 +15,13 @@ ECO_LEFS = $(FLOW_LEFS)
 .PHONY: $(foreach eco,$(ECOS),eco-$(eco))
 
 # the RTL copy with the ECO's patch, its file list, and a design description that names it
-$(BUILD)/eco/%/src/rtl/files.f: eco/%/rtl.patch rtl/files.f $(ECO_RTL_SOURCES) $(GRADE_DESIGN_1350)
+$(BUILD)/eco/%/src/rtl/files.f: eco/%/rtl.patch rtl/files.f $(ECO_RTL_SOURCES) design_1350.json
 	rm -rf $(BUILD)/eco/$*/src
 	mkdir -p $(BUILD)/eco/$*/src
 	cp -r rtl $(BUILD)/eco/$*/src/rtl
 	patch -s -p1 -d $(BUILD)/eco/$*/src --no-backup-if-mismatch < eco/$*/rtl.patch
 	sed -e '/^\s*$$/d' -e 's:^rtl/:$(abspath $(BUILD))/eco/$*/src/rtl/:' rtl/files.f > $@.tmp
-	python3 -c 'import json, sys; design = json.load(open("$(GRADE_DESIGN_1350)")); \
+	python3 -c 'import json, sys; design = json.load(open("design_1350.json")); \
 	  design["files"] = [line.strip() for line in open(sys.argv[1]) if line.strip()]; \
 	  open(sys.argv[2], "w").write(json.dumps(design, indent=2) + "\n")' $@.tmp $(BUILD)/eco/$*/src/design.json
 	mv $@.tmp $@
@@ -63,7 +63,7 @@ $(foreach eco,$(ECOS),$(eval eco-$(eco): $(BUILD)/eco/$(eco)/layout/6_final.gds 
 # holds the layers that the ECO report leaves untouched, so the change may
 # touch only the others.
 ECO_CONFIG_revision_3_0_1 := signoff/$(TOP)_3_0_1.toml
-ECO_LAYERS_revision_3_0_1 := V3,M4,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
+ECO_LAYERS_revision_3_0_1 := V2,M3,V3,M4,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
 ECO_ARGS_revision_3_0_1 := --bench 'revision_tb:tests/revision_tb.sv:+revision=00003001'
 ECO_REASON_revision_3_0_1 := metal revision 1 of release 3.0, a trial: bit 0 of the metal revision moved to its tie-high cell by the router, on the layers that the ECO report names
 
@@ -72,7 +72,7 @@ ECO_REASON_revision_3_0_1 := metal revision 1 of release 3.0, a trial: bit 0 of 
 eco-configs: $(foreach eco,$(ECOS),$(ECO_CONFIG_$(eco)))
 
 define eco_config_rule
-$(ECO_CONFIG_$(1)): $(GRADE_CONFIG_1350) scripts/eco_config.py mk/eco.mk eco/$(1)/signoff.toml
+$(ECO_CONFIG_$(1)): signoff/$(TOP)_1350.toml scripts/eco_config.py mk/eco.mk eco/$(1)/signoff.toml
 	python3 scripts/eco_config.py $$< --eco $(1) --start $(ECO_START_DEF) --layers $(ECO_LAYERS_$(1)) \
 	    --reason '$(ECO_REASON_$(1))' $(ECO_ARGS_$(1)) --extra eco/$(1)/signoff.toml -o $$@
 endef

@@ -25,7 +25,10 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
+    # a generated configuration's own header comment is not taken over
     text = open(args.main_config).read()
+    while text.startswith("#"):
+        text = text.split("\n", 1)[1]
     if "\n[frozen]" not in text or "\n[files]" not in text or not text.startswith("include = "):
         print(f"FAIL eco config: {args.main_config} has no include, [frozen] or [files] where expected")
         return 1
