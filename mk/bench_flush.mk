@@ -70,6 +70,6 @@ check-flush-start-early: $(FLUSH_RTL_FILES) $(BUILD)/sim/kit_cells.v
 
 .PHONY: check-flush-start-early-selftest
 
-check-flush-start-early-selftest: $(RELEASE_2_1_RTL)/rtl/files.f
+check-flush-start-early-selftest: $(BUILD)/release_2_1_rtl/rtl/files.f
 	$(call expect_failure,flush_start_early_release_2_1,$(MAKE) --no-print-directory check-flush-start-early \
 	    FLUSH_RTL_FILES=$< FLUSH_DIR=$(SELFTEST_DIR)/flush_start_release_2_1,FAIL flush_start_early: at)

@@ -100,7 +100,7 @@ $(addprefix formal-handshake-start-,$(FORMAL_START_TASKS)): formal-handshake-sta
 # Release 2.1's follower raises resetting only at an edge of its own clock, so
 # at this start the power-up state decides the phase. The known task must fail
 # there on the phase.
-formal-handshake-start-selftest: $(RELEASE_2_1_RTL)/rtl/files.f
+formal-handshake-start-selftest: $(BUILD)/release_2_1_rtl/rtl/files.f
 	$(call expect_failure,formal_handshake_start_known,$(MAKE) --no-print-directory formal-handshake-start-known \
 	    FORMAL_RTL=$(RELEASE_2_1_RTL)/rtl FORMAL_DIR=$(SELFTEST_DIR)/formal_handshake_start,\
 	    FAIL flush_handshake_start_known: assertion flush_handshake_formal.known_req_phase)
