@@ -726,3 +726,293 @@ set pins.
      - None needed: skew and insertion are judged on the ECO's layout.
      - ``make check-skew``, ``make check-insertion`` on 2.1.1
 
+Grade plan of release 3.0
+-------------------------
+
+The grade plan of release 3.0 (implementation plan, "Speed grades") times
+release 2.1.1's routed database against the 1.35 GHz constraints with
+``make grade-paths``. It was reviewed by one reviewer before the release run,
+with its tables of path classes and synchronizers, against the constraints of
+both grades, the specification ("Clocks, modes and resets"), the implementation
+plan ("Clocks", "Timing budget"), the RTL of the clock control and the
+synchronizers, the trial layouts that built release 3.0 at 1.35 GHz (A without
+fixes, B with the reset ports' hold exception in scan_shift, C, C2 and C3 with
+the tree repair judged by skew, D with the bypass band soft before the spares,
+E with the reset ports' max delay counting latency, and C2's settings adopted),
+and the sign-off reports of both grades on a candidate database (DEF
+``fdbb727b``) and the 1.125 GHz run of an earlier candidate. No layout,
+sign-off, timing run or circuit simulation was made for the review. The
+columns "Fix" and "Covered by" give what was done after it, up to the release
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G8
+     - The synchronizers on clk_core_mux and clk_core settle for 585 to 640 ps
+       at 1.35 GHz, and their MTBF rests on τ, which the Liberty does not give.
+       Between half and one FO4 delay (11.1 and 22.3 ps) the worst, the lane
+       buffer's handshake synchronizer, goes from 3.3e7 to 1.3e-4 years. No
+       requirement states a target, since the plan's 1,000 years is a constant
+       of its script, and no run of the project measures τ. A transistor-level
+       estimate made outside the project puts τ of DFFHQNx1 and SDFHx1 at 11.5
+       to 12.3 ps. With the plan's settling times and rates, 12.3 ps gives
+       about 2e5 years for the worst synchronizer and 1.9e5 years summed over
+       all of them, but 1,000 years needs τ below 13.9 ps, a margin of 13%.
+     - high
+     - Made in part. ``make metastability`` fits τ and T0 of SDFHx1,
+       DFFHQNx1 and DFFHQNx2 (11.3 to 12.2 ps) in the kit's extracted cells
+       with the SS transistor models, and the specification sets the target at
+       1,000 years for the block at SS and 1.35 GHz. On the release run's
+       database the synchronizers into the core clocks give 1.9e6 years
+       together, and the target holds for τ up to about 1.2 times the fits.
+       Open: the synchronizers into hclk, frl_rx_clk and dp_tx_clk are not in
+       the sum, and the reset release of DFFASRHQNx1 gave no slope, so its T0
+       is a bound. No third stage is needed at these figures.
+     - ``make metastability`` (fails below the target, seen failing with τ
+       doubled and with a target of 1e12 years)
+   * - G9
+     - The MTBF figures mix conventions and bounds. The settling time adds
+       stage 2's setup time (8.5 to 31.4 ps) back to the slack, while T0 is the
+       Liberty's setup and hold window, so τ and T0 come from no common
+       definition of resolution time. At τ of 12.3 ps the 31.4 ps of the worst
+       synchronizer alone are a factor of 13 in its MTBF. The reset
+       synchronizers resolve a release inside the recovery and removal window,
+       not the setup and hold window. The handshake synchronizers are the worst
+       only because each bit is bounded by one change per PHY clock period,
+       though each level changes a few times per flush. The table gives each
+       synchronizer alone, in rate A, and leaves out those on frl_rx_clk,
+       dp_tx_clk and hclk.
+     - medium
+     - Made in part, with G8's run: τ and T0 are fitted together from one
+       sweep, and the settling time is the stage-to-stage slack alone, since
+       static timing already counts the clock to output that T0 is measured
+       against. The rates stay the plan's bounds, in rate A only, and the
+       other clocks' synchronizers are still left out.
+     - ``make metastability``
+   * - G10
+     - The divider and the glitch-free OR mux meet their checks at 1.35 GHz in
+       both rates, but their half-cycle paths assume a 50% clk_core duty cycle,
+       which neither the constraints nor the integration notes bound. Gate A's
+       enable and ``u_enable_b_sync`` each have half a clk_core period,
+       370.4 ps, and the second also starts after the divider's clock to
+       output. In sign-off of ``fdbb727b`` it is the worst setup path in func_B
+       at SS (+154.9 ps), in func_A at TT and FF, and in both functional modes
+       at every corner of the 1.125 GHz grade. Pulse width keeps +311.3 ps
+       (func_A) and +324.5 ps (func_B) at SS there, and the plan gives the
+       divider loop +608.6 ps and gate A's enable +221.9 ps.
+     - low
+     - Made in the integration notes, which ask for a clk_core duty cycle
+       within 45% to 55% at either grade. The constraints keep a 50% clock,
+       and at 1.35 GHz the present margin would allow a high phase down to
+       about 29% of the period.
+     - sign-off ``slack`` and ``make clock-generation-report`` at each grade,
+       for a 50% duty cycle. The top's duty cycle is not checked here.
+   * - G11
+     - The functional gates are fed at the leaf level, so a gate's clock leads
+       the registers that launch its enable by up to 96 ps. At 1.35 GHz the 176
+       enables keep at least +146.2 ps of setup (``u_chunk_extractor/s3_keep``)
+       and +140.6 ps of hold on release 2.1.1's database, and the decoder input
+       gearbox stays ungated (G7).
+     - low
+     - None needed. Sign-off times every gate's enable in both rates (C4), and
+       the worst setup of ``fdbb727b``, +81.9 ps in func_A at SS, bounds them.
+     - sign-off ``slack``; ``make clock-generation-report`` at each grade,
+       (release run: +193.1 ps setup at 1.35 GHz, +78.2 ps hold at FF)
+   * - G12
+     - In scan_shift the three reset ports start no hold or removal check, on
+       the rule that the test program holds them still from the last capture
+       through the whole shift. The scan shift simulation asserts the rule on
+       its own stimulus, in which the ports are constant, so it shows that the
+       assertion fires but says nothing of a real test program, and no pattern
+       generator has been run (R6). The checks that the exception removes end
+       at D pins that scan_en deselects in shift and at registers off the
+       chains (reset synchronizers, ``flush_resetting``, clock generation). No
+       chain flip-flop has an asynchronous pin, since the kit has no such scan
+       cell.
+     - low
+     - None in the layout, since a reset edge in shift reaches no chain bit,
+       only off-chain state that a later capture can read (R5). The rule stays
+       a requirement on the test program in the integration notes, and the
+       patterns' reset waveforms are checked against it when patterns are
+       generated.
+     - ``make check-scan``, and ``make check-selftest`` (``scan_reset_pulse``)
+       for the project's bench. The patterns are covered by nothing yet.
+   * - G13
+     - The reset ports' max delay in scan_shift changed form twice. Bounded by
+       5 ns without the tree's latency, the hand-off models were 198.6 to
+       203.7 ps off the flat netlist at the three ports at SS. Counting the
+       latency, trial E put them within 0.12 ps (5,622.98 against 5,623.10 ps),
+       but with half the scan period the flow's timing had 24 ps left and drew
+       repair. The bound is now the scan period with the latency, behind the
+       tester's 4 ns input delay. The last comparison of the 1.125 GHz views
+       that was read still failed by 203.7 ps, on views that predate the
+       change. The functional bound, one core period (740.74 or 888.89 ps),
+       keeps ``-ignore_clock_latency``.
+     - low
+     - Made in ``e0c00c2`` (the scan period with the latency), and the views
+       now depend on the constraints' source (``f8d184b``), with the other
+       grade's views made anew each time. In the release run's folder both
+       grades' models come within 1.37 ps of the flat netlist.
+     - ``make check-views`` at each grade; sign-off ``constrained``
+       (``port_hold`` passes at both grades on ``fdbb727b``)
+   * - G14
+     - The tree repair limit (50 ps) and the skew limit (80 ps) judge different
+       figures. The first bounds the tree stage's estimate of each clock after
+       a round, and is a constant taken from trial layout C's estimate before
+       repair (45.6 ps). The second bounds the routed skew per clock, mode and
+       corner. A rebuilt tree whose own estimate starts near 50 ps can keep few
+       rounds. Trial layout C3, with none, ended at +51.3 ps of setup against
+       C2's +70.5 ps at the flow's timing. On ``fdbb727b`` the tree stage kept
+       round 1 at 46.2 ps (44.5 before) and undid round 2 at 56.3 ps, and
+       reported the pair of clk_core and clk_core_div2 at 107.8 ps, over
+       ``-max_skew``, which is the divider's clock to output by design.
+     - low
+     - None needed for release 3.0, with routed skew at 36.4 ps worst in C2 and
+       33.6 ps in sign-off of ``fdbb727b`` at both grades. For later layouts
+       the limit is taken a few ps above the built trees' own estimate in the
+       same run. The pair of clk_core and clk_core_div2 is judged by the timing
+       of its paths (G10), not by skew.
+     - ``make check-skew`` (80 ps, routed); the tree stage's log of kept and
+       undone rounds; sign-off ``slack`` for the pair
+   * - G15
+     - The 1.125 GHz grade is signed off on a layout repaired only against the
+       1.35 GHz constraints. Nothing is timed only at 1.125 GHz. The setup
+       uncertainty grows by 4.4 ps where the period grows by 148.1 ps,
+       half-cycle paths gain 74.1 ps, the crossing bounds (the faster period of
+       each pair) and the reset ports' bound loosen to 888.89 ps, hold
+       uncertainty stays 8 ps, scan_shift is the same at both grades, and no
+       path is multicycle. No port budget follows clk_core, since every data
+       port is timed against frl_rx_clk, dp_tx_clk, pix_clk, hclk or scan_clk.
+       Sign-off of ``fdbb727b`` agrees. Hold is +28.9 ps at SS and +10.3 ps at
+       FF at both grades, and the worst setup at 1.125 GHz, +224.5 ps on
+       ``u_enable_b_sync``, is that path's +154.9 ps at 1.35 GHz plus 74.1 ps
+       of half period less 4.4 ps of uncertainty. An earlier candidate's
+       1.125 GHz run failed on one hold buffer's input slew (325.7 ps against
+       320 ps in every mode at SS), which does not depend on the grade, and on
+       a record that still held release 2.1.1's figures (setup +215.5 ps, 1,218
+       excepted endpoints).
+     - low
+     - Made: the post-route stage repairs slew after hold (``e0c00c2``), and
+       the release run recorded release 3.0's figures of both grades in
+       ``runs/signoff.csv``.
+     - sign-off of both configurations (``slack``, ``electrical``, ``record``),
+       SIGNOFF PASS at both grades on ``fdbb727b``; the grade checks of ``make
+       project-checks``
+   * - G16
+     - The implementation plan's "Timing budget" was derived at 889 ps. At
+       740.7 ps the same allowances leave 553.5 ps before the 5% data-path
+       derate and about 527 ps after it. The plan's worst path, the fill
+       control's carry chain, spends 546.5 ps from the launching flip-flop's
+       output to the capturing D pin, more than that, and still meets by
+       +67.9 ps because its flip-flops (102.3 ps), skew (-1.7 ps) and clock
+       derate take less than their allowances. The budget therefore does not
+       show which paths fail first at 1.35 GHz.
+     - low
+     - Made: "Timing budget" gains a column at 1.35 GHz and says that the
+       carry chain spends more than it and meets on smaller allowances, so the
+       budget reads as a guide and the grade plan's path classes as the
+       measure.
+     - sign-off ``slack`` at each grade; placed timing within 5% of the period
+       in every mode (R11)
+   * - G17
+     - The grade plan gives no power. Sign-off of ``fdbb727b`` gives 62.93 mW
+       in func_A at SS on the workload run (SRAMs 48.79 mW, standard cells
+       14.14 mW), against release 1.1's 93.54 mW, and 58.84 mW at 1.125 GHz. No
+       power of func_B or scan_shift at 1.35 GHz was read, and the func_B
+       target (standard cells 20% below release 1.1's 15.41 mW) was set with
+       the core at 562.5 MHz, while the 1.35 GHz grade runs func_B's core at
+       675 MHz. The SRAM figures rest on the same 3 mW allowance per SRAM at
+       both grades.
+     - low
+     - Made. ``make power-grades`` measured every mode at both grades in the
+       release run's folder (run record "Release 3.0, the 1.35 GHz grade"),
+       and the func_B target is judged at 1.125 GHz, the grade at which it was
+       set, with the 1.35 GHz figure given beside it.
+     - sign-off ``power`` (func_A, each grade); ``make power-grades``
+   * - G18
+     - The decoder's capacity follows the core clock, and the faster core
+       leaves the lane buffer emptier against the same PHY clocks. The plan
+       gives neither.
+     - low
+     - None needed. The bench measures 6.8937 symbols a cycle with clk_core at
+       0.74 ns, 74.45 Gbps against 48 Gbps (6.8862 and 61.98 Gbps at
+       1.125 GHz), and every bench run passes at both grades in sign-off of
+       ``fdbb727b``.
+     - sign-off goal ``rs_capacity_gbps`` and ``bench`` at each grade
+
+Review of release 2.1.1
+-----------------------
+
+Release 2.1.1 was read after its release run against the requirements and
+its run record. Five findings came from that reading (W1 to W5), and
+release 3.0 closes each by a run, a document or a picture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Sign-off's own ``clock_skew_ns`` rose from 21.7 ps in 2.0 to 52.4 ps
+       in 2.1, while ``make check-skew`` gave 33.7 ps, and neither the rise
+       nor the difference was traced.
+     - low
+     - Traced. Sign-off's figure is the largest spread of clock latency over
+       one clock's register clock pins in any mode and corner, each pin's
+       latency the mean of its early and late arrival, with lockup latches at
+       their falling edge and SRAM pins left out. The project's check takes
+       the late arrival at register and SRAM clock pins of the functional
+       modes alone. The widest spread is scan_clk's in scan_shift at SS, whose
+       sinks span all five root muxes: 21.7 ps in 2.0, 52.4 ps in 2.1.1 and 19.7 ps in 3.0, each from a core-root register to a lockup latch of another root. The rise came with scan_clk
+       reaching the root muxes 7.5 to 62.5 ps later in 2.1 than in 2.0.
+     - ``make signoff-skew-pair`` on sign-off's own extraction; run record
+       "Release 3.0, the 1.35 GHz grade", "Sign-off's clock skew"
+   * - W2
+     - ``frozen`` gave ``cells_removed`` 1 for 2.1.1, where the DEFs hold the
+       same components in the same places.
+     - low
+     - Traced. The frozen check counts netlist instances with a signal pin
+       connected. The ECO moved bit 0's gate from the tie-low net to the
+       tie-high net and removed the tie-low's net, so
+       ``u_ahb_regs/g_revision[0].u_strap/u_tie_low`` stayed placed with no
+       connection, and the check counts it as removed.
+     - run record "Release 3.0, the 1.35 GHz grade", "Removed cell of 2.1.1"
+   * - W3
+     - 2.1.1 changed 13 masks (M1 to M7, V1 to V6) for one bit and two
+       registers.
+     - low
+     - The run record names what would shorten a later spin's list: a spare
+       of each kind placed at the ECO points' own net ends, pre-drawn stubs up
+       to the upper layers on the spares' pins, and drawn revision straps.
+       The revision trial of 3.0 changes M1, V1 and M2 alone, and the drawn
+       straps' trial changed M5 and V4 alone on a copy of 2.1's layout but
+       did not survive the detailed route of 3.0's.
+     - ``make eco-revision_3_0_1``, ``make strap-trial``; run record
+       "Release 3.0, the 1.35 GHz grade", "Metal revision"
+   * - W4
+     - The scan_shift reset exception rests on the tester, and no document
+       gave the tester the rule.
+     - low
+     - The integration notes ("Test") require the three reset ports to be
+       held still from the last capture through the whole shift, and the scan
+       shift simulation fails on a reset edge in shift.
+     - ``make check-scan``; ``make check-selftest`` (``scan_reset_pulse``)
+   * - W5
+     - The README picture drew every layer at once, so the floorplan could
+       not be read from it.
+     - low
+     - The README shows the SRAMs, the cells coloured by unit and the M8
+       and M9 straps (``make floorplan-image``). The routed picture stays in
+       ``doc/images/routed.png``.
+     - the README

@@ -274,7 +274,9 @@ rates is the clock pin of the chunk FIFO's bank 2 SRAM, and the latest
 register lies 7 ps earlier. The trees of releases 1.0 and
 1.1 had 307.3 ps and 375.9 ps when they were chosen (run record "Clock
 trees: the generation cells and the SRAM clock pins"), with six buffer
-stages after the root mux and no functional gate on the latest path.
+stages after the root mux and no functional gate on the latest path. These
+figures are kept as history. The trees of release 3.0 are built at 1.35 GHz,
+and their insertion delays are given in the run record of release 3.0.
 
 The other clocks have 350 ps, all of it for their scan mux and tree. Skew is
 limited to 80 ps per domain and mode.
@@ -282,27 +284,42 @@ limited to 80 ps per domain and mode.
 Timing budget
 -------------
 
-A clk_core cycle at SS leaves about 650 ps for logic and wire:
+A clk_core cycle at SS leaves about 650 ps for logic and wire at 1.125 GHz
+and about 525 ps at 1.35 GHz:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - ps
+     - 1.125 GHz, ps
+     - 1.35 GHz, ps
    * - period
      - 889
+     - 741
    * - setup uncertainty, 3%
      - -27
+     - -22
    * - scan flip-flop clock to output and setup (SDFHx1 at SS)
+     - -115
      - -115
    * - skew allowance
      - -30
+     - -30
    * - derate on the unshared clock path
+     - -20
      - -20
    * - left for logic, before the 5% data-path derate
      - 697
+     - 554
    * - left for logic and wire after the derate
      - about 650
+     - about 525
+
+The budget is a guide rather than a bound. At 1.35 GHz the fill control's
+carry chain spends 546.5 ps from its launching flip-flop to the capturing D
+pin, more than the column leaves, and still meets, because its flip-flops,
+skew and clock derate take less than their allowances. The path classes of
+"Speed grades" measure what the grade needs.
 
 The SRAM outputs (218 ps clock to output in a typical-only view, derated 10%)
 are registered at once. LVT is the flavour of registers and logic. SLVT is
@@ -317,12 +334,155 @@ Post-route repair
 The routed layout is filled and then repaired once more on extracted wires
 (``flow/eco.tcl``), in func_A, func_B and scan_shift at SS and FF together.
 Setup is repaired to 0 and hold to the flow's 10 ps margin, since hold at FF
-fell from 10 ps at global route to about 6 ps after detailed routing. The
+fell from 10 ps at global route to about 6 ps after detailed routing. Slew is
+repaired after the hold repair with a 10% margin, because a hold buffer of
+this stage once reached 325.7 ps of input slew against its 320 ps limit. The
 stage takes the wires off every net of a cell that it added, resized or moved,
 routes those nets again with the SRAM pin edge strips in place, refills the
 rows and writes the final database. Its log gives the counts, or states that
 nothing changed. Later functional changes are made in the same way on its
 output, and metal-only changes by the ECO stage ("Metal-only ECO").
+
+Speed grades
+------------
+
+Release 3.0 has two speed grades, which differ only in the clk_core frequency.
+At 1.35 GHz clk_core has a period of 740.74 ps in rate A and 1,481.48 ps after
+the divider in rate B, with 3% of each period as setup uncertainty (22.2 ps on
+clk_core). The layout is placed, its trees built and repaired and the
+post-route stage run against ``constraints/1350``, and the 1.125 GHz grade is
+judged on the same routed database with ``constraints/1125``.
+
+Release 2.1.1 at 740.7 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of this subsection comes from one run of ``make grade-paths`` on
+the routed database of release 2.1.1's release run (build folder ``REL211``),
+which was built for 1.125 GHz. It times func_A at SS flat on the layout's own
+SPEF, once with ``constraints/1350`` and once with ``constraints/1125``.
+
+.. code-block:: text
+
+   make grade-paths GRADE_PLAN_DEF=REL211/eco/release_2_1_1/layout/6_final.def \
+       GRADE_PLAN_SPEF=REL211/eco/release_2_1_1/layout/6_final.spef \
+       GRADE_PLAN_SIGNOFF_REPORT=REL211/signoff/cyllene_pcon_2_1_1/report.json
+
+The database already meets 740.7 ps, with +67.9 ps of setup slack on
+clk_core_mux and no failing endpoint. At 888.9 ps it has 211.6 ps against the
+215.5 ps of release 2.1.1's sign-off, which extracts its own SPEF and reads
+its own copy of the sequential Liberty (the 3.9 ps were not divided between
+the two). The worst path is a carry chain of 20 SLVT cells:
+
+.. code-block:: text
+
+   Startpoint: u_fill_control/upstream[0]$_SDFF_PP0_
+                   35.1    2.8  309.3 ^ u_fill_control/upstream[0]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+        1    0.6   24.1   13.1  933.6 ^ _47050_/Y (NOR2x1_ASAP7_75t_SL)
+                   28.7    1.0 1004.1 ^ u_fill_control/fullness[14]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                                 67.9   slack (MET)
+
+The 2,000 worst endpoints of the core clocks fall into 39 classes by start and
+end unit and kind of endpoint. A class that loses its margin takes the first
+lever that fits its worst path: placement for a span over 50 um or a wire
+share over 5%, Vt for over 25% of LVT cells, useful skew for a capture clock
+over 15 ps early, a pipeline stage for 16 cells or more, and sizing otherwise.
+
+.. table:: Worst path classes at 740.7 ps, all register to register (make grade-paths, release 2.1.1)
+
+   ===================================  =========  ========  =====  =====  =========  ==============
+   Start unit to end unit               Endpoints  Worst     Depth  Span   LVT share  First lever
+   ===================================  =========  ========  =====  =====  =========  ==============
+   u_fill_control                       30         67.9 ps   20     6 um   0%         pipeline stage
+   u_rs_decoder                         792        77.8 ps   12     4 um   67%        Vt
+   u_chunk_extractor to u_fill_control  7          91.2 ps   17     4 um   29%        Vt
+   u_dp_tx to u_mtp_packer              40         95.4 ps   14     6 um   93%        Vt
+   u_mtp_packer                         248        99.9 ps   9      64 um  89%        placement
+   u_dp_tx                              81         100.5 ps  17     36 um  82%        Vt
+   u_chunk_fifo                         149        110.2 ps  11     27 um  100%       Vt
+   u_lane_buffer to u_chunk_extractor   17         116.1 ps  10     72 um  80%        placement
+   ===================================  =========  ========  =====  =====  =========  ==============
+
+Each rate gate enable is launched on the falling edge of its own clock. The
+OCV derate (0.95 early, 1.05 late) costs the worst path 29.9 ps net of the
+28.4 ps that pessimism removal returns, as timing it with no derate shows.
+
+.. table:: Clock budget at 740.7 ps, func_A at SS (make grade-paths, release 2.1.1)
+
+   ============================================  ===============  ========
+   Item                                          Delay or setup   Hold
+   ============================================  ===============  ========
+   clk_core insertion, latest sink               37.7 ps
+   clk_core_div2 insertion, latest sink          147.3 ps
+   clk_core_mux insertion, mean and latest sink  305.1, 323.8 ps
+   OCV derate on the worst path, net             29.9 ps
+   divider loop (``u_divider/D``)                608.6 ps         57.5 ps
+   gate A enable, 370.4 ps available             221.9 ps         436.0 ps
+   gate B enable, 740.7 ps available             533.3 ps         846.8 ps
+   176 functional clock gate enables, worst      146.2 ps         140.6 ps
+   ============================================  ===============  ========
+
+The MTBF of a synchronizer is exp(t/τ) / (T0 f_clk f_data), with t the time
+stage 1 has to settle. τ and T0 are not in the ASAP7 Liberty, so the figures
+are bounds, not measurements. τ is taken as half to one FO4 delay at SS
+(INVx1, 22.3 ps), T0 as stage 2's setup and hold window (28 to 40 ps), and
+data change at most once a source period (a microsecond at a reset port).
+
+.. table:: MTBF of the worst synchronizers, rate A at SS (make grade-paths, release 2.1.1)
+
+   ===============================================  ========  ========================  ===========  ============
+   Synchronizer                                     Settling  Source, data rate         τ 11.1 ps    τ 22.3 ps
+   ===============================================  ========  ========================  ===========  ============
+   u_lane_buffer/u_leader/u_handshake_sync          584.8 ps  frl_rx_clk, 4 x 333 MHz   3.3e7 years  1.3e-4 years
+   u_lane_buffer/u_write_sync                       603.0 ps  frl_rx_clk Gray, 333 MHz  7.6e8 years  1.3e-3 years
+   u_dp_tx/u_write/u_departure_sync                 615.9 ps  dp_tx_clk Gray, 500 MHz   1.5e9 years  1.5e-3 years
+   u_dp_tx/u_write/u_flush_leader/u_handshake_sync  631.1 ps  dp_tx_clk, 4 x 500 MHz    1.6e9 years  7.9e-4 years
+   ===============================================  ========  ========================  ===========  ============
+
+Between τ 11.1 and 22.3 ps the MTBF of the two-stage synchronizers on clk_core
+and clk_core_mux falls from at least 3.3e7 years to under 2 years, and 1,000
+years needs τ below 13.9 to 18.2 ps. A transistor-level estimate of τ near
+11.5 to 12.3 ps for DFFHQNx1 and SDFHx1 was made outside the repository and is
+reproduced by no target, so it is a weakness, not a result.
+
+Base layers of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below were measured at the flow's final timing and by ``make
+check-skew`` and ``make check-insertion`` on trial builds of release 3.0's RTL
+at 1.35 GHz, not by sign-off. The release run's figures are in its run record.
+
+In scan_shift the reset ports ``core_rst_n``, ``frl_rx_rst_n`` and
+``dp_tx_rst_n`` start no hold or removal check, since the test program holds
+them still through the shift and the scan shift simulation asserts it. A max
+delay of one scan period, counted with the capturing tree's latency, bounds
+them. From run A to run B the buffers before the first logic fell from 11 to 2
+on ``core_rst_n`` and from 6 to 1 on the others (``scripts/port_buffers.py``),
+and scan_shift setup on clk_core rose from +449.8 to +643.2 ps.
+
+The tree repair round is judged by skew under a repair limit of 50 ps, near
+the built trees' 45.6 ps spread. Judged by worst slack under the 80 ps limit,
+as before, it left 50.7 ps (run B). Judged by skew under 80 ps, it kept a
+round that raised the tree stage's estimate from 45.6 to 60.1 ps (run C). With
+no repair round the skew is least, but setup falls (run C3).
+
+.. table:: Trial builds, clk_core_mux (setup in func_A at SS, skew the worse of func_A and func_B)
+
+   ===  ===============================  ========  =======  =======  =============================
+   Run  Reset ports, tree repair         Setup     Skew SS  Skew FF  Insertion SS, func_A, func_B
+   ===  ===============================  ========  =======  =======  =============================
+   A    hold checked, by slack to 80 ps  +57.9 ps  41.2 ps  20.6 ps  317.6, 384.9 ps
+   B    max delay, by slack to 80 ps     +68.3 ps  50.7 ps  32.3 ps  318.0, 385.1 ps
+   C    max delay, by skew to 80 ps      +58.4 ps  37.1 ps  23.7 ps  306.1, 373.9 ps
+   C2   max delay, by skew to 50 ps      +70.5 ps  36.4 ps  22.0 ps  304.3, 371.6 ps
+   C3   max delay, no repair round       +51.3 ps  29.2 ps  17.0 ps  298.1, 365.3 ps
+   ===  ===============================  ========  =======  =======  =============================
+
+The bypass band turns soft before the spare cells are legalized. Hard until
+scan stitching, it made the legalizer move a spare cluster 14 um north, and a
+cell ended 24.5 um from a spare buffer (run C2). Soft, it leaves 19.9 um at
+worst (run D, ``make check-spares``). The post-route stage repairs slew after
+hold with a 10% margin, since the 1.125 GHz grade's sign-off found a hold
+buffer's input at 325.7 ps against 320 ps.
 
 Design for test
 ---------------
@@ -460,15 +620,15 @@ release-2-0``), and ``make check-macros`` the macro places.
 Metal-only ECO
 --------------
 
-A metal-only ECO is made on a copy of release 2.1's final database, which
-main's files rebuild and ``make release-2-1`` holds to the release run's DEF
-checksum (``runs/release_2_1.sha256``). An ECO ``NAME`` is a folder
+A metal-only ECO is made on a copy of release 3.0's routed database, the
+final database that main's files build. An ECO ``NAME`` is a folder
 ``eco/NAME/`` with the RTL change as a patch (``rtl.patch``) and the changed
 points (``points.txt``), one ``register`` or ``strap`` line each with its
 instance path, and sign-off entries of its own (``signoff.toml``). It is
 listed in ``ECOS`` of ``mk/eco.mk`` with the layers that must stay
-unchanged, the bench that proves it and its reason. Release 2.1.1 is the ECO
-``release_2_1_1``. ``make eco-NAME`` then runs these steps:
+unchanged, the bench that proves it and its reason. The one ECO of the tree
+is ``revision_3_0_1`` (``eco/revision_3_0_1``), a trial of metal revision 1
+of release 3.0. ``make eco-NAME`` then runs these steps:
 
 #. The patch is applied to a copy of ``rtl/``, which is synthesized with the
    frozen synthesis script and settings.
@@ -497,12 +657,12 @@ revision. The distance of each spare from its cone is in
 ``spares_used.tsv``.
 
 Each ECO is signed off with its own configuration, which ``make
-eco-configs`` generates from the main one (``scripts/eco_config.py``),
-``signoff/cyllene_pcon_2_1_1.toml`` for release 2.1.1. Its frozen check
-keeps the base layers, ports, pin order, pins and outline against release
-2.1's final DEF and names the layers that must not change. ``make signoff``
-judges release 2.1.1 in a make of its own over the ECO's folders, with its
-project checks on the ECO's routed netlist, and ``make signoff RELEASE=2.1``
-judges the base. The trials of release 2.1, retired at release 2.1.1, and the
-masks of each change are listed in the integration notes, "Spare cells and
-metal-only ECOs".
+eco-configs`` generates from the 1.35 GHz grade's (``scripts/eco_config.py``),
+``signoff/cyllene_pcon_3_0_1.toml`` for the trial. Its frozen check keeps the
+base layers, ports, pin order, pins and outline against release 3.0's final
+DEF and names the layers that must not change. The trial is not a release, so
+``make signoff`` judges release 3.0 itself. Releases 2.1.1 and 2.1 are judged
+by ``make signoff RELEASE=2.1.1`` and ``RELEASE=2.1`` in a clone of the
+commit that built them. The trials of release 2.1, retired at release 2.1.1,
+and the masks of each change are listed in the integration notes, "Spare cells
+and metal-only ECOs".

@@ -82,7 +82,8 @@ Ports
      - 1
      - 
      - south, centre
-     - Core clock from the SoC PLL, 1.125 GHz
+     - Core clock from the SoC PLL, 1.35 GHz or 1.125 GHz by speed grade
+       (specification, "Speed grades")
    * - ``core_rst_n``
      - in
      - 1
@@ -234,16 +235,20 @@ transfers. Addresses are byte offsets in the 4 KB window of ``haddr``.
    * - ``0x03C``
      - ``REVISION``
      - RO
-     - ``0x00002101``
+     - ``0x00003000``
      - [3:0] ``METAL``, metal revision; [15:8] ``BASE``, base-layer
        release. Values by release below
 
 Every other offset reads zero and ignores writes, with an OKAY response.
 Writes to RO registers are ignored with an OKAY response.
 
-``REVISION`` is a constant of the layout. Bits [7:4] and [31:16] read zero.
-``BASE`` changes with a release of the base layers, and ``METAL`` with a
-metal-only revision of the same base layers.
+``REVISION`` is a constant of the layout, so both speed grades read the same
+value. Bits [7:4] and [31:16] read zero. ``BASE`` holds the release of the
+base layers as two hexadecimal digits, the major release in [15:12] and the
+minor in [11:8], and changes only with new base layers. ``METAL`` counts the
+metal-only revisions of those base layers from 0, and a revision changes it
+in the metal and via layers alone (specification, "Spare cells and metal
+revision").
 
 .. list-table:: ``REVISION`` by release
    :header-rows: 1
@@ -252,17 +257,25 @@ metal-only revision of the same base layers.
      - ``REVISION``
      - ``BASE`` [15:8]
      - ``METAL`` [3:0]
-   * - 2.0 and earlier
-     - ``0x00000000``, no register at this offset
-     - ``0x00``
-     - 0
+   * - 1.0, 1.1 and 2.0
+     - ``0x00000000``, since no register is at this offset
+     - 
+     - 
    * - 2.1
      - ``0x00002100``
      - ``0x21``
      - 0
-   * - 2.1.1
+   * - 2.1.1, a metal revision of 2.1
      - ``0x00002101``
      - ``0x21``
+     - 1
+   * - 3.0, new base layers
+     - ``0x00003000``
+     - ``0x30``
+     - 0
+   * - metal revision 1 of 3.0, a trial and not a release
+     - ``0x00003001``
+     - ``0x30``
      - 1
 
 The counters are 32 bits wide and wrap. Each lives in its own clock's domain,
@@ -339,20 +352,20 @@ No port accepts a transfer while the logic behind it is in reset:
   response and can be repeated. Reads of clk_core counters return the last
   copy taken.
 
-A flush ends only on an acknowledge that returns the phase of its own
-request and rose after that phase was set, so no block or pair written before
-a flush is read after it. This holds for any number of resets of either side
-during a flush, with either clock stopped, clk_core included as it is in rate
-B during a core reset (specification, Crossing flush). The request phase is
-set only while the core side sees the FRL or DP reset port low and that side
-in reset. In release 2.1.1 the FRL or DP reset shows at once, with that
-side's clock running or stopped, so in four-state simulation the first flush
-after power-up ends, once the FRL and DP clocks run, if ``frl_rx_rst_n`` and
-``dp_tx_rst_n`` have each been held low for at least ten core root cycles
-with clk_core running (ten clk_core cycles in rate A, twenty in rate B). In
-release 2.1 the reset shows only at an edge of that side's clock, so that
-clock must also run while the port is low, and the hold is one cycle of that
-clock longer.
+A flush ends only on an acknowledge that returns the phase of its own request
+and rose after that phase was set, so no block or pair written before a flush
+is read after it. This holds for any number of resets of either side during a
+flush, with either clock stopped, clk_core included as it is in rate B during
+a core reset (specification, Crossing flush). The request phase is set only
+while the core side sees the FRL or DP reset port low and that side in reset.
+From release 2.1.1, release 3.0 included, the FRL or DP reset shows at once,
+with that side's clock running or stopped, so in four-state simulation the
+first flush after power-up ends, once the FRL and DP clocks run, if
+``frl_rx_rst_n`` and ``dp_tx_rst_n`` have each been held low for at least ten
+core root cycles with clk_core running (ten clk_core cycles in rate A, twenty
+in rate B). In release 2.1 the reset shows only at an edge of that side's
+clock, so that clock must also run while the port is low, and the hold is one
+cycle of that clock longer.
 Release 1.0 lacks the phase bit, and the integration notes list what that
 release does after such pulses.
 

@@ -1,8 +1,51 @@
 Release notes
 =============
 
-Five releases of Cyllene-PCON have been signed off, 1.0, 1.1, 2.0, 2.1 and
-2.1.1, each in a release run from a fresh clone with an empty build folder. No release has a tag in the repository.
+Six releases of Cyllene-PCON have been signed off, 1.0, 1.1, 2.0, 2.1,
+2.1.1 and 3.0, each in a release run from a fresh clone with an empty build
+folder. No release has a tag in the repository.
+
+Release 3.0
+-----------
+
+Release 3.0 is new base layers for a 1.35 GHz speed grade (clk_core at
+740.74 ps in rate A, 675 MHz after the divider in rate B), signed off at
+1.35 GHz and at 1.125 GHz on one routed database, so the top takes one GDS
+for both products. Its RTL is 2.1.1's, with the follower's reset change of
+finding F13 in the RTL itself and ``REVISION`` at ``0x00003000``. The
+outline, ports, pin order and pin shapes are release 2.1's, held by sign-off's
+frozen check to 2.1's final DEF rebuilt from ``86d8297``, and the twelve SRAMs
+stand at 2.1's places.
+
+The release run was ``make signoff RECORD=1`` on a fresh clone of
+``cfff66c`` with an empty build folder (63 min 26 s). Both configurations
+ended SIGNOFF PASS with 29 checks and ``frozen`` passing. Every project check
+passed at both grades but ``check-macros``, whose reference file had not been
+committed. ``make macro-reference`` wrote it from the run's final DEF
+(``3085f7b``) and the check then passed on the same database. Setup is
++56.8 ps at 1.35 GHz and +200.5 ps at 1.125 GHz (func_A at SS), hold +10.0 ps
+at FF, skew 23.3 ps, clk_core insertion 361.4 ps, IR drop 0.83% and 0.53% at
+1.35 GHz, and the final DEF's checksum is in ``runs/`` (5d81cb38...). Power,
+the views, the synchronizers' MTBF and the revision trial were measured in the
+run's folder afterwards (run record "Release 3.0, the 1.35 GHz grade").
+
+Closed in release 3.0:
+
+* the two fixes named for new base layers: scan_shift takes no hold check
+  from the three reset ports (11 to 2 buffers on ``core_rst_n``, +193 ps of
+  scan_shift setup in the trial layouts), and the tree repair is judged by
+  skew under a limit near the built trees' spread (50.7 to 36.4 ps of skew,
+  385.1 to 371.6 ps of insertion in the same trials)
+* the review of release 2.1.1, W1 to W5: sign-off's clock skew and removed
+  cell traced, the mask list's causes named, the tester's reset rule in the
+  integration notes, and the floorplan picture
+* the grade plan's review, G8 to G18, with G8 and G9 closed in part
+  (design review)
+
+Not met: the flip of a revision bit in at most two layers at M4 or above.
+Release 3.0's revision trial changes three masks, M1, V1 and M2, and the drawn straps that
+changed M5 and V4 alone on a copy of 2.1's layout did not survive 3.0's
+detailed route (below, "Open items").
 
 Release 2.1.1
 -------------
@@ -585,20 +628,32 @@ Open items and known weaknesses
 Open items
 ~~~~~~~~~~
 
-* The flip of a revision bit in one or two upper layers. Release 2.1's
-  metal revision trial changed M1, M2, M3, V1 and V2 (Release 2.1, Trials),
-  and release 2.1.1 changes M1 to M7 and V1 to V6. Meeting the aim needs via
-  stacks drawn in the next base layers.
-* For the next base layers (run record "Spare cells and the metal-only ECO
-  stage of release 2.1", "Figures that moved from release 2.0"): the
-  scan_shift hold exception on the three reset ports, and tree repair rounds
-  judged by skew. Neither fix has been measured.
-* Release 2.0 has no open item of its own. The outline, pin places and
-  macro places of the hand-off differ from release 1.1's (Release 2.0),
-  which the integrator must take into the top.
+* The flip of a revision bit in one or two upper layers. Release 3.0's
+  revision trial changes three masks, M1, V1 and M2 (2.1's trial five masks, 2.1.1
+  thirteen). The drawn straps (``make strap-trial``) changed M5 and V4 alone
+  on a copy of release 2.1's global route, but on release 3.0's the detailed
+  route redrew the net of bit 2's gate and dropped its strap, so the check
+  fails and the base layers do not carry the drawing.
+* The synchronizers' MTBF sums only those into the core clocks; those into
+  hclk, frl_rx_clk and dp_tx_clk are not characterized, and the reset
+  release's T0 is a bound (design review, G8 and G9).
+* No pattern generator has been run, so the tester's rule that the reset
+  ports stay still through shift is asserted only on the project's own
+  scan bench (G12).
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
+
+* At 1.125 GHz release 3.0's setup is +200.5 ps, 15.0 ps below 2.1.1's, on
+  the same carry chain of the fill control, repaired only to its margin at
+  1.35 GHz (run record "Release 3.0, the 1.35 GHz grade", "Setup at
+  1.125 GHz").
+* The layout's duty cycle margin rests on the top: the half-cycle paths of
+  the clock generation are timed at a 50% clk_core duty cycle, and the
+  integration notes ask for 45% to 55%.
+* The locked bench does not reach the ``REVISION`` read lines, so coverage is
+  98.7% of lines; ``make check-revision`` reads the register on the routed
+  netlist.
 
 * A spare gate drives nothing, so its faults stay untested until an ECO
   uses it, and the spare ``DFFASRHQNx1`` of each cluster is in no chain. In
@@ -611,10 +666,10 @@ Known weaknesses
   reaches them.
 * Release 2.1's setup in scan_shift is +276.3 ps against 2.0's +629.8 ps,
   and its clk_core insertion in func_B is 29.8 ps longer, its worst skew
-  9.7 ps wider. The causes are traced (13 hold cells on ``core_rst_n``, and a
-  tree repair round kept at the clock tree stage), and release 2.1.1 keeps
-  those base layers. Sign-off's own clock skew figure rose from 21.7 to 52.4
-  ps in 2.1 and was not traced to its clock.
+  9.7 ps wider. The causes are traced, release 2.1.1 keeps those base
+  layers, and release 3.0 removes both causes. Sign-off's own clock skew
+  figure of 2.1 (52.4 ps) is traced to scan_clk across the five roots in
+  scan_shift (run record "Release 3.0, the 1.35 GHz grade").
 * Once release 2.1.1 has used its four spares, the farthest logic cell from
   a free ``DFFASRHQNx1`` is 26.4 um, and 75 logic cells are more than 24 um
   from one, near clusters 57 and 28.
@@ -624,9 +679,9 @@ Known weaknesses
   phases unknown in four-state simulation, and the handshake model's known
   task fails there at step 28 (run record "Flush handshake redesign",
   "Stopped-clock start").
-* Sign-off's frozen check gives ``cells_removed`` 1 for release 2.1.1, where
-  the two DEFs hold the same components in the same places. It was not
-  traced.
+* Sign-off's frozen check gives ``cells_removed`` 1 for release 2.1.1: the
+  ECO left bit 0's tie-low cell placed with no connection, and the check
+  counts connected instances (run record "Release 3.0, the 1.35 GHz grade").
 * The ECO stage maps plain logic only. A new clock gate, latch or
   falling-edge register stops it.
 * The buffers' checks pass a far side that acknowledges without waiting for
@@ -693,5 +748,6 @@ Known weaknesses
   only a typical timing view, so paths that touch them are estimates, and
   they go into the GDS as empty cells.
 * The random-start bench and the interleave buffer's formal check (17
-  minutes) run outside CI. ``make check-flush-start-early`` runs in CI on the
-  patched copy of 2.1.1 only, since 2.1's RTL fails it.
+  minutes) run outside CI. From release 3.0 ``make check-flush-start-early``
+  runs in CI on the RTL itself and, as a self-test, on release 2.1's RTL,
+  which must fail it.

@@ -5,8 +5,9 @@ Cyllene-PCON (top module ``cyllene_pcon``) receives a DSC-compressed video
 stream on four HDMI FRL lanes, corrects it with one shared Reed-Solomon
 decoder, holds the DSC chunks in a buffer that models the sink's decoder
 buffer, and sends them in the allocated slots of DisplayPort 128b/132b MTPs on
-four UHBR lanes. It is one flat block in ASAP7 with twelve SRAMs, clocked at
-1.125 GHz in rate A and 562.5 MHz in rate B.
+four UHBR lanes. It is one flat block in ASAP7 with twelve SRAMs. Its core
+clock runs at 1.35 GHz or 1.125 GHz by speed grade in rate A, and at half that
+in rate B.
 
 This document defines the function, the data formats and the clocking. The
 ports and registers are defined in the interface document, and the physical
@@ -77,7 +78,10 @@ Rates and throughput
    * - Quantity
      - Rate A
      - Rate B
-   * - clk_core
+   * - core clock, 1.35 GHz grade
+     - 1.35 GHz
+     - 675 MHz
+   * - core clock, 1.125 GHz grade
      - 1.125 GHz
      - 562.5 MHz
    * - frl_rx_clk, FRL line rate per lane
@@ -89,7 +93,11 @@ Rates and throughput
    * - FRL payload, four lanes (16/18 of the line rate)
      - 5.33 byte/ns
      - 2.67 byte/ns
-   * - decoder capacity at P = 7 (255 symbols in 37 cycles)
+   * - decoder capacity at P = 7 (255 symbols in 37 cycles), 1.35 GHz
+       grade
+     - 9.30 byte/ns
+     - 4.65 byte/ns
+   * - decoder capacity at P = 7, 1.125 GHz grade
      - 7.75 byte/ns
      - 3.88 byte/ns
    * - DP payload, four lanes (3,760 of 3,960 bits)
@@ -98,8 +106,13 @@ Rates and throughput
 
 A block of 256 bytes takes ``ceil(256 / P)`` decoder cycles, so the decoder
 sustains ``255 / ceil(256 / P)`` code symbols per cycle: 5.93 at P = 6, 6.89
-at P = 7 and 7.97 at P = 8. At 9 Gbps per symbol per cycle this is 53.4, 62.0
-and 71.7 Gbps, above the FRL line rate of 4 x 12 Gbps in every case.
+at P = 7 and 7.97 at P = 8. One symbol per cycle carries 10.8 Gbps at the
+1.35 GHz grade and 9.0 Gbps at the 1.125 GHz grade, which gives 64.0, 74.4
+and 86.1 Gbps at 1.35 GHz and 53.4, 62.0 and 71.7 Gbps at 1.125 GHz. Every
+case is above the FRL line rate of 4 x 12 Gbps. In rate B the core clock and
+the FRL line rate are both halved, so the margin is the same. The decoder
+capacity goal of each grade is the symbols per cycle that the testbench
+measures, times 10.8 or 9.0 Gbps, and it must reach 48 Gbps.
 
 FRL receive
 -----------
@@ -457,6 +470,37 @@ has no reset.
 Clocks, modes and resets
 ------------------------
 
+Speed grades
+~~~~~~~~~~~~
+
+From release 3.0 the block serves two speed grades, which differ only in the
+clk_core period. Both are signed off on one routed database, so one GDS
+serves the products of both grades. Nothing inside the block selects the
+grade, and ``REVISION`` reads the same at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - clk_core, rate A
+     - Core root in rate B, clk_core divided by 2
+   * - 1.35 GHz
+     - 740.74 ps (1.35 GHz)
+     - 1,481.48 ps (675 MHz)
+   * - 1.125 GHz
+     - 888.89 ps (1.125 GHz)
+     - 1,777.78 ps (562.5 MHz)
+
+frl_rx_clk, dp_tx_clk, pix_clk, hclk and scan_clk have the same periods at
+both grades (see "Modes"), and so do the FRL and DP line rates and the budgets
+of the data ports. Releases before 3.0 have the 1.125 GHz grade alone.
+
+Every synchronizer must resolve well inside the faster grade's core period.
+At SS and 1.35 GHz in rate A, the summed failure rate of the synchronizers
+must correspond to an MTBF of at least 1,000 years, a hundred times a
+ten-year service life, with each first stage's regeneration time constant
+(tau) and window (T0) taken from circuit simulation of its cell.
+
 Clock structure
 ~~~~~~~~~~~~~~~
 
@@ -642,17 +686,18 @@ Modes
      - Clocks
      - Settings
    * - ``func_A``
-     - clk_core 0.88889 ns through gate A; clk_core_div2 1.77778 ns at the
-       divider; frl_rx_clk 3.0 ns; dp_tx_clk 2.0 ns; pix_clk 1.6835 ns; hclk
-       4.0 ns
+     - clk_core through gate A, 0.74074 ns at the 1.35 GHz grade and
+       0.88889 ns at the 1.125 GHz grade; clk_core_div2 at twice that
+       period at the divider; frl_rx_clk 3.0 ns; dp_tx_clk 2.0 ns; pix_clk
+       1.6835 ns; hclk 4.0 ns
      - test_mode = 0, scan_en = 0, rate B gate output held at 0
    * - ``func_B``
      - as func_A, but the core root is fed by clk_core_div2 through gate B;
        frl_rx_clk 5.988 ns; dp_tx_clk 4.0 ns
      - test_mode = 0, scan_en = 0, rate A gate output held at 0
    * - ``scan_shift``
-     - scan_clk 10 ns at every root; clk_core 10 ns for the divider and the
-       hand-over registers
+     - scan_clk 10 ns at every root; clk_core 5 ns for the divider and the
+       hand-over registers, at both grades
      - test_mode = 1, scan_en = 1
 
 Resets
@@ -779,14 +824,15 @@ no phase and accepted the first value after ``flush_req`` rose. After core
 reset pulses during a flush it could complete on an acknowledge raised for
 the request before, or resume while the other side was still in flush.
 
-The asynchronous setting of ``flush_resetting`` is new in release 2.1.1,
-which makes it in the metal layers alone, on a spare register with
-asynchronous set in each crossing. Before it, ``flush_resetting`` rose only at
-the first edge of the other side's clock in reset, so the setting of the
-phase needed that clock to run while the port was low. A start that released
-the FRL or DP reset before its clock ran left that crossing in flush with the
-phases unknown in four-state simulation until the reset was next held with
-its clock running (design review, finding F13).
+The asynchronous setting of ``flush_resetting`` came in release 2.1.1, which
+made it in the metal layers alone, on a spare register with asynchronous set
+in each crossing. From release 3.0 it is part of the RTL. Before release
+2.1.1, ``flush_resetting`` rose only at the first edge of the other side's
+clock in reset, so the setting of the phase needed that clock to run while the
+port was low. A start that released the FRL or DP reset before its clock ran
+left that crossing in flush with the phases unknown in four-state simulation
+until the reset was next held with its clock running (design review, finding
+F13).
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -833,8 +879,9 @@ Sixteen scan chains are stitched by location after placement, between
 RTL ``scan_out`` is tied low and the scan inputs are unread. The clock gates'
 test enable is ``scan_en`` (Clock gating). The divider, the hand-over
 registers and the reset synchronizers' flip-flops stay off the chains, and
-so do the two ``flush_resetting`` registers of release 2.1.1, which are spare
-registers with asynchronous set.
+so do the two ``flush_resetting`` registers, which are set asynchronously.
+In release 2.1.1 they are spare registers, and from release 3.0 registers of
+the RTL.
 
 Spare cells and metal revision
 ------------------------------
@@ -848,10 +895,10 @@ the spare scan flip-flops are on the scan chains of their clock roots.
 
 The ``REVISION`` register (interface document, "Registers") identifies the
 layout release. Its ``BASE`` field names the release of the base layers and
-reads ``0x21`` for releases 2.1 and 2.1.1. Its ``METAL`` field names the
-metal revision on those base layers and reads 0 for release 2.1 and 1 for
-release 2.1.1. Each ``METAL`` bit is taken from one of a pair of tie cells, a
-tie-high and a tie-low, placed beside the gate that reads the bit. A metal
-revision changes a bit by moving its wire to the other tie cell of the pair,
-so it needs no base-layer change. Release 2.1.1 moved bit 0 to its tie-high
-cell.
+reads ``0x30`` for release 3.0. Its ``METAL`` field names the metal revision
+on those base layers and reads 0 for release 3.0. The interface document lists
+the values of every release. Each ``METAL`` bit is taken from one of a pair of
+tie cells, a tie-high and a tie-low, placed beside the gate that reads the
+bit. A metal revision changes a bit by moving its wire to the other tie cell
+of the pair, so it needs no base-layer change. Release 2.1.1 moved bit 0 of
+release 2.1's straps to its tie-high cell.

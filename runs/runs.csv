@@ -45,3 +45,9 @@ trial_metal_revision,2026-12-24,f7c7280,sign-off,sign-off,215.5,0.0,233.8,0.0,27
 release_2_1_1,2026-12-24,d90c896,sign-off,sign-off,215.5,0.0,233.8,0.0,276.3,0.0,9.1,0,0,59021,9654.1
 power_2_1_1_func_B,2026-12-24,d90c896,power func_B SS 53.62 mW,sign-off power rate B,,,,,,,,,,59021,
 power_2_1_1_scan_shift,2026-12-24,d90c896,power scan_shift SS 12.84 mW,project measurement,,,,,,,,,,59021,
+trial_A_3_0,2026-12-24,b407823,final timing at 1.35 GHz,flow final timing,57.9,0.0,600.5,0.0,449.8,0.0,10.8,,,,
+trial_B_3_0,2026-12-24,b407823,final timing at 1.35 GHz with the reset hold exception,flow final timing,68.3,0.0,601.7,0.0,643.2,0.0,10.1,,,,
+trial_C2_3_0,2026-12-24,0ed087c,final timing at 1.35 GHz with the tree repair under 50 ps,flow final timing,70.5,0.0,600.0,0.0,650.5,0.0,10.0,,,,
+trial_C3_3_0,2026-12-24,0ed087c,final timing at 1.35 GHz with no tree repair round,flow final timing,51.3,0.0,600.0,0.0,651.2,0.0,10.1,,,,
+release_3_0_1350,2026-12-24,cfff66c,sign-off at 1.35 GHz,sign-off,56.8,0.0,149.8,0.0,1032.1,0.0,10.0,0,0,58921,9581.9
+release_3_0_1125,2026-12-24,cfff66c,sign-off at 1.125 GHz,sign-off,200.5,0.0,219.5,0.0,1032.1,0.0,10.0,0,0,58921,9581.9
