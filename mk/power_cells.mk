@@ -12,6 +12,7 @@ POWER_CELLS_SPEF ?=
 
 .PHONY: power-cells
 
+ifeq ($(RELEASE_TREE),)
 power-cells: scripts/power_cells.tcl scripts/power_cells.py
 	@test -n "$(POWER_CELLS_RUN)" || { echo "FAIL power-cells: no run folder for mode $(POWER_CELLS_MODE)"; exit 1; }
 	@mkdir -p $(POWER_CELLS_OUT)
@@ -26,3 +27,4 @@ power-cells: scripts/power_cells.tcl scripts/power_cells.py
 	python3 scripts/power_cells.py $(POWER_CELLS_OUT) --run $(POWER_CELLS_RUN) --mode $(POWER_CELLS_MODE) \
 	    --def $(POWER_CELLS_LAYOUT)/6_final.def $(foreach macro,$(MACROS),--macro $(macro)) \
 	    --table $(POWER_CELLS_OUT)/power_cells.rst
+endif
