@@ -19,10 +19,12 @@ if [ ! -d "$out/src/.git" ] || [ "$(git -C "$out/src" rev-parse HEAD)" != "$want
     git clone --quiet --shared --no-checkout "$repo" "$out/src"
     git -C "$out/src" -c advice.detachedHead=false checkout --quiet --detach "$wanted"
 fi
+# The tree's sign-off configurations name their files under build/ in the
+# tree, so its build folder is linked there.
 mkdir -p "$out/build"
-build=$(cd "$out/build" && pwd)
+ln -sfn ../build "$out/src/build"
 
 # The tree builds as from a shell, without this build's exported settings.
-echo "release tree: make $target $* in a clone of $commit, build folder $build"
+echo "release tree: make $target $* in a clone of $commit, build folder $out/build"
 env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u TOP -u PLATFORM_DIR -u THREADS -u SDC_DIR -u LAYOUT_DIR \
-    -u FLOW_HOOKS -u NETLIST make -C "$out/src" BUILD="$build" "$target" "$@"
+    -u FLOW_HOOKS -u NETLIST -u BUILD make -C "$out/src" "$target" "$@"
