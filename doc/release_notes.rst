@@ -42,6 +42,13 @@ Closed in release 3.0:
 * the grade plan's review, G8 to G18, with G8 and G9 closed in part
   (design review)
 
+Releases 2.1.1 and 2.1 stay buildable: ``make signoff RELEASE=2.1.1`` and
+``RELEASE=2.1`` run in a clone of ``ad425c2``, where 2.1's base is held to
+its release run's checksum. In a fresh clone of main both ended SIGNOFF PASS
+with 29 checks and every project check passing (the lock check is not
+applicable in the clone), after a first attempt that stopped on the clone's
+build folder and was fixed in ``e404b33``.
+
 Not met: the flip of a revision bit in at most two layers at M4 or above.
 Release 3.0's revision trial changes three masks, M1, V1 and M2, and the drawn straps that
 changed M5 and V4 alone on a copy of 2.1's layout did not survive 3.0's
