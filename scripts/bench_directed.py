@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Run the directed tests of the bench and judge them.
-
-Each run is one line of the runs file: the test name, then its plusargs.
-A run passes when the bench exits 0, prints no failure and its last line of
-its own is BENCH PASS. With --expect pass every run must pass. With
---expect fail every test name must fail in at least one of its runs, through
-a check of the bench ("check failed"), not through a crash or a time-out of
-the simulator; this is how the tests are seen to fail on the RTL before a fix.
-"""
+"""Run the directed tests of the bench, expecting each to pass, or each to fail once."""
 import argparse
 import collections
 import pathlib
@@ -15,6 +7,7 @@ import subprocess
 import sys
 
 
+# a failure must come from a check of the bench, not from a crash or a time-out
 def run_one(bench, args, log, timeout):
     try:
         with open(log, "w") as out:
@@ -35,7 +28,7 @@ def run_one(bench, args, log, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bench", required=True)
     parser.add_argument("--runs", required=True, help="file of runs: name, then plusargs")
     parser.add_argument("--out", required=True)

@@ -1,20 +1,17 @@
-  // Directed tests of the bench, included into cyllene_pcon_tb with the define DIRECTED_TESTS.
-  // Each drives the ports only and judges through the bench's checks; tb/directed_runs.txt lists the runs.
+  // lock loss inside a block
 
-  // ---- a lane that loses lock inside a block ----
+  // counter copies and lane status before the frl reset
 
-  // ---- counter copies and lane status before the FRL side has been reset ----
+  // hreadyout and hresp as hresetn falls
 
-  // ---- hreadyout and hresp in the cycle in which hresetn falls ----
-
-  // ---- an APPLY near an MTP start ----
+  // apply near an mtp start
 
   task automatic directed_test(input string name);
     case (name)
-      // ---- lock loss ----
-      // ---- counter copies ----
-      // ---- hresetn ----
-      // ---- APPLY ----
+      // lock loss inside a block
+      // counter copies and lane status before the frl reset
+      // hreadyout and hresp as hresetn falls
+      // apply near an mtp start
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
