@@ -104,6 +104,12 @@ Rates and throughput
      - 9.49 byte/ns
      - 4.75 byte/ns
 
+A stream can be carried with all three clocks at the frequencies of one
+column, and also with clk_core in rate A while frl_rx_clk and dp_tx_clk run at
+their rate-B frequencies, since a faster core does no harm. The other mix, a
+rate-B core with rate-A links, occurs only during a rate change, with the
+source stopped.
+
 A block of 256 bytes takes ``ceil(256 / P)`` decoder cycles, so the decoder
 sustains ``255 / ceil(256 / P)`` code symbols per cycle: 5.93 at P = 6, 6.89
 at P = 7 and 7.97 at P = 8. One symbol per cycle carries 10.8 Gbps at the
@@ -164,7 +170,7 @@ invalid header, on a control character out of place, or on a missing one.
 
 Once all four lanes are block-aligned, the deskew stage delays each lane so
 that all four present the first word of a block in the same cycle. Up to 8
-cycles of skew are absorbed. While any lane is not aligned, nothing is written.
+cycles of skew are absorbed.
 
 Block write or drop
 ~~~~~~~~~~~~~~~~~~~
@@ -177,6 +183,8 @@ At the first entry of each block index ``frl_rx`` decides for all four lanes
 together. The block is written if the lane buffer has at least 32 free entries
 and the crossing is open (no flush, and clk_core not in reset). Otherwise all
 four lanes drop the whole block and the drop counter advances by one.
+While the lanes are not aligned (``LANES_ALIGNED`` low), no new block index
+is begun or decided, so none is written, dropped or counted.
 Writing, dropping and resuming therefore always happen in whole blocks at the
 same block index, and entry 0 of a lane's buffer is always a block start.
 
@@ -340,22 +348,30 @@ and not yet left it:
      - Bytes in tagged entries that are not chunk data
      - clk_core, 16 bits
 
-F equals the chunk FIFO occupancy plus the chunk data in flight in the lane
-buffers, the decoder and the interleave buffers. A and T advance by at most one
-per cycle of their own clock, so their Gray codes change one bit at a time.
-All four counts return to zero at a flush of their crossing and at a reset of
-clk_core's domain. The value of F that the packer uses is at most 8 clk_core
-cycles old.
+F counts every byte written into the lane buffers until the extractor discards
+it, and chunk data until the DP side reads its tagged entry. Besides the chunk
+data in the lane buffers, the decoder, the extractor, the chunk FIFO and the
+interleave buffers, F therefore holds the status, parity, null-packet and
+other-packet bytes of the blocks that the extractor has not yet handled. A and
+T advance by at most one per cycle of their own clock, so their Gray codes
+change one bit at a time.
+
+All four counts return to zero at a reset of clk_core's domain. A flush of the
+lane-buffer crossing returns A and D to zero, and a flush of the
+interleave-buffer crossing returns T and N to zero. Fill control then restarts the sum of
+that side (32 x A - D, or 32 x T - N) from 8 times the chunk FIFO's count of
+words written or read, so F stays equal to the data held. The value of F that
+the packer uses is at most 8 clk_core cycles old.
 
 At the start of each MTP the stuffing count is
 
     S = 0                                   if F >= TARGET
     S = min(COUNT, ceil((TARGET - F) / 16)) otherwise
 
-where TARGET and COUNT are the core copies of ``FILL_TARGET`` and
-``ALLOC.COUNT``. S is held at its reset value, COUNT, while clk_core's domain,
-frl_rx_clk's domain or dp_tx_clk's domain is in reset or a crossing is being
-flushed.
+where TARGET is the core copy of ``FILL_TARGET`` and COUNT is the number of
+allocated slots (MTP packer). S is held at its reset value, COUNT, while
+clk_core's domain, frl_rx_clk's domain or dp_tx_clk's domain is in reset or a
+crossing is being flushed.
 
 MTP packer
 ----------
@@ -386,8 +402,10 @@ bits. An MTP is therefore 32 entries on each lane.
 The allocated slots are ``ALLOC.FIRST`` to ``ALLOC.FIRST + ALLOC.COUNT - 1``
 (core copies), limited to slots 1 to 63. At the start of each MTP the packer
 takes the stuffing count S from fill control and the FIFO occupancy W in words,
-and sets C = min(COUNT - S, W div 2) and S' = COUNT - C. When C is below
-COUNT - S the chunk data ran short, and the underflow counter advances by one.
+and sets C = min(COUNT - S, W div 2) and S' = COUNT - C. COUNT, here and in S,
+is the number of slots left after that limit, so ``FIRST`` 0 with ``COUNT`` 1
+gives C = S' = 0. When C is below COUNT - S the chunk data ran short, and the
+underflow counter advances by one.
 
 The packer writes one entry on each lane (two slots) per step into the
 interleave buffers when they have room. An entry is tagged when either of its
@@ -454,8 +472,9 @@ parity. Codeword 0's parity coefficients of x^3 to x^0 are symbols 388, 390,
 four whole symbols, two of each codeword.
 
 A flush that begins during a data pair does not shorten it: the pair keeps its
-data headers and its parity, and the payload bits not yet taken from the
-buffer are sent as zeros, scrambled. The following pairs are idle until the
+data headers and its parity, and the rest of its payload is sent as zeros,
+scrambled. The DP lanes carry interleave-buffer data for at most 8 dp_tx_clk
+cycles after ``core_rst_n`` falls. The following pairs are idle until the
 flush ends, and the partial entry is dropped. A sink therefore sees zero bytes
 in the chunk slots of the last MTP before a flush.
 
@@ -853,8 +872,11 @@ Reset of one domain alone
        other side has seen after its flag of the last pulse. The request
        phase is kept through the reset (Crossing flush)
    * - ``frl_rx_rst_n``
-     - Alignment is lost and the lane-buffer crossing is flushed. The next
-       block written carries ``GAP``, and the extractor resynchronizes on it
+     - Alignment is lost and the lane-buffer crossing is flushed, which clears
+       the decoder and the extractor. The chunk FIFO keeps its words, and up
+       to four chunk words already in its write stage, which holds them
+       beyond its 1,024, are still written. The next block written carries
+       ``GAP``, and the extractor resynchronizes on it
    * - ``dp_tx_rst_n``
      - The lanes send zeros. The interleave-buffer crossing is flushed, and
        the packer restarts at slot 0 of an MTP with sequence number 0
@@ -865,10 +887,13 @@ Reset of one domain alone
 Rate change
 ~~~~~~~~~~~
 
-A rate change is made between streams without any reset: the source stops,
-the chunk FIFO drains (FULLNESS below 64), software writes ``CTRL.RATE``, the
-FRL and DP links retrain at the new rate, and the source resumes. The
-glitch-free mux hands clk_core over within a few clock cycles, and the FRL
+A rate change is made between streams without any reset: the source stops at
+the end of a block (``frl_rx_valid`` low), the chunk FIFO drains (FULLNESS
+below 64), software writes ``CTRL.RATE``, the FRL and DP links retrain at the
+new rate, and the source resumes. FULLNESS falls below 64 only after such a
+stop, because it counts every byte of a block not yet handled. It stays above
+64 while null blocks arrive and while half a block waits in the lane buffer.
+The glitch-free mux hands clk_core over within a few clock cycles, and the FRL
 side resumes with a ``GAP`` block.
 
 Design for test
