@@ -239,16 +239,16 @@ transfers. Addresses are byte offsets in the 4 KB window of ``haddr``.
      - [3:0] ``METAL``, metal revision; [15:8] ``BASE``, base-layer
        release. Values by release below
 
-Every other offset reads zero and ignores writes, with an OKAY response.
-Writes to RO registers are ignored with an OKAY response.
+Every other offset, and every bit that no field names, reads zero and ignores
+writes. Writes to these offsets and to RO registers are ignored with an OKAY
+response.
 
 ``REVISION`` is a constant of the layout, so both speed grades read the same
-value. Bits [7:4] and [31:16] read zero. ``BASE`` holds the release of the
-base layers as two hexadecimal digits, the major release in [15:12] and the
-minor in [11:8], and changes only with new base layers. ``METAL`` counts the
-metal-only revisions of those base layers from 0, and a revision changes it
-in the metal and via layers alone (specification, "Spare cells and metal
-revision").
+value. ``BASE`` holds the release of the base layers as two hexadecimal
+digits, the major release in [15:12] and the minor in [11:8], and changes only
+with new base layers. ``METAL`` counts the metal-only revisions of those base
+layers from 0, and a revision changes it in the metal and via layers alone
+(specification, "Spare cells and metal revision").
 
 .. list-table:: ``REVISION`` by release
    :header-rows: 1
@@ -284,6 +284,9 @@ continuous handshake, so a read returns a value at most about 20 hclk cycles
 old. An ``EVENTS`` bit is set when the copy of its counter changes to a value
 other than zero. ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is not zero.
 ``STATUS`` fields are synchronized levels, at most three hclk cycles old.
+``CORE_IN_RESET``, ``FRL_IN_RESET`` and ``DP_IN_RESET`` show the reset ports
+as hclk samples them, so a side whose port rose before its clock ran reads 0
+while that side is still in reset.
 ``RATE_B_ACTIVE`` is gate B's enable. A core reset clears it at once, even
 with clk_core stopped, and it rises again only when gate B opens after the
 release.
@@ -307,7 +310,9 @@ wait state, except as below.
      - One wait state in which the write data is registered, then as below
    * - Write to ``CMD`` with ``APPLY`` = 1 while clk_core's domain is running
      - ``hreadyout`` stays low until the core has taken the copy, then OKAY.
-       The core uses the new values from its next MTP start
+       The new values reach the DP lanes within four MTPs of the OKAY,
+       because MTPs already begun in the packer and in the interleave
+       buffers keep the old ones
    * - Write to ``CMD`` with ``APPLY`` = 1 while clk_core's domain is in
        reset, or reset while the write waits
      - ERROR response, no effect
@@ -371,4 +376,4 @@ release does after such pulses.
 
 The first FRL word after ``frl_rx_rst_n`` rises is used for alignment. The
 first pair after ``dp_tx_rst_n`` rises starts within 16 dp_tx_clk cycles and is
-an idle pair until the flush has ended.
+idle, and pairs stay idle until the flush has ended.
