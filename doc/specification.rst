@@ -177,6 +177,13 @@ At the first entry of each block index ``frl_rx`` decides for all four lanes
 together. The block is written if the lane buffer has at least 32 free entries
 and the crossing is open (no flush, and clk_core not in reset). Otherwise all
 four lanes drop the whole block and the drop counter advances by one.
+
+A block that is being written when any lane loses lock or alignment is
+dropped too, and counted once. Its entries already written are withdrawn, one
+per frl_rx_clk cycle, by stepping the write pointer back to the block start.
+The read sequencer never sees the block as complete, so no byte of it reaches
+the decoder, and the next block written carries ``GAP``.
+
 Writing, dropping and resuming therefore always happen in whole blocks at the
 same block index, and entry 0 of a lane's buffer is always a block start.
 
@@ -327,7 +334,8 @@ and not yet left it:
      - Count
      - Clock
    * - A
-     - Lane-buffer entries written (each entry is 8 bytes on each of 4 lanes)
+     - Lane-buffer entries written and not withdrawn (each entry is 8 bytes on
+       each of 4 lanes)
      - frl_rx_clk, Gray-coded, 11 bits
    * - D
      - Bytes discarded by the extractor, status and parity bytes included
@@ -341,7 +349,7 @@ and not yet left it:
      - clk_core, 16 bits
 
 F equals the chunk FIFO occupancy plus the chunk data in flight in the lane
-buffers, the decoder and the interleave buffers. A and T advance by at most one
+buffers, the decoder and the interleave buffers. A and T change by at most one
 per cycle of their own clock, so their Gray codes change one bit at a time.
 All four counts return to zero at a flush of their crossing and at a reset of
 clk_core's domain. The value of F that the packer uses is at most 8 clk_core

@@ -57,6 +57,7 @@ module cyllene_pcon #(
   logic         lb_open;
   logic         lb_room;
   logic         lb_wr_valid;
+  logic         lb_wr_withdraw;
   logic [255:0] lb_wr_data;
   logic [3:0]   lane_locked;
   logic         lanes_aligned;
@@ -150,6 +151,7 @@ module cyllene_pcon #(
     .lb_open             (lb_open),
     .lb_room             (lb_room),
     .lb_wr_valid         (lb_wr_valid),
+    .lb_wr_withdraw      (lb_wr_withdraw),
     .lb_wr_data          (lb_wr_data),
     .lane_locked         (lane_locked),
     .lanes_aligned       (lanes_aligned),
@@ -165,6 +167,7 @@ module cyllene_pcon #(
     .frl_sees_core_reset (frl_sees_core_reset),
     .core_sees_frl_reset (core_sees_frl_reset),
     .lb_wr_valid         (lb_wr_valid),
+    .lb_wr_withdraw      (lb_wr_withdraw),
     .lb_wr_data          (lb_wr_data),
     .lb_open             (lb_open),
     .lb_room             (lb_room),

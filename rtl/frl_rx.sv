@@ -8,6 +8,7 @@ module frl_rx (
     input  logic         lb_open,
     input  logic         lb_room,
     output logic         lb_wr_valid,
+    output logic         lb_wr_withdraw,
     output logic [255:0] lb_wr_data,
     output logic [3:0]   lane_locked,
     output logic         lanes_aligned,
@@ -95,6 +96,7 @@ module frl_rx (
         .lb_open             (lb_open),
         .lb_room             (lb_room),
         .lb_wr_valid         (lb_wr_valid),
+        .lb_wr_withdraw      (lb_wr_withdraw),
         .lb_wr_data          (lb_wr_data),
         .drop_count          (drop_count)
     );

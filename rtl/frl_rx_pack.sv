@@ -9,6 +9,7 @@ module frl_rx_pack (
     input  logic         lb_open,
     input  logic         lb_room,
     output logic         lb_wr_valid,
+    output logic         lb_wr_withdraw,
     output logic [255:0] lb_wr_data,
     output logic [31:0]  drop_count
 );
@@ -20,7 +21,7 @@ module frl_rx_pack (
     logic [5:0]   word_index;
     logic         index_known;
     logic         writing;
-    logic         filling;
+    logic         withdrawing;
     logic [4:0]   entry;
     logic         gap_pending;
     logic [127:0] first_half;
@@ -49,7 +50,7 @@ module frl_rx_pack (
     assign index_valid = in_valid && (in_start || index_known);
     assign odd_word = index_now[0];
     assign decide = index_valid && (index_now == 6'd1);
-    assign write_block = open && lb_room && !filling && !writing && !lb_wr_valid;
+    assign write_block = open && lb_room && !withdrawing && !writing && !lb_wr_valid;
 
     // status byte replaces the marker
     always_comb begin
@@ -81,40 +82,41 @@ module frl_rx_pack (
         end
     end
 
-    // block write, drop or completion
+    // block write or drop
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             writing <= 1'b0;
-            filling <= 1'b0;
+            withdrawing <= 1'b0;
             entry <= 5'd0;
             gap_pending <= 1'b1;
             drop_count <= 32'd0;
             lb_wr_valid <= 1'b0;
+            lb_wr_withdraw <= 1'b0;
         end else begin
             lb_wr_valid <= 1'b0;
+            lb_wr_withdraw <= 1'b0;
 
             if (!open || !lanes_aligned) begin
                 gap_pending <= 1'b1;
             end
 
-            if (filling) begin
-                if (!open) begin
-                    filling <= 1'b0;
+            if (withdrawing) begin
+                if (!open || entry == 5'd0) begin
+                    withdrawing <= 1'b0;
                 end else begin
-                    lb_wr_valid <= 1'b1;
-                    entry <= entry + 5'd1;
-                    if (entry == 5'd31) begin
-                        filling <= 1'b0;
-                    end
+                    lb_wr_withdraw <= 1'b1;
+                    entry <= entry - 5'd1;
                 end
             end else if (writing) begin
                 if (!open) begin
                     writing <= 1'b0;
                 end else if (!lanes_aligned) begin
-                    // a block that was begun is always completed, so the
-                    // write pointer stays on block boundaries
+                    // the entries of a broken block are taken back one per
+                    // cycle, so the gray-coded write count changes one bit at
+                    // a time and never shows the block as complete
                     writing <= 1'b0;
-                    filling <= 1'b1;
+                    withdrawing <= 1'b1;
+                    drop_count <= drop_count + 32'd1;
                 end else if (index_valid && odd_word) begin
                     lb_wr_valid <= 1'b1;
                     entry <= entry + 5'd1;
@@ -139,15 +141,11 @@ module frl_rx_pack (
     end
 
     always_ff @(posedge clk) begin
-        if (filling) begin
-            lb_wr_data <= '0;
-        end else begin
-            for (int lane = 0; lane < 4; lane++) begin
-                lb_wr_data[64*lane+:32] <= first_half[32*lane+:32];
-                lb_wr_data[64*lane+32+:32] <= word_bytes[32*lane+:32];
-                if (decide) begin
-                    lb_wr_data[64*lane+:8] <= status[lane];
-                end
+        for (int lane = 0; lane < 4; lane++) begin
+            lb_wr_data[64*lane+:32] <= first_half[32*lane+:32];
+            lb_wr_data[64*lane+32+:32] <= word_bytes[32*lane+:32];
+            if (decide) begin
+                lb_wr_data[64*lane+:8] <= status[lane];
             end
         end
     end

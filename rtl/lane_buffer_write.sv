@@ -4,6 +4,7 @@ module lane_buffer_write (
     input  logic        frl_sees_core_reset,
     input  logic        flushing,
     input  logic        lb_wr_valid,
+    input  logic        lb_wr_withdraw,
     input  logic [10:0] read_gray_sync,
     output logic        lb_open,
     output logic        lb_room,
@@ -16,6 +17,7 @@ module lane_buffer_write (
     localparam int BLOCK_ENTRIES = 32;
 
     logic [10:0] write_count;
+    logic        withdraw;
     logic [10:0] write_count_next;
     logic [10:0] read_count;
     logic [10:0] used_next;
@@ -28,8 +30,9 @@ module lane_buffer_write (
 
     assign lb_open = !flushing && !frl_sees_core_reset;
     assign ram_write = lb_wr_valid && lb_open;
+    assign withdraw = lb_wr_withdraw && lb_open;
     assign ram_address = write_count[6:0];
-    assign write_count_next = write_count + {10'd0, ram_write};
+    assign write_count_next = write_count + {{10{withdraw}}, ram_write || withdraw};
     assign used_next = write_count_next - read_count;
 
     // write pointer, held at zero while the crossing is closed
