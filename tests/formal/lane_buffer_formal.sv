@@ -50,6 +50,7 @@ module lane_buffer_formal (
         .frl_sees_core_reset (frl_sees_core_reset),
         .core_sees_frl_reset (core_sees_frl_reset),
         .lb_wr_valid         (lb_wr_valid),
+        .lb_wr_withdraw      (1'b0),
         .lb_wr_data          (256'd0),
         .lb_open             (),
         .lb_room             (),
@@ -64,7 +65,8 @@ module lane_buffer_formal (
     );
 
     // frl_rx writes whole blocks of 32 entries, and starts one only when
-    // lb_room shows space for it
+    // lb_room shows space for it. The withdrawal of a block broken by a loss
+    // of lock is held off, so the proof covers completed blocks only.
     logic [4:0] block_left = 5'd0;
 
     always @(posedge frl_clk) begin
