@@ -1,5 +1,131 @@
   // lock loss inside a block
 
+  int lock_loss_word = -1;
+
+  function automatic int lock_loss_source_row(input int row);
+    if (row < u_frl.loop_end) return row;
+    return u_frl.loop_first + (row - u_frl.loop_first) % (u_frl.loop_end - u_frl.loop_first);
+  endfunction
+
+  // all four rs(255,251) syndromes of a recovered lane block are zero
+  function automatic bit lock_loss_codeword(input int row, input int lane);
+    logic [7:0] syndrome [4] = '{default: '0};
+    for (int k = 1; k < 256; k++)
+      for (int j = 0; j < 4; j++) begin
+        logic [7:0] value = syndrome[j];
+        for (int step = 0; step < j; step++) value = {value[6:0], 1'b0} ^ (value[7] ? 8'h1D : 8'h00);
+        syndrome[j] = value ^ u_frl.rows[row][lane][8 * k +: 8];
+      end
+    return syndrome[0] == '0 && syndrome[1] == '0 && syndrome[2] == '0 && syndrome[3] == '0;
+  endfunction
+
+  // an invalid or misplaced header inside a block row of a clean stretch: the index being written is dropped and
+  // counted, none of it is decoded, and the stream resumes at a later packet start
+  task automatic test_lock_loss_in_block();
+    int lead [4] = '{7, 3 * 36 + 20, 8 * 36, 5 * 36 + 33};
+    int lane = 1;
+    int character = 60;
+    int header = 0;
+    int rate_b = 0;
+    int row = -1;
+    int position;
+    bit codeword [256][4];
+    logic [31:0] value, events;
+    logic [31:0] drops [2];
+    logic [31:0] corrected [2];
+    logic [31:0] uncorrectable [2];
+    int delivered_before;
+    realtime settle;
+
+    void'($value$plusargs("loss_lane=%d", lane));
+    void'($value$plusargs("loss_character=%d", character));
+    void'($value$plusargs("loss_header=%d", header));
+    void'($value$plusargs("loss_rate_b=%d", rate_b));
+    if (lane < 0 || lane > 3 || character < 4 || character > 127 || header == 2) begin
+      fail($sformatf("lock loss: lane %0d, character %0d, header %0d", lane, character, header));
+      return;
+    end
+
+    load_case("workload", 0);
+    u_frl.extract_rows();
+    if (rate_b != 0) set_link_rate(1);
+    reset_all();
+    if (rate_b != 0) set_rate_b(1);
+    configure(WORKLOAD_FIRST, WORKLOAD_COUNT, WORKLOAD_TARGET);
+
+    // the counters are compared across rows whose blocks are all codewords
+    for (int r = 0; r < u_frl.row_count; r++)
+      for (int n = 0; n < 4; n++) codeword[r][n] = lock_loss_codeword(r, n);
+    for (int candidate = 8; candidate < 400 && row < 0; candidate++) begin
+      bit clean = 1;
+      for (int r = candidate - 6; r <= candidate + 14; r++)
+        for (int n = 0; n < 4; n++)
+          if (!codeword[lock_loss_source_row(r)][n]) clean = 0;
+      if (clean) row = candidate;
+    end
+    if (row < 0) begin
+      fail("lock loss: no stretch of 21 error-free block rows in the serial stream");
+      return;
+    end
+    position = lead[lane] + 18 * (128 * row + character);
+    $display("[%0.3f ns] lock loss: header %0d at character %0d of lane %0d in block row %0d (source row %0d)",
+             $realtime, header, character, lane, row, lock_loss_source_row(row));
+
+    // serial stream, and the header bits written over the source word that carries them
+    u_dp.u_scoreboard.start(0);
+    @(posedge frl_rx_clk);
+    u_frl.start_serial(lead);
+    lock_loss_word = -1;
+    fork
+      for (int word = 0; word <= (lead[lane] + 2304 * (row + 12)) / 36; word++) begin
+        @(negedge frl_rx_clk);
+        #0.1;
+        for (int i = 0; i < 2; i++)
+          if ((position + i) / 36 == word) u_frl.frl_rx_data[36 * lane + (position + i) % 36] = header[i];
+        lock_loss_word = word;
+      end
+    join_none
+
+    while (lock_loss_word < (lead[lane] + 2304 * (row - 1)) / 36) @(posedge frl_rx_clk);
+    read_register(ADDRESS_STATUS, value);
+    if (value[8:4] != 5'h1F) fail($sformatf("lock loss: STATUS %h before block row %0d", value, row));
+    clear_events();
+    read_register(ADDRESS_DROP_COUNT, drops[0]);
+    read_register(ADDRESS_CORRECTED_COUNT, corrected[0]);
+    read_register(ADDRESS_UNCORRECTABLE_COUNT, uncorrectable[0]);
+    if (lock_loss_word >= position / 36) fail("lock loss: counters read too late");
+
+    wait_status(32'h10 << lane, '0, 400, $sformatf("lane %0d lock after header %0d", lane, header));
+    wait_status(STATUS_LANES, STATUS_LANES, 800, "lanes aligned again");
+    delivered_before = u_dp.u_scoreboard.delivered;
+
+    // decoded rows stay inside the clean stretch
+    while (lock_loss_word < (lead[lane] + 2304 * (row + 10)) / 36) @(posedge frl_rx_clk);
+    read_register(ADDRESS_DROP_COUNT, drops[1]);
+    read_register(ADDRESS_CORRECTED_COUNT, corrected[1]);
+    read_register(ADDRESS_UNCORRECTABLE_COUNT, uncorrectable[1]);
+    read_register(ADDRESS_EVENTS, events);
+    if (drops[1] - drops[0] != 1)
+      fail($sformatf("lock loss: DROP_COUNT rose by %0d, expected 1 for the broken block index", drops[1] - drops[0]));
+    if (corrected[1] != corrected[0])
+      fail($sformatf("lock loss: CORRECTED_COUNT rose by %0d without a symbol error", corrected[1] - corrected[0]));
+    if (uncorrectable[1] != uncorrectable[0])
+      fail($sformatf("lock loss: UNCORRECTABLE_COUNT rose by %0d without a symbol error",
+                     uncorrectable[1] - uncorrectable[0]));
+    if ((events & (EVENT_DROP | EVENT_CORRECTED | EVENT_UNCORRECTABLE)) != EVENT_DROP)
+      fail($sformatf("lock loss: EVENTS %h, expected DROP alone", events));
+
+    // stream resumes at a packet start
+    settle = rate_b != 0 ? 24000.0 : 12000.0;
+    #(settle);
+    if (u_dp.u_scoreboard.delivered - delivered_before < 1000)
+      fail($sformatf("lock loss: %0d chunk words delivered after the lanes realigned",
+                     u_dp.u_scoreboard.delivered - delivered_before));
+    u_frl.stop_serial();
+    wait_delivery(20000.0);
+    u_dp.u_scoreboard.finish(0);
+  endtask
+
   // counter copies and lane status before the frl reset
 
   // hreadyout and hresp as hresetn falls
@@ -9,6 +135,7 @@
   task automatic directed_test(input string name);
     case (name)
       // lock loss inside a block
+      "lock_loss_in_block": test_lock_loss_in_block();
       // counter copies and lane status before the frl reset
       // hreadyout and hresp as hresetn falls
       // apply near an mtp start
