@@ -183,8 +183,15 @@ At the first entry of each block index ``frl_rx`` decides for all four lanes
 together. The block is written if the lane buffer has at least 32 free entries
 and the crossing is open (no flush, and clk_core not in reset). Otherwise all
 four lanes drop the whole block and the drop counter advances by one.
-While the lanes are not aligned (``LANES_ALIGNED`` low), no new block index
-is begun or decided, so none is written, dropped or counted.
+
+A block that is being written when any lane loses lock or alignment is
+dropped too, and counted once. Its entries already written are withdrawn, one
+per frl_rx_clk cycle, by stepping the write pointer back to the block start.
+The read sequencer never sees the block as complete, so no byte of it reaches
+the decoder, and the next block written carries ``GAP``. While the lanes are
+not aligned (``LANES_ALIGNED`` low), no new block index is begun or decided,
+so none is written, dropped or counted.
+
 Writing, dropping and resuming therefore always happen in whole blocks at the
 same block index, and entry 0 of a lane's buffer is always a block start.
 
@@ -335,7 +342,8 @@ and not yet left it:
      - Count
      - Clock
    * - A
-     - Lane-buffer entries written (each entry is 8 bytes on each of 4 lanes)
+     - Lane-buffer entries written and not withdrawn (each entry is 8 bytes on
+       each of 4 lanes)
      - frl_rx_clk, Gray-coded, 11 bits
    * - D
      - Bytes discarded by the extractor, status and parity bytes included
@@ -348,20 +356,20 @@ and not yet left it:
      - Bytes in tagged entries that are not chunk data
      - clk_core, 16 bits
 
-F counts every byte written into the lane buffers until the extractor discards
-it, and chunk data until the DP side reads its tagged entry. Besides the chunk
-data in the lane buffers, the decoder, the extractor, the chunk FIFO and the
-interleave buffers, F therefore holds the status, parity, null-packet and
-other-packet bytes of the blocks that the extractor has not yet handled. A and
-T advance by at most one per cycle of their own clock, so their Gray codes
-change one bit at a time.
+F counts every byte written into the lane buffers, less the entries withdrawn,
+until the extractor discards it, and chunk data until the DP side reads its
+tagged entry. Besides the chunk data in the lane buffers, the decoder, the
+extractor, the chunk FIFO and the interleave buffers, F therefore holds the
+status, parity, null-packet and other-packet bytes of the blocks that the
+extractor has not yet handled. A and T change by at most one per cycle of
+their own clock, so their Gray codes change one bit at a time.
 
 All four counts return to zero at a reset of clk_core's domain. A flush of the
 lane-buffer crossing returns A and D to zero, and a flush of the
-interleave-buffer crossing returns T and N to zero. Fill control then restarts the sum of
-that side (32 x A - D, or 32 x T - N) from 8 times the chunk FIFO's count of
-words written or read, so F stays equal to the data held. The value of F that
-the packer uses is at most 8 clk_core cycles old.
+interleave-buffer crossing returns T and N to zero. Fill control then restarts
+the sum of that side (32 x A - D, or 32 x T - N) from 8 times the chunk FIFO's
+count of words written or read, so F stays equal to the data held. The value
+of F that the packer uses is at most 8 clk_core cycles old.
 
 At the start of each MTP the stuffing count is
 
