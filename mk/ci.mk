@@ -1,10 +1,10 @@
 # The steps of continuous integration; each runs to its end, and the summary
 # counts them. Function sign-off and the early sign-off judge the 1.35 GHz
 # grade.
-CI_STEPS := check-selftest signoff-function bench-flush bench-decoder-output check-flush-start \
-    check-flush-start-held check-flush-start-early check-flush-start-early-selftest formal-handshake \
-    formal-handshake-late formal-handshake-start formal-handshake-start-selftest formal-lane-buffer model-test \
-    ci-flow equivalence signoff-early
+CI_STEPS := check-selftest signoff-function bench-flush bench-directed bench-directed-selftest \
+    bench-decoder-output check-flush-start check-flush-start-held check-flush-start-early \
+    check-flush-start-early-selftest formal-handshake formal-handshake-late formal-handshake-start \
+    formal-handshake-start-selftest formal-lane-buffer model-test ci-flow equivalence signoff-early
 # steps made of independent proofs, run side by side
 CI_PARALLEL_STEPS := formal-handshake formal-handshake-late formal-handshake-start formal-lane-buffer
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff/ci_function
