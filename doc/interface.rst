@@ -235,7 +235,7 @@ transfers. Addresses are byte offsets in the 4 KB window of ``haddr``.
    * - ``0x03C``
      - ``REVISION``
      - RO
-     - ``0x00003000``
+     - ``0x00003100``
      - [3:0] ``METAL``, metal revision; [15:8] ``BASE``, base-layer
        release. Values by release below
 
@@ -276,6 +276,14 @@ layers from 0, and a revision changes it in the metal and via layers alone
    * - metal revision 1 of 3.0, a trial and not a release
      - ``0x00003001``
      - ``0x30``
+     - 1
+   * - 3.1, new base layers
+     - ``0x00003100``
+     - ``0x31``
+     - 0
+   * - metal revision 1 of 3.1, a trial and not a release
+     - ``0x00003101``
+     - ``0x31``
      - 1
 
 The counters are 32 bits wide and wrap. Each lives in its own clock's domain,

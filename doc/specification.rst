@@ -928,8 +928,8 @@ the spare scan flip-flops are on the scan chains of their clock roots.
 
 The ``REVISION`` register (interface document, "Registers") identifies the
 layout release. Its ``BASE`` field names the release of the base layers and
-reads ``0x30`` for release 3.0. Its ``METAL`` field names the metal revision
-on those base layers and reads 0 for release 3.0. The interface document lists
+reads ``0x31`` for release 3.1. Its ``METAL`` field names the metal revision
+on those base layers and reads 0 for release 3.1. The interface document lists
 the values of every release. Each ``METAL`` bit is taken from one of a pair of
 tie cells, a tie-high and a tie-low, placed beside the gate that reads the
 bit. A metal revision changes a bit by moving its wire to the other tie cell

@@ -98,7 +98,7 @@ check-spares:
 
 # The revision register read through the port, on the routed netlist and on
 # the RTL. A metal revision changes the expected value.
-REVISION_EXPECTED ?= 00003000
+REVISION_EXPECTED ?= 00003100
 REVISION_NETLIST ?= $(FINAL_NETLIST)
 
 $(CHECKS_DIR)/revision/cell_models.v: $(REVISION_NETLIST) scripts/cell_models.py scripts/verilog_netlist.py
@@ -212,8 +212,8 @@ check-selftest:
 	    $(SELFTEST_CASES)/eco_moved.def $(ECO_REPORT_CASE_ARGS),FAIL eco report: cells: 2, 0 added, 0 removed, 1 moved)
 	$(MAKE) --no-print-directory check-revision-rtl
 	$(call expect_failure,revision_metal_1,$(MAKE) --no-print-directory check-revision-rtl \
-	    REVISION_EXPECTED=00003001 CHECKS_DIR=$(SELFTEST_DIR)/revision_metal_1,\
-	    FAIL revision: REVISION reads 00003000)
+	    REVISION_EXPECTED=00003101 CHECKS_DIR=$(SELFTEST_DIR)/revision_metal_1,\
+	    FAIL revision: REVISION reads 00003100)
 	$(MAKE) --no-print-directory bench-decoder-output-selftest
 	python3 scripts/gated_share.py $(SELFTEST_CASES)/gated_share_good.v
 	$(call expect_failure,gated_share_no_gclk,python3 scripts/gated_share.py \

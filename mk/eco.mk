@@ -1,9 +1,9 @@
-# Metal-only ECOs on a copy of release 3.0's routed database: each is an RTL
+# Metal-only ECOs on a copy of release 3.1's routed database: each is an RTL
 # patch and a list of ECO points in eco/NAME/, and its layout goes to
 # $(BUILD)/eco/NAME/layout. The synthesis, mapping and layout commands stand
 # in tools/eco.mk.
 
-ECOS := revision_3_0_1
+ECOS := revision_3_1_1
 ECO_REACH := 24
 ECO_START_DIR := $(BUILD)/layout
 ECO_START_DEF := $(ECO_START_DIR)/6_final.def
@@ -62,10 +62,10 @@ $(foreach eco,$(ECOS),$(eval eco-$(eco): $(BUILD)/eco/$(eco)/layout/6_final.gds 
 # Sign-off configuration of each ECO, made from the 1.35 GHz grade's. It
 # holds the layers that the ECO report leaves untouched, so the change may
 # touch only the others.
-ECO_CONFIG_revision_3_0_1 := signoff/$(TOP)_3_0_1.toml
-ECO_LAYERS_revision_3_0_1 := V2,M3,V3,M4,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
-ECO_ARGS_revision_3_0_1 := --bench 'revision_tb:tests/revision_tb.sv:+revision=00003001'
-ECO_REASON_revision_3_0_1 := metal revision 1 of release 3.0, a trial: bit 0 of the metal revision moved to its tie-high cell by the router, on the layers that the ECO report names
+ECO_CONFIG_revision_3_1_1 := signoff/$(TOP)_3_1_1.toml
+ECO_LAYERS_revision_3_1_1 := V2,M3,V3,M4,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
+ECO_ARGS_revision_3_1_1 := --bench 'revision_tb:tests/revision_tb.sv:+revision=00003101'
+ECO_REASON_revision_3_1_1 := metal revision 1 of release 3.1, a trial: bit 0 of the metal revision moved to its tie-high cell by the router, on the layers that the ECO report names
 
 .PHONY: eco-configs
 

@@ -31,13 +31,13 @@ grade_args = GRADE=$(1) SDC_DIR=constraints/$(1) SIGNOFF_CONFIG=$(GRADE_CONFIG_$
     RATE_SWITCH_DIR=$(BUILD)/rate_switch_$(1) VIEWS_DIR=$(BUILD)/views_$(1) POWER_DIR=$(BUILD)/power_$(1) \
     POWER_B_OUT=$(BUILD)/signoff/power_b_$(1) POWER_DESIGN=$(GRADE_DESIGN_$(1))
 
-# Releases 2.1.1 and 2.1 are judged in a clone of the last commit that built
-# them (mk/release.mk); this tree builds release 3.0.
-RELEASE ?= 3.0
-ifeq ($(filter 3.0 2.1.1 2.1,$(RELEASE)),)
-$(error RELEASE is $(RELEASE); this tree judges 3.0, 2.1.1 and 2.1)
+# Releases 3.0, 2.1.1 and 2.1 are judged in a clone of the last commit that
+# built them (mk/release.mk); this tree builds release 3.1.
+RELEASE ?= 3.1
+ifeq ($(filter 3.1 3.0 2.1.1 2.1,$(RELEASE)),)
+$(error RELEASE is $(RELEASE); this tree judges 3.1, 3.0, 2.1.1 and 2.1)
 endif
-RELEASE_TREE := $(filter 2.1.1 2.1,$(RELEASE))
+RELEASE_TREE := $(filter 3.0 2.1.1 2.1,$(RELEASE))
 
 # Power of every mode at each grade: func_B by sign-off's power run, scan_shift
 # by the project's measurement, and every mode by instance, with func_A from

@@ -87,11 +87,11 @@ macro-reference: $(MACRO_CHECK_DEF)
 	rm $(MACRO_REFERENCE).macros
 	mv $(MACRO_REFERENCE).tmp $(MACRO_REFERENCE)
 
-# Releases 2.1.1 and 2.1 are judged in a clone of the last commit that built
-# them, with a build folder of its own, where 2.1's base is held to its
-# release run's checksum before 2.1.1's metal-only ECO is made on it.
-RELEASE_TREE_COMMIT := ad425c2
-RELEASE_TREE_DIR := $(BUILD)/release_2_1_1
+# Releases 3.0, 2.1.1 and 2.1 are judged in a clone of the last commit that
+# built them, with a build folder of its own. In 2.1.1's, 2.1's base is held
+# to its release run's checksum before 2.1.1's metal-only ECO is made on it.
+RELEASE_TREE_COMMIT := $(if $(filter 3.0,$(RELEASE)),38ac140,ad425c2)
+RELEASE_TREE_DIR := $(BUILD)/$(if $(filter 3.0,$(RELEASE)),release_3_0,release_2_1_1)
 RELEASE_TREE_TARGETS := signoff project-checks views check-views routed-image spare-image power-b power-scan \
     power-breakdown power-cells clock-generation-report
 

@@ -52,8 +52,8 @@ module ahb_regs (
 
   localparam logic [31:0] BLOCK_ID = 32'h50434F4E;
 
-  // base-layer release 3.0, and the metal revision on top of it
-  localparam logic [7:0] BASE_RELEASE   = 8'h30;
+  // base-layer release 3.1, and the metal revision on top of it
+  localparam logic [7:0] BASE_RELEASE   = 8'h31;
   localparam logic [3:0] METAL_REVISION = 4'd0;
 
   localparam int EVENT_DROP          = 0;

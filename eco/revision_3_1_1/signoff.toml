@@ -1,0 +1,1 @@
+# the trial adds no entry of its own
