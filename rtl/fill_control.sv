@@ -79,24 +79,32 @@ module fill_control (
   // stuffing: ceil((TARGET - F) / 16) = (TARGET + 15 - F) div 16
   logic [14:0] target_rounded;
   logic [16:0] headroom;
+  logic [5:0]  count_rounded;
+  logic [5:0]  count_headroom;
   logic [5:0]  slots_short;
   logic        held;
 
+  // COUNT passes the same two registers as TARGET, so that S is never capped
+  // or held with the COUNT of a later APPLY than its TARGET
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       target_rounded <= 15'd0;
       headroom <= 17'd0;
+      count_rounded <= 6'd0;
+      count_headroom <= 6'd0;
     end else begin
       target_rounded <= {1'b0, fill_target} + 15'd15;
       headroom <= {2'b00, target_rounded} - {1'b0, fullness};
+      count_rounded <= alloc_count;
+      count_headroom <= count_rounded;
     end
   end
 
   always_comb begin
     if (headroom[16]) begin
       slots_short = 6'd0;
-    end else if ((headroom[15:10] != 6'd0) || (headroom[9:4] > alloc_count)) begin
-      slots_short = alloc_count;
+    end else if ((headroom[15:10] != 6'd0) || (headroom[9:4] > count_headroom)) begin
+      slots_short = count_headroom;
     end else begin
       slots_short = headroom[9:4];
     end
@@ -106,7 +114,7 @@ module fill_control (
 
   always_ff @(posedge clk) begin
     if (held) begin
-      stuff_count <= alloc_count;
+      stuff_count <= count_headroom;
     end else begin
       stuff_count <= slots_short;
     end

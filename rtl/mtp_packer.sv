@@ -31,6 +31,8 @@ module mtp_packer (
   assign clear = !rst_n || flush;
 
   // allocation clipped to slots 1 to 63
+  logic [5:0] first_delayed;
+  logic [5:0] count_delayed;
   logic [5:0] first_a;
   logic [6:0] end_a;
   logic [5:0] first_b;
@@ -38,17 +40,24 @@ module mtp_packer (
   logic [5:0] allocated_b;
   logic [6:0] alloc_end_raw;
 
-  assign alloc_end_raw = {1'b0, alloc_first} + {1'b0, alloc_count};
+  assign alloc_end_raw = {1'b0, first_delayed} + {1'b0, count_delayed};
 
+  // the allocation is delayed one cycle to meet stuff_count at stage c with
+  // the age of the TARGET and COUNT behind it, so C and S' of every MTP come
+  // from one APPLY
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      first_delayed <= 6'd1;
+      count_delayed <= 6'd0;
       first_a <= 6'd1;
       end_a <= 7'd1;
       first_b <= 6'd1;
       end_b <= 7'd1;
       allocated_b <= 6'd0;
     end else begin
-      first_a <= (alloc_first == 6'd0) ? 6'd1 : alloc_first;
+      first_delayed <= alloc_first;
+      count_delayed <= alloc_count;
+      first_a <= (first_delayed == 6'd0) ? 6'd1 : first_delayed;
       end_a <= (alloc_end_raw > 7'd64) ? 7'd64 : alloc_end_raw;
       first_b <= first_a;
       end_b <= end_a;
