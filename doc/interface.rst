@@ -307,7 +307,9 @@ wait state, except as below.
      - One wait state in which the write data is registered, then as below
    * - Write to ``CMD`` with ``APPLY`` = 1 while clk_core's domain is running
      - ``hreadyout`` stays low until the core has taken the copy, then OKAY.
-       The core uses the new values from its next MTP start
+       The new values are used by every MTP that starts more than a few
+       clk_core cycles after the copy, and each MTP takes ``ALLOC`` and
+       ``FILL_TARGET`` from one APPLY (specification, "MTP packer")
    * - Write to ``CMD`` with ``APPLY`` = 1 while clk_core's domain is in
        reset, or reset while the write waits
      - ERROR response, no effect

@@ -389,6 +389,11 @@ takes the stuffing count S from fill control and the FIFO occupancy W in words,
 and sets C = min(COUNT - S, W div 2) and S' = COUNT - C. When C is below
 COUNT - S the chunk data ran short, and the underflow counter advances by one.
 
+FIRST, COUNT and TARGET pass the same number of clk_core registers on their
+way to the MTP start, so every value that an MTP derives from them comes from
+one APPLY. An MTP that starts 6 or more clk_core cycles after the core takes
+the copy uses the new values, and an earlier one uses the previous values.
+
 The packer writes one entry on each lane (two slots) per step into the
 interleave buffers when they have room. An entry is tagged when either of its
 slots carries chunk data, and N advances by 16 for each slot of a tagged step
