@@ -318,9 +318,10 @@ wait state, except as below.
      - One wait state in which the write data is registered, then as below
    * - Write to ``CMD`` with ``APPLY`` = 1 while clk_core's domain is running
      - ``hreadyout`` stays low until the core has taken the copy, then OKAY.
-       The new values reach the DP lanes within four MTPs of the OKAY,
-       because MTPs already begun in the packer and in the interleave
-       buffers keep the old ones
+       Each MTP takes ``ALLOC`` and ``FILL_TARGET`` from one APPLY
+       (specification, "MTP packer"), and the new values reach the DP lanes
+       within four MTPs of the OKAY, because MTPs already begun in the packer
+       and in the interleave buffers keep the old ones
    * - Write to ``CMD`` with ``APPLY`` = 1 while clk_core's domain is in
        reset, or reset while the write waits
      - ERROR response, no effect
