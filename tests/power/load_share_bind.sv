@@ -122,9 +122,9 @@ bind mtp_packer load_share_probe #(.NAME("packer entry"), .GATES(2), .WIDTH(128)
            ib_wr_data[223:192], ib_wr_data[159:128], ib_wr_data[95:64], ib_wr_data[31:0]})
 );
 
-bind mtp_packer load_share_probe #(.NAME("packer allocation"), .WIDTH(95)) u_load_share_allocation (
+bind mtp_packer load_share_probe #(.NAME("packer allocation"), .WIDTH(107)) u_load_share_allocation (
   .clk (clk), .enable (1'b1), .care (1'b1),
-  .state ({first_a, end_a, first_b, end_b, allocated_b, first_c, end_c, allocated_c, wanted_c,
+  .state ({first_delayed, count_delayed, first_a, end_a, first_b, end_b, allocated_b, first_c, end_c, allocated_c, wanted_c,
            first_d, end_d, allocated_d, wanted_d, wanted_end_d, wanted_spare_d})
 );
 
