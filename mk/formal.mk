@@ -3,16 +3,20 @@
 # clock_control in function mode, both clocks free, every register from 0 and
 # every input free. The lane buffer's check passes only if no block can end
 # with its own index still unfinished and the read side out of flush in the
-# next cycle. The interleave buffer's passes only if the DP side's copy of the
-# write count never runs more than the buffer's 64 entries ahead of its read
-# count outside a flush. Each is split in two tasks run in turn. The first
-# proves facts of the flush order alone (the lane buffer's control task, the
-# interleave buffer's facts task), and the second assumes them while it proves
-# the counts' invariants and the property. The lane buffer's second task runs
-# once for each of its data invariants. The handshake model holds the two
-# flush modules alone, with both clocks free to stop and both resets free.
-# Gated clocks pass through a harness model of the kit's clock gate cell,
-# with test_enable held low.
+# next cycle, no block is read before the write count has passed its end, no
+# entry is withdrawn once read, and the Gray-coded write count changes at most
+# one bit per frl_rx_clk cycle outside a clear. The interleave buffer's passes
+# only if the DP side's copy of the write count never runs more than the
+# buffer's 64 entries ahead of its read count outside a flush. Each is split
+# in two tasks run in turn. The first proves facts of the flush order alone
+# (the lane buffer's control task, the interleave buffer's facts task), and
+# the second assumes them while it proves the counts' invariants and the
+# property. The lane buffer's second task runs once for each of its data
+# invariants, and its cover task must reach a withdrawn block followed by a
+# new one, so that the harness's rules for frl_rx leave the withdrawal
+# reachable. The handshake model holds the two flush modules alone, with both
+# clocks free to stop and both resets free. Gated clocks pass through a
+# harness model of the kit's clock gate cell, with test_enable held low.
 # FLUSH_PHASE wires the harnesses to the phase levels of the flush handshake,
 # and another RTL folder without them needs FORMAL_DEFINES empty.
 FORMAL_RTL ?= rtl
@@ -25,7 +29,8 @@ FORMAL_HANDSHAKE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_fl
 FORMAL_INTERLEAVE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
     dp_tx_write dp_tx_read
 
-.PHONY: formal-lane-buffer formal-lane-buffer-control formal-interleave-buffer formal-handshake \
+.PHONY: formal-lane-buffer formal-lane-buffer-control formal-lane-buffer-cover \
+    formal-interleave-buffer formal-handshake \
     formal-handshake-late $(addprefix formal-handshake-,data answer live cover late_data late_answer late_live) \
     formal-handshake-start formal-handshake-start-selftest \
     $(addprefix formal-handshake-start-,data answer known live cover late_data late_answer late_live)
@@ -50,12 +55,16 @@ LANE_DATA_INVARIANTS := $(shell sed -n 's/.*\<data_\([a-z0-9_]*\): assert.*/\1/p
 LANE_FORMAL_INPUTS := tests/formal/lane_buffer.sby $(FORMAL_HARNESS) \
     $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_LANE_RTL)))
 
-formal-lane-buffer: formal-lane-buffer-control $(addprefix formal-lane-buffer-data-,$(LANE_DATA_INVARIANTS))
+formal-lane-buffer: formal-lane-buffer-control formal-lane-buffer-cover \
+    $(addprefix formal-lane-buffer-data-,$(LANE_DATA_INVARIANTS))
 	@test -n "$(LANE_DATA_INVARIANTS)" || { echo "lane buffer: no data invariants found"; exit 1; }
-	@echo "lane buffer: control task and $(words $(LANE_DATA_INVARIANTS)) data invariants proved"
+	@echo "lane buffer: control task and $(words $(LANE_DATA_INVARIANTS)) data invariants proved, withdrawal covered"
 
 formal-lane-buffer-control: $(LANE_FORMAL_INPUTS)
 	$(call formal_run,lane_buffer,control)
+
+formal-lane-buffer-cover: $(LANE_FORMAL_INPUTS)
+	$(call formal_run,lane_buffer,cover)
 
 formal-lane-buffer-data-%: $(LANE_FORMAL_INPUTS)
 	$(call formal_run,lane_buffer,data,$*)

@@ -1,10 +1,14 @@
 [tasks]
 control
 data
+cover
 
 [options]
-mode prove
+control: mode prove
+data: mode prove
 data: depth 1
+cover: mode cover
+cover: depth 60
 multiclock on
 
 # The data invariants are decided one at a time, since one-step induction
@@ -14,6 +18,7 @@ multiclock on
 [engines]
 control: abc orpos; pdr
 data: smtbmc yices
+cover: smtbmc yices
 
 [script]
 read_verilog -sv lane_buffer_step_register.sv
@@ -21,6 +26,9 @@ read_slang sync_bits.sv bypass_cells.sv clock_gate_cell.sv clock_gate.sv reset_b
 proc
 memory_map
 delete t:lane_ram
+control: chformal -cover -remove
+data: chformal -cover -remove
+cover: chformal -assert -remove
 control: chformal -assert -remove t:$check c:control_* %d
 data: select -assert-count 1 c:data_TARGET
 data: select -set earlier c:data_* c:data_TARGET %d

@@ -4,6 +4,7 @@ module lane_buffer_formal (
     input  logic core_rst_n,
     input  logic frl_rx_rst_n,
     input  logic lb_wr_valid,
+    input  logic lb_wr_withdraw,
     input  logic lb_ready
 );
 
@@ -50,7 +51,7 @@ module lane_buffer_formal (
         .frl_sees_core_reset (frl_sees_core_reset),
         .core_sees_frl_reset (core_sees_frl_reset),
         .lb_wr_valid         (lb_wr_valid),
-        .lb_wr_withdraw      (1'b0),
+        .lb_wr_withdraw      (lb_wr_withdraw),
         .lb_wr_data          (256'd0),
         .lb_open             (),
         .lb_room             (),
@@ -65,18 +66,45 @@ module lane_buffer_formal (
     );
 
     // frl_rx writes whole blocks of 32 entries, and starts one only when
-    // lb_room shows space for it. The withdrawal of a block broken by a loss
-    // of lock is held off, so the proof covers completed blocks only.
+    // lb_room shows space for it. A lane losing lock after 1 to 31 entries of
+    // a block ends the writes, and from the first withdraw pulse on every
+    // frl_rx_clk cycle takes one entry back until the count is at the block
+    // start again or the crossing closes. The harness lets that first pulse
+    // follow the last write at once, where frl_rx leaves a cycle between them.
     logic [4:0] block_left = 5'd0;
+    logic       withdrawing = 1'b0;
+
+    always @(posedge frl_clk) begin
+        if (!frl_rst_n || !u_lane_buffer.lb_open) begin
+            block_left <= 5'd0;
+            withdrawing <= 1'b0;
+        end else if (lb_wr_valid) begin
+            block_left <= block_left - 5'd1;
+        end else if (lb_wr_withdraw) begin
+            block_left <= block_left + 5'd1;
+            withdrawing <= block_left != 5'd31;
+        end
+    end
+
+    always @* begin
+        assume (!lb_wr_valid || block_left != 5'd0 || u_lane_buffer.lb_room);
+        assume (!lb_wr_withdraw || !lb_wr_valid && block_left != 5'd0);
+        assume (!withdrawing || lb_wr_withdraw || !frl_rst_n || !u_lane_buffer.lb_open);
+    end
+
+    // a block of two or more entries withdrawn, then a block begun in its place
+    logic block_withdrawn = 1'b0;
 
     always @(posedge frl_clk) begin
         if (!frl_rst_n || !u_lane_buffer.lb_open)
-            block_left <= 5'd0;
-        else if (lb_wr_valid)
-            block_left <= block_left - 5'd1;
+            block_withdrawn <= 1'b0;
+        else if (lb_wr_withdraw && withdrawing && block_left == 5'd31)
+            block_withdrawn <= 1'b1;
     end
 
-    always @* assume (!lb_wr_valid || block_left != 5'd0 || u_lane_buffer.lb_room);
+    always @* begin
+        cover_block_begun_again: cover (block_withdrawn && lb_wr_valid && frl_rst_n && u_lane_buffer.lb_open);
+    end
 
     // The read side's ready_next is read only in the cycle after a block ends.
     // If the block's own index is still unfinished at that end, ready_next
@@ -108,9 +136,15 @@ module lane_buffer_formal (
         return to - from;
     endfunction
 
+    function automatic logic [10:0] block_start(input logic [10:0] count);
+        return {count[10:5], 5'd0};
+    endfunction
+
     // write side
     wire [10:0] write_count = u_lane_buffer.u_write.write_count;
     wire [10:0] write_gray = u_lane_buffer.u_write.write_gray;
+    wire [10:0] write_base = block_start(write_count);
+    wire        withdraw = u_lane_buffer.u_write.withdraw && frl_rst_n;
     wire [10:0] frl_read_count = u_lane_buffer.u_write.read_count;
     logic [10:0] read_stage1 = 11'd0;
     logic [10:0] read_stage2 = 11'd0;
@@ -132,6 +166,17 @@ module lane_buffer_formal (
     logic [10:0] read_gray_count = 11'd0;
     wire        lane_3_in_flight = u_lane_buffer.u_read.flight_valid && u_lane_buffer.u_read.flight_lane == 2'd3;
     wire [10:0] arrived_ahead = ahead(block_base, arrivals);
+    wire        reading = active || u_lane_buffer.u_read.issue;
+
+    // write gray count before the last FRL edge
+    logic [10:0] previous_write_gray = 11'd0;
+    logic        previous_write_clearing = 1'b0;
+    wire [10:0] write_gray_change = write_gray ^ previous_write_gray;
+
+    always @(posedge frl_clk) begin
+        previous_write_gray <= write_gray;
+        previous_write_clearing <= write_clearing;
+    end
 
     // binary copies of the Gray-coded counts and their synchronizer stages
     always @(posedge core_clk) begin
@@ -224,6 +269,9 @@ module lane_buffer_formal (
     wire counts_past_boundary = far_current && (boundary_at_write || boundary_at_stage1 || boundary_at_stage2)
         || write_stage1_current && (boundary_at_stage1 || boundary_at_stage2) || write_stage2_current && boundary_at_stage2;
 
+    // arrivals and the write count come from one start of the FRL side
+    wire same_start = far_current && !boundary_at_write && !boundary_at_stage1 && !boundary_at_stage2;
+
     lane_buffer_step_register u_step_register (
         .clock (1'b0),
         .d     ({5'd0, 1'b1, core_clk, frl_clk, clear, write_clearing, read_copy_clearing, zeroed, far_current,
@@ -284,10 +332,14 @@ module lane_buffer_formal (
         // current counts keep their order around the loop: read count copies
         // on the FRL side, read count, arrivals, write count copies on the
         // core side, write count, and at most 128 entries beyond the FRL
-        // side's read count
+        // side's read count. A withdrawal can take the write count back below
+        // a copy of it, so the copies and the write count keep their order by
+        // block start only, and the read count stays behind the write count's
+        // block start.
         if (far_current) begin
             data_far_read_before_write: assert (ahead(frl_read_count, read_count)
                 <= ahead(frl_read_count, write_count));
+            data_far_read_before_base: assert (ahead(read_count, write_base) <= ahead(read_count, write_count));
             data_far_write_window: assert ({1'b0, ahead(frl_read_count, write_count)} + {7'd0, block_left} <= 12'd128);
             data_far_room: assert (!u_lane_buffer.lb_room || ahead(frl_read_count, write_count) <= 11'd96);
             data_gray_count_window: assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, write_count)
@@ -320,8 +372,8 @@ module lane_buffer_formal (
             data_write_stage1_window: assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, write_stage1)
                 && ahead(read_gray_count, write_stage1) <= 11'd128);
             if (far_current && !boundary_at_write)
-                data_write_stage1_behind_write: assert (ahead(read_count, write_stage1)
-                    <= ahead(read_count, write_count));
+                data_write_stage1_behind_write: assert (ahead(block_base, block_start(write_stage1))
+                    <= ahead(block_base, write_base));
             if (read_stage2_current)
                 data_write_stage1_stage2: assert (ahead(read_stage2, read_count) <= ahead(read_stage2, write_stage1)
                     && ahead(read_stage2, write_stage1) <= 11'd128);
@@ -333,11 +385,11 @@ module lane_buffer_formal (
             data_write_stage2_window: assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, write_stage2)
                 && ahead(read_gray_count, write_stage2) <= 11'd128);
             if (write_stage1_current && !boundary_at_stage1)
-                data_write_stage2_behind_stage1: assert (ahead(read_count, write_stage2)
-                    <= ahead(read_count, write_stage1));
+                data_write_stage2_behind_stage1: assert (ahead(block_base, block_start(write_stage2))
+                    <= ahead(block_base, block_start(write_stage1)));
             if (far_current && !boundary_at_write && !boundary_at_stage1)
-                data_write_stage2_behind_write: assert (ahead(read_count, write_stage2)
-                    <= ahead(read_count, write_count));
+                data_write_stage2_behind_write: assert (ahead(block_base, block_start(write_stage2))
+                    <= ahead(block_base, write_base));
             if (read_stage2_current)
                 data_write_stage2_stage2: assert (ahead(read_stage2, read_count) <= ahead(read_stage2, write_stage2)
                     && ahead(read_stage2, write_stage2) <= 11'd128);
@@ -349,13 +401,14 @@ module lane_buffer_formal (
             data_arrivals_window: assert (ahead(read_gray_count, read_count) <= ahead(read_gray_count, arrivals)
                 && ahead(read_gray_count, arrivals) <= 11'd128);
             if (write_stage2_current && !boundary_at_stage2)
-                data_arrivals_behind_write_stage2: assert (ahead(read_count, arrivals)
-                    <= ahead(read_count, write_stage2));
+                data_arrivals_behind_write_stage2: assert (ahead(block_base, block_start(arrivals))
+                    <= ahead(block_base, block_start(write_stage2)));
             if (write_stage1_current && !boundary_at_stage1 && !boundary_at_stage2)
-                data_arrivals_behind_write_stage1: assert (ahead(read_count, arrivals)
-                    <= ahead(read_count, write_stage1));
+                data_arrivals_behind_write_stage1: assert (ahead(block_base, block_start(arrivals))
+                    <= ahead(block_base, block_start(write_stage1)));
             if (far_current && !boundary_at_write && !boundary_at_stage1 && !boundary_at_stage2)
-                data_arrivals_behind_write: assert (ahead(read_count, arrivals) <= ahead(read_count, write_count));
+                data_arrivals_behind_write: assert (ahead(block_base, block_start(arrivals))
+                    <= ahead(block_base, write_base));
             if (read_stage2_current)
                 data_arrivals_stage2: assert (ahead(read_stage2, read_count) <= ahead(read_stage2, arrivals)
                     && ahead(read_stage2, arrivals) <= 11'd128);
@@ -363,6 +416,16 @@ module lane_buffer_formal (
                 data_arrivals_stage1: assert (ahead(read_stage1, read_count) <= ahead(read_stage1, arrivals)
                     && ahead(read_stage1, arrivals) <= 11'd128);
         end
+
+        // withdrawal of a broken block
+        if (!previous_write_clearing)
+            data_write_gray_step: assert ((write_gray_change & (write_gray_change - 11'd1)) == 11'd0);
+        if (same_start && !clear && reading)
+            data_read_block_complete: assert (ahead(block_base, write_base) >= 11'd32
+                && ahead(block_base, write_base) <= 11'd128);
+        if (same_start && !clear && withdraw)
+            data_withdraw_unread: assert (ahead(block_base, write_count - 11'd1) >= (reading ? 11'd32 : 11'd0)
+                && ahead(block_base, write_count - 11'd1) < 11'd128);
 
         // while the read side runs, every count it can see is current or
         // overtaken by a flush that reaches the leader first
