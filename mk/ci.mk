@@ -3,8 +3,8 @@
 # grade.
 CI_STEPS := check-selftest signoff-function bench-flush bench-decoder-output check-flush-start \
     check-flush-start-held check-flush-start-early check-flush-start-early-selftest formal-handshake \
-    formal-handshake-late formal-handshake-start formal-handshake-start-selftest formal-lane-buffer model-test \
-    ci-flow equivalence signoff-early
+    formal-handshake-late formal-handshake-start formal-handshake-start-selftest formal-lane-buffer \
+    formal-lane-buffer-selftest model-test ci-flow equivalence signoff-early
 # steps made of independent proofs, run side by side
 CI_PARALLEL_STEPS := formal-handshake formal-handshake-late formal-handshake-start formal-lane-buffer
 SIGNOFF_FUNCTION_OUT := $(BUILD)/signoff/ci_function

@@ -29,7 +29,7 @@ FORMAL_HANDSHAKE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_fl
 FORMAL_INTERLEAVE_RTL := sync_bits reset_bypass reset_sync clock_control_reset_flag flush_leader flush_follower \
     dp_tx_write dp_tx_read
 
-.PHONY: formal-lane-buffer formal-lane-buffer-control formal-lane-buffer-cover \
+.PHONY: formal-lane-buffer formal-lane-buffer-control formal-lane-buffer-cover formal-lane-buffer-selftest \
     formal-interleave-buffer formal-handshake \
     formal-handshake-late $(addprefix formal-handshake-,data answer live cover late_data late_answer late_live) \
     formal-handshake-start formal-handshake-start-selftest \
@@ -68,6 +68,28 @@ formal-lane-buffer-cover: $(LANE_FORMAL_INPUTS)
 
 formal-lane-buffer-data-%: $(LANE_FORMAL_INPUTS)
 	$(call formal_run,lane_buffer,data,$*)
+
+# A read side that takes a block as complete once 31 of its entries have
+# arrived must fail both properties of the withdrawal, each in one step from a
+# state that meets every other invariant.
+LANE_EARLY_RTL := $(SELFTEST_DIR)/lane_buffer_early_rtl
+
+$(LANE_EARLY_RTL)/lane_buffer_read.sv: $(addprefix rtl/,$(addsuffix .sv,$(FORMAL_LANE_RTL)))
+	@mkdir -p $(@D)
+	@cp $^ $(@D)/
+	@sed -i "s/ready_current <= (arrivals\[10:5\] != block);/ready_current <= (6'((arrivals + 11'd1) >> 5) != block);/" $@
+	@grep -q "arrivals + 11'd1" $@ || { echo "lane buffer selftest: read side not changed"; exit 1; }
+
+formal-lane-buffer-selftest: $(LANE_EARLY_RTL)/lane_buffer_read.sv
+	$(call expect_failure,formal_lane_buffer_read_early,$(MAKE) --no-print-directory \
+	    formal-lane-buffer-data-read_block_complete FORMAL_RTL=$(LANE_EARLY_RTL) \
+	    FORMAL_DIR=$(SELFTEST_DIR)/formal_lane_buffer_read_early,\
+	    FAIL lane_buffer_data_read_block_complete: assertion lane_buffer_formal.data_read_block_complete)
+	$(call expect_failure,formal_lane_buffer_withdraw_early,$(MAKE) --no-print-directory \
+	    formal-lane-buffer-data-withdraw_unread FORMAL_RTL=$(LANE_EARLY_RTL) \
+	    FORMAL_DIR=$(SELFTEST_DIR)/formal_lane_buffer_read_early,\
+	    FAIL lane_buffer_data_withdraw_unread: assertion lane_buffer_formal.data_withdraw_unread)
+	@echo "PASS formal-lane-buffer-selftest: a read side one entry early reads a block that can still be withdrawn"
 
 formal-interleave-buffer: tests/formal/interleave_buffer.sby $(FORMAL_HARNESS) \
     $(addprefix $(FORMAL_RTL)/,$(addsuffix .sv,$(FORMAL_INTERLEAVE_RTL)))
