@@ -284,6 +284,11 @@ continuous handshake, so a read returns a value at most about 20 hclk cycles
 old. An ``EVENTS`` bit is set when the copy of its counter changes to a value
 other than zero. ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is not zero.
 ``STATUS`` fields are synchronized levels, at most three hclk cycles old.
+A copy is taken only after the counter's domain has left reset, two edges of
+its own clock after its port has risen, even when the port rises before that
+clock runs. Until then the copy keeps its last value (zero after ``hresetn``)
+and sets no event. ``LANE_LOCKED`` and ``LANES_ALIGNED`` likewise read zero
+until the frl_rx_clk domain has left reset.
 ``RATE_B_ACTIVE`` is gate B's enable. A core reset clears it at once, even
 with clk_core stopped, and it rises again only when gate B opens after the
 release.

@@ -719,6 +719,13 @@ reset however short, even with the local clock stopped. Its output passes
 through a ``sync_bits`` stage before any logic uses it, so that all logic sees
 one clean level.
 
+The register side also takes the synchronized resets of the clk_core and
+frl_rx_clk domains through ``sync_bits``. The port flags above show only the
+ports, while a domain whose port rises before its clock runs stays in reset
+with its registers at their power-up values. The counter snapshots take no
+copy and the lane flags in ``STATUS`` read zero until that domain has left
+reset.
+
 Crossing flush
 ~~~~~~~~~~~~~~
 

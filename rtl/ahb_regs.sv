@@ -108,6 +108,8 @@ module ahb_regs (
   logic [31:0] underflow_reg;
   logic [3:0]  lane_locked_seen;
   logic        lanes_aligned_seen;
+  logic        core_reset_done;
+  logic        frl_reset_done;
   logic [31:0] read_data;
 
   // address phase
@@ -247,27 +249,39 @@ module ahb_regs (
 
   assign rate_b = rate;
 
+  // source domain resets
+  // taken from each domain's own reset synchronizer, which its port clears at
+  // once even with that clock stopped, so a domain whose registers have not
+  // yet been reset shows as in reset here
+  sync_bits #(.WIDTH(2)) u_source_reset_sync (
+    .clk (h_clk),
+    .d   ({frl_rst_n, core_rst_n}),
+    .q   ({frl_reset_done, core_reset_done})
+  );
+
   // counter copies
   ahb_regs_snapshot #(.WIDTH(32)) u_frl_snapshot (
-    .src_clk     (frl_clk),
-    .src_rst_n   (frl_rst_n),
-    .src_data    (drop_count),
-    .dst_clk     (h_clk),
-    .dst_rst_n   (h_rst_n),
-    .test_enable (test_enable),
-    .dst_data    (frl_copy),
-    .dst_update  (frl_update)
+    .src_clk        (frl_clk),
+    .src_rst_n      (frl_rst_n),
+    .src_data       (drop_count),
+    .dst_clk        (h_clk),
+    .dst_rst_n      (h_rst_n),
+    .src_reset_done (frl_reset_done),
+    .test_enable    (test_enable),
+    .dst_data       (frl_copy),
+    .dst_update     (frl_update)
   );
 
   ahb_regs_snapshot #(.WIDTH(112)) u_core_snapshot (
-    .src_clk     (core_clk),
-    .src_rst_n   (core_rst_n),
-    .src_data    ({fullness, underflow_count, uncorrectable_count, corrected_count}),
-    .dst_clk     (h_clk),
-    .dst_rst_n   (h_rst_n),
-    .test_enable (test_enable),
-    .dst_data    (core_copy),
-    .dst_update  (core_update)
+    .src_clk        (core_clk),
+    .src_rst_n      (core_rst_n),
+    .src_data       ({fullness, underflow_count, uncorrectable_count, corrected_count}),
+    .dst_clk        (h_clk),
+    .dst_rst_n      (h_rst_n),
+    .src_reset_done (core_reset_done),
+    .test_enable    (test_enable),
+    .dst_data       (core_copy),
+    .dst_update     (core_update)
   );
 
   assign event_set[EVENT_DROP]          = frl_update && (frl_copy != drop_reg) && (frl_copy != '0);
@@ -316,6 +330,8 @@ module ahb_regs (
   assign irq = |(events & irq_enable);
 
   // status levels
+  // the lane flags are registers of frl_rx_clk, so they are shown only once
+  // that domain has left reset
   sync_bits #(.WIDTH(5)) u_status_sync (
     .clk (h_clk),
     .d   ({lanes_aligned, lane_locked}),
@@ -355,8 +371,8 @@ module ahb_regs (
         read_data[1]   = h_sees_core_reset;
         read_data[2]   = h_sees_frl_reset;
         read_data[3]   = h_sees_dp_reset;
-        read_data[7:4] = lane_locked_seen;
-        read_data[8]   = lanes_aligned_seen;
+        read_data[7:4] = lane_locked_seen & {4{frl_reset_done}};
+        read_data[8]   = lanes_aligned_seen && frl_reset_done;
       end
       ADDR_EVENTS: begin
         read_data[3:0] = events;

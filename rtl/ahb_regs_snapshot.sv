@@ -6,6 +6,7 @@ module ahb_regs_snapshot #(
   input  logic [WIDTH-1:0] src_data,
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  input  logic             src_reset_done,
   input  logic             test_enable,
   output logic [WIDTH-1:0] dst_data,
   output logic             dst_update
@@ -44,16 +45,19 @@ module ahb_regs_snapshot #(
   end
 
   // destination side: src_held is stable while the toggles differ
+  // until src_reset_done shows the source reset released, src_toggle and
+  // src_held may hold power-up values, so nothing is taken and dst_toggle
+  // waits at the reset value of src_toggle
   sync_bits #(.WIDTH(1)) u_req_sync (
     .clk (dst_clk),
     .d   (src_toggle),
     .q   (dst_req_seen)
   );
 
-  assign dst_take = (dst_req_seen != dst_toggle);
+  assign dst_take = src_reset_done && (dst_req_seen != dst_toggle);
 
   always_ff @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
+    if (!dst_rst_n || !src_reset_done) begin
       dst_toggle <= 1'b0;
       dst_update <= 1'b0;
     end else begin

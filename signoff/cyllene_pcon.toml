@@ -79,6 +79,11 @@ from = ["u_frl_rx.u_deskew.locked", "u_frl_rx.g_lane[*].u_align.locked"]
 reason = "lanes_aligned and each lane's locked flag are registers, read as status levels in STATUS"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control.u_core_reset_sync.stage2", "u_clock_control.u_frl_reset_sync.stage2"]
+reason = "the core and FRL synchronized resets, registers that their ports clear at once, are taken by the register side through sync_bits, which holds the counter copies and the lane flags until each domain has left reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.u_frl_snapshot.src_held", "u_ahb_regs.u_core_snapshot.src_held"]
 reason = "counter values are held from one toggle to the next, and the register side loads them only when its u_req_sync shows a new toggle"
