@@ -330,14 +330,16 @@ wait state, except as below.
 Reset of the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``hreadyout`` is high and ``hresp`` low from the first rising edge of hclk
-at which ``hresetn`` is low until the end of the reset. Both outputs come from
-registers, so neither depends on ``hresetn`` or ``hwdata`` within a cycle. The address
-phase of a transfer is captured on every edge at which ``hresetn`` is high,
-even while the synchronized reset inside the block is still active. A transfer
-captured in that window is held in its data phase with ``hreadyout`` low until
-the synchronized reset has ended, and is then performed normally. So a
-transfer in the first cycle after ``hresetn`` rises is never lost.
+``hreadyout`` is high and ``hresp`` low from the first rising edge of hclk at
+which ``hresetn`` is low until the end of the reset. Both outputs come from
+registers, so neither depends on ``hresetn`` or ``hwdata`` within a cycle. A
+transfer whose data phase is under way when ``hresetn`` falls keeps its
+response until that edge. The address phase of a transfer is captured on every
+edge at which ``hresetn`` is high, even while the synchronized reset inside
+the block is still active. A transfer captured in that window is held in its
+data phase with ``hreadyout`` low until the synchronized reset has ended, and
+is then performed normally. So a transfer in the first cycle after ``hresetn``
+rises is never lost.
 
 Resets of other domains
 ~~~~~~~~~~~~~~~~~~~~~~~

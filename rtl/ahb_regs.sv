@@ -73,6 +73,8 @@ module ahb_regs (
   logic        cmd_taken;
   logic        cmd_apply;
 
+  logic        h_rst_n_last;
+  logic        response_rst_n;
   logic        perform_ready;
   logic        cmd_write;
   logic        cmd_first;
@@ -130,9 +132,16 @@ module ahb_regs (
   end
 
   // data phase
-  // A CMD write waits one cycle while its data is registered, so that no
-  // response depends on hwdata or on hresetn without a register between.
-  assign perform_ready = data_valid && h_rst_n && !error_second && !apply_wait;
+  // h_rst_n falls with hresetn between edges, so the response terms take its
+  // fall only at the next edge. A CMD write waits one cycle while its data is
+  // registered, so no response depends on hwdata within a cycle either.
+  always_ff @(posedge h_clk) begin
+    h_rst_n_last <= h_rst_n;
+  end
+
+  assign response_rst_n = h_rst_n || h_rst_n_last;
+
+  assign perform_ready = data_valid && response_rst_n && !error_second && !apply_wait;
   assign cmd_write     = data_write && data_word && (data_addr == ADDR_CMD);
   assign cmd_first     = perform_ready && cmd_write && !cmd_taken;
   assign apply_write   = cmd_taken && cmd_apply;
@@ -142,7 +151,7 @@ module ahb_regs (
   assign wait_error    = apply_wait && h_sees_core_reset;
   assign wait_done     = apply_wait && !h_sees_core_reset && apply_req && apply_ack_seen;
   assign error_first   = size_error || apply_error || wait_error;
-  assign hold          = data_valid && !h_rst_n;
+  assign hold          = data_valid && !response_rst_n;
   assign write_enable  = perform_ready && data_write && data_word && !cmd_write;
 
   assign hreadyout = !(error_first || cmd_first || apply_start || (apply_wait && !wait_done) || hold);
