@@ -354,8 +354,10 @@ No port accepts a transfer while the logic behind it is in reset:
   lanes send idle pairs.
 - While clk_core's domain is in reset, ``CMD.APPLY`` gets an ERROR response.
   The register port sees the end of a core reset up to six hclk cycles after
-  ``core_rst_n`` rises, because the level passes a reset synchronizer and a
-  synchronizer of hclk. A ``CMD.APPLY`` in that window also gets an ERROR
+  ``core_rst_n`` rises with clk_core running, because both the port and the
+  domain's own reset pass a reset synchronizer and a synchronizer of hclk. If
+  ``core_rst_n`` rises before clk_core runs, the window lasts until the
+  domain has left reset. A ``CMD.APPLY`` in that window also gets an ERROR
   response and can be repeated. Reads of clk_core counters return the last
   copy taken.
 

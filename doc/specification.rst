@@ -722,9 +722,9 @@ one clean level.
 The register side also takes the synchronized resets of the clk_core and
 frl_rx_clk domains through ``sync_bits``. The port flags above show only the
 ports, while a domain whose port rises before its clock runs stays in reset
-with its registers at their power-up values. The counter snapshots take no
-copy and the lane flags in ``STATUS`` read zero until that domain has left
-reset.
+with its registers at their power-up values. Until that domain has left
+reset the counter snapshots take no copy and the lane flags in ``STATUS``
+read zero, and while clk_core's domain is in reset ``CMD.APPLY`` is refused.
 
 Crossing flush
 ~~~~~~~~~~~~~~

@@ -75,6 +75,7 @@ module ahb_regs (
 
   logic        h_rst_n_last;
   logic        response_rst_n;
+  logic        core_in_reset;
   logic        perform_ready;
   logic        cmd_write;
   logic        cmd_first;
@@ -141,15 +142,19 @@ module ahb_regs (
 
   assign response_rst_n = h_rst_n || h_rst_n_last;
 
+  // the port flag clears before the domain leaves reset when clk_core starts
+  // late, and apply_ack is not valid until the domain has been reset
+  assign core_in_reset = h_sees_core_reset || !core_reset_done;
+
   assign perform_ready = data_valid && response_rst_n && !error_second && !apply_wait;
   assign cmd_write     = data_write && data_word && (data_addr == ADDR_CMD);
   assign cmd_first     = perform_ready && cmd_write && !cmd_taken;
   assign apply_write   = cmd_taken && cmd_apply;
   assign size_error    = perform_ready && !data_word;
-  assign apply_error   = perform_ready && apply_write && h_sees_core_reset;
-  assign apply_start   = perform_ready && apply_write && !h_sees_core_reset;
-  assign wait_error    = apply_wait && h_sees_core_reset;
-  assign wait_done     = apply_wait && !h_sees_core_reset && apply_req && apply_ack_seen;
+  assign apply_error   = perform_ready && apply_write && core_in_reset;
+  assign apply_start   = perform_ready && apply_write && !core_in_reset;
+  assign wait_error    = apply_wait && core_in_reset;
+  assign wait_done     = apply_wait && !core_in_reset && apply_req && apply_ack_seen;
   assign error_first   = size_error || apply_error || wait_error;
   assign hold          = data_valid && !response_rst_n;
   assign write_enable  = perform_ready && data_write && data_word && !cmd_write;

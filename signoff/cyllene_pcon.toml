@@ -81,7 +81,7 @@ reason = "lanes_aligned and each lane's locked flag are registers, read as statu
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_control.u_core_reset_sync.stage2", "u_clock_control.u_frl_reset_sync.stage2"]
-reason = "the core and FRL synchronized resets, registers that their ports clear at once, are taken by the register side through sync_bits, which holds the counter copies and the lane flags until each domain has left reset"
+reason = "the core and FRL synchronized resets, registers that their ports clear at once, are taken by the register side through sync_bits, which holds the counter copies, the lane flags and CMD.APPLY until each domain has left reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -38,9 +38,23 @@
     repeat (40) @(posedge hclk);
     expect_copies_clear({start, ", before the late clocks start"});
 
-    // the late domains are reset at their first edges
-    if (core_late) core_clock_run = 1;
-    else begin
+    // the late domains are reset at their first edges, and an APPLY sent
+    // before clk_core starts is refused
+    if (core_late) begin
+      u_ahb.set(0, 1, ADDRESS_CMD, 32'h1);
+      fork
+        u_ahb.run(1);
+        begin
+          repeat (64) @(posedge hclk);
+          core_clock_run = 1;
+        end
+      join
+      if (!u_ahb.result_error[0])
+        fail($sformatf("%s: CMD.APPLY before the core domain was reset got OKAY after %0d wait states", start,
+                       u_ahb.result_waits[0]));
+      // a register port still waiting on the APPLY holds the bus for good
+      if (hreadyout !== 1'b1) return;
+    end else begin
       frl_clock_run = 1;
       dp_clock_run = 1;
     end
