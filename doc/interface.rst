@@ -294,10 +294,14 @@ other than zero. ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is not zero.
 ``STATUS`` fields are synchronized levels, at most three hclk cycles old.
 ``CORE_IN_RESET``, ``FRL_IN_RESET`` and ``DP_IN_RESET`` show the reset ports
 as hclk samples them, so a side whose port rose before its clock ran reads 0
-while that side is still in reset.
-``RATE_B_ACTIVE`` is gate B's enable. A core reset clears it at once, even
-with clk_core stopped, and it rises again only when gate B opens after the
-release.
+while that side is still in reset. A copy is taken only after the counter's
+domain has left reset, two edges of its own clock after its port has risen,
+even when the port rises before that clock runs. Until then the copy keeps its
+last value (zero after ``hresetn``) and sets no event. ``LANE_LOCKED`` and
+``LANES_ALIGNED`` likewise read zero until the frl_rx_clk domain has left
+reset. ``RATE_B_ACTIVE`` is gate B's enable. A core reset clears it at once,
+even with clk_core stopped, and it rises again only when gate B opens after
+the release.
 
 Transfers
 ---------
@@ -339,14 +343,16 @@ wait state, except as below.
 Reset of the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``hreadyout`` is high and ``hresp`` low from the first rising edge of hclk
-at which ``hresetn`` is low until the end of the reset. Both outputs come from
-registers, so neither depends on ``hresetn`` or ``hwdata`` within a cycle. The address
-phase of a transfer is captured on every edge at which ``hresetn`` is high,
-even while the synchronized reset inside the block is still active. A transfer
-captured in that window is held in its data phase with ``hreadyout`` low until
-the synchronized reset has ended, and is then performed normally. So a
-transfer in the first cycle after ``hresetn`` rises is never lost.
+``hreadyout`` is high and ``hresp`` low from the first rising edge of hclk at
+which ``hresetn`` is low until the end of the reset. Both outputs come from
+registers, so neither depends on ``hresetn`` or ``hwdata`` within a cycle. A
+transfer whose data phase is under way when ``hresetn`` falls keeps its
+response until that edge. The address phase of a transfer is captured on every
+edge at which ``hresetn`` is high, even while the synchronized reset inside
+the block is still active. A transfer captured in that window is held in its
+data phase with ``hreadyout`` low until the synchronized reset has ended, and
+is then performed normally. So a transfer in the first cycle after ``hresetn``
+rises is never lost.
 
 Resets of other domains
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,8 +367,10 @@ No port accepts a transfer while the logic behind it is in reset:
   lanes send idle pairs.
 - While clk_core's domain is in reset, ``CMD.APPLY`` gets an ERROR response.
   The register port sees the end of a core reset up to six hclk cycles after
-  ``core_rst_n`` rises, because the level passes a reset synchronizer and a
-  synchronizer of hclk. A ``CMD.APPLY`` in that window also gets an ERROR
+  ``core_rst_n`` rises with clk_core running, because both the port and the
+  domain's own reset pass a reset synchronizer and a synchronizer of hclk. If
+  ``core_rst_n`` rises before clk_core runs, the window lasts until the
+  domain has left reset. A ``CMD.APPLY`` in that window also gets an ERROR
   response and can be repeated. Reads of clk_core counters return the last
   copy taken.
 

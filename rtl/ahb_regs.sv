@@ -73,6 +73,9 @@ module ahb_regs (
   logic        cmd_taken;
   logic        cmd_apply;
 
+  logic        h_rst_n_last;
+  logic        response_rst_n;
+  logic        core_in_reset;
   logic        perform_ready;
   logic        cmd_write;
   logic        cmd_first;
@@ -108,6 +111,8 @@ module ahb_regs (
   logic [31:0] underflow_reg;
   logic [3:0]  lane_locked_seen;
   logic        lanes_aligned_seen;
+  logic        core_reset_done;
+  logic        frl_reset_done;
   logic [31:0] read_data;
 
   // address phase
@@ -128,19 +133,30 @@ module ahb_regs (
   end
 
   // data phase
-  // A CMD write waits one cycle while its data is registered, so that no
-  // response depends on hwdata or on hresetn without a register between.
-  assign perform_ready = data_valid && h_rst_n && !error_second && !apply_wait;
+  // h_rst_n falls with hresetn between edges, so the response terms take its
+  // fall only at the next edge. A CMD write waits one cycle while its data is
+  // registered, so no response depends on hwdata within a cycle either.
+  always_ff @(posedge h_clk) begin
+    h_rst_n_last <= h_rst_n;
+  end
+
+  assign response_rst_n = h_rst_n || h_rst_n_last;
+
+  // the port flag clears before the domain leaves reset when clk_core starts
+  // late, and apply_ack is not valid until the domain has been reset
+  assign core_in_reset = h_sees_core_reset || !core_reset_done;
+
+  assign perform_ready = data_valid && response_rst_n && !error_second && !apply_wait;
   assign cmd_write     = data_write && data_word && (data_addr == ADDR_CMD);
   assign cmd_first     = perform_ready && cmd_write && !cmd_taken;
   assign apply_write   = cmd_taken && cmd_apply;
   assign size_error    = perform_ready && !data_word;
-  assign apply_error   = perform_ready && apply_write && h_sees_core_reset;
-  assign apply_start   = perform_ready && apply_write && !h_sees_core_reset;
-  assign wait_error    = apply_wait && h_sees_core_reset;
-  assign wait_done     = apply_wait && !h_sees_core_reset && apply_req && apply_ack_seen;
+  assign apply_error   = perform_ready && apply_write && core_in_reset;
+  assign apply_start   = perform_ready && apply_write && !core_in_reset;
+  assign wait_error    = apply_wait && core_in_reset;
+  assign wait_done     = apply_wait && !core_in_reset && apply_req && apply_ack_seen;
   assign error_first   = size_error || apply_error || wait_error;
-  assign hold          = data_valid && !h_rst_n;
+  assign hold          = data_valid && !response_rst_n;
   assign write_enable  = perform_ready && data_write && data_word && !cmd_write;
 
   assign hreadyout = !(error_first || cmd_first || apply_start || (apply_wait && !wait_done) || hold);
@@ -247,27 +263,39 @@ module ahb_regs (
 
   assign rate_b = rate;
 
+  // source domain resets
+  // taken from each domain's own reset synchronizer, which its port clears at
+  // once even with that clock stopped, so a domain whose registers have not
+  // yet been reset shows as in reset here
+  sync_bits #(.WIDTH(2)) u_source_reset_sync (
+    .clk (h_clk),
+    .d   ({frl_rst_n, core_rst_n}),
+    .q   ({frl_reset_done, core_reset_done})
+  );
+
   // counter copies
   ahb_regs_snapshot #(.WIDTH(32)) u_frl_snapshot (
-    .src_clk     (frl_clk),
-    .src_rst_n   (frl_rst_n),
-    .src_data    (drop_count),
-    .dst_clk     (h_clk),
-    .dst_rst_n   (h_rst_n),
-    .test_enable (test_enable),
-    .dst_data    (frl_copy),
-    .dst_update  (frl_update)
+    .src_clk        (frl_clk),
+    .src_rst_n      (frl_rst_n),
+    .src_data       (drop_count),
+    .dst_clk        (h_clk),
+    .dst_rst_n      (h_rst_n),
+    .src_reset_done (frl_reset_done),
+    .test_enable    (test_enable),
+    .dst_data       (frl_copy),
+    .dst_update     (frl_update)
   );
 
   ahb_regs_snapshot #(.WIDTH(112)) u_core_snapshot (
-    .src_clk     (core_clk),
-    .src_rst_n   (core_rst_n),
-    .src_data    ({fullness, underflow_count, uncorrectable_count, corrected_count}),
-    .dst_clk     (h_clk),
-    .dst_rst_n   (h_rst_n),
-    .test_enable (test_enable),
-    .dst_data    (core_copy),
-    .dst_update  (core_update)
+    .src_clk        (core_clk),
+    .src_rst_n      (core_rst_n),
+    .src_data       ({fullness, underflow_count, uncorrectable_count, corrected_count}),
+    .dst_clk        (h_clk),
+    .dst_rst_n      (h_rst_n),
+    .src_reset_done (core_reset_done),
+    .test_enable    (test_enable),
+    .dst_data       (core_copy),
+    .dst_update     (core_update)
   );
 
   assign event_set[EVENT_DROP]          = frl_update && (frl_copy != drop_reg) && (frl_copy != '0);
@@ -316,6 +344,8 @@ module ahb_regs (
   assign irq = |(events & irq_enable);
 
   // status levels
+  // the lane flags are registers of frl_rx_clk, so they are shown only once
+  // that domain has left reset
   sync_bits #(.WIDTH(5)) u_status_sync (
     .clk (h_clk),
     .d   ({lanes_aligned, lane_locked}),
@@ -355,8 +385,8 @@ module ahb_regs (
         read_data[1]   = h_sees_core_reset;
         read_data[2]   = h_sees_frl_reset;
         read_data[3]   = h_sees_dp_reset;
-        read_data[7:4] = lane_locked_seen;
-        read_data[8]   = lanes_aligned_seen;
+        read_data[7:4] = lane_locked_seen & {4{frl_reset_done}};
+        read_data[8]   = lanes_aligned_seen && frl_reset_done;
       end
       ADDR_EVENTS: begin
         read_data[3:0] = events;
