@@ -291,13 +291,15 @@ returns to zero at a reset of that domain, and is copied to hclk by a
 continuous handshake, so a read returns a value at most about 20 hclk cycles
 old. An ``EVENTS`` bit is set when the copy of its counter changes to a value
 other than zero. ``irq`` is high while ``EVENTS & IRQ_ENABLE`` is not zero.
-``STATUS`` fields are synchronized levels, at most three hclk cycles old.
-``CORE_IN_RESET``, ``FRL_IN_RESET`` and ``DP_IN_RESET`` show the reset ports
-as hclk samples them, so a side whose port rose before its clock ran reads 0
-while that side is still in reset. A copy is taken only after the counter's
-domain has left reset, two edges of its own clock after its port has risen,
-even when the port rises before that clock runs. Until then the copy keeps its
-last value (zero after ``hresetn``) and sets no event. ``LANE_LOCKED`` and
+``STATUS`` fields are synchronized levels, at most three hclk cycles old,
+except at the end of a reset. ``CORE_IN_RESET``, ``FRL_IN_RESET`` and
+``DP_IN_RESET`` show the reset ports as hclk samples them, through a reset
+synchronizer and a synchronizer, so each clears at the fourth hclk edge after
+its port rises, and a side whose port rose before its clock ran reads 0 while
+that side is still in reset. A copy is taken only after the counter's domain
+has left reset, two edges of its own clock after its port has risen, even when
+the port rises before that clock runs. Until then the copy keeps its last
+value (zero after ``hresetn``) and sets no event. ``LANE_LOCKED`` and
 ``LANES_ALIGNED`` likewise read zero until the frl_rx_clk domain has left
 reset. ``RATE_B_ACTIVE`` is gate B's enable. A core reset clears it at once,
 even with clk_core stopped, and it rises again only when gate B opens after
