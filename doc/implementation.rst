@@ -346,12 +346,13 @@ output, and metal-only changes by the ECO stage ("Metal-only ECO").
 Speed grades
 ------------
 
-Release 3.0 has two speed grades, which differ only in the clk_core frequency.
-At 1.35 GHz clk_core has a period of 740.74 ps in rate A and 1,481.48 ps after
-the divider in rate B, with 3% of each period as setup uncertainty (22.2 ps on
-clk_core). The layout is placed, its trees built and repaired and the
-post-route stage run against ``constraints/1350``, and the 1.125 GHz grade is
-judged on the same routed database with ``constraints/1125``.
+From release 3.0 the block has two speed grades, which differ only in the
+clk_core frequency. At 1.35 GHz clk_core has a period of 740.74 ps in rate A
+and 1,481.48 ps after the divider in rate B, with 3% of each period as setup
+uncertainty (22.2 ps on clk_core). The layout is placed, its trees built and
+repaired and the post-route stage run against ``constraints/1350``, and the
+1.125 GHz grade is judged on the same routed database with
+``constraints/1125``.
 
 Release 2.1.1 at 740.7 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -620,15 +621,15 @@ release-2-0``), and ``make check-macros`` the macro places.
 Metal-only ECO
 --------------
 
-A metal-only ECO is made on a copy of release 3.0's routed database, the
+A metal-only ECO is made on a copy of release 3.1's routed database, the
 final database that main's files build. An ECO ``NAME`` is a folder
 ``eco/NAME/`` with the RTL change as a patch (``rtl.patch``) and the changed
 points (``points.txt``), one ``register`` or ``strap`` line each with its
 instance path, and sign-off entries of its own (``signoff.toml``). It is
 listed in ``ECOS`` of ``mk/eco.mk`` with the layers that must stay
 unchanged, the bench that proves it and its reason. The one ECO of the tree
-is ``revision_3_0_1`` (``eco/revision_3_0_1``), a trial of metal revision 1
-of release 3.0. ``make eco-NAME`` then runs these steps:
+is ``revision_3_1_1`` (``eco/revision_3_1_1``), a trial of metal revision 1
+of release 3.1. ``make eco-NAME`` then runs these steps:
 
 #. The patch is applied to a copy of ``rtl/``, which is synthesized with the
    frozen synthesis script and settings.
@@ -658,11 +659,13 @@ revision. The distance of each spare from its cone is in
 
 Each ECO is signed off with its own configuration, which ``make
 eco-configs`` generates from the 1.35 GHz grade's (``scripts/eco_config.py``),
-``signoff/cyllene_pcon_3_0_1.toml`` for the trial. Its frozen check keeps the
-base layers, ports, pin order, pins and outline against release 3.0's final
+``signoff/cyllene_pcon_3_1_1.toml`` for the trial. Its frozen check keeps the
+base layers, ports, pin order, pins and outline against release 3.1's final
 DEF and names the layers that must not change. The trial is not a release, so
-``make signoff`` judges release 3.0 itself. Releases 2.1.1 and 2.1 are judged
-by ``make signoff RELEASE=2.1.1`` and ``RELEASE=2.1`` in a clone of the
-commit that built them. The trials of release 2.1, retired at release 2.1.1,
+``make signoff`` judges release 3.1 itself. Releases 3.0, 2.1.1 and 2.1 are
+judged by ``make signoff RELEASE=3.0``, ``RELEASE=2.1.1`` and ``RELEASE=2.1``
+in a clone of the commit that built them. Release 3.0's own trial
+(``eco/revision_3_0_1``) stays in the tree and runs at commit ``38ac140``
+(``make signoff-eco-revision_3_0_1`` there). The trials of release 2.1, retired at release 2.1.1,
 and the masks of each change are listed in the integration notes, "Spare cells
 and metal-only ECOs".
