@@ -63,7 +63,7 @@ $(foreach eco,$(ECOS),$(eval eco-$(eco): $(BUILD)/eco/$(eco)/layout/6_final.gds 
 # holds the layers that the ECO report leaves untouched, so the change may
 # touch only the others.
 ECO_CONFIG_revision_3_1_1 := signoff/$(TOP)_3_1_1.toml
-ECO_LAYERS_revision_3_1_1 := V2,M3,V3,M4,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
+ECO_LAYERS_revision_3_1_1 := V3,M4,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
 ECO_ARGS_revision_3_1_1 := --bench 'revision_tb:tests/revision_tb.sv:+revision=00003101'
 ECO_REASON_revision_3_1_1 := metal revision 1 of release 3.1, a trial: bit 0 of the metal revision moved to its tie-high cell by the router, on the layers that the ECO report names
 
