@@ -153,7 +153,7 @@ sdc = ["constraints/1125/scan_shift.sdc"]
 [frozen]
 start = "build/release_2_1/build/layout/6_final.def"
 keep = ["ports", "pin_order", "pins", "outline"]
-reason = "release 3.0 is new base layers, rebuilt from synthesis at the 1.35 GHz grade, so its cells, placement and clock trees differ from 2.1's; the level above keeps 2.1's ports, pin shapes and order, and outline, so that it takes either grade without a floorplan change. The macros are compared by the project's macro check"
+reason = "releases 3.0 and 3.1 are new base layers, rebuilt from synthesis at the 1.35 GHz grade, so their cells, placement and clock trees differ from 2.1's; the level above keeps 2.1's ports, pin shapes and order, and outline, so that it takes either grade without a floorplan change. The macros are compared by the project's macro check"
 
 [files]
 synth = "build/synth/cyllene_pcon.v"
