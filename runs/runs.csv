@@ -51,3 +51,6 @@ trial_C2_3_0,2026-12-24,0ed087c,final timing at 1.35 GHz with the tree repair un
 trial_C3_3_0,2026-12-24,0ed087c,final timing at 1.35 GHz with no tree repair round,flow final timing,51.3,0.0,600.0,0.0,651.2,0.0,10.1,,,,
 release_3_0_1350,2026-12-24,cfff66c,sign-off at 1.35 GHz,sign-off,56.8,0.0,149.8,0.0,1032.1,0.0,10.0,0,0,58921,9581.9
 release_3_0_1125,2026-12-24,cfff66c,sign-off at 1.125 GHz,sign-off,200.5,0.0,219.5,0.0,1032.1,0.0,10.0,0,0,58921,9581.9
+trial_3_1_lock_loss,2026-12-25,e11ac85,sign-off slack alone at 1.35 GHz,sign-off,88.6,,,,,,9.4,,,,
+release_3_1_1350,2026-12-25,9bd6141,sign-off at 1.35 GHz,sign-off,39.8,0.0,141.5,0.0,1085.2,0.0,9.6,0,0,59567,9610.5
+release_3_1_1125,2026-12-25,9bd6141,sign-off at 1.125 GHz,sign-off,183.5,0.0,211.1,0.0,1085.2,0.0,9.6,0,0,59567,9610.5

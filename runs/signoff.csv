@@ -1,36 +1,36 @@
 name,figure,value
 cyllene_pcon,bench_rs_symbols_per_cycle,6.8862
 cyllene_pcon,bench_workload_end_ns,28088
-cyllene_pcon,cell_area_um2,9581.93
+cyllene_pcon,cell_area_um2,9610.52
 cyllene_pcon,core_area_um2,24628.7
 cyllene_pcon,die_area_um2,25596.8
-cyllene_pcon,excepted_endpoints,5296
+cyllene_pcon,excepted_endpoints,5358
 cyllene_pcon,exceptions,38
-cyllene_pcon,hold_slack_ns,0.009986
+cyllene_pcon,hold_slack_ns,0.00957
 cyllene_pcon,max_delays_ns,24.6667
 cyllene_pcon,period_ns,0.88889
-cyllene_pcon,power_mw,58.9024
+cyllene_pcon,power_mw,58.7971
 cyllene_pcon,rs_capacity_gbps,61.9758
-cyllene_pcon,setup_slack_ns,0.200491
-cyllene_pcon,synth_cells,43000
-cyllene_pcon,timed_endpoints,89364
-cyllene_pcon,wire_length_um,368724
+cyllene_pcon,setup_slack_ns,0.183489
+cyllene_pcon,synth_cells,42732
+cyllene_pcon,timed_endpoints,89538
+cyllene_pcon,wire_length_um,366866
 cyllene_pcon_1350,bench_rs_symbols_per_cycle,6.8937
 cyllene_pcon_1350,bench_workload_end_ns,28088
-cyllene_pcon_1350,cell_area_um2,9581.93
+cyllene_pcon_1350,cell_area_um2,9610.52
 cyllene_pcon_1350,core_area_um2,24628.7
 cyllene_pcon_1350,die_area_um2,25596.8
-cyllene_pcon_1350,excepted_endpoints,5296
+cyllene_pcon_1350,excepted_endpoints,5358
 cyllene_pcon_1350,exceptions,38
-cyllene_pcon_1350,hold_slack_ns,0.009986
+cyllene_pcon_1350,hold_slack_ns,0.00957
 cyllene_pcon_1350,max_delays_ns,24.2222
 cyllene_pcon_1350,period_ns,0.74074
-cyllene_pcon_1350,power_mw,62.9949
+cyllene_pcon_1350,power_mw,62.8691
 cyllene_pcon_1350,rs_capacity_gbps,74.452
-cyllene_pcon_1350,setup_slack_ns,0.056785
-cyllene_pcon_1350,synth_cells,43000
-cyllene_pcon_1350,timed_endpoints,89364
-cyllene_pcon_1350,wire_length_um,368724
+cyllene_pcon_1350,setup_slack_ns,0.039783
+cyllene_pcon_1350,synth_cells,42732
+cyllene_pcon_1350,timed_endpoints,89538
+cyllene_pcon_1350,wire_length_um,366866
 cyllene_pcon_1_1,bench_rs_symbols_per_cycle,6.8862
 cyllene_pcon_1_1,bench_workload_end_ns,28088
 cyllene_pcon_1_1,cell_area_um2,9285.23
