@@ -79,6 +79,22 @@ cyllene_pcon_3_0_1,setup_slack_ns,0.056785
 cyllene_pcon_3_0_1,synth_cells,42963
 cyllene_pcon_3_0_1,timed_endpoints,89364
 cyllene_pcon_3_0_1,wire_length_um,368724
+cyllene_pcon_3_1_1,bench_rs_symbols_per_cycle,6.8937
+cyllene_pcon_3_1_1,bench_workload_end_ns,28088
+cyllene_pcon_3_1_1,cell_area_um2,9610.52
+cyllene_pcon_3_1_1,core_area_um2,24628.7
+cyllene_pcon_3_1_1,die_area_um2,25596.8
+cyllene_pcon_3_1_1,excepted_endpoints,5358
+cyllene_pcon_3_1_1,exceptions,38
+cyllene_pcon_3_1_1,hold_slack_ns,0.00957
+cyllene_pcon_3_1_1,max_delays_ns,24.2222
+cyllene_pcon_3_1_1,period_ns,0.74074
+cyllene_pcon_3_1_1,power_mw,62.8691
+cyllene_pcon_3_1_1,rs_capacity_gbps,74.452
+cyllene_pcon_3_1_1,setup_slack_ns,0.039783
+cyllene_pcon_3_1_1,synth_cells,42764
+cyllene_pcon_3_1_1,timed_endpoints,89538
+cyllene_pcon_3_1_1,wire_length_um,366866
 cyllene_pcon_flush_start,bench_rs_symbols_per_cycle,6.8862
 cyllene_pcon_flush_start,bench_workload_end_ns,28088
 cyllene_pcon_flush_start,cell_area_um2,9654.13
