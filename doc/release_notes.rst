@@ -1,9 +1,70 @@
 Release notes
 =============
 
-Six releases of Cyllene-PCON have been signed off, 1.0, 1.1, 2.0, 2.1,
-2.1.1 and 3.0, each in a release run from a fresh clone with an empty build
-folder. No release has a tag in the repository.
+Seven releases of Cyllene-PCON have been signed off, 1.0, 1.1, 2.0, 2.1,
+2.1.1, 3.0 and 3.1, each in a release run from a fresh clone with an empty
+build folder. No release has a tag in the repository.
+
+Release 3.1
+-----------
+
+Release 3.1 is new base layers for four fixes of release 3.0's RTL, laid
+out by the same flow, constraints and floorplan, and signed off at 1.35 GHz
+and at 1.125 GHz on one routed database. ``REVISION`` reads ``0x00003100``.
+The outline, ports, pin order and pin shapes are still release 2.1's, held
+by sign-off's frozen check to 2.1's final DEF rebuilt from ``86d8297``, and
+the twelve SRAMs stand at release 3.0's places (``make check-macros``).
+
+Fixed in release 3.1:
+
+* A lane that lost lock while its block index was being written had the
+  rest of the index written as zeros, and the index was decoded: broken
+  codewords could be corrected to other codewords, counted in
+  ``CORRECTED_COUNT`` and passed on as chunk data. The index is now dropped
+  and counted in ``DROP_COUNT``, its entries are withdrawn from the lane
+  buffer, and the next block carries ``GAP`` (specification, "Block write or
+  drop").
+* A reset port released before its clock runs left that domain's registers
+  at their power-up values, and the register side copied them into
+  ``DROP_COUNT``, the core counters, ``FULLNESS`` and the lane flags of
+  ``STATUS``, with events. Copies and lane flags now wait until the domain
+  has left reset, and ``CMD.APPLY`` is refused until the core domain has,
+  since its acknowledge is not valid before.
+* ``hreadyout`` and ``hresp`` changed within the cycle in which ``hresetn``
+  fell during a data phase. They now change at the next hclk edge.
+* An MTP that started within a few clk_core cycles of an APPLY could take
+  ``ALLOC`` and ``FILL_TARGET`` from two APPLYs. Every value used at an MTP
+  start now has the same age.
+
+Each fix has a directed test of the bench (``make bench-directed``) that
+fails on release 3.0's RTL (``make bench-directed-selftest``). The faults,
+the fixes and the failing messages are in the run record "Release 3.1, four
+RTL fixes on new base layers". The specification, the interface and the
+integration notes were also corrected on thirteen points where they were
+false or silent about what the design does.
+
+The release run was ``make signoff RECORD=1`` on a fresh clone of
+``9bd6141`` with an empty build folder (69 min 6 s). Both configurations
+ended SIGNOFF PASS with 29 checks and ``frozen`` passing, and every project
+check passed at both grades. Setup is +39.8 ps at 1.35 GHz and +183.5 ps at
+1.125 GHz (func_A at SS, on the fill control's downstream counter as in
+3.0), hold +9.6 ps at FF, skew 28.3 ps, clk_core insertion 394.7 ps, IR drop
+0.83% and 0.55% at 1.35 GHz, and the final DEF's checksum is in ``runs/``
+(fe30c7a5...). Power, the views (within 1.55 ps of flat timing), the
+synchronizers' MTBF (1.2e7 years) and the revision trial were measured in
+the run's folder afterwards (run record "Release 3.1, four RTL fixes on new
+base layers").
+
+Release 3.0 stays buildable: ``make signoff RELEASE=3.0`` runs in a clone of
+``38ac140``, the last commit that built it, as ``RELEASE=2.1.1`` and
+``RELEASE=2.1`` do in a clone of ``ad425c2``. That route has not been run.
+Release 3.0's metal revision trial (``eco/revision_3_0_1`` and
+``signoff/cyllene_pcon_3_0_1.toml``) stays in the tree and runs at
+``38ac140``.
+
+Not met: the flip of a revision bit in at most two layers at M4 or above.
+Release 3.1's revision trial changes five masks, M1, M2, M3, V1 and V2
+(below, "Open items").
 
 Release 3.0
 -----------
@@ -635,32 +696,55 @@ Open items and known weaknesses
 Open items
 ~~~~~~~~~~
 
-* The flip of a revision bit in one or two upper layers. Release 3.0's
-  revision trial changes three masks, M1, V1 and M2 (2.1's trial five masks, 2.1.1
-  thirteen). The drawn straps (``make strap-trial``) changed M5 and V4 alone
-  on a copy of release 2.1's global route, but on release 3.0's the detailed
-  route redrew the net of bit 2's gate and dropped its strap, so the check
-  fails and the base layers do not carry the drawing.
+* The flip of a revision bit in one or two upper layers. Release 3.1's
+  revision trial changes five masks, M1, M2, M3, V1 and V2, and signs off
+  with every layer from V3 up frozen (3.0's trial changed three masks, 2.1's
+  five, 2.1.1 thirteen). The drawn straps (``make strap-trial``) changed M5
+  and V4 alone on a copy of release 2.1's global route, and on release 3.0's
+  the detailed route redrew the net of bit 2's gate and dropped its strap.
+  On release 3.1's global route the trial passes, all four straps keeping
+  their drawn wiring, but the flow does not draw them into the release
+  layout, so 3.1's base layers do not carry them.
 * The synchronizers' MTBF sums only those into the core clocks; those into
   hclk, frl_rx_clk and dp_tx_clk are not characterized, and the reset
   release's T0 is a bound (design review, G8 and G9).
 * No pattern generator has been run, so the tester's rule that the reset
   ports stay still through shift is asserted only on the project's own
   scan bench (G12).
+* ``make signoff RELEASE=3.0``, which judges release 3.0 in a clone of
+  ``38ac140``, has not been run.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* At 1.125 GHz release 3.0's setup is +200.5 ps, 15.0 ps below 2.1.1's, on
-  the same carry chain of the fill control, repaired only to its margin at
-  1.35 GHz (run record "Release 3.0, the 1.35 GHz grade", "Setup at
-  1.125 GHz").
+* At 1.125 GHz release 3.1's setup is +183.5 ps, and 3.0's was +200.5 ps,
+  15.0 ps below 2.1.1's, on the same carry chain of the fill control,
+  repaired only to its margin at 1.35 GHz (run record "Release 3.0, the
+  1.35 GHz grade", "Setup at 1.125 GHz").
+* Release 3.1's new placement gave a clk_core_mux tree of 394.7 ps, 33.3 ps
+  longer than 3.0's and inside the 420 ps limit, and hold of +9.6 ps at FF,
+  below the post-route repair's 10 ps margin but met.
+* The lane buffer's proof of the withdrawal assumes what ``frl_rx_pack``
+  does (a withdraw pulse a cycle after a partial block, back to its start)
+  and does not prove it against ``frl_rx_pack``. The write data are not
+  checked, and no cover trace reaches a read after a withdrawal.
+* The directed tests run in the two-state simulator only, from random
+  register values where a test asks for them, and not on a netlist.
+  ``apply_near_mtp_start`` finds a mixed MTP only where an APPLY lands within
+  about two cycles of an MTP start, so one of its four seeds passes on
+  release 3.0's RTL, and two MTPs that end in one DP pair are judged
+  together.
+* The locked bench's comment on ``serial_lock_and_loss`` still says that a
+  block begun is completed. Release 3.1 drops it, and the run passes.
+* Timing analysis still sees a path from ``hresetn`` through the clear arc
+  of its reset synchronizer to ``hreadyout``, although the output no longer
+  changes within the cycle. Sign-off's timing of the port passes.
 * The layout's duty cycle margin rests on the top: the half-cycle paths of
   the clock generation are timed at a 50% clk_core duty cycle, and the
   integration notes ask for 45% to 55%.
 * The locked bench does not reach the ``REVISION`` read lines, so coverage is
-  98.7% of lines; ``make check-revision`` reads the register on the routed
-  netlist.
+  98.9% of lines in release 3.1; ``make check-revision`` reads the register
+  on the routed netlist.
 
 * A spare gate drives nothing, so its faults stay untested until an ECO
   uses it, and the spare ``DFFASRHQNx1`` of each cluster is in no chain. In
