@@ -382,7 +382,7 @@ is read after it. This holds for any number of resets of either side during a
 flush, with either clock stopped, clk_core included as it is in rate B during
 a core reset (specification, Crossing flush). The request phase is set only
 while the core side sees the FRL or DP reset port low and that side in reset.
-From release 2.1.1, release 3.0 included, the FRL or DP reset shows at once,
+From release 2.1.1 on, the FRL or DP reset shows at once,
 with that side's clock running or stopped, so in four-state simulation the
 first flush after power-up ends, once the FRL and DP clocks run, if
 ``frl_rx_rst_n`` and ``dp_tx_rst_n`` have each been held low for at least ten
