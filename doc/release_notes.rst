@@ -57,7 +57,10 @@ base layers").
 
 Release 3.0 stays buildable: ``make signoff RELEASE=3.0`` runs in a clone of
 ``38ac140``, the last commit that built it, as ``RELEASE=2.1.1`` and
-``RELEASE=2.1`` do in a clone of ``ad425c2``. That route has not been run.
+``RELEASE=2.1`` do in a clone of ``ad425c2``. Run at ``d326ef5``, it rebuilt
+release 3.0's final DEF to its release run's checksum and ended SIGNOFF PASS
+with 29 checks at both grades and every project check passing (the lock
+check is not applicable in the clone).
 Release 3.0's metal revision trial (``eco/revision_3_0_1`` and
 ``signoff/cyllene_pcon_3_0_1.toml``) stays in the tree and runs at
 ``38ac140``.
@@ -711,8 +714,6 @@ Open items
 * No pattern generator has been run, so the tester's rule that the reset
   ports stay still through shift is asserted only on the project's own
   scan bench (G12).
-* ``make signoff RELEASE=3.0``, which judges release 3.0 in a clone of
-  ``38ac140``, has not been run.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

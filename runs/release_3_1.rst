@@ -284,12 +284,20 @@ These targets ran on the release run's routed database in its folder:
        3.0's the route dropped bit 2's strap). The release layout does not
        carry the drawing
 
+Release 3.0 from its own tree
+-----------------------------
+
+``make signoff RELEASE=3.0`` ran in main's build folder at ``d326ef5``. In a
+clone of ``38ac140`` it rebuilt release 3.0's layout to the final DEF of 3.0's
+release run (``5d81cb38...``) and ended SIGNOFF PASS with 29 checks at both
+grades (the lock check not applicable in the clone) and every project check
+passing, exit 0 in 54 min 41 s.
+
 Not run or not met
 ------------------
 
 * The flip of a revision bit in at most two layers at M4 or above is not
   met (above).
-* ``make signoff RELEASE=3.0`` has not been run in this tree.
 * The directed tests ran in the two-state simulator only, not on a netlist
   or in four states. ``apply_near_mtp_start`` passes on release 3.0's RTL
   with one of its four seeds, since a mix shows only when an APPLY lands
